@@ -1,0 +1,446 @@
+Chaconne-RTA interface
+======================
+
+This page gives everything that can be seen at the ports and registers of
+``rta_top`` and of the partition ``rta_antenna``. The arithmetic behind the
+data ports is defined in the specification (``doc/spec.rst``), section by
+section. Parameters come from ``rta_pkg``: ``NUM_ANT`` is 4, ``NUM_TRP`` is 4
+(accepted 2 to 4), ``NUM_BIN`` is 8.
+
+Conventions
+-----------
+
+Every complex sample is 32 bits: the real part (I) in bits 15:0 and the
+imaginary part (Q) in bits 31:16, both two's complement. A bus that carries
+one field per antenna, TRP or stream holds element ``i`` at bits
+``[W*i +: W]``.
+
+Every transfer on ``fft_*`` and ``aligned_*`` is a valid/ready handshake. A
+beat moves in a cycle where both are high at the rising edge of ``clk``. A
+source must hold its data stable while valid is high and ready is low, and
+must not drop valid before the beat moves.
+
+Top-level ports
+---------------
+
+All ports except ``hclk``, the AHB-Lite group and the scan group are in the
+``clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1474.56 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion and deassertion
+   * - ``fft_data``
+     - in
+     - 128
+     - one subcarrier per antenna
+   * - ``fft_valid``, ``fft_ready``
+     - in, out
+     - 4
+     - handshake per antenna
+   * - ``fft_first``
+     - in
+     - 4
+     - marks FFT bin 0, the first beat of a symbol
+   * - ``fft_symbol``
+     - in
+     - 48
+     - per antenna, 12 bits: frame number modulo 8 in bits 11:9, symbol in
+       the frame (0 to 279) in bits 8:0. Read with ``fft_first``.
+   * - ``fft_window_count``
+     - in
+     - 8
+     - per antenna, 2 bits: number of window offsets that the FFT has
+       applied, modulo 4. Read with ``fft_first``.
+   * - ``window_offset``
+     - out
+     - 16
+     - signed window move in samples; positive moves the FFT window later
+   * - ``window_valid``
+     - out
+     - 1
+     - one-cycle pulse with a new ``window_offset``; there is no ready
+   * - ``aligned_data``
+     - out
+     - ``NUM_ANT*NUM_TRP*32``
+     - derotated subcarrier per stream; stream ``s`` is antenna
+       ``s / NUM_TRP``, TRP ``s % NUM_TRP``
+   * - ``aligned_valid``, ``aligned_ready``
+     - out, in
+     - ``NUM_ANT*NUM_TRP``
+     - handshake per stream
+   * - ``aligned_last``
+     - out
+     - ``NUM_ANT*NUM_TRP``
+     - marks FFT bin 4095, the last beat of a symbol
+   * - ``hclk``
+     - in
+     - 1
+     - AHB-Lite clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - AHB-Lite reset, active low, deasserted on a rising ``hclk`` edge
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - AHB-Lite slave outputs
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - scan chains; ``scan_out`` is low until the chains are stitched
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - selects the scan clocks and the SRAM bypass; static in a test
+   * - ``scan_clk_0`` to ``scan_clk_3``
+     - in
+     - 1 each
+     - shift and capture clocks, 200 MHz, phases 0, 1.25, 2.5 and 3.75 ns
+
+FFT input
+~~~~~~~~~
+
+Each antenna sends a symbol as 4,096 beats in FFT bin order, bin ``b`` from 0
+to 4095, with ``fft_first`` on bin 0. Bin ``b`` is subcarrier ``k = b`` for
+``b < 2048`` and ``k = b - 4096`` otherwise. The carrier occupies
+``k = -1638`` to ``1637``; the remaining bins are guard bins and are passed
+through like the others. A symbol opens on a beat with ``fft_first`` high and
+closes after its 4,096th beat; ``fft_first`` is looked at only while no
+symbol is open. Beats that arrive while no symbol is open with
+``fft_first`` low (after a reset, say) are accepted and dropped.
+
+``fft_ready`` is low while the core reset is active in the partition, and
+while the symbol buffer still holds an unread subcarrier of the previous
+symbol at the word of the next beat. A burst without gaps in ``fft_valid``
+is accepted in 4,096 consecutive cycles while the previous read-out keeps
+ahead of it.
+
+Window offset
+~~~~~~~~~~~~~
+
+``window_valid`` pulses once after a symbol in which at least one enabled
+TRP had tracking pilots, when the rule of the specification (Window
+arbitration) asks for a move. It pulses within 24 cycles of the cycle in
+which the symbol's last tracking pilot was accepted on the last antenna.
+No new offset is issued while one is outstanding: an offset is outstanding
+from its pulse until the first symbol whose ``fft_window_count`` differs
+from the count of the symbol before it. The FFT must increment its count
+for each offset it applies, starting with the first symbol it cuts with the
+new window.
+
+Aligned output
+~~~~~~~~~~~~~~
+
+For each accepted symbol, every stream sends 4,096 beats in bin order with
+``aligned_last`` on bin 4095. Streams are independent at the handshake: a
+stream whose ready is low does not stop the others until the block's
+read-out pauses, which happens when any stream of any antenna has four or
+more beats waiting. While every ready is high, a symbol leaves in 4,096
+consecutive cycles.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` passes a three-stage synchronizer and the top's channel
+registers, so it reaches every partition in the same cycle, at most eight
+cycles after it falls or rises. From then until the reset ends there,
+``fft_ready``, every ``aligned_valid`` and ``window_valid`` are low and any
+symbol in progress is lost; no port accepts a beat while the logic behind
+it is in reset. The register file and the AHB-Lite slave are not
+affected. The configuration in use by the core is unchanged. Every
+TRP's loop state (delay, phase, Doppler, integrators) is kept, but each
+pilot store is marked empty, so no Doppler estimate is made until one
+pilot symbol has been stored again. An outstanding window offset is
+dropped, and the next symbol's ``fft_window_count`` is recorded without a
+move.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` low returns every register to its default and the AHB-Lite
+slave to idle. It does not change the configuration in use by the core,
+which changes only on the next apply. The first transfer after ``hresetn``
+rises is taken normally. At power-up, with both resets low together, the
+core's copy of the configuration is loaded with the defaults.
+
+AHB-Lite registers
+------------------
+
+The slave decodes ``haddr[11:2]``; every access is a 32-bit word, whatever
+``hsize`` says, and ``hresp`` is always OKAY. A read of an unmapped address
+returns 0 and a write to it is ignored. Writes to read-only registers are
+ignored. Transfers with ``htrans`` IDLE or BUSY, or with ``hsel`` low, are
+ignored. A write takes effect in the register at the end of its data
+phase; a read in the next transfer returns the new value.
+
+Configuration registers (marked C) form the shadow copy. Writing 1 to
+``APPLY`` sends the shadow copy to the core. From that write until the
+core acknowledges, ``STATUS.apply_pending`` reads 1, and a write to any
+configuration register or to ``APPLY`` is held with ``hreadyout`` low until
+the acknowledge arrives; reads and other writes are not held. The
+partitions take the applied configuration at each symbol's first beat and
+the top's units when the symbol's profiles are combined, so an apply made
+between symbols takes effect from the next symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields (bits, default)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:0 constant 0x5254_4101
+   * - 0x004
+     - ``CONTROL``
+     - C
+     - 0 ``track_enable`` (0): loops update; 1 ``window_enable`` (0):
+       window offsets are issued
+   * - 0x008
+     - ``APPLY``
+     - WO
+     - 0 apply: write 1 to send the configuration; reads 0
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0 ``apply_pending``; 1 ``snapshot_pending``; 2 ``spread`` (the last
+       window choice could not keep every main path inside the cyclic
+       prefix); 3 ``misaligned`` (antennas started different symbols or
+       reported different window counts since the last snapshot); 4
+       ``window_outstanding``
+   * - 0x010
+     - ``WINDOW``
+     - C
+     - 7:0 ``target_early`` (8) samples; 15:8 ``threshold`` (2) samples,
+       0 is taken as 1; 25:16 ``cp_length`` (288) samples
+   * - 0x014
+     - ``BINS``
+     - C
+     - 7:0 ``half_spacing`` (8) in 1/16 sample; 13:8 ``max_spacing`` (14)
+       symbols, 0 disables Doppler estimation
+   * - 0x018
+     - ``GAINS``
+     - C
+     - 3:0 ``kp_delay`` (2); 7:4 ``ki_delay`` (6); 11:8 ``kp_doppler``
+       (2); 15:12 ``ki_doppler`` (6); each a right shift
+   * - 0x01C
+     - ``SNAPSHOT``
+     - WO
+     - 0 write 1 to copy the core's status into the status registers
+   * - 0x020
+     - ``SYMBOLS``
+     - RO
+     - 15:0 symbols accepted, 31:16 window offsets issued (snapshot)
+   * - 0x100 + 0x20·t
+     - ``TRP_CONTROL``
+     - C
+     - 0 ``enable`` (0); 2:1 ``comb`` (0); 3 ``preset`` (0), write 1 to
+       load the TRP's loop state with the next apply; reads 0 once
+       applied
+   * - 0x104 + 0x20·t
+     - ``TRP_PATTERN``
+     - C
+     - 1:0 ``period`` (0): 20·2\ :sup:`period` slots; 9:2
+       ``slot_offset`` (0); 23:10 ``symbol_mask`` (0x0110, symbols 4 and
+       8)
+   * - 0x108 + 0x20·t
+     - ``TRP_BAND``
+     - C
+     - 9:0 ``band_first`` (0); 19:10 ``band_last`` (818); 29:20 ``nid``
+       (0)
+   * - 0x10C + 0x20·t
+     - ``TRP_PRESET``
+     - C
+     - 15:0 ``delay`` (0) in 1/16 sample, signed
+   * - 0x110 + 0x20·t
+     - ``TRP_DELAY``
+     - RO
+     - 15:0 delay in 1/16 sample (snapshot)
+   * - 0x114 + 0x20·t
+     - ``TRP_DOPPLER``
+     - RO
+     - 15:0 phase step per symbol in 1/65536 turn (snapshot)
+   * - 0x118 + 0x20·t
+     - ``TRP_PHASE``
+     - RO
+     - 15:0 common phase in 1/65536 turn (snapshot)
+   * - 0x11C + 0x20·t
+     - ``TRP_PATH``
+     - RO
+     - 2:0 main bin of the last pilot symbol; 8 main path valid (snapshot)
+
+The TRP registers exist for ``t`` below ``NUM_TRP``; the others read 0.
+
+Snapshot
+~~~~~~~~
+
+Writing 1 to ``SNAPSHOT`` asks the core for a copy of its status.
+``STATUS.snapshot_pending`` reads 1 until the copy arrives, a few
+``hclk`` cycles plus four ``clk`` cycles later; ``SYMBOLS`` and the TRP
+status registers then hold the copy until the next snapshot. A snapshot
+asked for during a core reset completes after the reset ends.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- A configuration write during a pending apply waits, with ``hreadyout``
+  low, and lands in the shadow after the acknowledge, so it belongs to the
+  next apply.
+- An apply and a loop update can meet: a TRP's loop state changes from
+  the copy only where ``preset`` was written, and the preset load is taken
+  after the loop update of that cycle, so the preset value wins.
+- An apply that changes a TRP's ``comb``, pattern, band, ``nid`` or
+  ``enable``, or sets its ``preset``, also marks that TRP's pilot store
+  empty in every partition.
+- A core reset during a pending apply leaves the request standing; the core
+  loads the copy once it leaves reset. A fabric reset during a pending
+  apply clears the slave's side only; the core still loads the copy and
+  acknowledges, and the acknowledge is then ignored.
+- A ``SNAPSHOT`` write while a snapshot is pending is ignored.
+
+Partition ports
+---------------
+
+``rta_antenna`` is one antenna's slice. Every input is registered at the
+partition's edge and every output comes from a register. The top places the
+same number of registers, two, between every partition port and the top's
+logic, for all four copies, so every copy sees every top signal in the same
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - ``clk`` in func, the partition's scan phase in test modes
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous core reset, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - the partition's chain segments
+   * - ``fft_data``, ``fft_valid``, ``fft_ready``, ``fft_first``
+     - 
+     - 32, 1, 1, 1
+     - this antenna's slice of the top ports
+   * - ``fft_symbol``, ``fft_window_count``
+     - in
+     - 12, 2
+     - this antenna's slice
+   * - ``aligned_data``, ``aligned_valid``, ``aligned_last``,
+       ``aligned_ready``
+     -
+     - ``NUM_TRP*32``, ``NUM_TRP`` each
+     - this antenna's streams
+   * - ``ramp_data``
+     - in
+     - 128
+     - broadcast ramp word, TRP ``t`` in bits ``[32t +: 32]``
+   * - ``ramp_valid``, ``ramp_last``
+     - in
+     - 1
+     - one ramp word per valid cycle, in bin order; last on bin 4095
+   * - ``readout_hold``
+     - out
+     - 1
+     - asks the top to pause the broadcast
+   * - ``burst_done``
+     - out
+     - 1
+     - pulse: the last beat of a symbol was accepted
+   * - ``profile_valid``
+     - out
+     - 1
+     - pulse: every TRP's bins of this symbol are closed
+   * - ``profile_pilots``
+     - out
+     - ``NUM_TRP``
+     - TRP had tracking pilots in this symbol
+   * - ``profile_power``
+     - out
+     - ``NUM_TRP*NUM_BIN*32``
+     - bin power, TRP ``t`` bin ``d`` at ``[32(8t+d) +: 32]``
+   * - ``profile_symbol``
+     - out
+     - 12
+     - ``fft_symbol`` of this symbol
+   * - ``profile_count``
+     - out
+     - 2
+     - ``fft_window_count`` of this symbol
+   * - ``profile_moved``
+     - out
+     - 1
+     - the bins of this symbol were shifted by the outstanding offset
+   * - ``doppler_valid``
+     - out
+     - ``NUM_TRP``
+     - with ``profile_valid``: a Doppler sum was formed for the TRP
+   * - ``doppler_sum``
+     - out
+     - ``NUM_TRP*64``
+     - real part in bits ``[64t +: 32]``, imaginary in ``[64t+32 +: 32]``
+   * - ``doppler_spacing``
+     - out
+     - ``NUM_TRP*12``
+     - symbols between the pilot symbols of the pair, modulo 2,240
+   * - ``config_enable``, ``config_comb``, ``config_period``,
+       ``config_slot_offset``, ``config_symbol_mask``,
+       ``config_band_first``, ``config_band_last``, ``config_nid``
+     - in
+     - ``NUM_TRP`` times 1, 2, 2, 8, 14, 10, 10, 10
+     - the applied TRP configuration
+   * - ``config_center``
+     - in
+     - ``NUM_TRP*16``
+     - bin centre delay per TRP, 1/16 sample, signed
+   * - ``config_half_spacing``
+     - in
+     - 8
+     - half the bin spacing, 1/16 sample
+   * - ``config_restart``
+     - in
+     - ``NUM_TRP``
+     - one-cycle pulse: mark the TRP's pilot store empty
+   * - ``config_window_pending``
+     - in
+     - 1
+     - an offset is outstanding
+   * - ``config_window_shift``
+     - in
+     - 16
+     - the outstanding offset in samples, signed

@@ -1,0 +1,345 @@
+Chaconne-RTA specification
+==========================
+
+Chaconne-RTA aligns the receive timing of up to four transmission and
+reception points (TRPs) on the four receive antennas of one 100 MHz carrier
+with 30 kHz subcarrier spacing and a 4,096-point FFT. For every symbol it
+measures each TRP's delay profile and Doppler from that symbol's own
+tracking pilots, returns a window offset to the FFT, and sends one copy of
+the symbol per TRP to channel estimation, with that TRP's delay and phase
+removed. The ports and registers are in ``doc/interface.rst``; this page
+defines the function exactly enough to build a bit-exact model from it, and
+then the floorplan, clocking and budgets.
+
+Numbers and notation
+--------------------
+
+All arithmetic is on two's complement integers. ``x >>> n`` is an
+arithmetic right shift (floor division by 2\ :sup:`n`). ``sat16(x)``
+clamps to -32768..32767. ``mod`` gives a result in 0..m-1. Phases are
+fractions of a turn: a 16-bit phase ``p`` is ``p/65536`` of a turn, a
+32-bit phase ``p/2^32``. Delays are in samples of 122.88 MHz: ``tau16`` is
+in 1/16 sample (16 bits, signed) and ``tau256`` in 1/256 sample (24 bits,
+signed).
+
+The sizing parameter is ``NUM_TRP`` in ``rta_pkg`` (2 to 4, set to 4).
+
+Sign convention
+---------------
+
+A path at delay tau turns subcarrier k by exp(-j2πk·tau/4096), where k is
+the signed subcarrier index from -2048 to 2047 (FFT bin b gives k = b for
+b < 2048 and k = b - 4096 otherwise). The correlator's bin at delay tau_d
+multiplies by exp(+j2πk·tau_d/4096). The common phase phi of a TRP grows
+with time under Doppler. The ramp for TRP t is exp(j(2πk·tau_t/4096 -
+phi_t)), which removes both. A positive window offset moves the FFT window
+later, which makes every path delay smaller by the offset.
+
+Phasor table
+~~~~~~~~~~~~
+
+``sincos(p)`` turns a 16-bit phase into a Q1.15 phasor (cos, sin). Let
+``i = ((p + 32) >> 6) mod 1024``, ``q = i >> 8`` and ``j = i mod 256``, and
+let ``S[j] = round(32767 · sin(2πj/1024))`` for j = 0 to 256, so that
+``S[0] = 0`` and ``S[256] = 32767``.
+
+=====  =============  =============
+q      cos            sin
+=====  =============  =============
+0      S[256-j]       S[j]
+1      -S[j]          S[256-j]
+2      -S[256-j]      -S[j]
+3      S[j]           -S[256-j]
+=====  =============  =============
+
+The table is held in ``rta_sine_rom``, written by ``scripts/gen_sine_rom.py``.
+
+Symbol timeline
+---------------
+
+A symbol period is 52,608 core cycles, 4,384 samples of 12 cycles (53,376
+for the long-prefix symbol). Each antenna's symbol arrives as one burst of
+4,096 beats. All of the following runs on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - what happens
+   * - burst
+     - 4,096
+     - each antenna's subcarriers go to its symbol buffer while pilots are
+       extracted, correlated and compared with the stored pilots
+   * - window
+     - at most 24 after the last tracking pilot
+     - profiles are combined and the window offset goes out
+   * - loops
+     - about 64
+     - the loop filters update every TRP's delay, Doppler and phase
+   * - ramp write
+     - 4,096
+     - the ramp writer fills the sixteen ramp SRAMs, one bin of every TRP a
+       cycle
+   * - read-out
+     - 4,096 plus pauses
+     - the top broadcasts one ramp word a cycle and every partition sends
+       its derotated streams
+
+About 12,400 of the 52,608 cycles are used. The ramp write of a symbol
+starts only when its loop update is done, every partition has reported
+``burst_done`` for it, and the last ramp word of the previous symbol has
+been broadcast. The read-out starts after the ramp write. The next burst
+may arrive while a read-out is in progress; a partition then accepts a beat
+only once the word of its buffer that it overwrites has been read.
+
+Pilot extraction
+----------------
+
+A TRP's tracking pilots occupy every fourth subcarriers of the carrier band,
+k = -1638 + c + 4m, where c is the TRP's ``comb`` and m the pilot index,
+0 to 818. Pilot m is used when ``band_first <= m <= band_last``. A symbol
+carries the TRP's pilots when the TRP is enabled, the symbol's slot holds
+them and the symbol's bit is set in ``symbol_mask``. With frame f (0 to 7)
+and symbol n (0 to 279) from ``fft_symbol``, the slot is s = n / 14 and the
+symbol in the slot l = n mod 14. The slot holds pilots when
+
+    20 · (f mod 2^period) + s = slot_offset,
+
+so a period code of 0 gives one slot every 20 (10 ms), and 3 one slot every
+160 (80 ms).
+
+Each pilot was sent as a QPSK value of the Gold sequence of the 5G
+specification (TS 38.211, section 5.2.1), counted upward in frequency from
+the lower band edge, which is the common resource block reference: pilot m
+carries sequence elements 2m and 2m+1. With c(n) the Gold sequence of
+length-31 generators x1 and x2, Nc = 1600, x1 started at 1 followed by
+thirty zeros, and x2 started at
+
+    c_init = (2^10 · (n + 1) · (2 · nid + 1) + nid) mod 2^31,
+
+where n + 1 = 14·s + l + 1 is one more than the symbol in the frame, define
+``sa = 1 - 2·c(2m)`` and ``sb = 1 - 2·c(2m+1)``. The sent pilot is
+(sa + j·sb)/√2, and the unscaled conjugate (sa - j·sb) removes it.
+
+The FFT delivers the burst with k = 0 first. The pilot indices therefore
+arrive from m0 = ceil((1638 - c)/4) up to 818, then from 0 up to m0 - 1.
+The generator must be started at element 2·m0 for the first part and at
+element 0 at bin 2048.
+
+Correlators
+-----------
+
+For every symbol that carries its pilots, a TRP's correlator forms eight
+bins at delays
+
+    tau16_d = center + (2d - 7) · half_spacing,   d = 0 to 7,
+
+where ``center`` is the TRP's bin centre from the top and ``half_spacing``
+half the bin spacing. If the symbol moved the window (see Window offset),
+``center`` is first reduced by 16 times the outstanding offset. For each
+used pilot with received value p (16-bit I and Q) at subcarrier k:
+
+- the twiddle is w_d = sincos((k · tau16_d) mod 65536);
+- the product is y = p · w_d, taken as ``yr = (pI·wc - pQ·ws) >>> 16`` and
+  ``yi = (pI·ws + pQ·wc) >>> 16``, where (wc, ws) is w_d;
+- the descrambled term is ``zr = sa·yr + sb·yi``, ``zi = sa·yi - sb·yr``;
+- the bin accumulates ``A_d += z`` in 28-bit real and imaginary parts,
+  starting from zero at the symbol's first beat.
+
+When the TRP's last used pilot has been added, the bin power is
+
+    P_d = (Ar >>> 12)^2 + (Ai >>> 12)^2,
+
+each square taken from a 16-bit value (the low 16 bits of the shifted
+accumulator), giving a 32-bit unsigned power. A TRP without pilots in the
+symbol reports zero powers. The hardware uses two complex multiply lanes
+per TRP, lane 0 for bins 0 to 3 and lane 1 for bins 4 to 7, each taking one
+bin a cycle, with a three-stage multiplier and an accumulator that closes
+in one cycle. ``profile_valid`` rises when every TRP's bins are closed, or
+after the last beat if no TRP had pilots.
+
+Doppler estimator
+-----------------
+
+Each TRP keeps a pilot store of the descrambled pilots of its last pilot
+symbol, in an SRAM of 256 words of four pilots; pilot m is in word m/4,
+lane m mod 4. The stored value is
+
+    d = ((sa·pI + sb·pQ) >>> 1) + j·((sa·pQ - sb·pI) >>> 1),
+
+16 bits each. The store also keeps that symbol's absolute index
+a = 280·f + n (0 to 2,239) and a valid flag. The flag is cleared by the core
+reset and by ``config_restart``; it is set once a pilot symbol has been
+stored.
+
+In a symbol with the TRP's pilots, each used pilot's new value d meets the
+stored value e of the same m, and the estimator accumulates
+
+    D += ((er·dr + ei·di) >>> 16) + j·((er·di - ei·dr) >>> 16)
+
+in 32-bit parts, then writes d in place of e. Stored pilots outside this
+symbol's band are kept. ``doppler_valid`` is set for the TRP when the store
+was valid at the start of the symbol and the symbol did not move the
+window; ``doppler_spacing`` is (a_now - a_stored) mod 2,240. After the
+symbol the store holds this symbol's pilots and index, and is valid.
+
+Symbol buffer and derotators
+----------------------------
+
+Each partition writes every accepted beat to its symbol buffer, four bins a
+word, in four SRAMs of 256 words; bin b is in word b/4, SRAM b/1024. In the
+read-out the partition reads the oldest complete symbol in bin order and
+pairs bin b with ramp word b. For TRP t with ramp value r = (rc, rs) and
+sample x:
+
+    out_re = sat16((xI·rc - xQ·rs + 16384) >>> 15)
+    out_im = sat16((xI·rs + xQ·rc + 16384) >>> 15)
+
+Each stream has a queue of 16 entries. The partition raises
+``readout_hold`` while any queue has 12 or fewer free entries. From the
+hold register to the last word that can still arrive is twelve words at
+``u_antenna0``, the farthest copy in the round trip: three cycles for the
+hold to reach ``rta_sequencer`` and nine for words already read (SRAM and
+wrapper register, read mux and broadcast register, two channel registers,
+partition input register, three multiplier stages and rounding, less the
+one cycle that the hold's own register overlaps). Twelve free entries
+therefore always suffice, and an assertion checks that no queue is written
+when full.
+
+Combining
+---------
+
+When all four partitions have sent ``profile_valid`` for a symbol, the top
+adds their powers per TRP and bin into 34-bit sums Pc_d, and their Doppler
+sums per TRP into 34-bit parts Dc. The combined Doppler is valid when
+``doppler_valid`` was set by all four partitions; its spacing is partition
+0's. If the partitions report different ``profile_symbol`` or
+``profile_count`` values, ``STATUS.misaligned`` is set and partition 0's
+values are used.
+
+Window arbitration
+------------------
+
+For each enabled TRP with pilots in the symbol, the main bin m is the index
+of the largest Pc_d (the lowest index on a tie), and its main path delay is
+
+    path_t = 16 · (center_t + (2m - 7) · half_spacing)   in 1/256 sample,
+
+where center_t is the bin centre used for this symbol. The TRP's main path
+is then valid until a core reset or a ``config_restart`` of the TRP. Over
+all enabled TRPs with a valid main path, lo = min(path_t) >>> 8 and hi =
+max(path_t) >>> 8, in samples. The offset is
+
+1. delta = lo - target_early;
+2. if hi - delta > cp_length, delta = hi - cp_length and ``spread`` is set;
+3. if delta > lo, delta = lo.
+
+The block issues delta on ``window_offset`` when ``window_enable`` and
+``track_enable`` are set, no offset is outstanding, at least one enabled TRP
+had pilots in the symbol, and ``|delta| >= max(threshold, 1)``. The offset
+is then outstanding (``config_window_pending``, ``config_window_shift``).
+
+Window offset
+-------------
+
+Each partition keeps the ``fft_window_count`` of its previous symbol. A
+symbol whose count differs from it moves the window when an offset is
+outstanding: its bins use center - 16·delta, its Doppler pairs are not
+used, and ``profile_moved`` is set. The top then subtracts 256·delta from
+every TRP's delay before the loop update and clears the outstanding
+offset. A count that changes with no offset outstanding is only recorded.
+After a core reset the first symbol's count is only recorded.
+
+Loop filters
+------------
+
+Each TRP has a delay loop (tau256, integrator Itau, both 24-bit signed) and
+a Doppler loop (phase phi, 32-bit unsigned; step nu and integrator Inu,
+32-bit signed). An apply with ``preset`` loads tau256 = 16·``delay`` and
+zeros the rest. After every symbol, in this order:
+
+1. If the symbol moved the window, tau256 -= 256·delta.
+2. phi += nu (mod 2^32).
+3. If ``track_enable`` is set, the TRP is enabled and had pilots:
+
+   a. The delay error in 1/256 sample is
+      e = 16·(2m - 7)·half_spacing + q, where q is 0 if m is 0 or 7 and
+      otherwise, with a = Pc_(m-1), b = Pc_(m+1), num = b - a and
+      den = 2·(2·Pc_m - a - b), q = trunc(num · 32 · half_spacing / den)
+      rounded toward zero (0 if den is 0).
+      Then Itau += e >>> ki_delay, and tau256 += (e >>> kp_delay) + Itau.
+   b. If the combined Doppler is valid and 1 <= spacing <= max_spacing,
+      theta = atan2(Dci, Dcr) as a 16-bit phase by the CORDIC below,
+      f = theta · R(spacing) with R(s) = (65536 + s/2) / s in integers,
+      e = f - nu, then Inu += e >>> ki_doppler and nu = Inu + (e >>>
+      kp_doppler). f and e are formed in 34 bits; Inu and nu keep their
+      low 32 bits.
+
+tau256 and Itau keep their low 24 bits. In the window rule and the delay
+error, center and half_spacing are used at full width, without wrapping.
+
+The CORDIC takes x = Dcr and y = Dci in 36-bit registers. If x < 0 it
+starts with x = -x, y = -y, z = 32768, else z = 0. Then for i = 0 to 15: if
+y >= 0, x += y >>> i, y -= x_old >>> i, z += A_i; otherwise x -= y >>> i,
+y += x_old >>> i, z -= A_i, with A_i = round(65536 · atan(2^-i) / 2π).
+theta is z mod 65536, read as signed.
+
+The ramp and the next symbol's bin centres use center_t, the low 16 bits
+of tau256 >>> 4, and phi >> 16, after the update. A moved symbol's bins use
+(center - 16·delta) mod 2^16, which equals the center_t that the top forms
+after step 1.
+
+Ramp
+----
+
+Ramp word b holds, for each TRP t below ``NUM_TRP``,
+
+    sincos((k · center_t - (phi_t >> 16)) mod 65536)
+
+in bits [32t +: 32], cos in the low half; unused TRP fields are zero. Word
+b lives in SRAM b/256 of the top's sixteen at address b mod 256. The ramp
+writer writes one word a cycle, and ``rta_ramp_store`` reads one word a
+cycle during the read-out into a registered broadcast to all partitions.
+
+Resets
+------
+
+The core reset is asynchronous at the port and synchronized in
+``rta_clock_reset`` by three stages; the synchronized reset is registered
+and sent through the same channel registers to every partition, whose
+``rst_n`` is synchronous. A core reset clears every pilot store's valid
+flag, every main path's valid flag, the outstanding offset, every queue and
+the symbol buffer's pointers, and leaves the loop state and the applied
+configuration alone. The fabric reset ``hresetn`` resets the AHB-Lite slave
+and register file directly, with no synchronizer, so that the first
+transfer after it is taken. The core's copy of the configuration is reset
+only while the core reset is active and the synchronized fabric reset is
+also low, which happens at power-up.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+An apply loads the shadow copy and raises a request that stays high until
+the synchronized acknowledge returns. The core loads its copy when it sees
+the request with its acknowledge low, then raises its acknowledge, which
+stays high until the request falls. A partition takes the configuration
+that it uses for a symbol at the symbol's first beat, and the top's units
+take theirs when the symbol's profiles are combined. Software therefore
+applies between symbols; an apply that lands between a symbol's first beat
+and its combining is used by the top for that symbol and by the partitions
+from the next. A reset
+of either side returns only its own half to idle and never raises a
+request, so neither reset alone changes the configuration in use. The
+snapshot crossing works the same way in the other direction.
+
+Scan and test
+-------------
+
+Every flop is a scan flop. There are sixteen chains; chain c runs from
+``scan_in[c]`` through the top's segment on phase 0, then partitions 0 to 3,
+to ``scan_out[c]``, and every segment ends on a lockup latch of its own
+phase. In ``test_mode`` each ``rta_sram`` holds its macro's enable low and
+its read-data register takes the write data, so no unknown value reaches a
+scan flop in capture. ``scan_en`` changes only in a tester cycle with no
+scan clock pulse, and the tester leaves one such cycle after each change.
