@@ -1,0 +1,79 @@
+// Partition symbol and read-out control
+module rta_antenna_control
+  import rta_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // accepted beat from the partition input register
+  input  logic               beat_valid,
+  input  logic               beat_first,
+  output logic               fft_ready,
+
+  // symbol state for the burst units
+  output logic               beat_write,
+  output logic               beat_symbol_first,
+  output logic               beat_symbol_last,
+  output logic               burst_done,
+
+  // symbol buffer
+  input  logic [11:0]        write_bin,
+  input  logic               write_guard,
+  input  logic               read_available,
+  output logic               read_advance,
+
+  // ramp broadcast from the partition input register
+  input  logic               ramp_valid,
+  input  logic               ramp_last,
+  output logic               readout_hold,
+
+  // derotators
+  output logic               sample_valid,
+  output logic               sample_last,
+  input  logic [NUM_TRP-1:0] queue_low
+);
+
+  logic symbol_open;
+
+  // open on fft_first, close after bin 4095
+  assign beat_symbol_first = beat_valid && !symbol_open && beat_first;
+  assign beat_write        = beat_valid && (symbol_open || beat_first);
+  assign beat_symbol_last  = beat_write && write_bin == 12'(NUM_BINS_FFT - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_open <= 1'b0;
+    end else if (beat_symbol_first) begin
+      symbol_open <= 1'b1;
+    end else if (beat_symbol_last) begin
+      symbol_open <= 1'b0;
+    end
+  end
+
+  // port flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fft_ready    <= 1'b0;
+      burst_done   <= 1'b0;
+      readout_hold <= 1'b0;
+    end else begin
+      fft_ready    <= !write_guard;
+      burst_done   <= beat_symbol_last;
+      readout_hold <= |queue_low;
+    end
+  end
+
+  // pair each ramp word with the next buffered bin
+  assign sample_valid = ramp_valid && read_available;
+  assign sample_last  = ramp_last;
+  assign read_advance = sample_valid;
+
+  // every ramp word finds a buffered bin
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(ramp_valid && !read_available))
+        else $error("ramp word with no buffered bin");
+    end
+  end
+
+endmodule
