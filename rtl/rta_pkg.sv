@@ -3,7 +3,7 @@ package rta_pkg;
 
   // sizing
   localparam int NUM_ANT = 4;
-  localparam int NUM_TRP = 4;
+  localparam int NUM_TRP = 2;
   localparam int NUM_BIN = 8;
 
   // symbol
