@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, each working concrete cases through it. Every fault that they could show
+is listed below with its fix. A finding stays open until the test or run
+that covers it exists and passes; the state column says where each one
+stands at the commit that last changed this table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - R1
+     - high
+     - SRAM clock pins clocked 60 ps after their drivers need 118 ps of
+       hold on every SRAM input, two or three hold buffers on each of
+       6,624 inputs, well over the 7% hold-buffer allowance
+     - tap each SRAM clock about 60 ps early, one stage up the tree
+     - hold at FF on SRAM inputs in sign-off and the hold-buffer share
+       script; not run yet (no clock tree)
+   * - R2
+     - high
+     - a ramp of exp(-j(phi + 2πkτ/4096)) adds the delay twice
+     - ramp exp(j(2πkτ/4096 - phi)), k signed, one sign convention in the
+       specification
+     - bench run ``fractional`` (10.5 samples and a phase, flat derotated
+       pilots)
+   * - R3
+     - high
+     - a window move between two pilot symbols turns the next Doppler sum
+       by up to 180 degrees and leaves the bins off centre
+     - the offset applies from the symbol that the FFT cut with it, bins and
+       delays shift there, and the pair that spans it is not used
+     - bench run ``window_move``
+   * - R4
+     - high
+     - a toggle crossing lets either reset alone load defaults or a
+       half-written set into the core
+     - shadow copy with a four-phase request and acknowledge, each reset
+       idles only its own half
+     - bench runs ``reset_core`` and ``reset_fabric``
+   * - R5
+     - high
+     - ``hresetn`` through a synchronizer drops the first transfers after
+       the bus reset
+     - ``hresetn`` resets the slave directly and is timed as an AHB-Lite
+       input
+     - bench run ``reset_fabric`` (write and read-back in the first cycle)
+   * - R6
+     - high
+     - a long read-out stall lets the next ramp write overwrite words still
+       to be broadcast
+     - the next ramp write starts only after the last ramp word of the
+       symbol has been broadcast
+     - bench run ``long_stall``
+   * - R7
+     - medium
+     - ``scan_en`` with a 2 ns tester budget fails setup into the next
+       phase by about 1 ns
+     - ``scan_en`` changes only in a tester cycle with no scan clock
+       pulse; capture SDC carries a multicycle of two from the port
+     - capture-mode timing in sign-off and the scan shift simulation; not
+       run yet
+   * - R8
+     - medium
+     - phase 0 joins the top's ``clk`` tree, its ``hclk`` tree and
+       ``u_antenna0`` with nothing to balance them
+     - the six clock muxes stand together at the die centre and phase 0 is
+       one skew group
+     - skew script on every shift phase; not run yet
+   * - R9
+     - medium
+     - the first pilot symbol after power-up or a core reset is compared
+       with unwritten Doppler SRAM words
+     - a valid flag per pilot store, cleared by reset and by a pilot
+       configuration change
+     - bench runs ``reset_core`` and ``powerup``; four-state simulation
+       not run yet
+   * - R10
+     - medium
+     - a 20 ms pilot period cannot be placed with a 9-bit symbol number
+     - ``fft_symbol`` carries three frame bits; the pattern is a period
+       and offset in slots plus symbols
+     - bench run ``pilot_period``
+   * - R11
+     - medium
+     - an eight-entry output queue never clears a 12-cycle hold round trip
+     - sixteen-entry queues
+     - bench runs ``stalls`` and ``hold``
+   * - R12
+     - low
+     - the partition area counted bare SRAMs where halos belong
+     - outline set at RTL freeze from measured cell area
+     - floorplan check script on the placed partition
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - S1
+     - high
+     - pilots in symbols 4 and 8 of one slot in every 20 give pair spacings
+       of 4 and 276 symbols; at 100 Hz the phase steps read +5.1 and -5.1
+       degrees and the loop settles at 0 Hz
+     - each Doppler sum carries its pair spacing in symbols, the phase is
+       scaled by it, and pairs beyond ``max_spacing`` only refresh the store
+     - bench run ``doppler_spacing``
+   * - S2
+     - medium
+     - a core reset that reaches two partitions a cycle later leaves the
+       antennas one symbol apart
+     - every top-to-partition signal, the reset included, passes the same
+       two channel registers; differing symbols or counts set
+       ``STATUS.misaligned``
+     - equal depth by construction; no resynchronization is built, so an
+       FFT that sends different symbols on different antennas is only
+       reported
+   * - S3
+     - medium
+     - after a long stall a window offset is applied to a symbol that the
+       FFT had already cut with the old window
+     - the FFT returns a count of applied offsets with each symbol, and the
+       block moves bins and delays only where the count changes
+     - bench run ``window_move`` (the FFT applies the offset two symbols
+       late)
+   * - S4
+     - medium
+     - a hold raised below 12 free entries lets the twelfth word in flight
+       overflow the queue
+     - hold at 12 or fewer free entries, round trip counted in the
+       specification, assertion on a write into a full queue
+     - bench run ``hold``
+   * - S5
+     - high
+     - a Gold sequence indexed in arrival order descrambles every pilot
+       wrongly
+     - the index counts upward in frequency from the band edge; the
+       generator is started at the burst's first pilot and again at bin
+       2048
+     - every bench run (the model indexes by frequency)
+   * - S6
+     - medium
+     - at power-up nothing gives the core's configuration a value
+     - the core copy is reset only while the core reset and the
+       synchronized fabric reset are both low
+     - bench run ``powerup``

@@ -1,0 +1,37 @@
+# Chaconne-RTA top level
+include = "signoff/rta_top.limits.toml"
+design = "designs/rta_top.json"
+patience = 3
+
+[files]
+synth = "build/rta_top/1_synth.v"
+def = "build/rta_top/6_final.def"
+gds = "build/rta_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rta_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rta_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rta_top/capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "rta_antenna"
+lef = "build/rta_antenna/abstract/rta_antenna.lef"
+gds = "build/rta_antenna/6_final.gds"
+lib = { slow = "build/rta_antenna/abstract/rta_antenna_SS.lib", fast = "build/rta_antenna/abstract/rta_antenna_FF.lib", typical = "build/rta_antenna/abstract/rta_antenna_TT.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
