@@ -253,7 +253,8 @@ between symbols takes effect from the next symbol.
    * - 0x020
      - ``SYMBOLS``
      - RO
-     - 15:0 symbols accepted, 31:16 window offsets issued (snapshot)
+     - 15:0 symbols accepted, 31:16 window offsets issued (snapshot);
+       both counts are cleared by the core reset
    * - 0x100 + 0x20·t
      - ``TRP_CONTROL``
      - C

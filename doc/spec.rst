@@ -179,9 +179,12 @@ stored value e of the same m, and the estimator accumulates
     D += ((er·dr + ei·di) >>> 16) + j·((er·di - ei·dr) >>> 16)
 
 in 32-bit parts, then writes d in place of e. Stored pilots outside this
-symbol's band are kept. ``doppler_valid`` is set for the TRP when the store
-was valid at the start of the symbol and the symbol did not move the
-window; ``doppler_spacing`` is (a_now - a_stored) mod 2,240. After the
+symbol's band are kept. A symbol that moves the window marks every TRP's
+pilot store empty at its first beat, whether or not the TRP has pilots in
+it, so a pair that spans a move is never used; the moved symbol's own
+pilots are stored and pair with later ones. ``doppler_valid`` is set for the
+TRP when the store was valid at the start of the symbol, after that rule;
+``doppler_spacing`` is (a_now - a_stored) mod 2,240. After the
 symbol the store holds this symbol's pilots and index, and is valid.
 
 Symbol buffer and derotators
@@ -239,6 +242,9 @@ The block issues delta on ``window_offset`` when ``window_enable`` and
 ``track_enable`` are set, no offset is outstanding, at least one enabled TRP
 had pilots in the symbol, and ``|delta| >= max(threshold, 1)``. The offset
 is then outstanding (``config_window_pending``, ``config_window_shift``).
+A moved symbol clears the outstanding offset before the rule runs for it,
+so the same symbol may issue the next offset. ``spread`` keeps the result
+of the last symbol for which the rule ran.
 
 Window offset
 -------------
@@ -257,7 +263,8 @@ Loop filters
 Each TRP has a delay loop (tau256, integrator Itau, both 24-bit signed) and
 a Doppler loop (phase phi, 32-bit unsigned; step nu and integrator Inu,
 32-bit signed). An apply with ``preset`` loads tau256 = 16·``delay`` and
-zeros the rest. After every symbol, in this order:
+zeros the rest. At power-up, with both resets low, every loop state is
+zero. After every symbol, in this order:
 
 1. If the symbol moved the window, tau256 -= 256·delta.
 2. phi += nu (mod 2^32).
@@ -343,3 +350,199 @@ phase. In ``test_mode`` each ``rta_sram`` holds its macro's enable low and
 its read-data register takes the write data, so no unknown value reaches a
 scan flop in capture. ``scan_en`` changes only in a tester cycle with no
 scan clock pulse, and the tester leaves one such cycle after each change.
+
+Size
+----
+
+The first synthesis at four TRPs gave 126,103 cells for one partition
+(about 28,400 cells a TRP: correlator 16,600, Doppler estimator 5,400,
+derotator 5,100, Gold generator 1,400), against the planned 68,000. The
+sizing parameter was then set to two TRPs, which comes nearest the plan:
+62,426 cells for the partition and 52,215 for the top's own logic, with its
+sixteen ramp SRAMs and the partitions as black boxes. These counts are from
+the synthesis runs of the commit that set ``NUM_TRP``; the run records in
+``runs/`` carry the later ones.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - clocks
+   * - ``clk``
+     - ``clk``
+     - 678.168 ps
+     - every datapath and control register, from the sample-clock PLL
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns
+     - the AHB-Lite slave and the register file
+   * - ``scan_clk_0`` to ``scan_clk_3``
+     - ports of those names
+     - 5 ns, rising at 0, 1.25, 2.5 and 3.75 ns
+     - in shift and capture, phase i clocks partition i, and phase 0 also
+       clocks every register of the top
+
+Six ``rta_clock_mux`` instances stand together at the die centre: one per
+partition clock, one for the top's ``clk`` registers and one for its
+``hclk`` registers. Each selects its scan phase when ``test_mode`` is 1.
+The partition has one clock port, ``clk``, which its constraints call
+``clk`` in func and ``scan_clk`` in shift and capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - func
+     - shift
+     - capture
+   * - ``test_mode``
+     - 0 by case analysis
+     - 1 by case analysis
+     - 1 by case analysis
+   * - ``scan_en``
+     - 0 by case analysis
+     - 1 by case analysis
+     - free, with a multicycle of two from its port
+   * - clocks
+     - ``clk``, ``hclk``
+     - four scan phases
+     - four scan phases, one capture pulse per phase in phase order
+
+``scan_en`` changes only in a tester cycle with no scan clock pulse, and
+the shift-phase plan leaves one such cycle after each change, so its
+capture-mode paths have two tester cycles; no phase is 2 ns after another.
+
+The only crossings are in ``rta_ahb_regs``: the configuration request and
+acknowledge, the held configuration copy, the snapshot request and
+acknowledge, the held status copy, and the synchronized fabric reset used
+for the power-up load. Each is bounded by ``set_max_delay`` with the clock
+latencies ignored, at most 1.35 ns, two core cycles.
+
+Port budgets
+------------
+
+The top's budgets are the specification's. The partition's are derived
+here. Its west and east edges are the die's, so ``fft_*`` and
+``aligned_*`` keep the top's 250 ps and 270 ps. Every other partition port
+meets one of the top's channel registers. On the top's side of such a path
+at SS, clock to output is about 70 ps, a BUFx4 repeater about 35 ps, 100 um
+of M7 about 10 ps, the spread of the top's channel registers about the mean
+arrival up to 30 ps, and the 5% derate the rest: about 150 ps. The
+partition therefore gives the outside 200 ps each way on those ports. Every
+partition input is registered at the edge and every output comes from a
+register, so the 418 ps that remain on the partition's side leave well over
+the 100 ps that its port buffer and register need. In shift and capture
+every port is a tester pin at 2 ns.
+
+Window loop budget
+------------------
+
+Cycle 0 is the edge at which the symbol's last tracking pilot enters the
+partition's input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pilot select
+     - 1
+   * - twiddle multiply
+     - 3
+   * - last pilot's eight bins on two lanes
+     - 4
+   * - bin power, overlapped with the bins as they close
+     - 2
+   * - partition output register
+     - 1
+   * - top channel registers
+     - 2
+   * - antenna combining
+     - 2
+   * - main-path search over eight bins
+     - 3
+   * - joint window choice
+     - 2
+   * - output register on the west edge
+     - 1
+   * - total
+     - 21, against 24
+
+The testbench prints the largest latency that it sees as
+``FIGURE window_latency_cycles``.
+
+Floorplan
+---------
+
+The die is tall, about 320 um wide and 640 um high, so that the long west
+and east edges take the FFT inputs and the output streams. Partitions are
+slabs that span the width, so each antenna's data runs west to east
+through its own partition. Top signals cross partitions only on M7, which
+is vertical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, north to south
+     - height (um)
+     - contents
+   * - north edge
+     - 4
+     - AHB-Lite, ``hclk`` and scan pins
+   * - ``u_antenna0`` (R0)
+     - 90
+     -
+   * - channel
+     - 12
+     - channel registers and repeaters for ``u_antenna0``
+   * - ``u_antenna1`` (R0)
+     - 90
+     -
+   * - centre slab
+     - 200
+     - sixteen ramp SRAMs in two rows of eight, paired so that their pin
+       sides face a shared logic channel, every top unit east of them, the
+       clock muxes and the scan-enable tree root
+   * - ``u_antenna2`` (MX)
+     - 90
+     -
+   * - channel
+     - 12
+     - channel registers and repeaters for ``u_antenna3``
+   * - ``u_antenna3`` (MX)
+     - 90
+     -
+   * - south strip
+     - 52
+     - PLL keep-out of 50 by 50 um in the south-east corner, ``clk`` and
+       ``rst_n`` pins west of it, the clock root
+
+The partition is one slab of 90.18 um (334 rows) whose width follows from
+its cell area at 62% utilization. Its eight SRAMs stand in columns as two
+groups of four with their pin sides facing logic: the Doppler SRAMs west of
+centre near pilot extraction, and the symbol-buffer SRAMs east of centre
+near the derotators. ``fft_*`` pins are on its west edge and ``aligned_*``
+on its east edge, on M4. Every other pin is on its south edge, on M3,
+which faces the die centre at ``u_antenna0`` and ``u_antenna1`` and, after
+mirroring, at ``u_antenna2`` and ``u_antenna3``. The partition routes on M1
+to M6 with its supply pins on M6. The top routes signals on M1 to M7, and
+M8 and M9 carry only its power mesh, joined to the partitions by M7 stubs.
+The PLL keep-out has no cells, no signal routing on M1 to M7 and no power
+grid. VDD and VSS bumps alternate on a 50 um grid that starts 25 um from
+the die's south-west corner, with none over the PLL.
+
+Power and IR budget
+-------------------
+
+The static IR limit is 3% per rail at 1.25 times each mode's peak, which is
+2.4% at the peak. It is shared as 1.8% for the top (bumps to partition
+supply pins) and 0.6% for the partition (its pins to its cells). The
+functional peak is the phase of highest power among burst, ramp write and
+read-out with two TRPs on the full band, each SRAM counted at 3 mW when
+accessed every cycle and 0.3 mW when idle. The shift peak has half of every
+chain toggling at 200 MHz with every clock gate open.
