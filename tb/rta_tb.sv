@@ -1,0 +1,1150 @@
+// Chaconne-RTA top-level testbench
+`timescale 1ns/1ps
+
+module rta_tb;
+
+  import rta_pkg::*;
+  import rta_model_pkg::*;
+  import rta_stimulus_pkg::*;
+
+  localparam int RING = 4;
+  localparam int SYMBOL_SPACING = 8600;
+  localparam int RESET_SETTLE = 8;
+  localparam int LATENCY_LIMIT = 24;
+  localparam int HOLD_QUEUE = 4;
+  localparam int HOLD_CYCLES = 40;
+  localparam int STALLED_STREAM = NUM_TRP + 1;
+
+  // clocks and resets
+  real period_ns = 0.678168;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #1.25;
+      hclk = ~hclk;
+    end
+  end
+
+  // design ports
+  logic [NUM_ANT*32-1:0] fft_data = '0;
+  logic [NUM_ANT-1:0] fft_valid = '0;
+  logic [NUM_ANT-1:0] fft_ready;
+  logic [NUM_ANT-1:0] fft_first = '0;
+  logic [NUM_ANT*12-1:0] fft_symbol = '0;
+  logic [NUM_ANT*2-1:0] fft_window_count = '0;
+  logic [15:0] window_offset;
+  logic window_valid;
+  logic [NUM_STREAM*32-1:0] aligned_data;
+  logic [NUM_STREAM-1:0] aligned_valid;
+  logic [NUM_STREAM-1:0] aligned_last;
+  logic [NUM_STREAM-1:0] aligned_ready = '1;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'b010;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic [15:0] scan_out;
+
+  assign hready = hreadyout;
+
+  rta_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .fft_data         (fft_data),
+    .fft_valid        (fft_valid),
+    .fft_ready        (fft_ready),
+    .fft_first        (fft_first),
+    .fft_symbol       (fft_symbol),
+    .fft_window_count (fft_window_count),
+    .window_offset    (window_offset),
+    .window_valid     (window_valid),
+    .aligned_data     (aligned_data),
+    .aligned_valid    (aligned_valid),
+    .aligned_last     (aligned_last),
+    .aligned_ready    (aligned_ready),
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .hsel             (hsel),
+    .haddr            (haddr),
+    .htrans           (htrans),
+    .hwrite           (hwrite),
+    .hsize            (hsize),
+    .hwdata           (hwdata),
+    .hready           (hready),
+    .hrdata           (hrdata),
+    .hreadyout        (hreadyout),
+    .hresp            (hresp),
+    .scan_in          (16'h0000),
+    .scan_out         (scan_out),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_clk_0       (1'b0),
+    .scan_clk_1       (1'b0),
+    .scan_clk_2       (1'b0),
+    .scan_clk_3       (1'b0)
+  );
+
+  // run state
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  longint watchdog_cycles = 120000;
+  rta_model model;
+  rta_random random;
+  rta_random ready_random;
+  rta_channel channel;
+  register_image_t shadow;
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function void fail(string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR [%0d] %s", cycle, message);
+    end
+  endfunction
+
+  function void note(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // FFT side
+
+  bit [31:0] burst [NUM_ANT][NUM_BINS_FFT];
+  bit burst_open = 0;
+  int beat [NUM_ANT];
+  longint accept_cycle [NUM_ANT][NUM_BINS_FFT];
+  bit [11:0] burst_symbol;
+  bit [1:0] fft_count = 0;
+  logic [NUM_ANT-1:0] ready_seen = '0;
+  int fft_gap_percent = 0;
+  int fft_lateness = 0;
+  int symbols_started = 0;
+  longint last_start_cycle = -SYMBOL_SPACING;
+  longint burst_done_cycle = 0;
+  longint burst_cycles_max = 0;
+  int pending_offset [$];
+  int pending_due [$];
+
+  // symbol expectations, by processing order
+  bit [31:0] ring [RING][NUM_STREAM][NUM_BINS_FFT];
+  longint readout_first [RING];
+  longint readout_last [RING];
+  int readout_streams [RING];
+  int processed = 0;
+
+  // window pulses
+  int expected_offset [$];
+  longint expected_pilot_cycle [$];
+  int observed_offset [$];
+  longint observed_cycle [$];
+  longint window_latency_max = 0;
+  int windows_seen = 0;
+
+  // reset windows
+  bit core_in_reset = 0;
+  longint core_reset_cycle = 0;
+  bit clk_outputs_judged = 0;
+  bit hclk_outputs_judged = 0;
+
+  // Hand a finished symbol to the model and keep what it expects.
+  function void complete_symbol();
+    int slot;
+    longint first;
+    longint last;
+    longint pilot_cycle;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      model.beats[a] = burst[a];
+      model.symbol_id[a] = burst_symbol;
+      model.window_count[a] = fft_count;
+    end
+    model.process_symbol();
+
+    // keep the expected words
+    if (processed - aligned_oldest() >= RING) begin
+      fail("more symbols in flight than the bench holds");
+    end
+    slot = processed % RING;
+    ring[slot] = model.expected;
+    readout_first[slot] = -1;
+    readout_last[slot] = -1;
+    readout_streams[slot] = 0;
+    processed++;
+
+    // measure the burst
+    first = accept_cycle[0][0];
+    last = accept_cycle[0][NUM_BINS_FFT-1];
+    for (int a = 1; a < NUM_ANT; a++) begin
+      if (accept_cycle[a][0] < first) begin
+        first = accept_cycle[a][0];
+      end
+      if (accept_cycle[a][NUM_BINS_FFT-1] > last) begin
+        last = accept_cycle[a][NUM_BINS_FFT-1];
+      end
+    end
+    if (last - first + 1 > burst_cycles_max) begin
+      burst_cycles_max = last - first + 1;
+    end
+
+    // expect a window pulse
+    if (model.offset_issued) begin
+      pilot_cycle = 0;
+      for (int a = 0; a < NUM_ANT; a++) begin
+        if (accept_cycle[a][model.last_pilot_bin] > pilot_cycle) begin
+          pilot_cycle = accept_cycle[a][model.last_pilot_bin];
+        end
+      end
+      expected_offset.push_back(model.offset_value);
+      expected_pilot_cycle.push_back(pilot_cycle);
+    end
+
+    note($sformatf("symbol %0d (frame %0d, symbol %0d) accepted in %0d cycles%s", processed - 1,
+                   burst_symbol[11:9], burst_symbol[8:0], last - first + 1,
+                   model.offset_issued ? $sformatf(", offset %0d due", model.offset_value) : ""));
+    burst_open = 0;
+    burst_done_cycle = cycle;
+  endfunction
+
+  // Take the beats moved at the last rising edge and present the next ones.
+  function void fft_step();
+    bit moved [NUM_ANT];
+    bit done;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      moved[a] = fft_valid[a] && ready_seen[a];
+      if (ready_seen[a] && core_in_reset && cycle > core_reset_cycle + RESET_SETTLE) begin
+        fail($sformatf("fft_ready[%0d] high during the core reset", a));
+      end
+      if (moved[a]) begin
+        accept_cycle[a][beat[a]] = cycle;
+        beat[a]++;
+      end
+    end
+    if (burst_open) begin
+      done = 1;
+      for (int a = 0; a < NUM_ANT; a++) begin
+        done &= beat[a] == NUM_BINS_FFT;
+      end
+      if (done) begin
+        complete_symbol();
+      end
+    end
+    for (int a = 0; a < NUM_ANT; a++) begin
+      if (!fft_valid[a] || moved[a]) begin
+        if (burst_open && beat[a] < NUM_BINS_FFT && !(beat[a] > 0 && ready_random.percent(fft_gap_percent))) begin
+          fft_valid[a] = 1'b1;
+          fft_data[32*a +: 32] = burst[a][beat[a]];
+          fft_first[a] = beat[a] == 0;
+        end else begin
+          fft_valid[a] = 1'b0;
+          fft_data[32*a +: 32] = 32'h0;
+          fft_first[a] = 1'b0;
+        end
+        fft_symbol[12*a +: 12] = burst_symbol;
+        fft_window_count[2*a +: 2] = fft_count;
+      end
+      ready_seen[a] = fft_ready[a];
+    end
+  endfunction
+
+  // channel-estimation side
+
+  int read_symbol [NUM_STREAM];
+  int read_bin [NUM_STREAM];
+  longint taken [NUM_STREAM];
+  logic [NUM_STREAM-1:0] valid_seen = '0;
+  logic [NUM_STREAM-1:0] last_seen = '0;
+  bit [31:0] data_seen [NUM_STREAM];
+  int readout_begun = 0;
+  longint readout_cycles_max = 0;
+  bit [31:0] last_words [NUM_STREAM][NUM_BINS_FFT];
+
+  // ready policies
+  int ready_percent [NUM_STREAM];
+  bit ready_held_low [NUM_STREAM];
+  bit hold_pattern = 0;
+  int hold_state = 0;
+  int hold_count = 0;
+  int hold_stops = 0;
+
+  function int aligned_oldest();
+    int oldest;
+    oldest = processed;
+    for (int s = 0; s < NUM_STREAM; s++) begin
+      if (read_symbol[s] < oldest) begin
+        oldest = read_symbol[s];
+      end
+    end
+    return oldest;
+  endfunction
+
+  function bit aligned_drained();
+    return aligned_oldest() == processed;
+  endfunction
+
+  // Compare one accepted word with the model.
+  function void aligned_take(int s, bit [31:0] word, bit last);
+    int slot;
+    bit [31:0] want;
+    if (read_symbol[s] >= processed) begin
+      fail($sformatf("stream %0d: word %08h with no symbol outstanding", s, word));
+      return;
+    end
+    slot = read_symbol[s] % RING;
+    want = ring[slot][s][read_bin[s]];
+    if (word !== want) begin
+      fail($sformatf("stream %0d symbol %0d bin %0d: expected %08h, got %08h", s, read_symbol[s], read_bin[s], want, word));
+    end
+    if (last !== (read_bin[s] == NUM_BINS_FFT - 1)) begin
+      fail($sformatf("stream %0d symbol %0d bin %0d: aligned_last is %b", s, read_symbol[s], read_bin[s], last));
+    end
+    last_words[s][read_bin[s]] = word;
+    taken[s]++;
+    if (read_bin[s] == 0) begin
+      if (readout_first[slot] < 0 || cycle < readout_first[slot]) begin
+        readout_first[slot] = cycle;
+      end
+      if (read_symbol[s] + 1 > readout_begun) begin
+        readout_begun = read_symbol[s] + 1;
+        note($sformatf("read-out of symbol %0d begins", read_symbol[s]));
+      end
+    end
+    if (read_bin[s] == NUM_BINS_FFT - 1) begin
+      if (cycle > readout_last[slot]) begin
+        readout_last[slot] = cycle;
+      end
+      read_bin[s] = 0;
+      read_symbol[s]++;
+      readout_streams[slot]++;
+      if (readout_streams[slot] == NUM_STREAM && readout_last[slot] - readout_first[slot] + 1 > readout_cycles_max) begin
+        readout_cycles_max = readout_last[slot] - readout_first[slot] + 1;
+      end
+    end else begin
+      read_bin[s]++;
+    end
+  endfunction
+
+  // Stop stream 0 once its queue holds a few words, then keep it stopped.
+  function bit hold_ready();
+    case (hold_state)
+      0: begin
+        hold_count++;
+        if (hold_count > 60 + ready_random.below(120)) begin
+          hold_state = 1;
+          hold_count = 0;
+        end
+        return 1;
+      end
+      1: begin
+        hold_count++;
+        if (taken[1] - taken[0] >= HOLD_QUEUE || hold_count > 200) begin
+          hold_state = 2;
+          hold_count = 0;
+          hold_stops++;
+        end
+        return 0;
+      end
+      default: begin
+        hold_count++;
+        if (hold_count >= HOLD_CYCLES) begin
+          hold_state = 0;
+          hold_count = 0;
+        end
+        return 0;
+      end
+    endcase
+  endfunction
+
+  function void aligned_step();
+    bit [31:0] word;
+    for (int s = 0; s < NUM_STREAM; s++) begin
+      word = aligned_data[32*s +: 32];
+      if (valid_seen[s] && aligned_ready[s]) begin
+        aligned_take(s, data_seen[s], last_seen[s]);
+      end else if (valid_seen[s] && !core_in_reset) begin
+        if (aligned_valid[s] !== 1'b1 || word !== data_seen[s]) begin
+          fail($sformatf("stream %0d dropped or changed a word while stalled", s));
+        end
+      end
+      if (aligned_valid[s] === 1'b1 && core_in_reset && cycle > core_reset_cycle + RESET_SETTLE) begin
+        fail($sformatf("aligned_valid[%0d] high during the core reset", s));
+      end
+      if (aligned_valid[s] === 1'b1 && $isunknown(word)) begin
+        fail($sformatf("stream %0d: unknown aligned_data", s));
+      end
+      valid_seen[s] = aligned_valid[s] === 1'b1;
+      last_seen[s] = aligned_last[s];
+      data_seen[s] = word;
+      if (s == 0 && hold_pattern) begin
+        aligned_ready[s] = hold_ready();
+      end else begin
+        aligned_ready[s] = !ready_held_low[s] && ready_random.percent(ready_percent[s]);
+      end
+    end
+  endfunction
+
+  // window offsets
+
+  function void match_windows();
+    longint latency;
+    while (expected_offset.size() > 0 && observed_offset.size() > 0) begin
+      latency = observed_cycle[0] - expected_pilot_cycle[0];
+      if (observed_offset[0] != expected_offset[0]) begin
+        fail($sformatf("window_offset %0d, expected %0d", observed_offset[0], expected_offset[0]));
+      end
+      if (latency < 1 || latency > LATENCY_LIMIT) begin
+        fail($sformatf("window_valid %0d cycles after the last tracking pilot", latency));
+      end
+      if (latency > window_latency_max) begin
+        window_latency_max = latency;
+      end
+      note($sformatf("window offset %0d seen %0d cycles after the last tracking pilot", observed_offset[0], latency));
+      void'(expected_offset.pop_front());
+      void'(expected_pilot_cycle.pop_front());
+      void'(observed_offset.pop_front());
+      void'(observed_cycle.pop_front());
+    end
+  endfunction
+
+  function void window_step();
+    if (window_valid === 1'b1) begin
+      if (core_in_reset && cycle > core_reset_cycle + RESET_SETTLE) begin
+        fail("window_valid high during the core reset");
+      end
+      observed_offset.push_back(int'($signed(window_offset)));
+      observed_cycle.push_back(cycle + 1);
+      pending_offset.push_back(int'($signed(window_offset)));
+      pending_due.push_back(symbols_started + fft_lateness);
+      windows_seen++;
+    end
+    match_windows();
+  endfunction
+
+  // Check that every window pulse so far was expected and came.
+  function void windows_settled();
+    if (observed_offset.size() > 0) begin
+      fail($sformatf("window pulse with offset %0d that the model did not ask for", observed_offset[0]));
+      observed_offset.delete();
+      observed_cycle.delete();
+    end
+    if (expected_offset.size() > 0) begin
+      fail($sformatf("missing window pulse with offset %0d", expected_offset[0]));
+      expected_offset.delete();
+      expected_pilot_cycle.delete();
+    end
+  endfunction
+
+  // every falling edge
+
+  bit clk_outputs_unknown = 0;
+
+  // Report each stretch of cycles in which a control output is unknown.
+  function void check_clk_unknowns();
+    bit unknown;
+    unknown = $isunknown(fft_ready) || $isunknown(aligned_valid) || $isunknown(aligned_last) || $isunknown(window_valid);
+    if (unknown && !clk_outputs_unknown) begin
+      fail($sformatf("unknown control output: fft_ready %b aligned_valid %b aligned_last %b window_valid %b",
+                     fft_ready, aligned_valid, aligned_last, window_valid));
+    end
+    if (!unknown && clk_outputs_unknown) begin
+      note("control outputs known again");
+    end
+    clk_outputs_unknown = unknown;
+    if (window_valid === 1'b1 && $isunknown(window_offset)) begin
+      fail("unknown window_offset");
+    end
+  endfunction
+
+  // Drive and sample on the falling edge, so the bench never races the clock muxes in the design.
+  always @(negedge clk) begin
+    if (model != null) begin
+      fft_step();
+
+      // judge no output before the power-up reset has acted
+      if (clk_outputs_judged) begin
+        check_clk_unknowns();
+        aligned_step();
+        window_step();
+      end
+      if (cycle > watchdog_cycles) begin
+        $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
+        $fatal(1, "watchdog");
+      end
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (hclk_outputs_judged && ($isunknown(hreadyout) || $isunknown(hresp))) begin
+      fail($sformatf("unknown AHB output: hreadyout %b hresp %b", hreadyout, hresp));
+    end
+    if (hclk_outputs_judged && hreadyout === 1'b1 && hresp !== 1'b0) begin
+      fail("hresp is not OKAY");
+    end
+  end
+
+  // AHB-Lite master
+
+  task automatic ahb_wait_ready();
+    int count;
+    count = 0;
+    while (hreadyout !== 1'b1) begin
+      @(negedge hclk);
+      count++;
+      if (count > 20000) begin
+        fail("hreadyout stuck low");
+        return;
+      end
+    end
+  endtask
+
+  task automatic ahb_address(int address, bit write);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr = 12'(address);
+  endtask
+
+  task automatic ahb_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+  endtask
+
+  function void shadow_write(int address, bit [31:0] data);
+    if (is_configuration(address)) begin
+      shadow[address >> 2] = data & register_mask(address);
+    end
+  endfunction
+
+  task automatic ahb_write(int address, bit [31:0] data);
+    @(negedge hclk);
+    ahb_address(address, 1'b1);
+    ahb_wait_ready();
+    @(negedge hclk);
+    ahb_idle();
+    hwdata = data;
+    ahb_wait_ready();
+    shadow_write(address, data);
+  endtask
+
+  task automatic ahb_read(int address, output bit [31:0] data);
+    @(negedge hclk);
+    ahb_address(address, 1'b0);
+    ahb_wait_ready();
+    @(negedge hclk);
+    ahb_idle();
+    ahb_wait_ready();
+    data = hrdata;
+    if ($isunknown(hrdata)) begin
+      fail($sformatf("unknown hrdata at %03h", address));
+    end
+  endtask
+
+  // Write, then read the same register in the next transfer.
+  task automatic ahb_write_read(int address, bit [31:0] data, output bit [31:0] read_data);
+    ahb_address(address, 1'b1);
+    ahb_wait_ready();
+    @(negedge hclk);
+    ahb_address(address, 1'b0);
+    hwdata = data;
+    ahb_wait_ready();
+    shadow_write(address, data);
+    @(negedge hclk);
+    ahb_idle();
+    ahb_wait_ready();
+    read_data = hrdata;
+  endtask
+
+  task automatic check_register(int address, bit [31:0] want, string what);
+    bit [31:0] data;
+    ahb_read(address, data);
+    if (data !== want) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, want));
+    end
+  endtask
+
+  task automatic wait_status_clear(int bit_index);
+    bit [31:0] status;
+    for (int i = 0; i < 1000; i++) begin
+      ahb_read(ADDRESS_STATUS, status);
+      if (!status[bit_index]) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS bit %0d never cleared", bit_index));
+  endtask
+
+  task automatic send_apply();
+    ahb_write(ADDRESS_APPLY, 32'h1);
+    model.apply(shadow);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      shadow[register_address(t, TRP_CONTROL) >> 2][3] = 1'b0;
+    end
+  endtask
+
+  task automatic apply_configuration();
+    send_apply();
+    wait_status_clear(0);
+  endtask
+
+  // Write a configuration register right behind an apply, which must hold it until the acknowledge.
+  task automatic apply_with_held_write(int address);
+    bit [31:0] status;
+    send_apply();
+    ahb_write(address, shadow[address >> 2]);
+    ahb_read(ADDRESS_STATUS, status);
+    if (status[0]) begin
+      fail("a configuration write went through while the apply was pending");
+    end
+  endtask
+
+  // Take a snapshot and compare every status register with the model.
+  task automatic snapshot(string label);
+    bit [31:0] data;
+    int address;
+    ahb_write(ADDRESS_SNAPSHOT, 32'h1);
+    wait_status_clear(1);
+    check_register(ADDRESS_SYMBOLS, model.status_value(ADDRESS_SYMBOLS), label);
+    ahb_read(ADDRESS_STATUS, data);
+    if ((data & 32'h1C) != model.status_value(ADDRESS_STATUS)) begin
+      fail($sformatf("%s: STATUS reads %08h, model has %08h", label, data, model.status_value(ADDRESS_STATUS)));
+    end
+    for (int t = 0; t < NUM_TRP; t++) begin
+      for (int offset = TRP_DELAY; offset <= TRP_PATH; offset += 4) begin
+        address = register_address(t, offset);
+        check_register(address, model.status_value(address), label);
+      end
+    end
+    note($sformatf("snapshot %s: symbols %0d, offsets %0d, TRP 0 delay %0d/16, step %0d, bin %0d",
+                   label, model.symbols, model.offsets, model.center_of(0),
+                   16'(model.nu[0] >>> 16), model.main_bin[0]));
+  endtask
+
+  // configuration
+
+  task automatic configure_core(bit track, bit window, int target_early, int threshold, int half_spacing,
+                                int kp_delay, int ki_delay, int kp_doppler, int ki_doppler);
+    ahb_write(ADDRESS_CONTROL, {30'd0, window, track});
+    ahb_write(ADDRESS_WINDOW, (32'd288 << 16) | (32'(threshold) << 8) | 32'(target_early));
+    ahb_write(ADDRESS_BINS, (32'd14 << 8) | 32'(half_spacing));
+    ahb_write(ADDRESS_GAINS, (32'(ki_doppler) << 12) | (32'(kp_doppler) << 8) | (32'(ki_delay) << 4) | 32'(kp_delay));
+  endtask
+
+  // Configure a TRP and have the channel send the same pilots.
+  task automatic configure_trp(int t, int period, int slot_offset, int symbol_mask, int nid, real preset_samples);
+    int preset;
+    preset = int'(preset_samples * 16.0);
+    ahb_write(register_address(t, TRP_CONTROL), 32'h1 | (32'(t) << 1) | 32'h8);
+    ahb_write(register_address(t, TRP_PATTERN), (32'(symbol_mask) << 10) | (32'(slot_offset) << 2) | 32'(period));
+    ahb_write(register_address(t, TRP_BAND), (32'(nid) << 20) | (32'd818 << 10));
+    ahb_write(register_address(t, TRP_PRESET), 32'(preset) & 32'hFFFF);
+    channel.sends[t] = 1;
+    channel.comb[t] = t;
+    channel.period[t] = period;
+    channel.slot_offset[t] = slot_offset;
+    channel.symbol_mask[t] = symbol_mask;
+    channel.nid[t] = nid;
+  endtask
+
+  task automatic set_path(int t, real amplitude, real delay, real phase, real doppler_hz);
+    channel.amplitude[t] = amplitude;
+    channel.delay[t] = delay;
+    channel.phase[t] = phase;
+    channel.doppler_hz[t] = doppler_hz;
+  endtask
+
+  // traffic
+
+  // Start bursts 8,600 cycles apart rather than the 52,608-cycle symbol period, to keep runs short.
+  // A symbol's read-out begins about 8,300 cycles after its first beat and the next burst may
+  // follow it through the symbol buffer, so this is the closest spacing that never stalls the FFT.
+  task automatic send_symbol(int frame, int symbol, bit at_once = 0);
+    while (burst_open || (!at_once && (cycle < last_start_cycle + SYMBOL_SPACING || cycle < burst_done_cycle + 200))) begin
+      @(negedge clk);
+    end
+    windows_settled();
+
+    // apply offsets that the FFT has taken on
+    while (pending_due.size() > 0 && pending_due[0] <= symbols_started) begin
+      fft_count++;
+      channel.window_position += pending_offset[0];
+      note($sformatf("FFT moves its window by %0d samples (count %0d)", pending_offset[0], fft_count));
+      void'(pending_offset.pop_front());
+      void'(pending_due.pop_front());
+    end
+
+    channel.make_symbol(frame, symbol, random);
+    burst = channel.beats;
+    burst_symbol = {3'(frame), 9'(symbol)};
+    for (int a = 0; a < NUM_ANT; a++) begin
+      beat[a] = 0;
+    end
+    burst_open = 1;
+    symbols_started++;
+    last_start_cycle = cycle;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_readout_begun();
+    while (readout_begun < processed || burst_open) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic drain();
+    while (burst_open || !aligned_drained()) begin
+      @(negedge clk);
+    end
+    wait_cycles(100);
+    windows_settled();
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(RESET_SETTLE + 4);
+    clk_outputs_judged = 1;
+    hclk_outputs_judged = 1;
+    wait_cycles(40);
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(20);
+    check_register(ADDRESS_ID, ID_VALUE, "power-up");
+    note("out of reset");
+  endtask
+
+  // Hold the core reset in mid-traffic, then send the next symbol and read a register at once.
+  task automatic core_reset(int length, int frame, int symbol, int address);
+    bit [31:0] data;
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_cycle = cycle;
+    burst_open = 0;
+    fft_valid = '0;
+    fft_first = '0;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      beat[a] = NUM_BINS_FFT;
+    end
+    note($sformatf("core reset for %0d cycles", length));
+    wait_cycles(length);
+    for (int s = 0; s < NUM_STREAM; s++) begin
+      read_symbol[s] = processed;
+      read_bin[s] = 0;
+    end
+    readout_begun = processed;
+    model.core_reset();
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    fork
+      send_symbol(frame, symbol, 1);
+      begin
+        ahb_read(address, data);
+        if (data !== shadow[address >> 2]) begin
+          fail($sformatf("register %03h reads %08h after the core reset, expected %08h", address, data, shadow[address >> 2]));
+        end
+      end
+    join
+  endtask
+
+  // tests
+
+  // Every TRP over the full band, every symbol of the slot carrying pilots.
+  task automatic test_workload();
+    real amplitude [4] = '{2300.0, 2000.0, 1900.0, 1800.0};
+    real delay [4] = '{13.3, 15.75, 19.1, 24.6};
+    real phase [4] = '{0.10, 0.55, 0.80, 0.30};
+    real doppler [4] = '{150.0, -80.0, 40.0, 220.0};
+    real preset [4] = '{13.0, 16.0, 19.0, 24.5};
+    int nid [4] = '{17, 301, 522, 1003};
+    configure_core(1, 1, 8, 2, 8, 1, 5, 2, 1);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, amplitude[t], delay[t], phase[t], doppler[t]);
+      configure_trp(t, 0, 0, 'h3FFC, nid[t], preset[t]);
+    end
+    apply_configuration();
+    for (int n = 2; n < 6; n++) begin
+      send_symbol(0, n);
+      if (n == 3) begin
+        wait_readout_begun();
+        snapshot("mid-run");
+      end
+    end
+    drain();
+    snapshot("end");
+    if (windows_seen == 0) begin
+      fail("the workload issued no window offset");
+    end
+    $display("FIGURE burst_cycles %0d", burst_cycles_max);
+    $display("FIGURE readout_cycles %0d", readout_cycles_max);
+    $display("FIGURE window_latency_cycles %0d", window_latency_max);
+  endtask
+
+  // Pilots in symbols 4, 6 and 8. The offset asked for after symbol 4 is still outstanding when
+  // the reset hits symbol 7, and the FFT only takes it on at symbol 8.
+  task automatic test_reset_core();
+    longint step_before;
+    configure_core(1, 1, 8, 2, 8, 1, 4, 3, 0);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 1900.0, 12.2 + 1.1 * t, 0.2 * t, 120.0 - 50.0 * t);
+      configure_trp(t, 0, 0, 'h0150, 40 + 9 * t, 12.0 + 1.0 * t);
+    end
+    apply_configuration();
+    fft_lateness = 2;
+    send_symbol(0, 4);
+    send_symbol(0, 6);
+    wait_readout_begun();
+    snapshot("before the reset");
+    step_before = model.nu[0];
+
+    // stop one stream so that the reset meets both a read-out and a burst
+    ready_held_low[3] = 1;
+    send_symbol(0, 7);
+    wait_cycles(2000);
+    core_reset(30, 0, 8, ADDRESS_GAINS);
+    ready_held_low[3] = 0;
+    drain();
+    snapshot("after the reset");
+    if (model.nu[0] != step_before) begin
+      fail("the Doppler loop moved on the first pilot symbol after the reset");
+    end
+  endtask
+
+  task automatic test_reset_fabric();
+    register_image_t defaults;
+    bit [31:0] data;
+    configure_core(1, 1, 8, 2, 8, 0, 4, 3, 0);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 1900.0, 9.0 + 2.3 * t, 0.15 * t, 30.0 * t);
+      configure_trp(t, 0, 0, 'h3FFC, 77 * t, 9.0 + 2.3 * t);
+    end
+    apply_configuration();
+    send_symbol(0, 2);
+    send_symbol(0, 3);
+    wait_cycles(1500);
+
+    // reset the fabric alone while the burst runs
+    note("fabric reset");
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    repeat (8) @(posedge hclk);
+    hresetn <= 1'b1;
+    @(negedge hclk);
+    ahb_write_read(register_address(NUM_TRP - 1, TRP_PRESET), 32'h0000_1234, data);
+    if (data !== 32'h0000_1234) begin
+      fail($sformatf("read-back after the fabric reset gives %08h", data));
+    end
+
+    // expect the defaults everywhere else
+    default_registers(defaults);
+    shadow = defaults;
+    shadow[register_address(NUM_TRP - 1, TRP_PRESET) >> 2] = 32'h0000_1234;
+    for (int address = ADDRESS_ID; address < register_address(NUM_TRP, 0); address += 4) begin
+      if (is_configuration(address) || address == ADDRESS_ID) begin
+        check_register(address, shadow[address >> 2], "after the fabric reset");
+      end
+    end
+    note("registers at their defaults");
+    drain();
+    snapshot("end");
+  endtask
+
+  task automatic test_stalls();
+    configure_core(1, 1, 8, 2, 8, 1, 4, 2, 2);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 1900.0, 10.0 + 0.7 * t, 0.25 * t, 50.0 * t);
+      configure_trp(t, 0, 0, 'h3FFC, 11 * t + 5, 10.0 + 0.7 * t);
+    end
+    apply_with_held_write(ADDRESS_WINDOW);
+    fft_gap_percent = 10;
+    for (int s = 0; s < NUM_STREAM; s++) begin
+      ready_percent[s] = 65 + 2 * s;
+    end
+    send_symbol(0, 4);
+    drain();
+    snapshot("end");
+  endtask
+
+  task automatic test_long_stall();
+    configure_core(1, 0, 8, 2, 8, 1, 4, 2, 2);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 1900.0, 6.0 + 1.5 * t, 0.3 * t, -40.0 * t);
+      configure_trp(t, 0, 0, 'h3FFC, 200 + t, 6.0 + 1.5 * t);
+    end
+    apply_configuration();
+    send_symbol(0, 2);
+    wait_readout_begun();
+    wait_cycles(100);
+    ready_held_low[STALLED_STREAM] = 1;
+    note($sformatf("stream %0d stopped", STALLED_STREAM));
+    send_symbol(0, 3);
+    wait_cycles(5000);
+    ready_held_low[STALLED_STREAM] = 0;
+    note($sformatf("stream %0d released with %0d beats of the burst accepted", STALLED_STREAM, beat[0]));
+    drain();
+    snapshot("end");
+  endtask
+
+  // Check that TRP 0's derotated pilots have no phase slope across the band.
+  task automatic check_flat_phase();
+    bit gold [2*PILOTS];
+    real z_re [PILOTS];
+    real z_im [PILOTS];
+    real x;
+    real y;
+    real sum_re;
+    real sum_im;
+    real slope;
+    real residual;
+    real mean_re;
+    real mean_im;
+    real deviation;
+    real worst;
+    int b;
+    int s;
+    gold_sequence(int'(burst_symbol[8:0]), channel.nid[0], gold);
+    for (int a = 0; a < NUM_ANT; a++) begin
+      s = a * NUM_TRP;
+      for (int m = 0; m < PILOTS; m++) begin
+        b = subcarrier_bin(pilot_subcarrier(channel.comb[0], m));
+        x = real'($signed(last_words[s][b][15:0]));
+        y = real'($signed(last_words[s][b][31:16]));
+        z_re[m] = (gold[2 * m] ? -1.0 : 1.0) * x + (gold[2 * m + 1] ? -1.0 : 1.0) * y;
+        z_im[m] = (gold[2 * m] ? -1.0 : 1.0) * y - (gold[2 * m + 1] ? -1.0 : 1.0) * x;
+      end
+      sum_re = 0.0;
+      sum_im = 0.0;
+      mean_re = 0.0;
+      mean_im = 0.0;
+      for (int m = 0; m < PILOTS - 1; m++) begin
+        sum_re += z_re[m] * z_re[m + 1] + z_im[m] * z_im[m + 1];
+        sum_im += z_re[m] * z_im[m + 1] - z_im[m] * z_re[m + 1];
+        mean_re += z_re[m];
+        mean_im += z_im[m];
+      end
+      slope = $atan2(sum_im, sum_re);
+      residual = -slope * NUM_BINS_FFT / (TWO_PI * 4.0);
+      worst = 0.0;
+      for (int m = 0; m < PILOTS - 1; m++) begin
+        deviation = $atan2(z_im[m] * mean_re - z_re[m] * mean_im, z_re[m] * mean_re + z_im[m] * mean_im);
+        if (deviation < 0.0) begin
+          deviation = -deviation;
+        end
+        if (deviation > worst) begin
+          worst = deviation;
+        end
+      end
+      note($sformatf("antenna %0d: residual delay %0.3f samples, widest phase step %0.3f rad", a, residual, worst));
+      if (residual > 0.2 || residual < -0.2 || worst > 0.5) begin
+        fail($sformatf("antenna %0d: derotated pilots are not flat in phase", a));
+      end
+    end
+  endtask
+
+  task automatic test_fractional();
+    configure_core(1, 0, 8, 2, 8, 0, 4, 3, 0);
+    set_path(0, 7000.0, 10.5, 0.37, 0.0);
+    configure_trp(0, 0, 0, 'h3FFC, 612, 8.0);
+    apply_configuration();
+    send_symbol(0, 2);
+    send_symbol(0, 3);
+    drain();
+    snapshot("end");
+    note($sformatf("TRP 0 delay settled at %0.3f samples", model.center_of(0) / 16.0));
+    check_flat_phase();
+  endtask
+
+  // Check a TRP's Doppler step in 1/65536 turn against the channel.
+  function void check_doppler(int t, real tolerance);
+    real want;
+    real got;
+    want = channel.doppler_hz[t] / SYMBOLS_PER_SECOND * 65536.0;
+    got = real'(model.nu[t]) / 65536.0;
+    note($sformatf("TRP %0d Doppler step %0.1f, channel %0.1f", t, got, want));
+    if (got > want + tolerance || got < want - tolerance) begin
+      fail($sformatf("TRP %0d Doppler step %0.1f is not near %0.1f", t, got, want));
+    end
+  endfunction
+
+  // Pilots in symbols 2, 3 and 5, and the FFT takes the move at symbol 4, between two of them.
+  // A Doppler gain shift of 15 makes the loop take each new estimate whole.
+  task automatic test_window_move();
+    real delay;
+    configure_core(1, 1, 8, 2, 8, 0, 4, 15, 0);
+    set_path(0, 7000.0, 22.25, 0.6, 300.0);
+    configure_trp(0, 0, 0, 'h002C, 93, 22.0);
+    apply_configuration();
+    fft_lateness = 1;
+    for (int n = 2; n < 6; n++) begin
+      send_symbol(0, n);
+    end
+    drain();
+    snapshot("end");
+    delay = model.center_of(0) / 16.0;
+    note($sformatf("TRP 0 delay %0.3f samples after a window move of %0d", delay, channel.window_position));
+    if (channel.window_position == 0) begin
+      fail("no window move took place");
+    end
+    if (delay > channel.delay[0] - channel.window_position + 0.5 || delay < channel.delay[0] - channel.window_position - 0.5) begin
+      fail("TRP 0 delay did not follow the window move");
+    end
+    check_doppler(0, 70.0);
+  endtask
+
+  // Pilots every 20 ms: symbols 4 and 8 of frame 1 carry data and must leave frame 0's estimates alone.
+  task automatic test_pilot_period();
+    bit [31:0] earlier [4];
+    configure_core(1, 1, 8, 2, 8, 0, 4, 3, 0);
+    set_path(0, 7000.0, 9.3, 0.2, 60.0);
+    configure_trp(0, 1, 0, 'h0110, 450, 9.0);
+    apply_configuration();
+    send_symbol(0, 4);
+    wait_readout_begun();
+    snapshot("frame 0");
+    for (int i = 0; i < 4; i++) begin
+      earlier[i] = model.status_value(register_address(0, TRP_DELAY + 4 * i));
+    end
+    send_symbol(1, 4);
+    send_symbol(1, 8);
+    drain();
+    snapshot("frame 1");
+
+    // compare all but the phase, which moves on by the Doppler step every symbol
+    for (int i = 0; i < 4; i++) begin
+      if (TRP_DELAY + 4 * i != TRP_PHASE && model.status_value(register_address(0, TRP_DELAY + 4 * i)) != earlier[i]) begin
+        fail("the odd frame moved the estimates");
+      end
+    end
+  endtask
+
+  // Pilots in symbols 4 and 8 of one slot in every 20: only the pair 4 symbols apart counts.
+  task automatic test_doppler_spacing();
+    configure_core(1, 0, 8, 2, 8, 0, 4, 15, 0);
+    set_path(0, 7000.0, 6.25, 0.45, 100.0);
+    configure_trp(0, 0, 0, 'h0110, 333, 6.0);
+    apply_configuration();
+    send_symbol(0, 4);
+    send_symbol(0, 8);
+    send_symbol(1, 4);
+    drain();
+    snapshot("end");
+    check_doppler(0, 0.12 * 100.0 / SYMBOLS_PER_SECOND * 65536.0);
+  endtask
+
+  task automatic test_hold();
+    configure_core(1, 0, 8, 2, 8, 1, 4, 2, 2);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 1900.0, 7.0 + 1.2 * t, 0.1 * t, 25.0 * t);
+      configure_trp(t, 0, 0, 'h0110, 3 * t, 7.0 + 1.2 * t);
+    end
+    apply_configuration();
+    hold_pattern = 1;
+    send_symbol(0, 4);
+    drain();
+    note($sformatf("stream 0 stopped %0d times", hold_stops));
+    snapshot("end");
+  endtask
+
+  task automatic test_powerup();
+    register_image_t defaults;
+    default_registers(defaults);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 1900.0, 5.0 + t, 0.2 * t, 0.0);
+    end
+    for (int address = ADDRESS_ID; address < register_address(NUM_TRP, 0); address += 4) begin
+      if (is_configuration(address)) begin
+        check_register(address, defaults[address >> 2], "power-up");
+      end
+    end
+    for (int address = register_address(NUM_TRP, 0); address < register_address(4, 0); address += 4) begin
+      check_register(address, 32'h0, "absent TRP");
+    end
+
+    // check the decoding without an apply
+    ahb_write(ADDRESS_ID, 32'h0);
+    check_register(ADDRESS_ID, ID_VALUE, "write to ID");
+    ahb_write('h0F0, 32'hFFFF_FFFF);
+    check_register('h0F0, 32'h0, "unmapped address");
+    hsize = 3'b000;
+    ahb_write(ADDRESS_WINDOW, 32'h0123_4567);
+    hsize = 3'b010;
+    check_register(ADDRESS_WINDOW, 32'h0123_4567 & register_mask(ADDRESS_WINDOW), "byte-sized write");
+    ahb_write(ADDRESS_WINDOW, defaults[ADDRESS_WINDOW >> 2]);
+    note("register decoding checked");
+    send_symbol(0, 4);
+    drain();
+    snapshot("end");
+    if (windows_seen != 0) begin
+      fail("a window offset was issued with the defaults");
+    end
+  endtask
+
+  // run
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed));
+    ready_random = new(longint'(seed) + 1000);
+    channel = new(random);
+    model = new();
+    default_registers(shadow);
+    for (int s = 0; s < NUM_STREAM; s++) begin
+      read_symbol[s] = 0;
+      read_bin[s] = 0;
+      taken[s] = 0;
+      ready_percent[s] = 100;
+      ready_held_low[s] = 0;
+      data_seen[s] = 0;
+    end
+    for (int a = 0; a < NUM_ANT; a++) begin
+      beat[a] = NUM_BINS_FFT;
+    end
+    note($sformatf("seed %0d, clk period %0.6f ns", seed, period_ns));
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "stalls": test_stalls();
+      "long_stall": test_long_stall();
+      "fractional": test_fractional();
+      "window_move": test_window_move();
+      "pilot_period": test_pilot_period();
+      "doppler_spacing": test_doppler_spacing();
+      "hold": test_hold();
+      "powerup": test_powerup();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    if (errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
