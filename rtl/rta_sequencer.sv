@@ -1,0 +1,186 @@
+// Symbol sequencer
+module rta_sequencer
+  import rta_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // antenna 0 at the top port
+  input  logic                  fft_valid,
+  input  logic                  fft_ready,
+  input  logic                  fft_first,
+  input  logic [NUM_TRP*16-1:0] port_center,
+  output logic [NUM_TRP*16-1:0] symbol_center,
+
+  // partitions after the channel registers
+  input  logic [NUM_ANT-1:0]    burst_done,
+  input  logic [NUM_ANT-1:0]    readout_hold,
+
+  // loop update of a symbol finished
+  input  logic                  loop_done,
+
+  // ramp writer
+  output logic                  ramp_start,
+  input  logic                  ramp_written,
+
+  // ramp store
+  output logic                  read_advance,
+  input  logic                  readout_done,
+
+  // snapshot counters
+  input  logic                  window_valid,
+  output logic [15:0]           symbols_accepted,
+  output logic [15:0]           offsets_issued
+);
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_WRITE,
+    STATE_READ,
+    STATE_DRAIN
+  } state_t;
+
+  state_t                state;
+  logic                  beat;
+  logic                  first;
+  logic [NUM_TRP*16-1:0] center;
+  logic                  symbol_open;
+  logic                  symbol_begin;
+  logic [11:0]           beat_count;
+  logic [1:0]            burst_count [NUM_ANT];
+  logic [1:0]            symbols_waiting;
+  logic [1:0]            loops_waiting;
+  logic                  symbol_complete;
+  logic                  start_write;
+  logic                  hold_seen;
+  logic [11:0]           read_count;
+
+  // Register antenna 0's handshake and the centre beside it first, because
+  // the port sits on the west edge, far from the centre slab.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat <= 1'b0;
+    end else begin
+      beat <= fft_valid && fft_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first  <= fft_first;
+    center <= port_center;
+  end
+
+  // follow antenna 0's symbol as the partition does
+  assign symbol_begin = beat && first && !symbol_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_open <= 1'b0;
+      beat_count  <= '0;
+    end else if (symbol_begin) begin
+      symbol_open <= 1'b1;
+      beat_count  <= 12'd1;
+    end else if (beat && symbol_open) begin
+      beat_count <= beat_count + 12'd1;
+      if (beat_count == 12'(NUM_BINS_FFT - 1)) begin
+        symbol_open <= 1'b0;
+      end
+    end
+  end
+
+  // The partitions take their centres from the channel output in the cycle
+  // of the opening beat, so the copy for the window is taken there too.
+  always_ff @(posedge clk) begin
+    if (symbol_begin) begin
+      symbol_center <= center;
+    end
+  end
+
+  // detect a complete symbol
+  always_comb begin
+    symbol_complete = 1'b1;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      if (burst_count[a] <= symbols_waiting) begin
+        symbol_complete = 1'b0;
+      end
+    end
+  end
+
+  assign start_write = state == STATE_IDLE && symbols_waiting != '0 && loops_waiting != '0;
+
+  // queue symbol events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int a = 0; a < NUM_ANT; a++) begin
+        burst_count[a] <= '0;
+      end
+      symbols_waiting <= '0;
+      loops_waiting   <= '0;
+    end else begin
+      for (int a = 0; a < NUM_ANT; a++) begin
+        burst_count[a] <= burst_count[a] + 2'(burst_done[a]) - 2'(start_write);
+      end
+      symbols_waiting <= symbols_waiting + 2'(symbol_complete) - 2'(start_write);
+      loops_waiting   <= loops_waiting + 2'(loop_done) - 2'(start_write);
+    end
+  end
+
+  // register the hold
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_seen <= 1'b0;
+    end else begin
+      hold_seen <= |readout_hold;
+    end
+  end
+
+  assign read_advance = state == STATE_READ && !hold_seen;
+
+  // step the symbol timeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= STATE_IDLE;
+      ramp_start <= 1'b0;
+      read_count <= '0;
+    end else begin
+      ramp_start <= start_write;
+      if (read_advance) begin
+        read_count <= read_count + 12'd1;
+      end
+      case (state)
+        STATE_IDLE: begin
+          if (start_write) begin
+            state <= STATE_WRITE;
+          end
+        end
+        STATE_WRITE: begin
+          if (ramp_written) begin
+            state <= STATE_READ;
+          end
+        end
+        STATE_READ: begin
+          if (read_advance && read_count == 12'(NUM_BINS_FFT - 1)) begin
+            state <= STATE_DRAIN;
+          end
+        end
+        default: begin
+          if (readout_done) begin
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // count symbols and offsets
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbols_accepted <= '0;
+      offsets_issued   <= '0;
+    end else begin
+      symbols_accepted <= symbols_accepted + 16'(symbol_complete);
+      offsets_issued   <= offsets_issued + 16'(window_valid);
+    end
+  end
+
+endmodule
