@@ -4,6 +4,7 @@
   "rtl/rta_pkg.sv",
   "rtl/rta_antenna.sv",
   "rtl/rta_antenna_control.sv",
+  "rtl/rta_booth_encode.sv",
   "rtl/rta_correlator.sv",
   "rtl/rta_derotator.sv",
   "rtl/rta_doppler.sv",

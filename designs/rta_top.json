@@ -5,6 +5,7 @@
   "rtl/rta_ahb_regs.sv",
   "rtl/rta_antenna.sv",
   "rtl/rta_antenna_control.sv",
+  "rtl/rta_booth_encode.sv",
   "rtl/rta_channel.sv",
   "rtl/rta_channel_held.sv",
   "rtl/rta_clock_gate.sv",

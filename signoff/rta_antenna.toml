@@ -20,12 +20,58 @@ sdc = ["constraints/rta_antenna/shift.sdc"]
 name = "capture"
 sdc = ["constraints/rta_antenna/capture.sdc"]
 
+# Port budgets of the partition, derived in the specification (Port budgets)
+
+# FFT interface on the die's west edge
+[[timing.port]]
+name = ["fft_*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# channel-estimation streams on the die's east edge
+[[timing.port]]
+name = ["aligned_*"]
+modes = ["func"]
+input_ns = [0.0, 0.27]
+output_ns = [0.0, 0.27]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6.0
+
+# tester pins in shift and capture
+[[timing.port]]
+name = ["aligned_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ports that meet a channel register of the top
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low"

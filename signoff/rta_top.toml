@@ -31,7 +31,7 @@ gds = "build/rta_antenna/6_final.gds"
 lib = { slow = "build/rta_antenna/abstract/rta_antenna_SS.lib", fast = "build/rta_antenna/abstract/rta_antenna_FF.lib", typical = "build/rta_antenna/abstract/rta_antenna_TT.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low"

@@ -1,0 +1,67 @@
+# Layout session set-up
+
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set reports $results/reports
+file mkdir $reports
+source flow/common/kit.tcl
+source flow/$level/settings.tcl
+
+# read the views of one corner
+proc read_views {corner} {
+    global tech_lef cell_lefs macro_lef macro_lib extra_lefs extra_libs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs [list $macro_lef] $extra_lefs] {
+        read_lef $lef
+    }
+    foreach lib [concat [kit_libs $corner] [list $macro_lib] $extra_libs] {
+        read_liberty $lib
+    }
+}
+
+# start from the synthesized netlist
+proc load_netlist {} {
+    global results level
+    read_views SS
+    read_verilog $results/1_synth.v
+    link_design $level
+    load_constraints
+}
+
+# start from the database of an earlier stage
+proc load_stage {name} {
+    global results macro_lib extra_libs
+    read_db $results/$name.odb
+    foreach lib [concat [kit_libs SS] [list $macro_lib] $extra_libs] {
+        read_liberty $lib
+    }
+    load_constraints
+}
+
+proc load_constraints {} {
+    global platform_dir dont_use
+    read_sdc $::env(SDC_FILE)
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use
+}
+
+proc save_stage {name} {
+    global results
+    write_db $results/$name.odb
+    puts "stage: wrote $results/$name.odb"
+}
+
+# report setup timing and area under a stage name
+proc report_stage {name} {
+    global reports
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew input_pin} -digits 1 > $reports/${name}_paths.txt
+    report_checks -path_delay max -group_path_count 200 -format end > $reports/${name}_ends.txt
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+    set text [format "%s: wns %.1f ps, tns %.1f ps" $name $wns $tns]
+    puts $text
+    set channel [open $reports/${name}_summary.txt w]
+    puts $channel $text
+    close $channel
+    report_design_area
+}

@@ -1,0 +1,43 @@
+# rta_antenna settings
+
+# Views of other levels
+set extra_lefs {}
+set extra_libs {}
+
+# Floorplan
+# 334 rows hold the 84 um SRAM column and its halos, and an even count puts
+# VSS rails on both edges. The width is rounded to 1.728 um, a whole number of
+# sites and of M3, M5 and M7 pitches, so that the vertical tracks of every copy
+# can line up with the top's.
+set die_height 90.18
+set width_step 1.728
+set utilization 0.62
+set macro_halo 2.0
+set macro_groups {*u_doppler.* u_buffer.*}
+set logic_shares {west 0.35 east 0.25}
+
+# Keep the rows 0.54 um inside the west and east edges, or the power grid
+# makes supply pins of the rail ends on M1 and M2.
+set core_margin 0.54
+set tap_distance 25
+set pin_sides {fft_* west aligned_* east * south}
+set side_pin_layer M4
+set south_pin_layer M3
+
+# Taps, port buffers and timing repair in placement add to the cells of the
+# netlist before the utilization is measured.
+set placement_growth 1.06
+
+# Power grid
+set supply_pin_layer M6
+set max_supply_layer M6
+
+# Placement
+set min_routing_layer M2
+set max_routing_layer M6
+set place_density 0.70
+
+# Checks
+set utilization_band {0.60 0.64}
+set macro_orients {R0 MY}
+set macro_facing_gap 10.0
