@@ -101,3 +101,8 @@ check-floorplan: $(RESULTS)/4_place.def | $(LOGS)
 
 $(REPORTS)/$(LEVEL)_place.png: $(RESULTS)/4_place.def scripts/save_image.tcl | $(REPORTS)
 	$(STAGE_ENV) DEF_FILE=$< IMAGE_FILE=$@ $(VIEWER) scripts/save_image.tcl 2>&1 | tee $(LOGS)/image.log
+
+# landing checks, the README's test command
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh

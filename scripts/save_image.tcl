@@ -8,9 +8,9 @@ foreach lef [concat $cell_lefs [list $macro_lef] $extra_lefs] {
 }
 read_def $::env(DEF_FILE)
 
-# draw the cells and macros about 2,000 pixels across, without the supply grid
+# draw the cells and macros about 900 pixels across, without the supply grid
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dx] / [[ord::get_db_tech] getDbUnitsPerMicron] / 2000.0}]
+set resolution [expr {[$die dx] / [[ord::get_db_tech] getDbUnitsPerMicron] / 900.0}]
 save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
 if {![file exists $::env(IMAGE_FILE)]} {
     puts "image: no picture written"

@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per run that reached a stage. Slacks are func mode at SS with 5%
+OCV and 20 ps uncertainty, from the stage's own report; hold, overflow and
+DRC are blank until the stage that measures them has run. Area is placed
+standard-cell area plus SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - rta_antenna
+     - 924ac5b (NUM_TRP 4)
+     - synthesis
+     - -138 (estimate)
+     -
+     -
+     -
+     -
+     - 28,137
+     - ``antenna_01_trial_synthesis.rst``
+   * - 2
+     - rta_antenna
+     - a5b274b
+     - placement
+     - -12.5
+     - -12.5
+     -
+     -
+     -
+     - 19,024
+     - ``antenna_02_placement.rst``

@@ -1,0 +1,62 @@
+# Chaconne-RTA
+
+Chaconne-RTA is the multi-TRP receive timing aligner of a 5G handset modem.
+It serves four receive antennas on one 100 MHz carrier (30 kHz spacing,
+4,096-point FFT). For every symbol it measures each TRP's delay profile and
+Doppler from that symbol's own tracking pilots, returns a window offset to
+the FFT, and sends one derotated copy of the symbol per TRP to channel
+estimation. It is implemented in ASAP7 at 1474.56 MHz as four identical
+antenna partitions (`rta_antenna`) and a top (`rta_top`) with 48 SRAM
+macros in all.
+
+![placed partition](runs/images/rta_antenna_place.png)
+
+The design is **not signed off**. The table gives what was reached at the
+commit that last changed it, and which run made each figure.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| window offset after the last tracking pilot | 24 cycles | 22 cycles | bench `workload`, `signoff run --only bench` |
+| burst accepted per symbol | 4,096 cycles | 4,096 cycles | bench `workload` |
+| read-out per symbol | 4,096 cycles | 4,096 cycles | bench `workload` |
+| partition placed setup WNS, func, SS | -34 ps (placement goal) | -12.5 ps | `runs/` placement record |
+| top placed setup WNS, func, SS | -34 ps (placement goal) | not placed yet | |
+| setup and hold in every mode, SS and FF | clean | not run (no clock tree) | |
+| SLVT share | 28% | 6.3% of partition cells (placed) | partition placement |
+| hold buffers | under 7% of cell area | not run | |
+| skew within each shift phase | 120 ps | not run | |
+| static IR drop | 3% per rail at 1.25 x peak | not run | |
+| partition utilization | 62% | 61.3% | partition placement |
+
+## Using the repository
+
+You need the installed tools that `tools/README.rst` lists, the ASAP7 kit
+under `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`,
+which is the project's sign-off. Make `build/` a link to a folder outside
+the checkout (for example under `/var/cache`) before a long run.
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing checks: sign-off's lock, design, bench and mutant checks at both levels, the flow through placement at both levels, sign-off's early constraint check on each placed design, and the floorplan check |
+| `make place LEVEL=rta_antenna` | synthesis, floorplan, power grid and placement of the partition |
+| `make abstract LEVEL=rta_antenna` | the partition's LEF and timing views for the top |
+| `make place LEVEL=rta_top` | the same for the top, on the partition's views |
+| `make check-floorplan LEVEL=...` | holds a placed level to the floorplan and scan targets |
+
+The test command is `make ci`.
+
+## Documents
+
+- `doc/spec.rst`: the specification and plan, with the floorplan, clocking
+  and budgets.
+- `doc/interface.rst`: ports and registers.
+- `doc/design_review.rst`: review findings and the tests that cover them.
+- `runs/`: the table of runs and a record of each run that decided
+  something.
+- `tools/README.rst`: tool versions and which tool runs each step.
+
+## Status
+
+Closed: the specification, the reference model, the RTL of every unit at
+full size with `NUM_TRP` set to 2, and the testbench. Open items stand in
+`signoff/pending` with their reasons.
