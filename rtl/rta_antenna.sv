@@ -177,6 +177,7 @@ module rta_antenna
   rta_antenna_control u_control (
     .clk               (clk),
     .rst_n             (reset_n),
+    .reset_pin_n       (rst_n),
     .beat_valid        (beat_valid),
     .beat_first        (beat_first),
     .fft_ready         (fft_ready_flop),
@@ -217,6 +218,7 @@ module rta_antenna
     rta_derotator u_derotator (
       .clk           (clk),
       .rst_n         (reset_n),
+      .reset_pin_n   (rst_n),
       .sample_valid  (sample_valid),
       .sample_last   (sample_last),
       .sample        (read_data),

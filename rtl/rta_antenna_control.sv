@@ -4,6 +4,7 @@ module rta_antenna_control
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               reset_pin_n,
 
   // accepted beat from the partition input register
   input  logic               beat_valid,
@@ -68,9 +69,11 @@ module rta_antenna_control
   assign sample_last  = ramp_last;
   assign read_advance = sample_valid;
 
-  // every ramp word finds a buffered bin
+  // Every ramp word finds a buffered bin. Check only once the pin and its
+  // register are both out of reset, since the registers hold arbitrary start
+  // values until the first reset.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_pin_n && rst_n) begin
       assert (!(ramp_valid && !read_available))
         else $error("ramp word with no buffered bin");
     end

@@ -11,35 +11,41 @@ module rta_channel_held #(
   output logic [WIDTH-1:0] data_out
 );
 
-  logic             valid [STAGES+1];
-  logic [WIDTH-1:0] data  [STAGES+1];
-
-  assign valid[0] = valid_in;
-  assign data[0]  = data_in;
-
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic stage_clock;
+    logic             valid_d;
+    logic [WIDTH-1:0] data_d;
+    logic             valid_q;
+    logic [WIDTH-1:0] data_q;
+    logic             stage_clock;
+
+    if (s == 0) begin : g_first
+      assign valid_d = valid_in;
+      assign data_d  = data_in;
+    end else begin : g_next
+      assign valid_d = g_stage[s-1].valid_q;
+      assign data_d  = g_stage[s-1].data_q;
+    end
 
     // pass the qualifier
     always_ff @(posedge clk) begin
-      valid[s+1] <= valid[s];
+      valid_q <= valid_d;
     end
 
     // The data stage is clocked only with its qualifier, because these
     // buses carry one word per symbol or hold still between read-outs.
     rta_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (valid[s]),
+      .enable    (valid_d),
       .scan_en   (scan_en),
       .gated_clk (stage_clock)
     );
 
     always_ff @(posedge stage_clock) begin
-      data[s+1] <= data[s];
+      data_q <= data_d;
     end
   end
 
-  assign valid_out = valid[STAGES];
-  assign data_out  = data[STAGES];
+  assign valid_out = g_stage[STAGES-1].valid_q;
+  assign data_out  = g_stage[STAGES-1].data_q;
 
 endmodule

@@ -2,6 +2,7 @@
 module rta_derotator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_pin_n,
 
   // paired bin and ramp value
   input  logic        sample_valid,
@@ -203,7 +204,9 @@ module rta_derotator (
     end
   end
 
-  assign incoming       = {stage_last[2], imag_out, real_out};
+  // Gate the last flag with the stage valid, because stage_last has no reset
+  // and is unknown until the first read-out.
+  assign incoming       = {stage_last[2] && stage_valid[2], imag_out, real_out};
   assign incoming_valid = stage_valid[2];
 
   // Every word is written into the array, also when it goes straight to the
@@ -234,9 +237,21 @@ module rta_derotator (
   always_ff @(posedge clk) begin
     if (load_out) begin
       if (entry_count != 4'd0) begin
-        {aligned_last, aligned_data} <= entry_head;
+        aligned_data <= entry_head[31:0];
       end else begin
-        {aligned_last, aligned_data} <= incoming;
+        aligned_data <= incoming[31:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned_last <= 1'b0;
+    end else if (load_out) begin
+      if (entry_count != 4'd0) begin
+        aligned_last <= entry_head[32];
+      end else begin
+        aligned_last <= incoming[32];
       end
     end
   end
@@ -268,8 +283,10 @@ module rta_derotator (
   // no write into a full queue
   assign queue_full = aligned_valid && entry_count == 4'(DEPTH);
 
+  // Check only once the pin and its register are both out of reset, since
+  // the registers hold arbitrary start values until the first reset.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_pin_n && rst_n) begin
       assert (!(incoming_valid && queue_full))
         else $error("derotator queue written while full");
     end

@@ -39,7 +39,6 @@ module rta_doppler
   logic [SYMBOL_W-1:0]      symbol_now;
   logic signed [SYMBOL_W:0] symbol_gap;
   logic                     valid_at_start;
-  logic                     moved_now;
   logic [1:0]               opening;
 
   logic                     take_valid;
@@ -93,11 +92,12 @@ module rta_doppler
   logic signed [31:0]       total_real;
   logic signed [31:0]       total_imag;
 
-  // store flag and symbol index
+  // A symbol that moves the window empties the store at its first beat, so
+  // that no pair spans the move. Its own pilots are stored as usual.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_valid <= 1'b0;
-    end else if (restart) begin
+    end else if (restart || (start && moved)) begin
       store_valid <= 1'b0;
     end else if (burst_end && active) begin
       store_valid <= 1'b1;
@@ -116,8 +116,7 @@ module rta_doppler
   always_ff @(posedge clk) begin
     if (start) begin
       symbol_now     <= 12'(symbol[11:9] * 9'd280) + {3'd0, symbol[8:0]};
-      valid_at_start <= store_valid;
-      moved_now      <= moved;
+      valid_at_start <= store_valid && !moved;
     end
   end
 
@@ -139,7 +138,7 @@ module rta_doppler
     if (!rst_n) begin
       doppler_valid <= 1'b0;
     end else if (opening[1]) begin
-      doppler_valid <= valid_at_start && !moved_now && active;
+      doppler_valid <= valid_at_start && active;
     end
   end
 
@@ -264,10 +263,14 @@ module rta_doppler
 
   assign doppler_sum = {total_imag, total_real};
 
-  // replace the used lanes of the word, keep the others
+  // Replace the used lanes and keep the others. Write each lane under a
+  // constant index, because a write at 32*merge_lane leaves an out-of-range
+  // part-select in a written netlist, which the simulator reads as zero.
   always_ff @(posedge clk) begin
-    if (merge_valid && merge_used) begin
-      fresh[32*merge_lane +: 32] <= scaled;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (merge_valid && merge_used && merge_lane == 2'(lane)) begin
+        fresh[32*lane +: 32] <= scaled;
+      end
     end
   end
 

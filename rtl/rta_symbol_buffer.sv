@@ -126,7 +126,19 @@ module rta_symbol_buffer (
   assign pop        = read_advance && lane == 2'd3;
   assign land_index = ahead_count - {2'd0, pop};
 
-  for (genvar i = 0; i < AHEAD - 1; i++) begin : g_ahead
+  // The head word moves down one bin at each advance, so the next bin is
+  // always in its low 32 bits and read_data needs no lane select.
+  always_ff @(posedge clk) begin
+    if (flight_valid[1] && land_index == 3'd0) begin
+      ahead[0] <= landing;
+    end else if (pop) begin
+      ahead[0] <= ahead[1];
+    end else if (read_advance) begin
+      ahead[0] <= {ahead[0][127:96], ahead[0][127:32]};
+    end
+  end
+
+  for (genvar i = 1; i < AHEAD - 1; i++) begin : g_ahead
     always_ff @(posedge clk) begin
       if (flight_valid[1] && land_index == 3'(i)) begin
         ahead[i] <= landing;
@@ -157,6 +169,6 @@ module rta_symbol_buffer (
   end
 
   assign read_available = ahead_count != 3'd0;
-  assign read_data      = ahead[0][32*lane +: 32];
+  assign read_data      = ahead[0][31:0];
 
 endmodule

@@ -619,6 +619,7 @@ module rta_top
   rta_combine u_combine (
     .clk                    (core_clock),
     .rst_n                  (top_rst_n),
+    .scan_en                (scan_en),
     .profile_valid          (channel_profile_valid),
     .profile_pilots         (combine_pilots),
     .profile_power          (combine_power),
