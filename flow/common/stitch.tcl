@@ -1,9 +1,10 @@
 # Scan chain stitching
 
 # Stitch the scan flops of this level into one segment per scan_in port, in placement order, each ending on a lockup
-# latch clocked like its last flop. What a scan_in port drove before is moved behind the latch; where it drove
-# nothing, the latch drives the scan_out port of the same index. Returns the latches, by chain.
-proc stitch_scan_segments {latch_master band} {
+# latch clocked like its last flop, or by the clock port when one is named. What a scan_in port drove before is
+# moved behind the latch; where it drove nothing, the latch drives the scan_out port of the same index. Returns the
+# latches, by chain.
+proc stitch_scan_segments {latch_master band {clock_port ""}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -75,7 +76,11 @@ proc stitch_scan_segments {latch_master band} {
         set name scan_lockup_$chain
         set lockup [odb::dbInst_create $block $latch $name]
         [$lockup findITerm D] connect $previous
-        [$lockup findITerm CLK] connect [[$tail findITerm CLK] getNet]
+        if {$clock_port eq ""} {
+            [$lockup findITerm CLK] connect [[$tail findITerm CLK] getNet]
+        } else {
+            [$lockup findITerm CLK] connect [[$block findBTerm $clock_port] getNet]
+        }
         $lockup setLocation {*}[$tail getLocation]
         $lockup setPlacementStatus PLACED
         set output [odb::dbNet_create $block ${name}_out]
