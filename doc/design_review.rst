@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in
 it, each working concrete cases through it. Every fault that they could show
 is listed below with its fix. A finding stays open until the test or run
 that covers it exists and passes; the state column says where each one
-stands at the commit that last changed this table.
+stands at the commit that last changed this table. Bench results are from
+``signoff run signoff/rta_top.toml --only bench`` on that commit.
 
 First review
 ------------
@@ -33,35 +34,36 @@ First review
      - ramp exp(j(2πkτ/4096 - phi)), k signed, one sign convention in the
        specification
      - bench run ``fractional`` (10.5 samples and a phase, flat derotated
-       pilots)
+       pilots), passes
    * - R3
      - high
      - a window move between two pilot symbols turns the next Doppler sum
        by up to 180 degrees and leaves the bins off centre
      - the offset applies from the symbol that the FFT cut with it, bins and
        delays shift there, and the pair that spans it is not used
-     - bench run ``window_move``
+     - bench run ``window_move``, passes
    * - R4
      - high
      - a toggle crossing lets either reset alone load defaults or a
        half-written set into the core
      - shadow copy with a four-phase request and acknowledge, each reset
        idles only its own half
-     - bench runs ``reset_core`` and ``reset_fabric``
+     - bench runs ``reset_core`` and ``reset_fabric``, pass
    * - R5
      - high
      - ``hresetn`` through a synchronizer drops the first transfers after
        the bus reset
      - ``hresetn`` resets the slave directly and is timed as an AHB-Lite
        input
-     - bench run ``reset_fabric`` (write and read-back in the first cycle)
+     - bench run ``reset_fabric`` (write and read-back in the first
+       cycle), passes
    * - R6
      - high
      - a long read-out stall lets the next ramp write overwrite words still
        to be broadcast
      - the next ramp write starts only after the last ramp word of the
        symbol has been broadcast
-     - bench run ``long_stall``
+     - bench run ``long_stall``, passes
    * - R7
      - medium
      - ``scan_en`` with a 2 ns tester budget fails setup into the next
@@ -83,24 +85,24 @@ First review
        with unwritten Doppler SRAM words
      - a valid flag per pilot store, cleared by reset and by a pilot
        configuration change
-     - bench runs ``reset_core`` and ``powerup``; four-state simulation
-       not run yet
+     - bench runs ``reset_core`` and ``powerup`` pass; the four-state
+       project script is not written yet
    * - R10
      - medium
      - a 20 ms pilot period cannot be placed with a 9-bit symbol number
      - ``fft_symbol`` carries three frame bits; the pattern is a period
        and offset in slots plus symbols
-     - bench run ``pilot_period``
+     - bench run ``pilot_period``, passes
    * - R11
      - medium
      - an eight-entry output queue never clears a 12-cycle hold round trip
      - sixteen-entry queues
-     - bench runs ``stalls`` and ``hold``
+     - bench runs ``stalls`` and ``hold``, pass
    * - R12
      - low
      - the partition area counted bare SRAMs where halos belong
      - outline set at RTL freeze from measured cell area
-     - floorplan check script on the placed partition
+     - floorplan check script on the placed partition, passes at 61.3%
 
 Second review
 -------------
@@ -121,7 +123,7 @@ Second review
        degrees and the loop settles at 0 Hz
      - each Doppler sum carries its pair spacing in symbols, the phase is
        scaled by it, and pairs beyond ``max_spacing`` only refresh the store
-     - bench run ``doppler_spacing``
+     - bench run ``doppler_spacing``, passes
    * - S2
      - medium
      - a core reset that reaches two partitions a cycle later leaves the
@@ -139,14 +141,14 @@ Second review
      - the FFT returns a count of applied offsets with each symbol, and the
        block moves bins and delays only where the count changes
      - bench run ``window_move`` (the FFT applies the offset two symbols
-       late)
+       late), passes
    * - S4
      - medium
      - a hold raised below 12 free entries lets the twelfth word in flight
        overflow the queue
      - hold at 12 or fewer free entries, round trip counted in the
        specification, assertion on a write into a full queue
-     - bench run ``hold``
+     - bench run ``hold``, passes
    * - S5
      - high
      - a Gold sequence indexed in arrival order descrambles every pilot
@@ -154,10 +156,10 @@ Second review
      - the index counts upward in frequency from the band edge; the
        generator is started at the burst's first pilot and again at bin
        2048
-     - every bench run (the model indexes by frequency)
+     - every bench run (the model indexes by frequency), passes
    * - S6
      - medium
      - at power-up nothing gives the core's configuration a value
      - the core copy is reset only while the core reset and the
        synchronized fabric reset are both low
-     - bench run ``powerup``
+     - bench run ``powerup``, passes
