@@ -66,7 +66,8 @@
    "+test=pilot_period +seed=8",
    "+test=doppler_spacing +seed=9",
    "+test=hold +seed=10",
-   "+test=powerup +seed=11"
+   "+test=powerup +seed=11",
+   "+test=narrow_band +seed=12"
   ]
  },
  "spec": "doc/spec.rst",

@@ -28,7 +28,7 @@ model = ["tb/fakeram_256x128.sv"]
 name = "rta_antenna"
 lef = "build/rta_antenna/abstract/rta_antenna.lef"
 gds = "build/rta_antenna/6_final.gds"
-lib = { slow = "build/rta_antenna/abstract/rta_antenna_SS.lib", fast = "build/rta_antenna/abstract/rta_antenna_FF.lib", typical = "build/rta_antenna/abstract/rta_antenna_TT.lib" }
+lib = { slow = "build/rta_antenna/abstract/rta_antenna_SS.lib", fast = "build/rta_antenna/abstract/rta_antenna_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

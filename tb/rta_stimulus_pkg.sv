@@ -56,6 +56,7 @@ package rta_stimulus_pkg;
     real doppler_hz [NUM_TRP];
     real antenna_phase [NUM_ANT][NUM_TRP];
     real noise;
+    real clutter;
     int window_position;
 
     // pilots sent by each TRP
@@ -85,6 +86,7 @@ package rta_stimulus_pkg;
         end
       end
       noise = 8.0;
+      clutter = 0.0;
       window_position = 0;
     endfunction
 
@@ -172,6 +174,12 @@ package rta_stimulus_pkg;
         for (int b = 0; b < NUM_BINS_FFT; b++) begin
           value_re = noise * random.gauss();
           value_im = noise * random.gauss();
+
+          // add full-scale QPSK clutter, uncorrelated with every path
+          if (clutter > 0.0) begin
+            value_re += random.below(2) == 1 ? -clutter : clutter;
+            value_im += random.below(2) == 1 ? -clutter : clutter;
+          end
           for (int t = 0; t < NUM_TRP; t++) begin
             value_re += gain_re[t] * term_re[t][b] - gain_im[t] * term_im[t][b];
             value_im += gain_re[t] * term_im[t][b] + gain_im[t] * term_re[t][b];

@@ -138,7 +138,12 @@ module rta_tb;
   bit [1:0] fft_count = 0;
   logic [NUM_ANT-1:0] ready_seen = '0;
   int fft_gap_percent = 0;
+  int pause_antenna = -1;
+  int pause_bin = 0;
+  int pause_cycles = 0;
   int fft_lateness = 0;
+  int follow_trp = -1;
+  int follow_bin = 0;
   int symbols_started = 0;
   longint last_start_cycle = -SYMBOL_SPACING;
   longint burst_done_cycle = 0;
@@ -160,6 +165,8 @@ module rta_tb;
   longint observed_cycle [$];
   longint window_latency_max = 0;
   int windows_seen = 0;
+  int negative_offsets = 0;
+  int moved_offsets = 0;
 
   // reset windows
   bit core_in_reset = 0;
@@ -216,6 +223,12 @@ module rta_tb;
       end
       expected_offset.push_back(model.offset_value);
       expected_pilot_cycle.push_back(pilot_cycle);
+      if (model.offset_value < 0) begin
+        negative_offsets++;
+      end
+      if (model.symbol_moved) begin
+        moved_offsets++;
+      end
     end
 
     note($sformatf("symbol %0d (frame %0d, symbol %0d) accepted in %0d cycles%s", processed - 1,
@@ -223,6 +236,18 @@ module rta_tb;
                    model.offset_issued ? $sformatf(", offset %0d due", model.offset_value) : ""));
     burst_open = 0;
     burst_done_cycle = cycle;
+  endfunction
+
+  // Hold back one antenna's beat at the pause bin until the pause has run out.
+  function bit fft_paused(int a);
+    if (a != pause_antenna || beat[a] != pause_bin || pause_cycles == 0) begin
+      return 0;
+    end
+    pause_cycles--;
+    if (pause_cycles == 0) begin
+      note($sformatf("antenna %0d resumes at bin %0d", a, pause_bin));
+    end
+    return 1;
   endfunction
 
   // Take the beats moved at the last rising edge and present the next ones.
@@ -250,7 +275,7 @@ module rta_tb;
     end
     for (int a = 0; a < NUM_ANT; a++) begin
       if (!fft_valid[a] || moved[a]) begin
-        if (burst_open && beat[a] < NUM_BINS_FFT && !(beat[a] > 0 && ready_random.percent(fft_gap_percent))) begin
+        if (burst_open && beat[a] < NUM_BINS_FFT && !fft_paused(a) && !(beat[a] > 0 && ready_random.percent(fft_gap_percent))) begin
           fft_valid[a] = 1'b1;
           fft_data[32*a +: 32] = burst[a][beat[a]];
           fft_first[a] = beat[a] == 0;
@@ -650,19 +675,24 @@ module rta_tb;
   endtask
 
   // Configure a TRP and have the channel send the same pilots.
-  task automatic configure_trp(int t, int period, int slot_offset, int symbol_mask, int nid, real preset_samples);
+  task automatic configure_pilots(int t, int comb, int period, int slot_offset, int symbol_mask, int band_first,
+                                  int band_last, int nid, real preset_samples);
     int preset;
     preset = int'(preset_samples * 16.0);
-    ahb_write(register_address(t, TRP_CONTROL), 32'h1 | (32'(t) << 1) | 32'h8);
+    ahb_write(register_address(t, TRP_CONTROL), 32'h1 | (32'(comb) << 1) | 32'h8);
     ahb_write(register_address(t, TRP_PATTERN), (32'(symbol_mask) << 10) | (32'(slot_offset) << 2) | 32'(period));
-    ahb_write(register_address(t, TRP_BAND), (32'(nid) << 20) | (32'd818 << 10));
+    ahb_write(register_address(t, TRP_BAND), (32'(nid) << 20) | (32'(band_last) << 10) | 32'(band_first));
     ahb_write(register_address(t, TRP_PRESET), 32'(preset) & 32'hFFFF);
     channel.sends[t] = 1;
-    channel.comb[t] = t;
+    channel.comb[t] = comb;
     channel.period[t] = period;
     channel.slot_offset[t] = slot_offset;
     channel.symbol_mask[t] = symbol_mask;
     channel.nid[t] = nid;
+  endtask
+
+  task automatic configure_trp(int t, int period, int slot_offset, int symbol_mask, int nid, real preset_samples);
+    configure_pilots(t, t, period, slot_offset, symbol_mask, 0, PILOTS - 1, nid, preset_samples);
   endtask
 
   task automatic set_path(int t, real amplitude, real delay, real phase, real doppler_hz);
@@ -690,6 +720,11 @@ module rta_tb;
       note($sformatf("FFT moves its window by %0d samples (count %0d)", pending_offset[0], fft_count));
       void'(pending_offset.pop_front());
       void'(pending_due.pop_front());
+    end
+
+    // keep the followed path on one bin of the profile that the model expects next
+    if (follow_trp >= 0) begin
+      channel.delay[follow_trp] = (real'(model.center_of(follow_trp)) + real'((2 * follow_bin - 7) * model.half_spacing())) / 16.0;
     end
 
     channel.make_symbol(frame, symbol, random);
@@ -1102,6 +1137,75 @@ module rta_tb;
     end
   endtask
 
+  // Narrow bands on all four combs, first under clutter, then with clean paths that ask for an
+  // earlier window and jump before the FFT moves it.
+  task automatic test_narrow_band();
+    watchdog_cycles = 200000;
+
+    // Bury the paths in QPSK clutter near full scale, so that every pilot's top Booth digit is
+    // two. The widest bins and a proportional gain of 1 carry small power changes into the delay.
+    channel.clutter = 28000.0;
+    configure_core(1, 0, 8, 2, 255, 0, 3, 1, 4);
+    set_path(0, 1500.0, 700.3, 0.3, 90.0);
+    configure_pilots(0, 0, 0, 0, 'h3FFC, 37, 801, 71, 700.0);
+
+    // mask symbol 9 for TRP 1
+    set_path(1, 1500.0, -300.6, 0.7, -60.0);
+    configure_pilots(1, 1, 0, 0, 'h3DFC, 150, 700, 402, -300.0);
+    apply_configuration();
+
+    // hold TRP 0's path on bin 1, so that bin 0 enters every delay error
+    follow_trp = 0;
+    follow_bin = 1;
+    send_symbol(0, 2);
+    send_symbol(0, 3);
+    send_symbol(0, 8);
+
+    // Hold antenna 0's last beat of symbol 9 for longer than a ramp write and a read-out. Symbol 9
+    // is masked for TRP 1, so the profile closes before that beat, at TRP 0's last pilot.
+    send_symbol(0, 9);
+    pause_antenna = 0;
+    pause_bin = NUM_BINS_FFT - 1;
+    pause_cycles = 9000;
+    note("antenna 0 stops before its last beat");
+
+    // send symbol 18, in a slot without pilots
+    send_symbol(0, 10);
+    send_symbol(0, 18);
+    send_symbol(0, 12);
+    send_symbol(0, 13);
+    wait_readout_begun();
+    snapshot("noisy bands");
+
+    // place clean paths early in the window, on combs 2 and 3
+    channel.clutter = 0.0;
+    follow_trp = -1;
+    configure_core(1, 1, 8, 2, 16, 1, 5, 2, 2);
+    set_path(0, 2000.0, 3.0, 0.2, 50.0);
+    configure_pilots(0, 2, 0, 0, 'h3FFC, 0, PILOTS - 1, 19, 3.0);
+    set_path(1, 1800.0, 4.5, 0.6, -30.0);
+    configure_pilots(1, 3, 0, 0, 'h3FFC, 5, 810, 233, 4.5);
+    apply_configuration();
+    send_symbol(1, 4);
+
+    // move both paths later before the FFT takes the earlier window
+    set_path(0, 2000.0, 9.0, 0.2, 50.0);
+    set_path(1, 1800.0, 10.5, 0.6, -30.0);
+    note("paths move 6 samples later");
+    send_symbol(1, 5);
+    send_symbol(1, 6);
+    send_symbol(1, 7);
+    drain();
+    snapshot("end");
+    if (negative_offsets == 0) begin
+      fail("no window offset moved the window earlier");
+    end
+    if (moved_offsets == 0) begin
+      fail("no moved symbol issued the next offset");
+    end
+    note($sformatf("%0d offsets earlier, %0d issued by moved symbols", negative_offsets, moved_offsets));
+  endtask
+
   // run
 
   initial begin
@@ -1137,6 +1241,7 @@ module rta_tb;
       "doppler_spacing": test_doppler_spacing();
       "hold": test_hold();
       "powerup": test_powerup();
+      "narrow_band": test_narrow_band();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
