@@ -1,0 +1,92 @@
+# rta_top settings
+
+# Views of other levels
+set extra_lefs {build/rta_antenna/abstract/rta_antenna.lef}
+set extra_libs {build/rta_antenna/abstract/rta_antenna_SS.lib}
+
+# Floorplan: the die is as wide as a partition and its side margins; slabs from the north edge down, in um
+set side_margin 3.456
+set core_margin 0.54
+set slabs {
+    north_strip 4.05
+    u_antenna0 partition
+    north_channel 11.88
+    u_antenna1 partition
+    centre 199.8
+    u_antenna2 partition
+    south_channel 11.88
+    u_antenna3 partition
+    south_strip 51.84
+}
+set partition_orients {
+    u_antenna0 R0
+    u_antenna1 R0
+    u_antenna2 MX
+    u_antenna3 MX
+}
+
+# Floorplan: rows stay this far from every macro, across and along the rows
+set macro_halo_x 2.16
+set macro_halo_y 0.54
+
+# Floorplan: ramp SRAMs in two rows of the centre slab, in pairs facing a shared channel
+set sram_columns 8
+set sram_west_margin 4.32
+set sram_pin_channel 10.8
+set sram_pair_gap 4.32
+
+# Floorplan: the top's cells stay in the centre slab, but for the channel registers of the outer partitions
+set channel_pattern {^g_channel\[(\d+)\]\.}
+set outer_channels {0 3}
+set outer_channel_slabs {north_channel centre south_channel}
+
+# Floorplan: PLL keep-out in the south-east corner
+set pll_size 50.0
+set pll_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+# Floorplan: pins and taps
+set side_pin_layer M4
+set edge_pin_layer M7
+set pin_length 0.192
+set clock_pin_span 20.0
+set clock_zone_margin 20.0
+set tap_distance 25
+
+# Power grid
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 20.0
+set rail_width 0.018
+set core_strap_m5 {0.12 0.072 5.4 0.3}
+set core_strap_m6 {0.288 0.096 5.4 0.513}
+set stub_m7 {0.544 0.256 10.8 2.0}
+set mesh {1.6 3.4 10.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set supply_volts 0.63
+
+# Placement
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.62
+set scan_enable_root BUFx16f_ASAP7_75t_R
+set scan_enable_branch BUFx8_ASAP7_75t_R
+set scan_enable_branch_patch 80.0
+set scan_enable_leaf BUFx4f_ASAP7_75t_R
+set scan_enable_leaf_patch 16.0
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_band 10.0
+
+# Checks. The top's rows are sized by the partition slabs, so its cells fill them loosely.
+set utilization_band {0.05 0.62}
+set pin_sides {fft_* west window_* west aligned_* east clk south rst_n south * north}
+set macro_orients {R0 MX MY}
+set macro_facing_gap 10.8
+set macro_groups {*u_ramp_store*}
+set max_supply_layer M9
+set supply_pin_layer M9
+set keepout_corner [list south-east $pll_size $pll_size]
+set keepout_top_layer M7
