@@ -42,3 +42,14 @@ standard-cell area plus SRAMs.
      -
      - 19,024
      - ``antenna_02_placement.rst``
+   * - 3
+     - rta_top
+     - 5f54367
+     - placement
+     - +15.6
+     - 0
+     -
+     -
+     -
+     - 12,650 cells + 22,464 SRAMs
+     - ``top_01_placement.rst``
