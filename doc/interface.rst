@@ -196,7 +196,8 @@ phase; a read in the next transfer returns the new value.
 
 Configuration registers (marked C) form the shadow copy. Writing 1 to
 ``APPLY`` sends the shadow copy to the core. From that write until the
-core acknowledges, ``STATUS.apply_pending`` reads 1, and a write to any
+core acknowledges, and until the acknowledge of the previous apply has
+fallen again, ``STATUS.apply_pending`` reads 1, and a write to any
 configuration register or to ``APPLY`` is held with ``hreadyout`` low until
 the acknowledge arrives; reads and other writes are not held. The
 partitions take the applied configuration at each symbol's first beat and
@@ -230,7 +231,7 @@ between symbols takes effect from the next symbol.
        window choice could not keep every main path inside the cyclic
        prefix); 3 ``misaligned`` (antennas started different symbols or
        reported different window counts since the last snapshot); 4
-       ``window_outstanding``
+       ``window_outstanding``. Bits 2 to 4 are taken with the snapshot.
    * - 0x010
      - ``WINDOW``
      - C
@@ -317,7 +318,9 @@ Requests that meet
   ``enable``, or sets its ``preset``, also marks that TRP's pilot store
   empty in every partition.
 - A core reset during a pending apply leaves the request standing; the core
-  loads the copy once it leaves reset. A fabric reset during a pending
+  loads the copy once it leaves reset. A core reset after the core has
+  acknowledged does not load the copy again, so a preset is never applied
+  twice. A fabric reset during a pending
   apply clears the slave's side only; the core still loads the copy and
   acknowledges, and the acknowledge is then ignored.
 - A ``SNAPSHOT`` write while a snapshot is pending is ignored.
