@@ -16,17 +16,18 @@ commit that last changed it, and which run made each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| window offset after the last tracking pilot | 24 cycles | 22 cycles | bench `workload`, `signoff run --only bench` |
-| burst accepted per symbol | 4,096 cycles | 4,096 cycles | bench `workload` |
-| read-out per symbol | 4,096 cycles | 4,096 cycles | bench `workload` |
-| partition placed setup WNS, func, SS | -34 ps (placement goal) | -12.5 ps | `runs/` placement record |
-| top placed setup WNS, func, SS | -34 ps (placement goal) | not placed yet | |
+| window offset after the last tracking pilot | 24 cycles | 22 cycles | bench `workload`, `signoff run --only bench` at 2a1a843 |
+| burst accepted per symbol | 4,096 cycles | 4,096 cycles | bench `workload` at 2a1a843 |
+| read-out per symbol | 4,096 cycles | 4,096 cycles | bench `workload` at 2a1a843 |
+| mutants caught, top / partition | 85% all, 70% control | 29/30 and 19/20 / 27/30 and 20/20 | `runs/function_01_mutants.rst` |
+| partition placed setup WNS, func, SS | -34 ps (placement goal) | -12.5 ps | `runs/antenna_02_placement.rst` |
+| top placed setup WNS, func, SS | -34 ps (placement goal) | +15.6 ps | `runs/top_01_placement.rst` |
 | setup and hold in every mode, SS and FF | clean | not run (no clock tree) | |
-| SLVT share | 28% | 6.3% of partition cells (placed) | partition placement |
+| SLVT share | 28% | 6.3% of partition cells (placed) | `runs/antenna_02_placement.rst` |
 | hold buffers | under 7% of cell area | not run | |
 | skew within each shift phase | 120 ps | not run | |
 | static IR drop | 3% per rail at 1.25 x peak | not run | |
-| partition utilization | 62% | 61.3% | partition placement |
+| partition utilization | 62% | 61.3% | `runs/antenna_02_placement.rst` |
 
 ## Using the repository
 
