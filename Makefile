@@ -18,8 +18,11 @@ STAMPS        = $(RESULTS)/stamps
 LOGS          = $(RESULTS)/logs
 REPORTS       = $(RESULTS)/reports
 ABSTRACT      = $(RESULTS)/abstract
+FINAL         = $(RESULTS)/final
+TEST_MODES    = shift capture
 SDC_FILE      = constraints/$(LEVEL)/func.sdc
 PARTITION     = build/rta_antenna/abstract
+PYTHON       ?= $(or $(PYTHON_EXE),python3)
 
 # levels
 ifeq ($(LEVEL),rta_antenna)
@@ -29,7 +32,7 @@ LEVEL_VIEWS      =
 else ifeq ($(LEVEL),rta_top)
 SYNTH_BLACKBOXES = rta_antenna
 SYNTH_EXTRA_LIBS = $(PARTITION)/rta_antenna_SS.lib
-LEVEL_VIEWS      = $(PARTITION)/rta_antenna.lef $(PARTITION)/rta_antenna_SS.lib $(PARTITION)/rta_antenna_FF.lib
+LEVEL_VIEWS      = $(PARTITION)/rta_antenna.lef $(PARTITION)/rta_antenna_SS.lib $(PARTITION)/rta_antenna_FF.lib $(PARTITION)/rta_antenna_TT.lib
 else
 $(error LEVEL must be rta_antenna or rta_top)
 endif
@@ -39,15 +42,25 @@ COMMON_TCL = $(sort $(wildcard flow/common/*.tcl))
 SETTINGS   = flow/$(LEVEL)/settings.tcl
 STAGE_ENV  = LEVEL=$(LEVEL) RESULTS=$(RESULTS) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE)
 
-.PHONY: synth floorplan pdn place abstract check-floorplan image partition-views FORCE
+.PHONY: synth floorplan pdn place stitch cts test-hold global-route route gds views modes final abstract check-floorplan image route-image partition-views FORCE
 FORCE:
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
 place: $(RESULTS)/4_place.def
-abstract: $(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_FF.lib
+stitch: $(RESULTS)/5_stitch.odb
+cts: $(RESULTS)/6_cts.odb
+test-hold: $(RESULTS)/6_test_hold.odb
+global-route: $(RESULTS)/7_global_route.odb
+route: $(RESULTS)/8_route.def
+gds: $(RESULTS)/8_route.gds
+views: $(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_FF.lib $(FINAL)/$(LEVEL)_TT.lib
+modes: $(foreach mode,$(TEST_MODES),$(REPORTS)/8_route_$(mode)_summary.txt)
+final: gds views modes
+abstract: $(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_FF.lib $(ABSTRACT)/$(LEVEL)_TT.lib
 image: $(REPORTS)/$(LEVEL)_place.png
+route-image: $(REPORTS)/$(LEVEL)_route.png
 
 $(LOGS) $(REPORTS):
 	mkdir -p $@
@@ -75,7 +88,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth | $(LOGS)
 # level's settings, its own script or the constraints change in content.
 define stage
 $(STAMPS)/$(2): $(3) FORCE
-	@scripts/stamp.sh $$@ $(3) $(COMMON_TCL) $(SETTINGS) flow/$(LEVEL)/$(2).tcl $(SDC_FILE) $(LEVEL_VIEWS) -- "$(PNR_VERSION)"
+	@scripts/stamp.sh $$@ $(3) $(COMMON_TCL) $(SETTINGS) flow/$(LEVEL)/$(2).tcl $(SDC_FILE) $(4) $(LEVEL_VIEWS) -- "$(PNR_VERSION)"
 
 $(RESULTS)/$(1): $(STAMPS)/$(2) | $(LOGS)
 	$(STAGE_ENV) $(PNR) flow/$(LEVEL)/$(2).tcl 2>&1 | tee $(LOGS)/$(basename $(1)).log
@@ -84,25 +97,66 @@ endef
 $(eval $(call stage,2_floorplan.odb,floorplan,$(RESULTS)/1_synth.v))
 $(eval $(call stage,3_pdn.odb,pdn,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,4_place.def,place,$(RESULTS)/3_pdn.odb))
+$(eval $(call stage,5_stitch.odb,stitch,$(RESULTS)/4_place.def))
+$(eval $(call stage,6_cts.odb,cts,$(RESULTS)/5_stitch.odb))
+$(eval $(call stage,6_test_hold.odb,test_hold,$(RESULTS)/6_cts.odb,constraints/$(LEVEL)/capture.sdc))
+$(eval $(call stage,7_global_route.odb,global_route,$(RESULTS)/6_test_hold.odb))
+$(eval $(call stage,8_route.def,route,$(RESULTS)/7_global_route.odb))
 
-# abstract views, one corner a session
+# GDS of the routed design, merged with the cells' own
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+KIT_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(RESULTS)/8_route.gds: $(RESULTS)/8_route.def scripts/merge_gds.py | $(LOGS)
+	$(PYTHON) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram*' --out $@ 2>&1 | tee $(LOGS)/gds.log
+
+# Abstract views, one corner a session: early ones from the placed design for
+# the top to start on, and the hand-off views from the routed one.
 $(STAMPS)/abstract: $(RESULTS)/4_place.def FORCE
 	@scripts/stamp.sh $@ $(RESULTS)/4_place.odb $(COMMON_TCL) $(SETTINGS) flow/$(LEVEL)/abstract.tcl $(SDC_FILE) -- "$(PNR_VERSION)"
 
 $(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_SS.lib &: $(STAMPS)/abstract | $(LOGS)
-	$(STAGE_ENV) CORNER=SS $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_SS.log
+	$(STAGE_ENV) CORNER=SS ABSTRACT_STAGE=4_place VIEWS_DIR=$(ABSTRACT) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_SS.log
 
 $(ABSTRACT)/$(LEVEL)_FF.lib: $(STAMPS)/abstract | $(LOGS)
-	$(STAGE_ENV) CORNER=FF $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_FF.log
+	$(STAGE_ENV) CORNER=FF ABSTRACT_STAGE=4_place VIEWS_DIR=$(ABSTRACT) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_FF.log
 
-# checks and picture of the placed design
+$(ABSTRACT)/$(LEVEL)_TT.lib: $(STAMPS)/abstract | $(LOGS)
+	$(STAGE_ENV) CORNER=TT ABSTRACT_STAGE=4_place VIEWS_DIR=$(ABSTRACT) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_TT.log
+
+$(STAMPS)/views: $(RESULTS)/8_route.def FORCE
+	@scripts/stamp.sh $@ $(RESULTS)/8_route.odb $(COMMON_TCL) $(SETTINGS) flow/$(LEVEL)/abstract.tcl $(SDC_FILE) -- "$(PNR_VERSION)"
+
+$(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_SS.lib &: $(STAMPS)/views | $(LOGS)
+	$(STAGE_ENV) CORNER=SS ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/views_SS.log
+
+$(FINAL)/$(LEVEL)_FF.lib: $(STAMPS)/views | $(LOGS)
+	$(STAGE_ENV) CORNER=FF ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/views_FF.log
+
+$(FINAL)/$(LEVEL)_TT.lib: $(STAMPS)/views | $(LOGS)
+	$(STAGE_ENV) CORNER=TT ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/views_TT.log
+
+# routed timing in the test modes, each in a session of its own
+$(REPORTS)/8_route_%_summary.txt: $(RESULTS)/8_route.def flow/$(LEVEL)/modes.tcl constraints/$(LEVEL)/%.sdc | $(LOGS)
+	$(STAGE_ENV) MODE=$* STAGE=8_route $(PNR) flow/$(LEVEL)/modes.tcl 2>&1 | tee $(LOGS)/8_route_$*.log
+
+# checks and pictures of the layout
 check-floorplan: $(RESULTS)/4_place.def | $(LOGS)
 	$(STAGE_ENV) DEF_FILE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 $(REPORTS)/$(LEVEL)_place.png: $(RESULTS)/4_place.def scripts/save_image.tcl | $(REPORTS)
 	$(STAGE_ENV) DEF_FILE=$< IMAGE_FILE=$@ $(VIEWER) scripts/save_image.tcl 2>&1 | tee $(LOGS)/image.log
 
+$(REPORTS)/$(LEVEL)_route.png: $(RESULTS)/8_route.def scripts/save_image.tcl | $(REPORTS)
+	$(STAGE_ENV) DEF_FILE=$< IMAGE_FILE=$@ $(VIEWER) scripts/save_image.tcl 2>&1 | tee $(LOGS)/route_image.log
+
 # landing checks, the README's test command
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
+
+# simulator checks of the project's own
+include tools/sim.mk

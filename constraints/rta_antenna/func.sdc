@@ -53,3 +53,9 @@ set_input_delay {*}$outside -max 200 $channel_in
 set_input_delay {*}$outside -min 0 $channel_in
 set_output_delay {*}$outside -max 200 $channel_out
 set_output_delay {*}$outside -min 0 $channel_out
+
+# Scan chain outputs
+# Skip setup to scan_out, because each chain ends on a lockup latch that opens
+# on the falling edge, and the chains shift only in the test modes, which time
+# them at the tester's pace. Hold stays checked.
+set_false_path -setup -to [get_ports scan_out*]

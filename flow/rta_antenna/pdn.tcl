@@ -1,6 +1,7 @@
 # rta_antenna power grid
 
 source flow/common/setup.tcl
+source flow/common/pins.tcl
 load_stage 2_floorplan
 
 # join every supply pin to VDD and VSS
@@ -30,5 +31,8 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# move the south pins off the via stacks of the edge rail
+clear_pins_of_grid
 
 save_stage 3_pdn

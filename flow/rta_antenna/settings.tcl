@@ -41,3 +41,30 @@ set place_density 0.70
 set utilization_band {0.60 0.64}
 set macro_orients {R0 MY}
 set macro_facing_gap 10.0
+
+# Scan
+# Each segment ends on a lockup latch on the partition clock, so that the
+# next segment at the top, on a later shift phase, takes its data from a latch.
+set lockup_latch DLLx1_ASAP7_75t_R
+set lockup_clock clk
+set scan_band 10.0
+set scan_balance 10
+
+# Clock tree
+# The platform prices clock wires at 51 ohm/um, but the tree routes on M5,
+# which has 19.
+set clock_wire_layer M5
+set clock_max_skew 30
+# The SRAMs are clocked about 60 ps ahead of the registers, or every SRAM
+# input needs two or three hold buffers. Each gets its own branch from a level
+# of the tree within the reach.
+set sram_clock_lead 60
+set sram_tap_reach 150
+set sram_tap_buffer BUFx12f_ASAP7_75t_R
+set hold_margin 5
+
+# Routing
+# Each threshold needs fillers of its own implant.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set route_adjustment 0.25
+set route_wns_limit -30

@@ -1,0 +1,18 @@
+# rta_antenna timing of one mode
+
+source flow/common/setup.tcl
+source flow/common/corners.tcl
+set mode $::env(MODE)
+set stage $::env(STAGE)
+
+# Each mode gets a session of its own, because the port budgets count from
+# the mean clock arrival of that mode's clock.
+set ::env(SDC_FILE) constraints/$level/$mode.sdc
+load_stage_corners $stage
+load_constraints_after_tree
+if {$stage eq "8_route"} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+report_corners ${stage}_$mode

@@ -1,0 +1,24 @@
+# rta_antenna hold in capture
+
+source flow/common/setup.tcl
+source flow/common/corners.tcl
+
+# The scan enable and the wrappers' test paths are constant or masked in the
+# functional mode, so their hold is repaired here, against the capture
+# constraints, in a session of their own.
+set ::env(SDC_FILE) constraints/$level/capture.sdc
+load_stage_corners 6_cts
+load_constraints_after_tree
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# repair hold at both corners, then legalize
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# time the capture mode
+estimate_parasitics -placement
+report_corners 6_test_hold
+
+save_stage 6_test_hold
