@@ -44,8 +44,10 @@ step signoff_top_function \
 step signoff_antenna_function \
   signoff run signoff/rta_antenna.toml --only lock,design,bench,mutants --out build/signoff/ci_antenna_function -j "$THREADS"
 
-# flow at full size, partition first
+# flow at full size, partition first; the partition routes, the top places
 step flow_antenna make place LEVEL=rta_antenna THREADS="$THREADS"
+step route_antenna make final LEVEL=rta_antenna THREADS="$THREADS"
+step route_limits_antenna bash scripts/check_route.sh rta_antenna
 step flow_top make place LEVEL=rta_top THREADS="$THREADS"
 
 # constraints and taps on the placed databases
@@ -57,6 +59,9 @@ step early_top \
 # floorplan and scan targets
 step floorplan_antenna make check-floorplan LEVEL=rta_antenna
 step floorplan_top make check-floorplan LEVEL=rta_top
+
+# no control output unknown after any reset, in four states
+step fourstate make fourstate
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

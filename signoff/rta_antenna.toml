@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/rta_antenna/1_synth.v"
-def = "build/rta_antenna/6_final.def"
-gds = "build/rta_antenna/6_final.gds"
+def = "build/rta_antenna/8_route.def"
+gds = "build/rta_antenna/8_route.gds"
 
 [[mode]]
 name = "func"

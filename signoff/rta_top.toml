@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/rta_top/1_synth.v"
-def = "build/rta_top/6_final.def"
-gds = "build/rta_top/6_final.gds"
+def = "build/rta_top/8_route.def"
+gds = "build/rta_top/8_route.gds"
 
 [[mode]]
 name = "func"
@@ -27,8 +27,8 @@ model = ["tb/fakeram_256x128.sv"]
 [[macro]]
 name = "rta_antenna"
 lef = "build/rta_antenna/abstract/rta_antenna.lef"
-gds = "build/rta_antenna/6_final.gds"
-lib = { slow = "build/rta_antenna/abstract/rta_antenna_SS.lib", fast = "build/rta_antenna/abstract/rta_antenna_FF.lib" }
+gds = "build/rta_antenna/8_route.gds"
+lib = { slow = "build/rta_antenna/abstract/rta_antenna_SS.lib", typical = "build/rta_antenna/abstract/rta_antenna_TT.lib", fast = "build/rta_antenna/abstract/rta_antenna_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
