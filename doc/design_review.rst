@@ -26,8 +26,9 @@ First review
        hold on every SRAM input, two or three hold buffers on each of
        6,624 inputs, well over the 7% hold-buffer allowance
      - tap each SRAM clock about 60 ps early, one stage up the tree
-     - hold at FF on SRAM inputs in sign-off and the hold-buffer share
-       script; not run yet (no clock tree)
+     - routed partition: SRAM clocks 44 to 84 ps early, hold +5.6 ps at FF,
+       hold buffers 0.9% of cell area (``runs/antenna_03_route.rst``); the
+       whole sign-off run and the top are not run yet
    * - R2
      - high
      - a ramp of exp(-j(phi + 2πkτ/4096)) adds the delay twice

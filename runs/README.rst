@@ -53,3 +53,14 @@ standard-cell area plus SRAMs.
      -
      - 12,650 cells + 22,464 SRAMs
      - ``top_01_placement.rst``
+   * - 4
+     - rta_antenna
+     - 0284aaf
+     - detailed routing
+     - +23.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 10,759 cells + 8,424 SRAMs
+     - ``antenna_03_route.rst``

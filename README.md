@@ -9,7 +9,7 @@ estimation. It is implemented in ASAP7 at 1474.56 MHz as four identical
 antenna partitions (`rta_antenna`) and a top (`rta_top`) with 48 SRAM
 macros in all.
 
-![placed partition](runs/images/rta_antenna_place.png)
+![routed partition](runs/images/rta_antenna_route.png)
 
 The design is **not signed off**. The table gives what was reached at the
 commit that last changed it, and which run made each figure.
@@ -22,9 +22,11 @@ commit that last changed it, and which run made each figure.
 | mutants caught, top / partition | 85% all, 70% control | 29/30 and 19/20 / 27/30 and 20/20 | `runs/function_01_mutants.rst` |
 | partition placed setup WNS, func, SS | -34 ps (placement goal) | -12.5 ps | `runs/antenna_02_placement.rst` |
 | top placed setup WNS, func, SS | -34 ps (placement goal) | +15.6 ps | `runs/top_01_placement.rst` |
-| setup and hold in every mode, SS and FF | clean | not run (no clock tree) | |
-| SLVT share | 28% | 6.3% of partition cells (placed) | `runs/antenna_02_placement.rst` |
-| hold buffers | under 7% of cell area | not run | |
+| partition routed setup / hold, func, shift, capture | clean at SS / FF | +23.8 / +5.6 ps (func), +256.4 / +5.6 ps (shift, capture) | `runs/antenna_03_route.rst` |
+| router violations, partition | 0 | 0 | `runs/antenna_03_route.rst` |
+| top setup and hold after the tree | clean | not run (top not clocked or routed) | |
+| SLVT share | 28% | 12.0% of partition cells (routed) | `runs/antenna_03_route.rst` |
+| hold buffers | under 7% of cell area | 0.9% (partition) | `runs/antenna_03_route.rst` |
 | skew within each shift phase | 120 ps | not run | |
 | static IR drop | 3% per rail at 1.25 x peak | not run | |
 | partition utilization | 62% | 61.3% | `runs/antenna_02_placement.rst` |
@@ -38,9 +40,11 @@ the checkout (for example under `/var/cache`) before a long run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: sign-off's lock, design, bench and mutant checks at both levels, the flow through placement at both levels, sign-off's early constraint check on each placed design, and the floorplan check |
+| `make ci` | the landing checks: sign-off's lock, design, bench and mutant checks at both levels, the flow through routing at the partition and placement at the top, sign-off's early constraint check on each placed design, and the floorplan check |
 | `make place LEVEL=rta_antenna` | synthesis, floorplan, power grid and placement of the partition |
-| `make abstract LEVEL=rta_antenna` | the partition's LEF and timing views for the top |
+| `make final LEVEL=rta_antenna` | the partition on through stitching, clock tree, routing, GDS and routed views |
+| `make abstract LEVEL=rta_antenna` | the partition's LEF and timing views for the top, from placement |
+| `make fourstate` | every reset alone in the four-state simulator |
 | `make place LEVEL=rta_top` | the same for the top, on the partition's views |
 | `make check-floorplan LEVEL=...` | holds a placed level to the floorplan and scan targets |
 
