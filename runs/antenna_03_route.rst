@@ -21,9 +21,9 @@ stage               setup WNS / TNS at SS (ps)    hold WNS FF     other
 8_route capture     +256.4 / 0                    +5.6
 ==================  ============================  ==============  =========
 
-The placed slack here (-74.3 ps) is worse than in the placement record
-(-12.5 ps) because this placement repairs less before the tree, which
-recovers it. Two faults met on the way were fixed in the scripts. Via
+The placed slack in this run (-74.3 ps with ideal clocks) is worse than
+the -12.5 ps of the placement record, which ran on the RTL before commit
+7ce5b0e. The cause was not examined; the tree and its repair recover it. Two faults met on the way were fixed in the scripts. Via
 stacks of the bottom VSS rail shorted 15 south M3 pins, 30 router
 violations, so the grid stage now moves pins off the rail's vias. In
 capture mode the ``scan_en`` port fed one SE pin directly and missed hold by
