@@ -15,6 +15,11 @@ repair_design
 # repair setup on the placed wires, then legalize
 repair_timing -setup
 detailed_placement
+
+# repair again on the legal placement, whose moves cost setup
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # time at the slow corner, func mode
