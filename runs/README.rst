@@ -64,3 +64,25 @@ standard-cell area plus SRAMs.
      - 0
      - 10,759 cells + 8,424 SRAMs
      - ``antenna_03_route.rst``
+   * - 5
+     - rta_antenna
+     - e61edfc
+     - detailed routing
+     - +15.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 10,729 cells + 8,424 SRAMs
+     - ``antenna_04_second_repair.rst``
+   * - 6
+     - rta_top
+     - e61edfc
+     - placement
+     - -14.5
+     - -89.3
+     -
+     -
+     -
+     -
+     - ``antenna_04_second_repair.rst``

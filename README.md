@@ -20,9 +20,9 @@ commit that last changed it, and which run made each figure.
 | burst accepted per symbol | 4,096 cycles | 4,096 cycles | bench `workload` at 2a1a843 |
 | read-out per symbol | 4,096 cycles | 4,096 cycles | bench `workload` at 2a1a843 |
 | mutants caught, top / partition | 85% all, 70% control | 29/30 and 19/20 / 27/30 and 20/20 | `runs/function_01_mutants.rst` |
-| partition placed setup WNS, func, SS | -34 ps (placement goal) | -12.5 ps | `runs/antenna_02_placement.rst` |
-| top placed setup WNS, func, SS | -34 ps (placement goal) | +15.6 ps | `runs/top_01_placement.rst` |
-| partition routed setup / hold, func, shift, capture | clean at SS / FF | +23.8 / +5.6 ps (func), +256.4 / +5.6 ps (shift, capture) | `runs/antenna_03_route.rst` |
+| partition placed setup WNS, func, SS | -34 ps (placement goal) | +15.2 ps | `runs/antenna_04_second_repair.rst` |
+| top placed setup WNS, func, SS | -34 ps (placement goal) | -14.5 ps | `runs/antenna_04_second_repair.rst` |
+| partition routed setup / hold, func, shift, capture | clean at SS / FF | +15.8 / +6.1 ps (func), +256.8 / +6.1 ps (shift, capture) | `runs/antenna_04_second_repair.rst` |
 | router violations, partition | 0 | 0 | `runs/antenna_03_route.rst` |
 | top setup and hold after the tree | clean | not run (top not clocked or routed) | |
 | SLVT share | 28% | 12.0% of partition cells (routed) | `runs/antenna_03_route.rst` |
