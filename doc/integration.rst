@@ -4,7 +4,8 @@ Integration notes
 Chaconne-RTA is delivered as one hard macro, ``rta_top``, that contains
 four placed copies of the partition ``rta_antenna``. This page is for you
 if you place the macro in the modem and connect it. The ports and registers
-are in ``doc/interface.rst`` and the budgets in ``doc/spec.rst``.
+are in the Chaconne-RTA interface, and the budgets in the specification
+(Port budgets).
 
 Placement
 ---------

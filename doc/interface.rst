@@ -3,8 +3,8 @@ Chaconne-RTA interface
 
 This page gives everything that can be seen at the ports and registers of
 ``rta_top`` and of the partition ``rta_antenna``. The arithmetic behind the
-data ports is defined in the specification (``doc/spec.rst``), section by
-section. Parameters come from ``rta_pkg``: ``NUM_ANT`` is 4, ``NUM_TRP`` is 4
+data ports is defined in the Chaconne-RTA specification, section by
+section. Parameters come from ``rta_pkg``: ``NUM_ANT`` is 4, ``NUM_TRP`` is 2
 (accepted 2 to 4), ``NUM_BIN`` is 8.
 
 Conventions

@@ -7,7 +7,7 @@ with 30 kHz subcarrier spacing and a 4,096-point FFT. For every symbol it
 measures each TRP's delay profile and Doppler from that symbol's own
 tracking pilots, returns a window offset to the FFT, and sends one copy of
 the symbol per TRP to channel estimation, with that TRP's delay and phase
-removed. The ports and registers are in ``doc/interface.rst``; this page
+removed. The ports and registers are in the Chaconne-RTA interface; this page
 defines the function exactly enough to build a bit-exact model from it, and
 then the floorplan, clocking and budgets.
 
@@ -22,7 +22,8 @@ fractions of a turn: a 16-bit phase ``p`` is ``p/65536`` of a turn, a
 in 1/16 sample (16 bits, signed) and ``tau256`` in 1/256 sample (24 bits,
 signed).
 
-The sizing parameter is ``NUM_TRP`` in ``rta_pkg`` (2 to 4, set to 4).
+The sizing parameter is ``NUM_TRP`` in ``rta_pkg`` (2 to 4, set to 2; see
+Size).
 
 Sign convention
 ---------------

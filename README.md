@@ -7,7 +7,8 @@ Doppler from that symbol's own tracking pilots, returns a window offset to
 the FFT, and sends one derotated copy of the symbol per TRP to channel
 estimation. It is implemented in ASAP7 at 1474.56 MHz as four identical
 antenna partitions (`rta_antenna`) and a top (`rta_top`) with 48 SRAM
-macros in all.
+macros in all. It is built for two TRPs (`NUM_TRP = 2` in `rta_pkg`, which
+accepts 2 to 4), the value that the first synthesis count pointed to.
 
 ![routed partition](runs/images/rta_antenna_route.png)
 
