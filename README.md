@@ -63,6 +63,22 @@ The test command is `make ci`.
 
 ## Status
 
-Closed: the specification, the reference model, the RTL of every unit at
-full size with `NUM_TRP` set to 2, and the testbench. Open items stand in
-`signoff/pending` with their reasons.
+Closed:
+- the specification, the reference model and the testbench;
+- the RTL of every unit at full size;
+- the mutant checks at both levels;
+- placement at both levels within the placement goal;
+- the partition's routing with clean setup, hold and router checks in every mode.
+
+Open:
+- the top's clock tree and routing;
+- whole sign-off runs at both levels;
+- the scan shift simulation;
+- flat timing across the hierarchy;
+- the skew, SLVT and shift-IR scripts;
+- equivalence checking in CI;
+- RTL freeze.
+
+`signoff/pending` lists every open item with its reason. The project's own
+checks are `scripts/check_floorplan.tcl`, `scripts/check_route.sh` and the
+four-state reset simulation (`make fourstate`), and CI runs each of them.
