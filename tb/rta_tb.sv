@@ -824,6 +824,8 @@ module rta_tb;
     for (int n = 2; n < 6; n++) begin
       send_symbol(0, n);
       if (n == 3) begin
+        $display("FIGURE first_burst_start_ns %0.1f", accept_cycle[0][0] * period_ns);
+        $display("FIGURE first_burst_end_ns %0.1f", accept_cycle[0][NUM_BINS_FFT-1] * period_ns);
         wait_readout_begun();
         snapshot("mid-run");
       end
@@ -836,6 +838,8 @@ module rta_tb;
     $display("FIGURE burst_cycles %0d", burst_cycles_max);
     $display("FIGURE readout_cycles %0d", readout_cycles_max);
     $display("FIGURE window_latency_cycles %0d", window_latency_max);
+    $display("FIGURE last_readout_start_ns %0.1f", readout_first[(processed - 1) % RING] * period_ns);
+    $display("FIGURE last_readout_end_ns %0.1f", readout_last[(processed - 1) % RING] * period_ns);
   endtask
 
   // Pilots in symbols 4, 6 and 8. The offset asked for after symbol 4 is still outstanding when
