@@ -547,3 +547,53 @@ functional peak is the phase of highest power among burst, ramp write and
 read-out with two TRPs on the full band, each SRAM counted at 3 mW when
 accessed every cycle and 0.3 mW when idle. The shift peak has half of every
 chain toggling at 200 MHz with every clock gate open.
+
+The specification states the functional peak for four TRPs. The design is
+built with ``NUM_TRP = 2`` (see Size), so the peak is taken at that size,
+which is the one signed off.
+
+An SRAM accessed in a share a of the cycles is counted at 0.3 + 2.7·a mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - burst
+     - ramp write
+     - read-out
+   * - symbol buffer, four per partition
+     - one written, a word in four cycles: 0.975 mW
+     - idle
+     - one read, a word in four cycles: 0.975 mW
+   * - Doppler store, one per TRP
+     - a read and a write in sixteen cycles: 0.6375 mW
+     - idle
+     - idle
+   * - ramp, sixteen in the top
+     - idle
+     - one written every cycle: 3 mW
+     - one read every cycle: 3 mW
+
+The partition's peak is the burst, in which the correlators, the Doppler
+estimators and the symbol buffer work together. The top's own peak is the
+read-out, in which the ramp store feeds the broadcast to all four
+partitions. A count of signal changes in the RTL workload run (seed 1),
+over 1,000 cycles inside each phase, ranks them so: 6,700 a cycle in a
+partition during the burst against 3,300 in the read-out, and 470 a cycle
+in the top's own logic during the read-out against 200 in the ramp write.
+The testbench starts bursts 8,600 cycles apart, so each burst after the
+first runs beside the previous read-out. Sign-off therefore measures the
+partition over the workload's first burst and the top over its last
+read-out, the only ones of their kind that nothing overlaps, between the
+times that the testbench prints as ``first_burst_start_ns`` and
+``first_burst_end_ns``, and ``last_readout_start_ns`` and
+``last_readout_end_ns``. At the top each partition counts with its own
+burst power, which adds the peaks of two phases and over-counts. The first
+burst finds the Doppler stores empty and accumulates no Doppler sums, which
+costs about 1.5% of the partition's signal changes against a later burst.
+
+Sign-off takes one power figure per macro name, so every SRAM of a level is
+counted at the highest figure of its peak phase, wherever the active one
+stands: 0.975 mW in the partition (5.85 mW for its six SRAMs, against
+3.15 mW in the burst) and 3 mW in the top (48 mW for its sixteen, against
+7.5 mW in the read-out).

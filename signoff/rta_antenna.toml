@@ -75,3 +75,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
+
+# Power over the peak phase, the first burst, which no read-out overlaps
+[power]
+workload = "test=workload,seed=1"
+from_ns = "first_burst_start_ns"
+to_ns = "first_burst_end_ns"
+# each SRAM at the rate of the symbol-buffer SRAM being written, one word in four cycles
+macro_mw.fakeram_256x128 = 0.975

@@ -35,3 +35,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
+
+# Power over the peak phase, the last read-out, which no burst overlaps
+[power]
+workload = "test=workload,seed=1"
+from_ns = "last_readout_start_ns"
+to_ns = "last_readout_end_ns"
+# each SRAM at the rate of the ramp SRAM being read, one word a cycle
+macro_mw.fakeram_256x128 = 3.0
