@@ -352,6 +352,67 @@ its read-data register takes the write data, so no unknown value reaches a
 scan flop in capture. ``scan_en`` changes only in a tester cycle with no
 scan clock pulse, and the tester leaves one such cycle after each change.
 
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Run ``make scan-sim LEVEL=rta_antenna`` or ``make scan-sim LEVEL=rta_top``
+to simulate the routed netlist of a level in four states, with the kit's
+cell models and no timing. ``scripts/trace_chains.py`` first traces every
+chain of the netlist back from ``scan_out[c]`` to ``scan_in[c]`` through
+buffers, inverters, lockup latches and partitions. It fails when a chain
+ends on another input or a scan flop is on no chain. The testbench
+``tb/scan/scan_tb.sv`` then holds ``test_mode`` at 1 and applies the tester
+protocol above:
+
+1. It shifts a random stream through every chain and takes each chain's
+   length and polarity from the delay and inversion with which
+   ``scan_out`` follows ``scan_in``. Both must equal the traced netlist's.
+2. It loads a random pattern, lowers ``scan_en`` in a cycle without scan
+   clock pulses, leaves one more such cycle, pulses every phase once in
+   phase order, and raises ``scan_en`` in the same way.
+3. It unloads the chains while it loads the next pattern. Every unloaded
+   bit must be known and must equal the flop's D pin just before the edge
+   of its own phase, or the loaded value where a clock gate kept the
+   flop's clock low.
+
+The testbench runs eight patterns (``SCAN_PATTERNS``) and ends on ``SCAN
+PASS`` or ``SCAN FAIL``, with a nonzero exit on failure. In each 5 ns
+tester cycle phase i rises at 1.25i ns, ``scan_out`` is strobed at 2 ns,
+and ``scan_in`` and ``scan_en`` are driven at 4.5 ns. At 2 ns the last
+lockup latch of a chain shows the previous cycle's shift at either level,
+so the delay of a chain equals its number of flops. The partition has one
+clock, which takes the place of phase 0. Because the simulation has no
+timing, it shows that the chains, lockup latches, clock muxes and capture
+protocol work and that no unknown value is captured, but not that they meet
+timing, which the capture and shift modes of sign-off cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - chains
+     - flops per chain
+     - result
+     - run time
+   * - ``rta_antenna``
+     - run 5 (routed at e61edfc)
+     - 16
+     - 695 (chain 0) and 696, 11,135 in all
+     - pass, 8 patterns, no unknown or wrong bit
+     - about 15 s with the trace
+   * - ``rta_top``
+     - not routed yet
+     -
+     -
+     - not run
+     -
+
+The partition's figures are from ``make scan-sim LEVEL=rta_antenna`` at the
+commit that added this section, on the routed partition of run 5 in the
+table of runs. A chain inverts when it holds an odd number of flops, since
+every flop drives the next from its QN.
+
 Size
 ----
 
@@ -597,3 +658,13 @@ counted at the highest figure of its peak phase, wherever the active one
 stands: 0.975 mW in the partition (5.85 mW for its six SRAMs, against
 3.15 mW in the burst) and 3 mW in the top (48 mW for its sixteen, against
 7.5 mW in the read-out).
+
+Sign-off measures power in the func mode only, so ``make shift-ir``
+measures the shift peak on the routed databases. It gives every scan flop
+and lockup latch output, and every input, 0.5 transitions per 5 ns scan
+cycle, holds ``test_mode`` and ``scan_en`` at 1, counts each SRAM idle, and
+scales every instance to 1.25 times its power at the SS supply of 0.63 V.
+The partition is fed at its M6 supply pins and the top at its bumps, with
+each partition drawing its own shift power. The partition's worst drop must
+stay within its share of 0.75%, 4.725 mV, and the sum of the top's worst
+drop and the partition's, per rail, within 3%, 18.9 mV.
