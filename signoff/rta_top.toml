@@ -1,5 +1,5 @@
 # Chaconne-RTA top level
-include = "signoff/rta_top.limits.toml"
+include = ["signoff/rta_top.limits.toml", "signoff/rta_top.bumps.toml"]
 design = "designs/rta_top.json"
 patience = 3
 
