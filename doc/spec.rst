@@ -360,7 +360,8 @@ to simulate the routed netlist of a level in four states, with the kit's
 cell models and no timing. ``scripts/trace_chains.py`` first traces every
 chain of the netlist back from ``scan_out[c]`` to ``scan_in[c]`` through
 buffers, inverters, lockup latches and partitions. It fails when a chain
-ends on another input or a scan flop is on no chain. The testbench
+ends on another input, a scan flop is on no chain or a flop is not a scan
+flop. The testbench
 ``tb/scan/scan_tb.sv`` then holds ``test_mode`` at 1 and applies the tester
 protocol above:
 
@@ -369,7 +370,9 @@ protocol above:
    ``scan_out`` follows ``scan_in``. Both must equal the traced netlist's.
 2. It loads a random pattern, lowers ``scan_en`` in a cycle without scan
    clock pulses, leaves one more such cycle, pulses every phase once in
-   phase order, and raises ``scan_en`` in the same way.
+   phase order, and raises ``scan_en`` in the same way. Every flop that is
+   clocked must be clocked by its own phase (phase i in partition i, phase
+   0 in the top).
 3. It unloads the chains while it loads the next pattern. Every unloaded
    bit must be known and must equal the flop's D pin just before the edge
    of its own phase, or the loaded value where a clock gate kept the

@@ -120,6 +120,7 @@ module scan_tb;
   bit    into_parity [];
   bit    out_parity [];
   string flop_name [];
+  int    planned_phase [];
 
   // flop pins, as the sampling task leaves them
   logic flop_data [];
@@ -141,6 +142,14 @@ module scan_tb;
     $display("SCAN FAIL: %s", message);
     $fatal(1, "scan simulation failed");
   endtask
+
+  // partition i runs on phase i, the top's own flops on phase 0
+  function automatic int planned(input string name);
+    if (PHASES > 1 && name.len() > 10 && name.substr(0, 8) == "u_antenna" && name.substr(10, 10) == "/") begin
+      return name.substr(9, 9).atoi();
+    end
+    return 0;
+  endfunction
 
   task automatic read_chains(input string path);
     int file;
@@ -168,6 +177,7 @@ module scan_tb;
         into_parity = new[flops];
         out_parity = new[flops];
         flop_name = new[flops];
+        planned_phase = new[flops];
         flop_data = new[flops];
         flop_clock = new[flops];
       end else if (word == "chain") begin
@@ -182,6 +192,7 @@ module scan_tb;
         into_parity[chain_start[chain] + position] = into[0];
         out_parity[chain_start[chain] + position] = out[0];
         flop_name[chain_start[chain] + position] = name;
+        planned_phase[chain_start[chain] + position] = planned(name);
         flops_read++;
       end
     end
@@ -330,6 +341,7 @@ module scan_tb;
     int held;
     int unknown_clock;
     int unknown_data;
+    int wrong_phase;
     data = new[flops];
     clock_before = new[flops];
     pulsed = new[flops];
@@ -344,6 +356,7 @@ module scan_tb;
 
     // sample every D pin just ahead of its phase's edge
     unknown_clock = 0;
+    wrong_phase = 0;
     for (int phase = 0; phase < PHASES; phase++) begin
       automatic int p = phase;
       captured[p] = 0;
@@ -367,6 +380,10 @@ module scan_tb;
           unknown_clock++;
         end else if (clock_before[i] === 1'b0 && flop_clock[i] === 1'b1) begin
           if (pulsed[i] >= 0) fail($sformatf("%s is clocked by phases %0d and %0d", flop_name[i], pulsed[i], p));
+          if (p != planned_phase[i]) wrong_phase++;
+          if (p != planned_phase[i] && wrong_phase <= REPORT_LIMIT) begin
+            fail($sformatf("%s is clocked by phase %0d, planned on %0d", flop_name[i], p, planned_phase[i]));
+          end
           pulsed[i] = p;
           captured[p]++;
         end
@@ -375,6 +392,7 @@ module scan_tb;
     #(PERIOD - (PHASES - 1) * PHASE_STEP - 2 * SETTLE);
     cycle++;
     if (unknown_clock > 0) fail($sformatf("%0d flops have an unknown clock pin in capture", unknown_clock));
+    if (wrong_phase > REPORT_LIMIT) fail($sformatf("%0d flops in all on the wrong phase", wrong_phase));
 
     held = 0;
     unknown_data = 0;
