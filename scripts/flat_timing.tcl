@@ -32,12 +32,20 @@ foreach check $checks {
     # keep the worst paths, and show their ends
     report_checks -path_delay $check -group_path_count 10 -format full_clock_expanded \
         -fields {fanout cap slew input_pin} -digits 1 > $reports/${name}_${kind}_paths.txt
-    report_checks -path_delay $check -group_path_count 5 -format end -digits 1
+    with_output_to_variable ends {report_checks -path_delay $check -group_path_count 5 -format end -digits 1}
+    puts $ends
+    set worst ""
+    foreach line [split $ends \n] {
+        if {[lindex $line end] ni {(MET) (VIOLATED)}} continue
+        if {$worst eq "" || [lindex $line end-1] < [lindex $worst 1]} {
+            set worst [list [lindex $line 0] [lindex $line end-1]]
+        }
+    }
     if {$wns < 0} {
-        puts [format "flat_timing: FAIL %s %s: WNS %.1f ps, TNS %.1f ps" $name $kind $wns $tns]
+        puts [format "flat_timing: FAIL %s %s: WNS %.1f ps at %s, TNS %.1f ps" $name $kind $wns [lindex $worst 0] $tns]
         incr failures
     } else {
-        puts [format "flat_timing: PASS %s %s: WNS %.1f ps" $name $kind $wns]
+        puts [format "flat_timing: PASS %s %s: WNS %.1f ps at %s" $name $kind $wns [lindex $worst 0]]
     }
 }
 
