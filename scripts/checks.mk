@@ -25,8 +25,8 @@ spef: $(call level_spef,$(LEVEL))
 
 define spef_rule
 $(call level_spef,$(1)): build/$(1)/8_route.def scripts/write_spef.tcl
-	@mkdir -p $(METRICS)/$(1)
-	LEVEL=$(1) RESULTS=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SPEF_FILE=$$@ $(PNR) scripts/write_spef.tcl 2>&1 | tee $(METRICS)/$(1)/spef.log
+	@mkdir -p $$(METRICS)/$(1)
+	LEVEL=$(1) RESULTS=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) SPEF_FILE=$$@ $$(PNR) scripts/write_spef.tcl 2>&1 | tee $$(METRICS)/$(1)/spef.log
 endef
 $(foreach level,rta_antenna rta_top,$(eval $(call spef_rule,$(level))))
 
