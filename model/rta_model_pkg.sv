@@ -177,6 +177,7 @@ package rta_model_pkg;
     bit outstanding;
     int shift;
     bit spread;
+    bit misaligned;
 
     // partition state
     bit store_valid [NUM_ANT][NUM_TRP];
@@ -296,8 +297,14 @@ package rta_model_pkg;
       end
       outstanding = 0;
       shift = 0;
+      misaligned = 0;
       symbols = 0;
       offsets = 0;
+    endfunction
+
+    // Start a new misalignment record once a snapshot has taken it.
+    function void snapshot_taken();
+      misaligned = 0;
     endfunction
 
     // Take a shadow image as the configuration in use.
@@ -506,14 +513,6 @@ package rta_model_pkg;
       int theta;
       longint ratio;
       longint frequency;
-      int ramp_c [NUM_TRP][NUM_BINS_FFT];
-      int ramp_s [NUM_TRP][NUM_BINS_FFT];
-      int xi;
-      int xq;
-      int out_re;
-      int out_im;
-      int phase16;
-      int center;
       int comb;
       int first;
       int last;
@@ -522,6 +521,13 @@ package rta_model_pkg;
       // run the partitions
       for (int a = 0; a < NUM_ANT; a++) begin
         partition(a);
+      end
+
+      // note antennas that started another symbol or window count
+      for (int a = 1; a < NUM_ANT; a++) begin
+        if (symbol_id[a] != symbol_id[0] || window_count[a] != window_count[0]) begin
+          misaligned = 1;
+        end
       end
 
       // record where the last tracking pilot of the symbol arrives
@@ -669,6 +675,21 @@ package rta_model_pkg;
         end
       end
 
+      derotate();
+      symbols++;
+    endfunction
+
+    // Write the ramp from the loop state and derotate every stream of the symbol.
+    function void derotate();
+      int ramp_c [NUM_TRP][NUM_BINS_FFT];
+      int ramp_s [NUM_TRP][NUM_BINS_FFT];
+      int xi;
+      int xq;
+      int out_re;
+      int out_im;
+      int phase16;
+      int center;
+
       // write the ramp
       for (int t = 0; t < NUM_TRP; t++) begin
         center = center_of(t);
@@ -690,8 +711,6 @@ package rta_model_pkg;
           end
         end
       end
-
-      symbols++;
     endfunction
 
     // Give the value that a status register reads after a snapshot.
@@ -702,7 +721,7 @@ package rta_model_pkg;
         return {offsets[15:0], symbols[15:0]};
       end
       if (address == ADDRESS_STATUS) begin
-        return {27'd0, outstanding, 1'b0, spread, 2'b00};
+        return {27'd0, outstanding, misaligned, spread, 2'b00};
       end
       t = (address - ADDRESS_TRP) / TRP_STRIDE;
       offset = (address - ADDRESS_TRP) % TRP_STRIDE;

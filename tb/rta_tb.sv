@@ -14,6 +14,7 @@ module rta_tb;
   localparam int HOLD_QUEUE = 4;
   localparam int HOLD_CYCLES = 40;
   localparam int STALLED_STREAM = NUM_TRP + 1;
+  localparam int PRESET_DELAY = 24;
 
   // clocks and resets
   real period_ns = 0.678168;
@@ -136,6 +137,7 @@ module rta_tb;
   longint accept_cycle [NUM_ANT][NUM_BINS_FFT];
   bit [11:0] burst_symbol;
   bit [1:0] fft_count = 0;
+  bit [1:0] count_skew [NUM_ANT] = '{default: 2'd0};
   logic [NUM_ANT-1:0] ready_seen = '0;
   int fft_gap_percent = 0;
   int pause_antenna = -1;
@@ -183,7 +185,7 @@ module rta_tb;
     for (int a = 0; a < NUM_ANT; a++) begin
       model.beats[a] = burst[a];
       model.symbol_id[a] = burst_symbol;
-      model.window_count[a] = fft_count;
+      model.window_count[a] = fft_count + count_skew[a];
     end
     model.process_symbol();
 
@@ -285,7 +287,7 @@ module rta_tb;
           fft_first[a] = 1'b0;
         end
         fft_symbol[12*a +: 12] = burst_symbol;
-        fft_window_count[2*a +: 2] = fft_count;
+        fft_window_count[2*a +: 2] = fft_count + count_skew[a];
       end
       ready_seen[a] = fft_ready[a];
     end
@@ -659,9 +661,28 @@ module rta_tb;
         check_register(address, model.status_value(address), label);
       end
     end
+    model.snapshot_taken();
     note($sformatf("snapshot %s: symbols %0d, offsets %0d, TRP 0 delay %0d/16, step %0d, bin %0d",
                    label, model.symbols, model.offsets, model.center_of(0),
                    16'(model.nu[0] >>> 16), model.main_bin[0]));
+  endtask
+
+  // Preset a TRP while the loop update of the burst in flight runs. The preset wins, so the model
+  // takes it after that symbol and writes the symbol's ramp again from the preset state.
+  task automatic preset_during_update(int t, real preset_samples);
+    int address;
+    address = register_address(t, TRP_CONTROL);
+    ahb_write(register_address(t, TRP_PRESET), 32'(int'(preset_samples * 16.0)) & 32'hFFFF);
+    ahb_write(address, shadow[address >> 2] | 32'h8);
+    wait_burst_accepted();
+
+    // Waits of 8 to 48 cycles land the apply inside the 47-cycle update, so 24 sits in the middle.
+    wait_cycles(PRESET_DELAY);
+    send_apply();
+    model.derotate();
+    ring[(processed - 1) % RING] = model.expected;
+    note($sformatf("TRP %0d preset to %0.2f samples during the loop update", t, preset_samples));
+    wait_status_clear(0);
   endtask
 
   // configuration
@@ -740,6 +761,12 @@ module rta_tb;
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_burst_accepted();
+    while (burst_open) begin
+      @(negedge clk);
+    end
   endtask
 
   task automatic wait_readout_begun();
@@ -842,28 +869,28 @@ module rta_tb;
     $display("FIGURE last_readout_end_ns %0.1f", readout_last[(processed - 1) % RING] * period_ns);
   endtask
 
-  // Pilots in symbols 4, 6 and 8. The offset asked for after symbol 4 is still outstanding when
-  // the reset hits symbol 7, and the FFT only takes it on at symbol 8.
+  // Pilots in symbols 1, 11 and 13. The offset asked for after symbol 1 is still outstanding when
+  // the reset hits symbol 12, and the FFT only takes it on at symbol 13.
   task automatic test_reset_core();
     longint step_before;
     configure_core(1, 1, 8, 2, 8, 1, 4, 3, 0);
     for (int t = 0; t < NUM_TRP; t++) begin
       set_path(t, 1900.0, 12.2 + 1.1 * t, 0.2 * t, 120.0 - 50.0 * t);
-      configure_trp(t, 0, 0, 'h0150, 40 + 9 * t, 12.0 + 1.0 * t);
+      configure_trp(t, 0, 0, 'h2802, 40 + 9 * t, 12.0 + 1.0 * t);
     end
     apply_configuration();
     fft_lateness = 2;
-    send_symbol(0, 4);
-    send_symbol(0, 6);
+    send_symbol(0, 1);
+    send_symbol(0, 11);
     wait_readout_begun();
     snapshot("before the reset");
     step_before = model.nu[0];
 
     // stop one stream so that the reset meets both a read-out and a burst
     ready_held_low[3] = 1;
-    send_symbol(0, 7);
+    send_symbol(0, 12);
     wait_cycles(2000);
-    core_reset(30, 0, 8, ADDRESS_GAINS);
+    core_reset(30, 0, 13, ADDRESS_GAINS);
     ready_held_low[3] = 0;
     drain();
     snapshot("after the reset");
@@ -872,17 +899,22 @@ module rta_tb;
     end
   endtask
 
+  // A cyclic prefix of 5 samples is shorter than the early target, so the offset puts the later
+  // path at its edge. A threshold of 0 is taken as 1.
   task automatic test_reset_fabric();
     register_image_t defaults;
     bit [31:0] data;
     configure_core(1, 1, 8, 2, 8, 0, 4, 3, 0);
+    ahb_write(ADDRESS_WINDOW, (32'd5 << 16) | 32'd8);
     for (int t = 0; t < NUM_TRP; t++) begin
       set_path(t, 1900.0, 9.0 + 2.3 * t, 0.15 * t, 30.0 * t);
       configure_trp(t, 0, 0, 'h3FFC, 77 * t, 9.0 + 2.3 * t);
     end
     apply_configuration();
+
+    // pilot pair seven symbols apart
     send_symbol(0, 2);
-    send_symbol(0, 3);
+    send_symbol(0, 9);
     wait_cycles(1500);
 
     // reset the fabric alone while the burst runs
@@ -933,13 +965,20 @@ module rta_tb;
       set_path(t, 1900.0, 6.0 + 1.5 * t, 0.3 * t, -40.0 * t);
       configure_trp(t, 0, 0, 'h3FFC, 200 + t, 6.0 + 1.5 * t);
     end
+
+    // Place the last TRP's path a sample after its bins, so that the update that the preset
+    // replaces would have moved its delay by half a sample.
+    set_path(NUM_TRP - 1, 1900.0, 7.0 + 1.5 * (NUM_TRP - 1), 0.3 * (NUM_TRP - 1), -40.0 * (NUM_TRP - 1));
     apply_configuration();
     send_symbol(0, 2);
+    preset_during_update(NUM_TRP - 1, 6.0);
     wait_readout_begun();
     wait_cycles(100);
     ready_held_low[STALLED_STREAM] = 1;
     note($sformatf("stream %0d stopped", STALLED_STREAM));
-    send_symbol(0, 3);
+
+    // pilot pair nine symbols apart
+    send_symbol(0, 11);
     wait_cycles(5000);
     ready_held_low[STALLED_STREAM] = 0;
     note($sformatf("stream %0d released with %0d beats of the burst accepted", STALLED_STREAM, beat[0]));
@@ -1008,8 +1047,10 @@ module rta_tb;
     set_path(0, 7000.0, 10.5, 0.37, 0.0);
     configure_trp(0, 0, 0, 'h3FFC, 612, 8.0);
     apply_configuration();
+
+    // pilot pair six symbols apart
     send_symbol(0, 2);
-    send_symbol(0, 3);
+    send_symbol(0, 8);
     drain();
     snapshot("end");
     note($sformatf("TRP 0 delay settled at %0.3f samples", model.center_of(0) / 16.0));
@@ -1079,32 +1120,41 @@ module rta_tb;
     end
   endtask
 
-  // Pilots in symbols 4 and 8 of one slot in every 20: only the pair 4 symbols apart counts.
+  // Pilots in symbols 1 and 13 of one slot in every 20: only the pair 12 symbols apart counts.
+  // Frame 7 wraps to frame 0, so the second pair's index falls.
   task automatic test_doppler_spacing();
     configure_core(1, 0, 8, 2, 8, 0, 4, 15, 0);
     set_path(0, 7000.0, 6.25, 0.45, 100.0);
-    configure_trp(0, 0, 0, 'h0110, 333, 6.0);
+    configure_trp(0, 0, 0, 'h2002, 333, 6.0);
     apply_configuration();
-    send_symbol(0, 4);
-    send_symbol(0, 8);
-    send_symbol(1, 4);
+    send_symbol(7, 1);
+    send_symbol(7, 13);
+    send_symbol(8, 1);
     drain();
     snapshot("end");
     check_doppler(0, 0.12 * 100.0 / SYMBOLS_PER_SECOND * 65536.0);
   endtask
 
+  // The last TRP's band lies above k = 0 and ends past the last pilot. The last antenna reports
+  // another window count, which the next snapshot shows as misaligned and the one after clears.
   task automatic test_hold();
     configure_core(1, 0, 8, 2, 8, 1, 4, 2, 2);
-    for (int t = 0; t < NUM_TRP; t++) begin
+    for (int t = 0; t < NUM_TRP - 1; t++) begin
       set_path(t, 1900.0, 7.0 + 1.2 * t, 0.1 * t, 25.0 * t);
       configure_trp(t, 0, 0, 'h0110, 3 * t, 7.0 + 1.2 * t);
     end
+    set_path(NUM_TRP - 1, 1900.0, 8.2, 0.3, 40.0);
+    configure_pilots(NUM_TRP - 1, 1, 0, 0, 'h0110, 430, 1000, 5, 8.2);
     apply_configuration();
     hold_pattern = 1;
+    count_skew[NUM_ANT - 1] = 2'd1;
     send_symbol(0, 4);
+    wait_burst_accepted();
+    count_skew[NUM_ANT - 1] = 2'd0;
     drain();
     note($sformatf("stream 0 stopped %0d times", hold_stops));
     snapshot("end");
+    snapshot("again");
   endtask
 
   task automatic test_powerup();
@@ -1127,6 +1177,10 @@ module rta_tb;
     check_register(ADDRESS_ID, ID_VALUE, "write to ID");
     ahb_write('h0F0, 32'hFFFF_FFFF);
     check_register('h0F0, 32'h0, "unmapped address");
+    ahb_write('h410, 32'hFFFF_FFFF);
+    check_register('h410, 32'h0, "address above the TRP block");
+    ahb_write(register_address(0, TRP_DELAY), 32'hFFFF_FFFF);
+    check_register(register_address(0, TRP_DELAY), 32'h0, "write to TRP_DELAY");
     hsize = 3'b000;
     ahb_write(ADDRESS_WINDOW, 32'h0123_4567);
     hsize = 3'b010;
