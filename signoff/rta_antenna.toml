@@ -83,3 +83,9 @@ from_ns = "first_burst_start_ns"
 to_ns = "first_burst_end_ns"
 # each SRAM at the rate of the symbol-buffer SRAM being written, one word in four cycles
 macro_mw.fakeram_256x128 = 0.975
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "rta_sine_rom"
+text = ["default: value = 15'd0;"]
+reason = "rta_sincos drives the index with a quarter-wave offset of 0 to 255 or with 256 less that offset, so no index above 256 reaches the default"

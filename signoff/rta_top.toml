@@ -43,3 +43,9 @@ from_ns = "last_readout_start_ns"
 to_ns = "last_readout_end_ns"
 # each SRAM at the rate of the ramp SRAM being read, one word a cycle
 macro_mw.fakeram_256x128 = 3.0
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "rta_sine_rom"
+text = ["default: value = 15'd0;"]
+reason = "rta_sincos drives the index with a quarter-wave offset of 0 to 255 or with 256 less that offset, so no index above 256 reaches the default"
