@@ -40,9 +40,9 @@ pending_key() {
 
 # sign-off: sources, bench and mutants at both levels
 step signoff_top_function \
-  signoff run signoff/rta_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function -j "$THREADS"
+  signoff run signoff/rta_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j "$THREADS"
 step signoff_antenna_function \
-  signoff run signoff/rta_antenna.toml --only lock,design,bench,mutants --out build/signoff/ci_antenna_function -j "$THREADS"
+  signoff run signoff/rta_antenna.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_antenna_function -j "$THREADS"
 
 # flow at full size, partition first; the partition routes, the top places
 step flow_antenna make place LEVEL=rta_antenna THREADS="$THREADS"
