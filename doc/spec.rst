@@ -660,7 +660,12 @@ Sign-off takes one power figure per macro name, so every SRAM of a level is
 counted at the highest figure of its peak phase, wherever the active one
 stands: 0.975 mW in the partition (5.85 mW for its six SRAMs, against
 3.15 mW in the burst) and 3 mW in the top (48 mW for its sixteen, against
-7.5 mW in the read-out).
+7.5 mW in the read-out). Sign-off adds that figure to the power of the
+SRAM's Liberty, which charges 1.345 pJ on every clock edge and 0.13 mW of
+leakage, 4.10 mW at 1474.56 MHz whether or not the SRAM is accessed. Each
+level's figure therefore takes those 4.10 mW off, which gives -3.125 mW in
+the partition and -1.1 mW in the top, and must be derived again if the
+clock or that Liberty changes.
 
 Sign-off measures power in the func mode only, so ``make shift-ir``
 measures the shift peak on the routed databases. It gives every scan flop

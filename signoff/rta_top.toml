@@ -41,8 +41,9 @@ reason = "scan chains are stitched after placement, so the RTL ties scan_out low
 workload = "test=workload,seed=1"
 from_ns = "last_readout_start_ns"
 to_ns = "last_readout_end_ns"
-# each SRAM at the rate of the ramp SRAM being read, one word a cycle
-macro_mw.fakeram_256x128 = 3.0
+# Each SRAM counts 3 mW, the rate of the ramp SRAM being read, one word a cycle. Sign-off adds this figure to the
+# 4.10 mW that the SRAM's Liberty charges at this clock whether or not it is accessed, so the figure takes those off.
+macro_mw.fakeram_256x128 = -1.1
 
 # code that no input reaches
 [[coverage.exclude]]
