@@ -321,9 +321,11 @@ flag, every main path's valid flag, the outstanding offset, every queue and
 the symbol buffer's pointers, and leaves the loop state and the applied
 configuration alone. The fabric reset ``hresetn`` resets the AHB-Lite slave
 and register file directly, with no synchronizer, so that the first
-transfer after it is taken. The core's copy of the configuration is reset
-only while the core reset is active and the synchronized fabric reset is
-also low, which happens at power-up.
+transfer after it is taken. The core sees the fabric reset through a register on
+``hclk`` and a three-stage synchronizer, so one ``hclk`` cycle and two or
+three core cycles after the port. The core's copy of the configuration is
+reset only while the core reset is active and the synchronized fabric reset
+is also low, which happens at power-up.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -492,8 +494,16 @@ Port budgets
 ------------
 
 The top's budgets are the specification's. The partition's are derived
-here. Its west and east edges are the die's, so ``fft_*`` and
-``aligned_*`` keep the top's 250 ps and 270 ps. Every other partition port
+here. Its west and east edges lie 3.5 um inside the die's, and the top
+joins each ``fft_*`` and ``aligned_*`` pin straight to its port, with no
+buffer. The top's budgets of 250 ps and 270 ps still count from the mean
+clock arrival at the top's registers, so the partition must also allow for
+the spread between that mean and its own (up to 30 ps), the 5% derate on
+the 530 ps of clock path that the top's tree and the partition's do not
+share (about 55 ps), and the wire (5 ps). The partition therefore gives the
+outside 340 ps on ``fft_*`` and 360 ps on ``aligned_*``. These ports are
+registered at the edge, which leaves 300 ps or more for the port buffer and
+the register. Every other partition port
 meets one of the top's channel registers. On the top's side of such a path
 at SS, clock to output is about 70 ps, a BUFx4 repeater about 35 ps, 100 um
 of M7 about 10 ps, the spread of the top's channel registers about the mean

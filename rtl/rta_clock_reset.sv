@@ -21,6 +21,7 @@ module rta_clock_reset
 
   logic [3:0] scan_clock;
   logic       core_reset_sync_n;
+  logic       fabric_reset_bus_n;
 
   assign scan_clock = {scan_clk_3, scan_clk_2, scan_clk_1, scan_clk_0};
 
@@ -66,6 +67,13 @@ module rta_clock_reset
     core_reset_n <= core_reset_sync_n;
   end
 
+  // Register the fabric reset on hclk before it crosses. The port's bus
+  // budget, counted from the hclk tree, leaves no time for the crossing's
+  // bound, which a register's output meets easily.
+  always_ff @(posedge bus_clock) begin
+    fabric_reset_bus_n <= hresetn;
+  end
+
   // synchronize the fabric reset
   rta_sync #(
     .STAGES      (3),
@@ -73,7 +81,7 @@ module rta_clock_reset
   ) u_fabric_reset_sync (
     .clk      (core_clock),
     .rst_n    (1'b1),
-    .data_in  (hresetn),
+    .data_in  (fabric_reset_bus_n),
     .data_out (fabric_reset_n)
   );
 

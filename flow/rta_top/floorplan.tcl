@@ -194,34 +194,6 @@ set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:$clock_p
 
 place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer
 
-# The core's copy of the fabric reset crosses from hresetn, whose AHB-Lite input delay of 1.25 ns leaves 0.1 ns of the
-# 1.35 ns crossing bound. Stand its first synchronizer stage, the register that hresetn reaches on the core clock,
-# in the top row at the pin. The core clock mux is the clk mux that drives no partition.
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    set output [[$iterm getInst] findITerm Y]
-    set feeds_partition 0
-    foreach load [[$output getNet] getITerms] {
-        if {[[$load getInst] getMaster] eq $partition_master} {
-            set feeds_partition 1
-        }
-    }
-    if {!$feeds_partition} {
-        set core_clock [$output getNet]
-    }
-}
-foreach iterm [[[$block findBTerm hresetn] getNet] getITerms] {
-    set clock [[$iterm getInst] findITerm CLK]
-    if {$clock ne "NULL" && [$clock getNet] eq $core_clock} {
-        set first_stage [$iterm getInst]
-    }
-}
-set top_row [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] end]
-set pin_box [lindex [[lindex [[$block findBTerm hresetn] getBPins] 0] getBoxes] 0]
-set stage_x [expr {floor([ord::dbu_to_microns [$pin_box xMin]] / $site_width) * $site_width}]
-set stage_y [ord::dbu_to_microns [[$top_row getBBox] yMin]]
-place_inst -name [$first_stage getName] -location [list $stage_x $stage_y] -orientation [$top_row getOrient] -status FIRM
-puts [format "floorplan: %s at the hresetn pin, %.3f %.3f" [$first_stage getName] $stage_x $stage_y]
-
 # The channel registers of the outer partitions, and the logic that feeds only them, may stand in the channels or the
 # centre slab. Everything else of the top is fenced into the centre slab.
 set outer {}
