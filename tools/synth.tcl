@@ -42,7 +42,13 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # It may make up at most 28% of the cells, and repair in the layout adds more.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The equivalence run asks for the inner stages as hints. They leave the
+# netlist byte for byte as it is.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+    set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
