@@ -48,7 +48,9 @@ step signoff_antenna_function \
 step flow_antenna make place LEVEL=rta_antenna THREADS="$THREADS"
 step route_antenna make final LEVEL=rta_antenna THREADS="$THREADS"
 step route_limits_antenna bash scripts/check_route.sh rta_antenna
+step equivalence_antenna make equivalence LEVEL=rta_antenna
 step flow_top make place LEVEL=rta_top THREADS="$THREADS"
+step equivalence_top make equivalence LEVEL=rta_top
 
 # constraints and taps on the placed databases
 step early_antenna \
