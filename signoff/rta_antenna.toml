@@ -26,8 +26,8 @@ sdc = ["constraints/rta_antenna/capture.sdc"]
 [[timing.port]]
 name = ["fft_*"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -35,8 +35,8 @@ load_ff = 4.0
 [[timing.port]]
 name = ["aligned_*"]
 modes = ["func"]
-input_ns = [0.0, 0.27]
-output_ns = [0.0, 0.27]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6.0
 
@@ -91,3 +91,25 @@ macro_mw.fakeram_256x128 = -3.125
 module = "rta_sine_rom"
 text = ["default: value = 15'd0;"]
 reason = "rta_sincos drives the index with a quarter-wave offset of 0 to 255 or with 256 less that offset, so no index above 256 reaches the default"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment ends on a DLLx1 lockup latch, so that the next segment, on a later shift phase, takes its data from a latch"
+
+# inputs that the two-TRP build does not read
+[[allow]]
+what = "unread_input"
+names = [
+    "config_window_shift[12]", "config_window_shift[13]", "config_window_shift[14]", "config_window_shift[15]",
+    "ramp_data[64]", "ramp_data[65]", "ramp_data[66]", "ramp_data[67]", "ramp_data[68]", "ramp_data[69]", "ramp_data[70]", "ramp_data[71]",
+    "ramp_data[72]", "ramp_data[73]", "ramp_data[74]", "ramp_data[75]", "ramp_data[76]", "ramp_data[77]", "ramp_data[78]", "ramp_data[79]",
+    "ramp_data[80]", "ramp_data[81]", "ramp_data[82]", "ramp_data[83]", "ramp_data[84]", "ramp_data[85]", "ramp_data[86]", "ramp_data[87]",
+    "ramp_data[88]", "ramp_data[89]", "ramp_data[90]", "ramp_data[91]", "ramp_data[92]", "ramp_data[93]", "ramp_data[94]", "ramp_data[95]",
+    "ramp_data[96]", "ramp_data[97]", "ramp_data[98]", "ramp_data[99]", "ramp_data[100]", "ramp_data[101]", "ramp_data[102]", "ramp_data[103]",
+    "ramp_data[104]", "ramp_data[105]", "ramp_data[106]", "ramp_data[107]", "ramp_data[108]", "ramp_data[109]", "ramp_data[110]", "ramp_data[111]",
+    "ramp_data[112]", "ramp_data[113]", "ramp_data[114]", "ramp_data[115]", "ramp_data[116]", "ramp_data[117]", "ramp_data[118]", "ramp_data[119]",
+    "ramp_data[120]", "ramp_data[121]", "ramp_data[122]", "ramp_data[123]", "ramp_data[124]", "ramp_data[125]", "ramp_data[126]", "ramp_data[127]",
+]
+reason = "at NUM_TRP = 2 the ramp word carries its two TRPs in bits 0 to 63, the upper half being the room for four, and the window offset moves delays by at most 2,048 samples, which its low 12 bits hold"

@@ -32,17 +32,18 @@ set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
-# FFT interface on the west edge, which abuts the FFT
+# FFT interface on the west edge, which abuts the FFT. The top's budget
+# grows by the 90 ps that the top spends between its pin and this one.
 set fft_in [get_ports -filter "direction == input" fft_*]
-set_input_delay {*}$outside -max 250 $fft_in
+set_input_delay {*}$outside -max 340 $fft_in
 set_input_delay {*}$outside -min 0 $fft_in
-set_output_delay {*}$outside -max 250 [get_ports fft_ready]
+set_output_delay {*}$outside -max 340 [get_ports fft_ready]
 set_output_delay {*}$outside -min 0 [get_ports fft_ready]
 
-# Channel-estimation streams on the east edge
-set_input_delay {*}$outside -max 270 [get_ports aligned_ready]
+# Channel-estimation streams on the east edge, likewise
+set_input_delay {*}$outside -max 360 [get_ports aligned_ready]
 set_input_delay {*}$outside -min 0 [get_ports aligned_ready]
-set_output_delay {*}$outside -max 270 [get_ports -filter "direction == output" aligned_*]
+set_output_delay {*}$outside -max 360 [get_ports -filter "direction == output" aligned_*]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" aligned_*]
 
 # Ports toward the die centre meet a channel register of the top across up to

@@ -30,6 +30,7 @@ set placement_growth 1.06
 
 # Power grid
 set supply_pin_layer M6
+set strap_pitch_m5 2.7
 set max_supply_layer M6
 
 # Placement
@@ -60,11 +61,16 @@ set clock_max_skew 30
 # of the tree within the reach.
 set sram_clock_lead 60
 set sram_tap_reach 150
+# Only levels that arrive this much earlier than the aim or less are tried, since
+# the branch's own buffers add 20 to 60 ps.
+set sram_tap_window 100
 set sram_tap_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 5
 
 # Routing
 # Each threshold needs fillers of its own implant.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set route_adjustment 0.25
+# The via stacks of the M5 straps take M4 tracks, so 0.25 kept back left one
+# gcell of the south pin row over its tracks, where 0.20 fits.
+set route_adjustment 0.20
 set route_wns_limit -30
