@@ -17,11 +17,10 @@ RESULTS      ?= build/$(LEVEL)
 STAMPS        = $(RESULTS)/stamps
 LOGS          = $(RESULTS)/logs
 REPORTS       = $(RESULTS)/reports
-ABSTRACT      = $(RESULTS)/abstract
 FINAL         = $(RESULTS)/final
 TEST_MODES    = shift capture
 SDC_FILE      = constraints/$(LEVEL)/func.sdc
-PARTITION     = build/rta_antenna/abstract
+PARTITION     = build/rta_antenna/final
 PYTHON       ?= $(or $(PYTHON_EXE),python3)
 
 # levels
@@ -29,20 +28,27 @@ ifeq ($(LEVEL),rta_antenna)
 SYNTH_BLACKBOXES =
 SYNTH_EXTRA_LIBS =
 LEVEL_VIEWS      =
+LEVEL_LAYOUTS    =
+CTS_INPUT        = 5_stitch.odb
 else ifeq ($(LEVEL),rta_top)
 SYNTH_BLACKBOXES = rta_antenna
 SYNTH_EXTRA_LIBS = $(PARTITION)/rta_antenna_SS.lib
 LEVEL_VIEWS      = $(PARTITION)/rta_antenna.lef $(PARTITION)/rta_antenna_SS.lib $(PARTITION)/rta_antenna_FF.lib $(PARTITION)/rta_antenna_TT.lib
+LEVEL_LAYOUTS    = build/rta_antenna/8_route.gds
+# the top stitches its scan segments in placement
+CTS_INPUT        = 4_place.def
 else
 $(error LEVEL must be rta_antenna or rta_top)
 endif
 
 RTL_FILES  = $(shell tclsh scripts/rtl_files.tcl $(RTL_DIR) $(LEVEL) $(SYNTH_BLACKBOXES))
-COMMON_TCL = $(sort $(wildcard flow/common/*.tcl))
+# the clock tree helpers count only for the clock tree stage
+CLOCK_TCL  = flow/common/clock.tcl
+COMMON_TCL = $(filter-out $(CLOCK_TCL),$(sort $(wildcard flow/common/*.tcl)))
 SETTINGS   = flow/$(LEVEL)/settings.tcl
 STAGE_ENV  = LEVEL=$(LEVEL) RESULTS=$(RESULTS) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE)
 
-.PHONY: synth floorplan pdn place stitch cts test-hold global-route route gds views modes final abstract check-floorplan image route-image partition-views FORCE
+.PHONY: synth floorplan pdn place stitch cts test-hold global-route route gds views modes final check-floorplan image route-image partition-views FORCE
 FORCE:
 
 synth: $(RESULTS)/1_synth.v
@@ -58,19 +64,18 @@ gds: $(RESULTS)/8_route.gds
 views: $(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_FF.lib $(FINAL)/$(LEVEL)_TT.lib
 modes: $(foreach mode,$(TEST_MODES),$(REPORTS)/8_route_$(mode)_summary.txt)
 final: gds views modes
-abstract: $(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_FF.lib $(ABSTRACT)/$(LEVEL)_TT.lib
 image: $(REPORTS)/$(LEVEL)_place.png
 route-image: $(REPORTS)/$(LEVEL)_route.png
 
 $(LOGS) $(REPORTS):
 	mkdir -p $@
 
-# views of the partition for the top, rebuilt as far as the partition changed
+# routed views of the partition for the top, rebuilt as far as the partition changed
 partition-views:
-	$(MAKE) abstract LEVEL=rta_antenna RESULTS=build/rta_antenna THREADS=$(THREADS)
+	$(MAKE) views gds LEVEL=rta_antenna RESULTS=build/rta_antenna THREADS=$(THREADS)
 
 ifneq ($(LEVEL_VIEWS),)
-$(LEVEL_VIEWS): partition-views
+$(LEVEL_VIEWS) $(LEVEL_LAYOUTS): partition-views
 endif
 
 # synthesis
@@ -84,21 +89,24 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth | $(LOGS)
 	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_EXTRA_LIBS="$(SYNTH_EXTRA_LIBS)" \
 	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(LOGS)/1_synth.log
 
+# A stage runs the level's own script, else the one that both levels share.
+stage_script = $(or $(wildcard flow/$(LEVEL)/$(1).tcl),flow/stages/$(1).tcl)
+
 # Layout stages: each redoes when the previous result, the shared scripts, the
 # level's settings, its own script or the constraints change in content.
 define stage
 $(STAMPS)/$(2): $(3) FORCE
-	@scripts/stamp.sh $$@ $(3) $(COMMON_TCL) $(SETTINGS) flow/$(LEVEL)/$(2).tcl $(SDC_FILE) $(4) $(LEVEL_VIEWS) -- "$(PNR_VERSION)"
+	@scripts/stamp.sh $$@ $(3) $(COMMON_TCL) $(SETTINGS) $(call stage_script,$(2)) $(SDC_FILE) $(4) $(LEVEL_VIEWS) -- "$(PNR_VERSION)"
 
 $(RESULTS)/$(1): $(STAMPS)/$(2) | $(LOGS)
-	$(STAGE_ENV) $(PNR) flow/$(LEVEL)/$(2).tcl 2>&1 | tee $(LOGS)/$(basename $(1)).log
+	$(STAGE_ENV) $(PNR) $(call stage_script,$(2)) 2>&1 | tee $(LOGS)/$(basename $(1)).log
 endef
 
 $(eval $(call stage,2_floorplan.odb,floorplan,$(RESULTS)/1_synth.v))
 $(eval $(call stage,3_pdn.odb,pdn,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,4_place.def,place,$(RESULTS)/3_pdn.odb))
 $(eval $(call stage,5_stitch.odb,stitch,$(RESULTS)/4_place.def))
-$(eval $(call stage,6_cts.odb,cts,$(RESULTS)/5_stitch.odb))
+$(eval $(call stage,6_cts.odb,cts,$(RESULTS)/$(CTS_INPUT),$(CLOCK_TCL)))
 $(eval $(call stage,6_test_hold.odb,test_hold,$(RESULTS)/6_cts.odb,constraints/$(LEVEL)/capture.sdc))
 $(eval $(call stage,7_global_route.odb,global_route,$(RESULTS)/6_test_hold.odb))
 $(eval $(call stage,8_route.def,route,$(RESULTS)/7_global_route.odb))
@@ -109,39 +117,28 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 KIT_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(RESULTS)/8_route.gds: $(RESULTS)/8_route.def scripts/merge_gds.py | $(LOGS)
+$(RESULTS)/8_route.gds: $(RESULTS)/8_route.def scripts/merge_gds.py $(LEVEL_LAYOUTS) | $(LOGS)
 	$(PYTHON) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram*' --out $@ 2>&1 | tee $(LOGS)/gds.log
+	  $(addprefix --lef ,$(KIT_LEFS) $(filter %.lef,$(LEVEL_VIEWS))) $(addprefix --gds ,$(KIT_GDS) $(LEVEL_LAYOUTS)) \
+	  --allow-empty 'fakeram*' --out $@ 2>&1 | tee $(LOGS)/gds.log
 
-# Abstract views, one corner a session: early ones from the placed design for
-# the top to start on, and the hand-off views from the routed one.
-$(STAMPS)/abstract: $(RESULTS)/4_place.def FORCE
-	@scripts/stamp.sh $@ $(RESULTS)/4_place.odb $(COMMON_TCL) $(SETTINGS) flow/$(LEVEL)/abstract.tcl $(SDC_FILE) -- "$(PNR_VERSION)"
-
-$(ABSTRACT)/$(LEVEL).lef $(ABSTRACT)/$(LEVEL)_SS.lib &: $(STAMPS)/abstract | $(LOGS)
-	$(STAGE_ENV) CORNER=SS ABSTRACT_STAGE=4_place VIEWS_DIR=$(ABSTRACT) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_SS.log
-
-$(ABSTRACT)/$(LEVEL)_FF.lib: $(STAMPS)/abstract | $(LOGS)
-	$(STAGE_ENV) CORNER=FF ABSTRACT_STAGE=4_place VIEWS_DIR=$(ABSTRACT) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_FF.log
-
-$(ABSTRACT)/$(LEVEL)_TT.lib: $(STAMPS)/abstract | $(LOGS)
-	$(STAGE_ENV) CORNER=TT ABSTRACT_STAGE=4_place VIEWS_DIR=$(ABSTRACT) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_TT.log
-
+# Views of the routed design for the level above, one corner a session, so
+# that no corner's view takes another's delays.
 $(STAMPS)/views: $(RESULTS)/8_route.def FORCE
-	@scripts/stamp.sh $@ $(RESULTS)/8_route.odb $(COMMON_TCL) $(SETTINGS) flow/$(LEVEL)/abstract.tcl $(SDC_FILE) -- "$(PNR_VERSION)"
+	@scripts/stamp.sh $@ $(RESULTS)/8_route.odb $(COMMON_TCL) $(SETTINGS) flow/stages/abstract.tcl $(SDC_FILE) -- "$(PNR_VERSION)"
 
 $(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_SS.lib &: $(STAMPS)/views | $(LOGS)
-	$(STAGE_ENV) CORNER=SS ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/views_SS.log
+	$(STAGE_ENV) CORNER=SS ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_SS.log
 
 $(FINAL)/$(LEVEL)_FF.lib: $(STAMPS)/views | $(LOGS)
-	$(STAGE_ENV) CORNER=FF ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/views_FF.log
+	$(STAGE_ENV) CORNER=FF ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_FF.log
 
 $(FINAL)/$(LEVEL)_TT.lib: $(STAMPS)/views | $(LOGS)
-	$(STAGE_ENV) CORNER=TT ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/$(LEVEL)/abstract.tcl 2>&1 | tee $(LOGS)/views_TT.log
+	$(STAGE_ENV) CORNER=TT ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_TT.log
 
 # routed timing in the test modes, each in a session of its own
-$(REPORTS)/8_route_%_summary.txt: $(RESULTS)/8_route.def flow/$(LEVEL)/modes.tcl constraints/$(LEVEL)/%.sdc | $(LOGS)
-	$(STAGE_ENV) MODE=$* STAGE=8_route $(PNR) flow/$(LEVEL)/modes.tcl 2>&1 | tee $(LOGS)/8_route_$*.log
+$(REPORTS)/8_route_%_summary.txt: $(RESULTS)/8_route.def flow/stages/modes.tcl constraints/$(LEVEL)/%.sdc | $(LOGS)
+	$(STAGE_ENV) MODE=$* STAGE=8_route $(PNR) flow/stages/modes.tcl 2>&1 | tee $(LOGS)/8_route_$*.log
 
 # checks and pictures of the layout
 check-floorplan: $(RESULTS)/4_place.def | $(LOGS)
@@ -160,3 +157,10 @@ ci:
 
 # simulator checks of the project's own
 include tools/sim.mk
+
+# layout checks of the project's own: cell shares, shift-phase skew, flat timing, shift IR
+include scripts/checks.mk
+include scripts/ir.mk
+
+# equivalence of the last netlist of the flow with the RTL
+include tools/equivalence.mk

@@ -2,6 +2,9 @@
 include = ["signoff/rta_top.limits.toml", "signoff/rta_top.bumps.toml"]
 design = "designs/rta_top.json"
 patience = 3
+# The four scan phases come from one tester period, 1.25 ns apart, so capture
+# times the paths between the top and each partition across them.
+related_clocks = [["scan_clk_0", "scan_clk_1", "scan_clk_2", "scan_clk_3"]]
 
 [files]
 synth = "build/rta_top/1_synth.v"
@@ -26,9 +29,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "rta_antenna"
-lef = "build/rta_antenna/abstract/rta_antenna.lef"
+lef = "build/rta_antenna/final/rta_antenna.lef"
 gds = "build/rta_antenna/8_route.gds"
-lib = { slow = "build/rta_antenna/abstract/rta_antenna_SS.lib", typical = "build/rta_antenna/abstract/rta_antenna_TT.lib", fast = "build/rta_antenna/abstract/rta_antenna_FF.lib" }
+lib = { slow = "build/rta_antenna/final/rta_antenna_SS.lib", typical = "build/rta_antenna/final/rta_antenna_TT.lib", fast = "build/rta_antenna/final/rta_antenna_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -50,3 +53,50 @@ macro_mw.fakeram_256x128 = -1.1
 module = "rta_sine_rom"
 text = ["default: value = 15'd0;"]
 reason = "rta_sincos drives the index with a quarter-wave offset of 0 to 255 or with 256 less that offset, so no index above 256 reaches the default"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain's top segment ends on a DLLx1 lockup latch, so that u_antenna0, on a later shift phase in its own clock tree, takes its data from a latch"
+
+# the AHB-Lite slave never answers with an error
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "every address of the register map answers OKAY, and writes to read-only or unused words are ignored, as the interface document states"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are 32-bit words accessed whole, so the byte address and the size are not decoded, htrans[1] alone tells a transfer from idle or busy, and no register field reaches bits 30 and 31 of the write data"
+
+# crossings between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.apply_ack", "u_ahb_regs.apply_request", "u_ahb_regs.snapshot_ack", "u_ahb_regs.snapshot_request"]
+reason = "four-phase request and acknowledge of the configuration and status crossings, each through an rta_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.transfer_preset", "u_ahb_regs.transfer_trp", "u_ahb_regs.transfer_global"]
+to = ["u_ahb_regs.trp_preset", "u_ahb_regs.trp_restart", "u_ahb_regs.copy_trp", "u_ahb_regs.copy_global"]
+reason = "the shadow copy holds still while the request is high, and the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.hold_trp", "u_ahb_regs.hold_global"]
+to = ["u_ahb_regs.status_trp", "u_ahb_regs.status_global"]
+reason = "the core loads its snapshot before it raises the acknowledge and holds it while the request stays high, and the bus side loads it only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.stage"]
+reason = "the asynchronous core reset enters a three-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.fabric_reset_bus_n"]
+reason = "the fabric reset, registered on hclk, enters a three-stage synchronizer on clk"

@@ -83,3 +83,9 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 # Skip setup from scan_in because the chains shift only in test modes, whose constraints time them at the tester's
 # pace. Hold stays checked.
 set_false_path -setup -from [get_ports scan_in*]
+
+# scan chains through the partitions
+# Skip setup into the partitions' scan inputs because the chains shift only in test modes. The partitions' views are
+# written with scan_en free, so without this they time these pins as if the scan flops took them here. Hold stays
+# checked.
+set_false_path -setup -to [get_pins u_antenna*/scan_in*]

@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl
+source flow/common/clock.tcl
 load_stage_corners 5_stitch
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
@@ -10,28 +11,11 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off their nets before the tree is built, or the
-# builder gives them a tree of their own, clocked well after the registers.
-set sram_nets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $macro_master} continue
-    set pin [$inst findITerm clk]
-    dict set sram_nets [$inst getName] [$pin getNet]
-    $pin disconnect
-}
-puts "cts: [dict size $sram_nets] SRAM clock pins taken off the tree"
+# take the SRAMs off the tree
+set sram_nets [detach_sram_clocks]
 
 # Build the tree of buffers alone, so that every level has the clock's polarity.
 clock_tree_synthesis -max_skew $clock_max_skew -no_inverters
-
-# clock arrival at a pin, midway between early and late, at the slow corner
-proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no clock arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
 
 # time the tree as built
 load_constraints_after_tree
@@ -39,91 +23,8 @@ estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk SS]
 puts [format "cts: mean register clock arrival %.1f ps at SS" $register_mean]
 
-# Clock each SRAM through a short branch of its own, driven from the level of
-# the tree that brings it nearest the aim ahead of the registers. The branch
-# starts beside the driver of that level, so that its wire loads no branch
-# that registers hang on, and a far SRAM gets a second buffer halfway.
-set tree_nets {}
-foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            lappend tree_nets [list $net $driver [clock_arrival [get_pins [$driver getName]/[[$iterm getMTerm] getName]]]]
-        }
-    }
-}
-set reach [ord::microns_to_dbu $sram_tap_reach]
-set tap_master [[ord::get_db] findMaster $sram_tap_buffer]
-set index 0
-dict for {name net} $sram_nets {
-    set pin [[$block findInst $name] findITerm clk]
-    set box [$pin getBBox]
-    set pin_x [$box xCenter]
-    set pin_y [$box yCenter]
-
-    # make the branch: first buffer, second buffer, SRAM
-    set first [odb::dbInst_create $block $tap_master sram_clock_tap_${index}_0]
-    set second [odb::dbInst_create $block $tap_master sram_clock_tap_${index}_1]
-    set first_net [odb::dbNet_create $block sram_clock_tap_net_${index}_0]
-    set second_net [odb::dbNet_create $block sram_clock_tap_net_${index}_1]
-    foreach branch_net [list $first_net $second_net] {
-        $branch_net setSigType CLOCK
-    }
-    [$first findITerm Y] connect $first_net
-    [$second findITerm Y] connect $second_net
-    set input [$first findITerm A]
-
-    # try each level near enough, with one buffer and with two
-    set best ""
-    foreach candidate $tree_nets {
-        lassign $candidate tap driver arrival
-        lassign [$driver getLocation] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
-        if {$register_mean - $arrival < $sram_clock_lead} continue
-        $input connect $tap
-        $first setLocation $x $y
-        $first setPlacementStatus PLACED
-        $second setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-        $second setPlacementStatus PLACED
-        foreach buffers {1 2} {
-            if {$buffers == 1} {
-                $pin connect $first_net
-            } else {
-                [$second findITerm A] connect $first_net
-                $pin connect $second_net
-            }
-            estimate_parasitics -placement
-            set lead [expr {$register_mean - [clock_arrival [get_pins $name/clk]]}]
-            $pin disconnect
-            [$second findITerm A] disconnect
-            if {$best eq "" || abs($lead - $sram_clock_lead) < abs($best_lead - $sram_clock_lead)} {
-                set best [list $tap $x $y $buffers]
-                set best_lead $lead
-            }
-        }
-        $input disconnect
-    }
-    if {$best eq ""} {
-        error "cts: no level of the tree within $sram_tap_reach um of $name"
-    }
-
-    # keep the best branch
-    lassign $best tap x y buffers
-    $input connect $tap
-    $first setLocation $x $y
-    if {$buffers == 1} {
-        $pin connect $first_net
-        odb::dbInst_destroy $second
-        odb::dbNet_destroy $second_net
-    } else {
-        $second setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-        [$second findITerm A] connect $first_net
-        $pin connect $second_net
-    }
-    puts [format "cts: %s from %s through %d buffers, %.1f ps ahead of the registers" $name [$tap getName] $buffers $best_lead]
-    incr index
-}
+# clock the SRAMs ahead of the registers
+tap_sram_clocks $sram_nets clk $register_mean
 estimate_parasitics -placement
 set register_after [mean_clock_arrival clk SS]
 puts [format "cts: mean register clock arrival %.1f ps at SS with the SRAMs on the tree" $register_after]

@@ -97,7 +97,22 @@ foreach buffer [concat [list $root] $branches $leaves] {
 }
 puts "place: scan enable tree of [llength $branches] branches and [llength $leaves] leaves"
 
-# buffer the ports and repair slew, load and fan-out
+# Join the FFT and stream ports straight to the partition pins level with them, whose own port buffers drive and take
+# the signals. The partition's budgets on these ports allow for that short wire alone, so no repair may buffer it.
+set direct 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match fft_* [$bterm getName]] && ![string match aligned_* [$bterm getName]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne [[ord::get_db] findMaster rta_antenna]} {
+        error "place: [$bterm getName] meets more than one partition pin"
+    }
+    $net setDoNotTouch 1
+    incr direct
+}
+puts "place: $direct FFT and stream ports joined straight to their partition pins"
+
+# buffer the other ports and repair slew, load and fan-out
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design

@@ -1,8 +1,9 @@
 # rta_top settings
 
 # Views of other levels
-set extra_lefs {build/rta_antenna/abstract/rta_antenna.lef}
-set extra_libs {build/rta_antenna/abstract/rta_antenna_SS.lib}
+set extra_lefs {build/rta_antenna/final/rta_antenna.lef}
+set extra_libs {build/rta_antenna/final/rta_antenna_SS.lib}
+set extra_fast_libs {build/rta_antenna/final/rta_antenna_FF.lib}
 
 # Floorplan: the die is as wide as a partition and its side margins; slabs from the north edge down, in um
 set side_margin 3.456
@@ -90,3 +91,24 @@ set max_supply_layer M9
 set supply_pin_layer M9
 set keepout_corner [list south-east $pll_size $pll_size]
 set keepout_top_layer M7
+
+# Clock tree
+# The platform prices clock wires at 51 ohm/um, but the trees route on M5,
+# which has 19.
+set clock_wire_layer M5
+set clock_max_skew 30
+# The ramp SRAMs are clocked about 60 ps ahead of the registers, as in the
+# partition, so that their inputs need no hold buffers.
+set sram_clock_lead 60
+set sram_tap_reach 150
+# Only levels that arrive this much earlier than the aim or less are tried, since
+# the branch's own buffers add 20 to 60 ps.
+set sram_tap_window 100
+set sram_tap_buffer BUFx12f_ASAP7_75t_R
+set hold_margin 5
+
+# Routing
+# Each threshold needs fillers of its own implant.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set route_adjustment 0.25
+set route_wns_limit -30

@@ -1,4 +1,4 @@
-# rta_antenna hold in capture
+# Hold repair in capture
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl

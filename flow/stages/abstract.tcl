@@ -1,4 +1,4 @@
-# rta_antenna abstract views
+# Abstract views of a level
 
 source flow/common/setup.tcl
 set corner $::env(CORNER)
@@ -8,17 +8,21 @@ file mkdir $views
 
 # read the design at one corner only
 read_db $results/$stage.odb
-foreach lib [concat [kit_libs $corner] [list $macro_lib]] {
+set level_libs [lmap lib $extra_libs { string map [list _SS.lib _$corner.lib] $lib }]
+foreach lib [concat [kit_libs $corner] [list $macro_lib] $level_libs] {
     read_liberty $lib
 }
 
-# Write the views from the constraints without their driving cells, which
-# the model would count into every arc.
+# Write the views from the functional constraints without their driving
+# cells, which the model would count into every arc. The test controls stay
+# free and the scan outputs timed, so that the views carry the scan paths
+# that the top times in its test modes.
 set channel [open $::env(SDC_FILE)]
 set lines [split [read $channel] \n]
 close $channel
+set dropped {^\s*(set_driving_cell|set_case_analysis|set_false_path .*scan_out)}
 set channel [open $views/views.sdc w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+puts $channel [join [lsearch -all -inline -not -regexp $lines $dropped] \n]
 close $channel
 
 # Behind the tree the port delays count from the mean clock arrival, and a

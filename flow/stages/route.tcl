@@ -1,4 +1,4 @@
-# rta_antenna detailed routing
+# Detailed routing
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl

@@ -1,4 +1,4 @@
-# rta_antenna timing of one mode
+# Timing of one mode
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl

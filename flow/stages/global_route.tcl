@@ -1,4 +1,4 @@
-# rta_antenna global routing
+# Global routing
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl
@@ -6,7 +6,7 @@ load_stage_corners 6_test_hold
 load_constraints_after_tree
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# route on M2 to M6, with room kept for the detailed router
+# route on the level's layers, with room kept for the detailed router
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set congestion $reports/7_global_route_congestion.rpt
 file delete $congestion
