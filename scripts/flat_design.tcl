@@ -11,9 +11,17 @@ proc load_flat_design {corners sdc} {
     global level partition tech_lef cell_lefs macro_lef macro_lib
     set results $::env(RESULTS)
     set partition_results $::env(PARTITION_RESULTS)
-    foreach file [list $results/8_route.v $results/final/$level.spef $sdc] {
+    foreach file [list $results/8_route.v $results/final/$level.spef $partition_results/8_route.v $partition_results/final/$partition.spef $sdc] {
         if {![file exists $file]} {
             error "no $file"
+        }
+    }
+
+    # Refuse parasitics older than their netlist, which would be read onto
+    # the wrong nets with no more than warnings.
+    foreach {folder name} [list $results $level $partition_results $partition] {
+        if {[file mtime $folder/final/$name.spef] < [file mtime $folder/8_route.v]} {
+            error "$folder/final/$name.spef is older than $folder/8_route.v"
         }
     }
 
