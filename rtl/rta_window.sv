@@ -65,7 +65,8 @@ module rta_window
   logic [33:0]          stage2_power [NUM_TRP][2];
   logic [2:0]           stage2_bin [NUM_TRP][2];
 
-  logic signed [PATH_W-1:0] candidate_path [NUM_TRP][2];
+  logic signed [PATH_W-1:0] stage1_path [NUM_TRP][4];
+  logic signed [PATH_W-1:0] stage2_path [NUM_TRP][2];
   logic signed [PATH_W-1:0] main_path [NUM_TRP];
 
   logic                 stage3_valid;
@@ -192,6 +193,20 @@ module rta_window
     end
   end
 
+  // Form the pair winners' paths beside their compare, so that the last
+  // compare only selects one. Forming them after it missed the clock.
+  always_comb begin
+    for (int t = 0; t < NUM_TRP; t++) begin
+      for (int q = 0; q < 4; q++) begin
+        if (stage1_bin[t][q][2]) begin
+          stage1_path[t][q] = PATH_W'(stage1_center[t]) + PATH_W'(stage1_offset[stage1_bin[t][q][1:0]]);
+        end else begin
+          stage1_path[t][q] = PATH_W'(stage1_center[t]) - PATH_W'(stage1_offset[~stage1_bin[t][q][1:0]]);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
       for (int t = 0; t < NUM_TRP; t++) begin
@@ -199,23 +214,12 @@ module rta_window
           if (stage1_power[t][2*p+1] > stage1_power[t][2*p]) begin
             stage2_power[t][p] <= stage1_power[t][2*p+1];
             stage2_bin[t][p] <= stage1_bin[t][2*p+1];
+            stage2_path[t][p] <= stage1_path[t][2*p+1];
           end else begin
             stage2_power[t][p] <= stage1_power[t][2*p];
             stage2_bin[t][p] <= stage1_bin[t][2*p];
+            stage2_path[t][p] <= stage1_path[t][2*p];
           end
-        end
-      end
-    end
-  end
-
-  // compute both finalists' paths beside the last compare
-  always_comb begin
-    for (int t = 0; t < NUM_TRP; t++) begin
-      for (int p = 0; p < 2; p++) begin
-        if (stage2_bin[t][p][2]) begin
-          candidate_path[t][p] = PATH_W'(stage1_center[t]) + PATH_W'(stage1_offset[stage2_bin[t][p][1:0]]);
-        end else begin
-          candidate_path[t][p] = PATH_W'(stage1_center[t]) - PATH_W'(stage1_offset[~stage2_bin[t][p][1:0]]);
         end
       end
     end
@@ -248,9 +252,9 @@ module rta_window
     for (int t = 0; t < NUM_TRP; t++) begin
       if (stage2_valid && stage1_update[t]) begin
         if (stage2_power[t][1] > stage2_power[t][0]) begin
-          main_path[t] <= candidate_path[t][1];
+          main_path[t] <= stage2_path[t][1];
         end else begin
-          main_path[t] <= candidate_path[t][0];
+          main_path[t] <= stage2_path[t][0];
         end
       end
     end
