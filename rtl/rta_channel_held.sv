@@ -31,14 +31,21 @@ module rta_channel_held #(
       valid_q <= valid_d;
     end
 
-    // The data stage is clocked only with its qualifier, because these
-    // buses carry one word per symbol or hold still between read-outs.
-    rta_clock_gate u_clock_gate (
-      .clk       (clk),
-      .enable    (valid_d),
-      .scan_en   (scan_en),
-      .gated_clk (stage_clock)
-    );
+    // Later data stages are clocked only with their qualifier, because
+    // these buses carry one word per symbol or hold still between
+    // read-outs. The first stage takes its input every cycle: its qualifier
+    // comes straight from the far side, too late for a clock gate, which
+    // stands hundreds of picoseconds up the tree from its registers.
+    if (s == 0) begin : g_free
+      assign stage_clock = clk;
+    end else begin : g_gated
+      rta_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (valid_d),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clock)
+      );
+    end
 
     always_ff @(posedge stage_clock) begin
       data_q <= data_d;
