@@ -26,8 +26,8 @@ sdc = ["constraints/rta_antenna/capture.sdc"]
 [[timing.port]]
 name = ["fft_*"]
 modes = ["func"]
-input_ns = [0.0, 0.34]
-output_ns = [0.0, 0.34]
+input_ns = [-0.06, 0.34]
+output_ns = [-0.06, 0.34]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -35,8 +35,8 @@ load_ff = 4.0
 [[timing.port]]
 name = ["aligned_*"]
 modes = ["func"]
-input_ns = [0.0, 0.36]
-output_ns = [0.0, 0.36]
+input_ns = [-0.06, 0.36]
+output_ns = [-0.06, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6.0
 
@@ -113,3 +113,8 @@ names = [
     "ramp_data[120]", "ramp_data[121]", "ramp_data[122]", "ramp_data[123]", "ramp_data[124]", "ramp_data[125]", "ramp_data[126]", "ramp_data[127]",
 ]
 reason = "at NUM_TRP = 2 the ramp word carries its two TRPs in bits 0 to 63, the upper half being the room for four, and the window offset moves delays by at most 2,048 samples, which its low 12 bits hold"
+
+# carry-save registers that synthesis restructured
+[[retimed]]
+registers = ["g_stream*.u_derotator.*"]
+reason = "synthesis re-forms the derotator's carry-save sum and carry registers, which the register-by-register check cannot pair; the equivalence check of the routed netlist against the RTL (make equivalence) proves them"

@@ -33,18 +33,19 @@ set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
 # FFT interface on the west edge, which abuts the FFT. The top's budget
-# grows by the 90 ps that the top spends between its pin and this one.
+# grows by the 90 ps that the top spends between its pin and this one, and
+# hold allows for the top's clock arriving 60 ps ahead of this one's.
 set fft_in [get_ports -filter "direction == input" fft_*]
 set_input_delay {*}$outside -max 340 $fft_in
-set_input_delay {*}$outside -min 0 $fft_in
+set_input_delay {*}$outside -min -60 $fft_in
 set_output_delay {*}$outside -max 340 [get_ports fft_ready]
-set_output_delay {*}$outside -min 0 [get_ports fft_ready]
+set_output_delay {*}$outside -min -60 [get_ports fft_ready]
 
 # Channel-estimation streams on the east edge, likewise
 set_input_delay {*}$outside -max 360 [get_ports aligned_ready]
-set_input_delay {*}$outside -min 0 [get_ports aligned_ready]
+set_input_delay {*}$outside -min -60 [get_ports aligned_ready]
 set_output_delay {*}$outside -max 360 [get_ports -filter "direction == output" aligned_*]
-set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" aligned_*]
+set_output_delay {*}$outside -min -60 [get_ports -filter "direction == output" aligned_*]
 
 # Ports toward the die centre meet a channel register of the top across up to
 # 100 um of M7, so each side takes 200 ps of the period.
