@@ -967,18 +967,19 @@ module rta_tb;
     end
 
     // Place the last TRP's path a sample after its bins, so that the update that the preset
-    // replaces would have moved its delay by half a sample.
+    // replaces would have moved its delay by half a sample. The preset centres the bins on the
+    // path, which leaves the main-bin choice of the next symbol on a near tie.
     set_path(NUM_TRP - 1, 1900.0, 7.0 + 1.5 * (NUM_TRP - 1), 0.3 * (NUM_TRP - 1), -40.0 * (NUM_TRP - 1));
     apply_configuration();
     send_symbol(0, 2);
-    preset_during_update(NUM_TRP - 1, 6.0);
+    preset_during_update(NUM_TRP - 1, 7.0 + 1.5 * (NUM_TRP - 1));
     wait_readout_begun();
     wait_cycles(100);
     ready_held_low[STALLED_STREAM] = 1;
     note($sformatf("stream %0d stopped", STALLED_STREAM));
 
-    // pilot pair nine symbols apart
-    send_symbol(0, 11);
+    // pilot pair eleven symbols apart
+    send_symbol(0, 13);
     wait_cycles(5000);
     ready_held_low[STALLED_STREAM] = 0;
     note($sformatf("stream %0d released with %0d beats of the burst accepted", STALLED_STREAM, beat[0]));
