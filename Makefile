@@ -34,7 +34,7 @@ else ifeq ($(LEVEL),rta_top)
 SYNTH_BLACKBOXES = rta_antenna
 SYNTH_EXTRA_LIBS = $(PARTITION)/rta_antenna_SS.lib
 LEVEL_VIEWS      = $(PARTITION)/rta_antenna.lef $(PARTITION)/rta_antenna_SS.lib $(PARTITION)/rta_antenna_FF.lib $(PARTITION)/rta_antenna_TT.lib
-LEVEL_LAYOUTS    = build/rta_antenna/8_route.gds
+LEVEL_LAYOUTS    = build/rta_antenna/9_eco.gds
 # the top stitches its scan segments in placement
 CTS_INPUT        = 4_place.def
 else
@@ -48,7 +48,7 @@ COMMON_TCL = $(filter-out $(CLOCK_TCL),$(sort $(wildcard flow/common/*.tcl)))
 SETTINGS   = flow/$(LEVEL)/settings.tcl
 STAGE_ENV  = LEVEL=$(LEVEL) RESULTS=$(RESULTS) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE)
 
-.PHONY: synth floorplan pdn place stitch cts test-hold global-route route gds views modes final check-floorplan image route-image partition-views FORCE
+.PHONY: synth floorplan pdn place stitch cts test-hold global-route route eco gds views modes final check-floorplan image route-image partition-views FORCE
 FORCE:
 
 synth: $(RESULTS)/1_synth.v
@@ -60,9 +60,10 @@ cts: $(RESULTS)/6_cts.odb
 test-hold: $(RESULTS)/6_test_hold.odb
 global-route: $(RESULTS)/7_global_route.odb
 route: $(RESULTS)/8_route.def
-gds: $(RESULTS)/8_route.gds
+eco: $(RESULTS)/9_eco.def
+gds: $(RESULTS)/9_eco.gds
 views: $(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_FF.lib $(FINAL)/$(LEVEL)_TT.lib
-modes: $(foreach mode,$(TEST_MODES),$(REPORTS)/8_route_$(mode)_summary.txt)
+modes: $(foreach mode,$(TEST_MODES),$(REPORTS)/9_eco_$(mode)_summary.txt)
 final: gds views modes
 image: $(REPORTS)/$(LEVEL)_place.png
 route-image: $(REPORTS)/$(LEVEL)_route.png
@@ -110,6 +111,7 @@ $(eval $(call stage,6_cts.odb,cts,$(RESULTS)/$(CTS_INPUT),$(CLOCK_TCL)))
 $(eval $(call stage,6_test_hold.odb,test_hold,$(RESULTS)/6_cts.odb,constraints/$(LEVEL)/capture.sdc))
 $(eval $(call stage,7_global_route.odb,global_route,$(RESULTS)/6_test_hold.odb))
 $(eval $(call stage,8_route.def,route,$(RESULTS)/7_global_route.odb))
+$(eval $(call stage,9_eco.def,eco,$(RESULTS)/8_route.def))
 
 # GDS of the routed design, merged with the cells' own
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -117,28 +119,28 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 KIT_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(RESULTS)/8_route.gds: $(RESULTS)/8_route.def scripts/merge_gds.py $(LEVEL_LAYOUTS) | $(LOGS)
+$(RESULTS)/9_eco.gds: $(RESULTS)/9_eco.def scripts/merge_gds.py $(LEVEL_LAYOUTS) | $(LOGS)
 	$(PYTHON) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(KIT_LEFS) $(filter %.lef,$(LEVEL_VIEWS))) $(addprefix --gds ,$(KIT_GDS) $(LEVEL_LAYOUTS)) \
 	  --allow-empty 'fakeram*' --out $@ 2>&1 | tee $(LOGS)/gds.log
 
 # Views of the routed design for the level above, one corner a session, so
 # that no corner's view takes another's delays.
-$(STAMPS)/views: $(RESULTS)/8_route.def FORCE
-	@scripts/stamp.sh $@ $(RESULTS)/8_route.odb $(COMMON_TCL) $(SETTINGS) flow/stages/abstract.tcl $(SDC_FILE) -- "$(PNR_VERSION)"
+$(STAMPS)/views: $(RESULTS)/9_eco.def FORCE
+	@scripts/stamp.sh $@ $(RESULTS)/9_eco.odb $(COMMON_TCL) $(SETTINGS) flow/stages/abstract.tcl $(SDC_FILE) -- "$(PNR_VERSION)"
 
 $(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_SS.lib &: $(STAMPS)/views | $(LOGS)
-	$(STAGE_ENV) CORNER=SS ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_SS.log
+	$(STAGE_ENV) CORNER=SS ABSTRACT_STAGE=9_eco VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_SS.log
 
 $(FINAL)/$(LEVEL)_FF.lib: $(STAMPS)/views | $(LOGS)
-	$(STAGE_ENV) CORNER=FF ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_FF.log
+	$(STAGE_ENV) CORNER=FF ABSTRACT_STAGE=9_eco VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_FF.log
 
 $(FINAL)/$(LEVEL)_TT.lib: $(STAMPS)/views | $(LOGS)
-	$(STAGE_ENV) CORNER=TT ABSTRACT_STAGE=8_route VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_TT.log
+	$(STAGE_ENV) CORNER=TT ABSTRACT_STAGE=9_eco VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_TT.log
 
 # routed timing in the test modes, each in a session of its own
-$(REPORTS)/8_route_%_summary.txt: $(RESULTS)/8_route.def flow/stages/modes.tcl constraints/$(LEVEL)/%.sdc | $(LOGS)
-	$(STAGE_ENV) MODE=$* STAGE=8_route $(PNR) flow/stages/modes.tcl 2>&1 | tee $(LOGS)/8_route_$*.log
+$(REPORTS)/9_eco_%_summary.txt: $(RESULTS)/9_eco.def flow/stages/modes.tcl constraints/$(LEVEL)/%.sdc | $(LOGS)
+	$(STAGE_ENV) MODE=$* STAGE=9_eco $(PNR) flow/stages/modes.tcl 2>&1 | tee $(LOGS)/9_eco_$*.log
 
 # checks and pictures of the layout
 check-floorplan: $(RESULTS)/4_place.def | $(LOGS)
@@ -147,13 +149,18 @@ check-floorplan: $(RESULTS)/4_place.def | $(LOGS)
 $(REPORTS)/$(LEVEL)_place.png: $(RESULTS)/4_place.def scripts/save_image.tcl | $(REPORTS)
 	$(STAGE_ENV) DEF_FILE=$< IMAGE_FILE=$@ $(VIEWER) scripts/save_image.tcl 2>&1 | tee $(LOGS)/image.log
 
-$(REPORTS)/$(LEVEL)_route.png: $(RESULTS)/8_route.def scripts/save_image.tcl | $(REPORTS)
+$(REPORTS)/$(LEVEL)_route.png: $(RESULTS)/9_eco.def scripts/save_image.tcl | $(REPORTS)
 	$(STAGE_ENV) DEF_FILE=$< IMAGE_FILE=$@ $(VIEWER) scripts/save_image.tcl 2>&1 | tee $(LOGS)/route_image.log
 
 # landing checks, the README's test command
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
+
+# both levels to GDS, the whole sign-off at each, then the project's own checks
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 # simulator checks of the project's own
 include tools/sim.mk

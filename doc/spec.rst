@@ -501,12 +501,18 @@ clock arrival at the top's registers, so the partition must also allow for
 the spread between that mean and its own (up to 30 ps), the 5% derate on
 the 530 ps of clock path that the top's tree and the partition's do not
 share (about 55 ps), and the wire (5 ps). The partition therefore gives the
-outside 340 ps on ``fft_*`` and 360 ps on ``aligned_*``. These ports are
-registered at the edge, which leaves 300 ps or more for the port buffer and
-the register. With no buffer on the top's side, hold is the partition's
-alone: its inputs and outputs on these edges hold for 60 ps after its mean
-clock arrival, the top's clock arriving up to that much earlier (68 ps at
-FF on the first top tree, with the pins joined straight). Every other partition port
+outside 340 ps on ``fft_*`` and 360 ps on the ``aligned_*`` outputs.
+These ports are registered at the edge, which leaves 300 ps or more for the
+port buffer and the register. With no buffer on the top's side, hold is the
+partition's alone: its inputs on these edges hold for 40 ps and its
+outputs for 60 ps after its mean clock arrival, the top's clock arriving up
+to that much earlier (68 ps at FF on the first top tree, with the pins
+joined straight). At 60 ps the input registers, which stand up to 30 ps
+late in the partition's tree, could not be held without missing setup.
+``aligned_ready`` is the exception, because it steers the output queues in
+its own cycle: 360 ps and 60 ps left it 26 ps short of setup and 35 ps
+short of hold at once, so it takes 300 ps and 30 ps, and the top must
+balance its tree against the partition's to within 30 ps. Every other partition port
 meets one of the top's channel registers. On the top's side of such a path
 at SS, clock to output is about 70 ps, a BUFx4 repeater about 35 ps, 100 um
 of M7 about 10 ps, the spread of the top's channel registers about the mean

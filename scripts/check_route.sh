@@ -1,7 +1,7 @@
 #!/bin/bash
 # Routed-stage limits
 #
-# Holds the routed stage's reports of one level to no router violation, no
+# Holds the final stage's reports of one level to no router violation, no
 # wiring fault and no negative setup or hold slack in any mode. A missing
 # report or figure is a failure.
 set -uo pipefail
@@ -41,11 +41,11 @@ bound() {
 }
 
 echo "check_route: $level"
-bound "$reports/8_route_summary.txt" router_violations eq 0
-bound "$reports/8_route_summary.txt" wiring_faults eq 0
+bound "$reports/9_eco_summary.txt" router_violations eq 0
+bound "$reports/9_eco_summary.txt" wiring_faults eq 0
 for mode in "" _shift _capture; do
-  bound "$reports/8_route${mode}_summary.txt" setup_wns_ss_ps ge 0
-  bound "$reports/8_route${mode}_summary.txt" hold_wns_ff_ps ge 0
+  bound "$reports/9_eco${mode}_summary.txt" setup_wns_ss_ps ge 0
+  bound "$reports/9_eco${mode}_summary.txt" hold_wns_ff_ps ge 0
 done
 
 if [ "$misses" -ne 0 ]; then

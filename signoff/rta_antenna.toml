@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/rta_antenna/1_synth.v"
-def = "build/rta_antenna/8_route.def"
-gds = "build/rta_antenna/8_route.gds"
+def = "build/rta_antenna/9_eco.def"
+gds = "build/rta_antenna/9_eco.gds"
 
 [[mode]]
 name = "func"
@@ -26,7 +26,7 @@ sdc = ["constraints/rta_antenna/capture.sdc"]
 [[timing.port]]
 name = ["fft_*"]
 modes = ["func"]
-input_ns = [-0.06, 0.34]
+input_ns = [-0.04, 0.34]
 output_ns = [-0.06, 0.34]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
@@ -35,7 +35,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["aligned_*"]
 modes = ["func"]
-input_ns = [-0.06, 0.36]
+input_ns = [-0.03, 0.30]
 output_ns = [-0.06, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6.0

@@ -8,8 +8,8 @@ related_clocks = [["scan_clk_0", "scan_clk_1", "scan_clk_2", "scan_clk_3"]]
 
 [files]
 synth = "build/rta_top/1_synth.v"
-def = "build/rta_top/8_route.def"
-gds = "build/rta_top/8_route.gds"
+def = "build/rta_top/9_eco.def"
+gds = "build/rta_top/9_eco.gds"
 
 [[mode]]
 name = "func"
@@ -30,7 +30,7 @@ model = ["tb/fakeram_256x128.sv"]
 [[macro]]
 name = "rta_antenna"
 lef = "build/rta_antenna/final/rta_antenna.lef"
-gds = "build/rta_antenna/8_route.gds"
+gds = "build/rta_antenna/9_eco.gds"
 lib = { slow = "build/rta_antenna/final/rta_antenna_SS.lib", typical = "build/rta_antenna/final/rta_antenna_TT.lib", fast = "build/rta_antenna/final/rta_antenna_FF.lib" }
 
 [[inserted]]

@@ -32,7 +32,7 @@ if {$stage ni {4_place 5_stitch}} {
 }
 read_sdc $views/views.sdc
 source $platform_dir/setRC.tcl
-if {$stage eq "8_route"} {
+if {$stage in {8_route 9_eco}} {
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement

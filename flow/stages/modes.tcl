@@ -10,7 +10,7 @@ set stage $::env(STAGE)
 set ::env(SDC_FILE) constraints/$level/$mode.sdc
 load_stage_corners $stage
 load_constraints_after_tree
-if {$stage eq "8_route"} {
+if {$stage in {8_route 9_eco}} {
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement

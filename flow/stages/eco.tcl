@@ -1,0 +1,77 @@
+# Timing ECO on the routed design
+
+source flow/common/setup.tcl
+source flow/common/corners.tcl
+load_stage_corners 8_route
+load_constraints_after_tree
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# time the extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+lassign [corner_slack SS max] setup_before
+lassign [corner_slack FF min] hold_before
+puts [format "eco: before repair setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
+
+# note where every cell stands before the edits
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+# Take the fill out so that new and resized cells find room, and repair on
+# the extracted wires. Hold is repaired first, then setup, which keeps hold.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net that meets a new or moved cell, so that the
+# router routes them again from the guides.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# route the changes, then fill again
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $reports/9_eco_drc.rpt -verbose 1
+set antenna [check_antennas -report_file $reports/9_eco_antenna.txt]
+set wiring [check_wiring]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# count what the router's checker finds on the final layout
+detailed_route -check_only -output_drc $reports/9_eco_drc.rpt
+set violations 0
+if {[file exists $reports/9_eco_drc.rpt]} {
+    set channel [open $reports/9_eco_drc.rpt]
+    set violations [llength [regexp -all -inline {violation type} [read $channel]]]
+    close $channel
+}
+
+# Save the design before extraction, which drops the router's patches.
+save_stage 9_eco
+write_def $results/9_eco.def
+write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $results/9_eco.v
+puts "stage: wrote $results/9_eco.def and $results/9_eco.v"
+
+# time the extracted layout
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_corners 9_eco [list router_violations $violations antenna $antenna wiring_faults $wiring eco_nets [dict size $touched]]

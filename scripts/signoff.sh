@@ -1,0 +1,57 @@
+#!/bin/bash
+# Sign-off of every level
+#
+# Builds both levels to GDS from this checkout, runs the whole sign-off
+# command at each level, partition first, then the project's own checks.
+# Every step runs even when an earlier one failed, so that one run shows
+# every miss; the script fails if any step did.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+failed=()
+mkdir -p build/signoff
+
+# run one step and log it
+step() {
+  local name=$1
+  shift
+  local log=build/signoff/$name.log
+  echo "signoff: $name: $*"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    echo "signoff: $name: passed in $((SECONDS - start)) s"
+  else
+    echo "signoff: $name: FAILED after $((SECONDS - start)) s"
+    tail -n 5 "$log" | sed 's/^/    /'
+    failed+=("$name")
+  fi
+}
+
+# both levels to GDS with their views
+step flow_antenna make final LEVEL=rta_antenna THREADS="$THREADS"
+step flow_top make final LEVEL=rta_top THREADS="$THREADS"
+
+# the sign-off command, whole, one level at a time
+step signoff_antenna signoff run signoff/rta_antenna.toml --record --out build/signoff/rta_antenna -j "$THREADS"
+step signoff_top signoff run signoff/rta_top.toml --record --out build/signoff/rta_top -j "$THREADS"
+
+# the project's own checks
+for level in rta_antenna rta_top; do
+  step "floorplan_$level" make check-floorplan LEVEL=$level
+  step "cells_$level" make check-cells LEVEL=$level
+  step "skew_$level" make check-skew LEVEL=$level
+  step "scan_$level" make scan-sim LEVEL=$level
+  step "equivalence_$level" make equivalence LEVEL=$level
+done
+step flat_timing make flat-timing
+step shift_ir make shift-ir
+step bumps make check-bumps
+step fourstate make fourstate
+
+if [ ${#failed[@]} -eq 0 ]; then
+  echo "signoff: every step passed"
+else
+  echo "signoff: ${#failed[@]} steps failed: ${failed[*]}"
+  exit 1
+fi
