@@ -14,12 +14,12 @@ EQUIVALENCE_IN   = $(EQUIVALENCE_DIR)/in
 # last netlist of each level, scan ports and clocks
 SCAN_OUTPUTS = scan_out
 ifeq ($(LEVEL),rta_antenna)
-EQUIVALENCE_NETLIST ?= $(RESULTS)/8_route.v
+EQUIVALENCE_NETLIST ?= $(RESULTS)/9_eco.v
 EQUIVALENCE_CLOCKS   = clk
 EQUIVALENCE_JOINS    =
 EQUIVALENCE_CONTROLS = on
 else
-EQUIVALENCE_NETLIST ?= $(RESULTS)/4_place.def
+EQUIVALENCE_NETLIST ?= $(RESULTS)/9_eco.v
 EQUIVALENCE_CLOCKS   = clk hclk scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3
 # The top stitches the first partition's scan_in to its own segment, where
 # the RTL has the scan_in ports.
