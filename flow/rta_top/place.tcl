@@ -98,14 +98,16 @@ foreach buffer [concat [list $root] $branches $leaves] {
 puts "place: scan enable tree of [llength $branches] branches and [llength $leaves] leaves"
 
 # Join the FFT and stream ports straight to the partition pins level with them, whose own port buffers drive and take
-# the signals. The partition's budgets on these ports allow for that short wire alone, so no repair may buffer it.
+# the signals. The partition's budgets on these ports allow for that short wire alone, so no repair may buffer it. A
+# port that the top's logic also reads (fft_first[0], for the sequencer) is buffered as usual.
 set direct 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {![string match fft_* [$bterm getName]] && ![string match aligned_* [$bterm getName]]} continue
     set iterms [$net getITerms]
     if {[llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne [[ord::get_db] findMaster rta_antenna]} {
-        error "place: [$bterm getName] meets more than one partition pin"
+        puts "place: [$bterm getName] has loads besides its partition pin and is buffered"
+        continue
     }
     $net setDoNotTouch 1
     incr direct
