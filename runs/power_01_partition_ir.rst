@@ -29,27 +29,29 @@ rows that start at x = 104.8 um, east of the halo of the Doppler SRAM pair,
 in the first level of the clock tree and the correlator lanes. The M5 VDD
 strap at x = 103.6 um lies in that halo, where no rails run, so these rails
 reach the grid only at the strap at x = 109.0 um. Either the SRAM power or
-this one-sided feed may set the miss. The partition's grid has not been
-changed.
+this one-sided feed may set the miss. Commit f6e7205 has since halved the
+partition's M5 strap pitch to 2.7 um for that reason. The functional drop
+has not been measured on the new grid.
 
 Shift peak
 ----------
 
 Every scan flop and lockup latch output toggles in half the 5 ns scan
 cycles, the SRAMs are idle at 0.3 mW, and every instance is scaled to 1.25
-times its power at 0.63 V (SS).
+times its power at 0.63 V (SS). The second column is the partition routed
+again after f6e7205, with ``make shift-ir LEVEL=rta_antenna`` at 8122ecd.
 
-=======================================  ==============
-figure                                   value
-=======================================  ==============
-scan flops and lockup latches            11,151
-shift power                              25.99 mW
-at 1.25 times                            32.49 mW
-worst drop, VDD                          2.184 mV, 0.347%
-worst drop, VSS                          2.094 mV, 0.332%
-partition's share at 1.25 times          4.725 mV, 0.75%
-result                                   PASS
-=======================================  ==============
+=================================  ================  ================
+figure                             run 5             after f6e7205
+=================================  ================  ================
+scan flops and lockup latches      11,151            11,151
+shift power                        25.99 mW          25.02 mW
+at 1.25 times                      32.49 mW          31.27 mW
+worst drop, VDD                    2.184 mV, 0.347%  0.956 mV, 0.152%
+worst drop, VSS                    2.094 mV, 0.332%  0.969 mV, 0.154%
+share at 1.25 times                4.725 mV, 0.75%   4.725 mV, 0.75%
+result                             PASS              PASS
+=================================  ================  ================
 
 The top is not routed, so the sum of the levels' shift drops is not
 measured. The top's part of the script was tried on the placed top
