@@ -363,9 +363,8 @@ cell models and no timing. ``scripts/trace_chains.py`` first traces every
 chain of the netlist back from ``scan_out[c]`` to ``scan_in[c]`` through
 buffers, inverters, lockup latches and partitions. It fails when a chain
 ends on another input, a scan flop is on no chain or a flop is not a scan
-flop. The testbench
-``tb/scan/scan_tb.sv`` then holds ``test_mode`` at 1 and applies the tester
-protocol above:
+flop. The testbench ``tb/scan/scan_tb.sv`` then holds ``test_mode`` at 1
+and applies the tester protocol above:
 
 1. It shifts a random stream through every chain and takes each chain's
    length and polarity from the delay and inversion with which
@@ -407,16 +406,23 @@ timing, which the capture and shift modes of sign-off cover.
      - pass, 8 patterns, no unknown or wrong bit
      - about 15 s with the trace
    * - ``rta_top``
-     - not routed yet
-     -
-     -
-     - not run
-     -
+     - after the clock tree, not routed
+     - 16
+     - 3,740 (chain 0) and 3,745, 59,915 in all
+     - pass, 8 patterns, no unknown or wrong bit
+     - about 2.5 min with the trace
 
 The partition's figures are from ``make scan-sim LEVEL=rta_antenna`` at the
 commit that added this section, on the routed partition of run 5 in the
-table of runs. A chain inverts when it holds an odd number of flops, since
-every flop drives the next from its QN.
+table of runs. The top has not been routed yet. Its figures are from the
+same command with ``LEVEL=rta_top`` and ``SCAN_NETLISTS_rta_top`` set to a
+netlist written from the top's database after the clock tree and the
+test-mode hold repair (``6_test_hold.odb``), with the partition as routed
+after run 5, on which the partition's own run passed again with the same
+chain lengths. In capture, 1,312 to 3,438 of the top's flops per pattern
+kept their loaded value behind a closed clock gate. A chain inverts when
+it holds an odd number of flops, since every flop drives the next from its
+QN.
 
 Size
 ----
