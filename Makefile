@@ -30,6 +30,7 @@ SYNTH_EXTRA_LIBS =
 LEVEL_VIEWS      =
 LEVEL_LAYOUTS    =
 CTS_INPUT        = 5_stitch.odb
+GLOBAL_ROUTE_SHARED =
 else ifeq ($(LEVEL),rta_top)
 SYNTH_BLACKBOXES = rta_antenna
 SYNTH_EXTRA_LIBS = $(PARTITION)/rta_antenna_SS.lib
@@ -37,6 +38,8 @@ LEVEL_VIEWS      = $(PARTITION)/rta_antenna.lef $(PARTITION)/rta_antenna_SS.lib 
 LEVEL_LAYOUTS    = build/rta_antenna/9_eco.gds
 # the top stitches its scan segments in placement
 CTS_INPUT        = 4_place.def
+# the top's global routing script runs the shared one
+GLOBAL_ROUTE_SHARED = flow/stages/global_route.tcl
 else
 $(error LEVEL must be rta_antenna or rta_top)
 endif
@@ -109,7 +112,7 @@ $(eval $(call stage,4_place.def,place,$(RESULTS)/3_pdn.odb))
 $(eval $(call stage,5_stitch.odb,stitch,$(RESULTS)/4_place.def))
 $(eval $(call stage,6_cts.odb,cts,$(RESULTS)/$(CTS_INPUT),$(CLOCK_TCL)))
 $(eval $(call stage,6_test_hold.odb,test_hold,$(RESULTS)/6_cts.odb,constraints/$(LEVEL)/capture.sdc))
-$(eval $(call stage,7_global_route.odb,global_route,$(RESULTS)/6_test_hold.odb))
+$(eval $(call stage,7_global_route.odb,global_route,$(RESULTS)/6_test_hold.odb,$(GLOBAL_ROUTE_SHARED)))
 $(eval $(call stage,8_route.def,route,$(RESULTS)/7_global_route.odb))
 $(eval $(call stage,9_eco.def,eco,$(RESULTS)/8_route.def))
 

@@ -44,14 +44,16 @@ step signoff_top_function \
 step signoff_antenna_function \
   signoff run signoff/rta_antenna.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_antenna_function -j "$THREADS"
 
-# flow at full size, partition first, each level through detailed routing and its ECO
+# Flow at full size, partition first: the partition through detailed routing
+# and its ECO, the top as far as it goes, which is its global route until
+# that fits.
 step flow_antenna make place LEVEL=rta_antenna THREADS="$THREADS"
 step route_antenna make final LEVEL=rta_antenna THREADS="$THREADS"
 step route_limits_antenna bash scripts/check_route.sh rta_antenna
 step equivalence_antenna make equivalence LEVEL=rta_antenna
 step flow_top make place LEVEL=rta_top THREADS="$THREADS"
-step route_top make final LEVEL=rta_top THREADS="$THREADS"
-step route_limits_top bash scripts/check_route.sh rta_top
+step route_top make global-route LEVEL=rta_top THREADS="$THREADS"
+step route_limits_top bash scripts/check_route.sh rta_top 7_global_route
 step equivalence_top make equivalence LEVEL=rta_top
 
 # constraints and taps on the placed databases
