@@ -496,6 +496,30 @@ acknowledge, the held status copy, and the synchronized fabric reset used
 for the power-up load. Each is bounded by ``set_max_delay`` with the clock
 latencies ignored, at most 1.35 ns, two core cycles.
 
+Every other exception lies inside one clock and rests on the check in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - shown by
+   * - multicycle of two (hold one) from the ``scan_en`` port
+     - capture
+     - the scan shift simulation (``make scan-sim``), which drives the
+       tester protocol above and checks every captured bit
+   * - setup false path to the partition's ``scan_out`` ports
+     - func
+     - the equivalence check (``make equivalence``), which holds
+       ``scan_en`` at 0, leaves ``scan_in`` free and proves every output and
+       register equal to the RTL, which never reads ``scan_in``, so no chain's
+       end is observed in this mode
+   * - setup false paths from the top's ``scan_in`` ports and into the
+       partitions' ``scan_in`` pins
+     - func
+     - the same proof at the top
+
 Port budgets
 ------------
 
