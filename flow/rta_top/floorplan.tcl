@@ -109,8 +109,8 @@ set sram_master [$db findMaster $macro_master]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set row_y [list \
-    [expr {[dict get $slab_top centre] - 2 * $macro_halo_y - $sram_height}] \
-    [expr {[dict get $slab_bottom centre] + 2 * $macro_halo_y}]]
+    [expr {[dict get $slab_top centre] - $sram_edge_channel - $sram_height}] \
+    [expr {[dict get $slab_bottom centre] + $sram_edge_channel}]]
 
 # Pair the columns so that the pins of each pair face one shared channel: the west SRAM of a pair is mirrored to
 # put its pins on its east side.

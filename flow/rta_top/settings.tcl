@@ -35,6 +35,8 @@ set sram_columns 8
 set sram_west_margin 4.32
 set sram_pin_channel 10.8
 set sram_pair_gap 4.32
+# Each SRAM row stands this far inside the centre slab, so that the top can reach the partition pins beneath it.
+set sram_edge_channel 10.8
 
 # Floorplan: the top's cells stay in the centre slab, but for the channel registers of the outer partitions
 set channel_pattern {^g_channel\[(\d+)\]\.}
