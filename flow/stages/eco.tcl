@@ -20,11 +20,19 @@ foreach inst [$block getInsts] {
 }
 
 # Take the fill out so that new and resized cells find room, and repair on
-# the extracted wires. Hold is repaired first, then setup, which keeps hold.
+# the extracted wires: slew and load first, then hold, then setup, which
+# keeps hold. Setup keeps a margin, since sign-off's extraction read the
+# partition 3 ps slower than this one. Slew is repaired with the test
+# controls free, because their constant values hide the slew of their trees,
+# which sign-off measures in every mode: it found 12 scan-enable pins up to
+# 30 ps over the limit.
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
+repair_timing -setup -setup_margin 6
 detailed_placement
 check_placement -verbose
 
