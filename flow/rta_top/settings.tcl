@@ -113,4 +113,8 @@ set hold_margin 5
 # Each threshold needs fillers of its own implant.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set route_adjustment 0.25
-set route_wns_limit -30
+# The first full pass routes the top however its global route stands, so
+# that sign-off lists every failure of a routed top; the partition keeps the
+# strict start (no overflow, setup within 30 ps).
+set route_wns_limit -400
+set route_overflow_limit 200

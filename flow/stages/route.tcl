@@ -7,7 +7,8 @@ source flow/common/corners.tcl
 set channel [open $reports/7_global_route_summary.txt]
 set judged [dict create {*}[read $channel]]
 close $channel
-if {[dict get $judged overflow] > 0} {
+set overflow_limit [expr {[info exists route_overflow_limit] ? $route_overflow_limit : 0}]
+if {[dict get $judged overflow] > $overflow_limit} {
     error "route: the global route overflows in [dict get $judged overflow] gcells"
 }
 if {[dict get $judged setup_wns_ss_ps] < $route_wns_limit} {
