@@ -67,3 +67,75 @@ the LEF abstract, Liberty at SS and FF, the Verilog netlist, the SPEF and
 the per-mode SDC. Until the design has been routed, only the partition's
 LEF and timing views from placement exist (``make abstract
 LEVEL=rta_antenna``), and they do not yet include clock-tree latency.
+
+Testbench coverage
+------------------
+
+Sign-off judges the testbench by the lines and branches of the RTL that its
+twelve runs reach together. A branch is each arm of an ``if`` or ``?:`` and
+each case item, and both figures must reach 90% at each level. The
+partition's figures count the copy of ``rta_antenna`` in the top, and the
+top's count every module of the design. CI runs the check at both levels
+beside the bench and mutant checks. You can run it alone with
+
+::
+
+   signoff run signoff/rta_top.toml --only coverage --out build/coverage/top -j 2
+
+or with ``signoff/rta_antenna.toml``, and ``coverage/uncovered.txt`` in the
+output folder then lists what no run reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - lines and branches before the runs were extended
+   * - ``rta_antenna``
+     - 99.8% (936 of 938)
+     - 99.8% (532 of 533)
+     - 99.5% and 99.1%
+   * - ``rta_top``
+     - 97.3% (1,702 of 1,749)
+     - 94.9% (853 of 899)
+     - 96.3% and 93.0%
+
+The figures are from ``signoff run CONFIG --only
+design,bench,coverage,mutants`` at c7fdb81, and the earlier ones from
+``--only coverage`` at 3e2161a. In the same runs the mutant check caught
+27 of 30 mutants and 20 of 20 in control logic at the partition, and 28 of
+30 and 19 of 20 at the top. The runs now also reach a Doppler pair that
+spans the wrap from frame 7 to frame 0, pilot pairs 6, 7, 10, 11 and 12
+symbols apart, a band that lies above k = 0 and ends past pilot 818, a
+preset that lands during a loop update, an antenna that reports another
+window count, a cyclic prefix shorter than the early target, a threshold of
+0, and writes above the TRP block and to a status register.
+
+One piece of code is excluded, in both sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - code
+     - reason
+   * - ``rta_sine_rom``
+     - the default arm of the index case
+     - ``rta_sincos`` drives the index with a quarter-wave offset of 0 to
+       255 or with 256 less that offset, so no index above 256 reaches it
+
+Inputs exist that would reach the rest, but no run applies them:
+
+- The test-mode arm of the read-data register in ``rta_sram`` (two lines
+  and one branch at each level). The functional runs hold ``test_mode`` low
+  and never pulse a scan clock. The scan shift simulation drives that path
+  in the netlist.
+- 45 entries of the Doppler scale table in ``rta_loop_filter``, at the top
+  only: spacing 9 and most spacings from 14 to 63. A TRP's pilots fall in
+  one slot of every 20 or more, so a pair with a valid store is 1 to 13 or
+  at least 267 symbols apart. Because ``max_spacing`` cannot exceed 63, only
+  pairs 1 to 13 symbols apart are ever used. The entries above 13 are
+  looked up only for pairs whose estimate is discarded, which the runs
+  reach for a few spacings in passing. Spacing 9 is the one usable entry
+  that no run sends.
