@@ -6,7 +6,7 @@ HOLD_BUFFER_LIMIT_PCT = 7
 PHASE_SKEW_LIMIT_PS   = 120
 
 METRICS     ?= build/metrics
-CELLS_DEF   ?= $(RESULTS)/8_route.def
+CELLS_DEF   ?= $(RESULTS)/9_eco.def
 FLAT_MODES   = func shift capture
 FLAT_CORNERS = SS FF
 level_spef   = build/$(1)/final/$(1).spef
@@ -24,7 +24,7 @@ check-cells: $(CELLS_DEF)
 spef: $(call level_spef,$(LEVEL))
 
 define spef_rule
-$(call level_spef,$(1)): build/$(1)/8_route.def scripts/write_spef.tcl
+$(call level_spef,$(1)): build/$(1)/9_eco.def scripts/write_spef.tcl
 	@mkdir -p $$(METRICS)/$(1)
 	LEVEL=$(1) RESULTS=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) SPEF_FILE=$$@ $$(PNR) scripts/write_spef.tcl 2>&1 | tee $$(METRICS)/$(1)/spef.log
 endef

@@ -11,7 +11,7 @@ proc load_flat_design {corners sdc} {
     global level partition tech_lef cell_lefs macro_lef macro_lib
     set results $::env(RESULTS)
     set partition_results $::env(PARTITION_RESULTS)
-    foreach file [list $results/8_route.v $results/final/$level.spef $partition_results/8_route.v $partition_results/final/$partition.spef $sdc] {
+    foreach file [list $results/9_eco.v $results/final/$level.spef $partition_results/9_eco.v $partition_results/final/$partition.spef $sdc] {
         if {![file exists $file]} {
             error "no $file"
         }
@@ -20,8 +20,8 @@ proc load_flat_design {corners sdc} {
     # Refuse parasitics older than their netlist, which would be read onto
     # the wrong nets with no more than warnings.
     foreach {folder name} [list $results $level $partition_results $partition] {
-        if {[file mtime $folder/final/$name.spef] < [file mtime $folder/8_route.v]} {
-            error "$folder/final/$name.spef is older than $folder/8_route.v"
+        if {[file mtime $folder/final/$name.spef] < [file mtime $folder/9_eco.v]} {
+            error "$folder/final/$name.spef is older than $folder/9_eco.v"
         }
     }
 
@@ -38,9 +38,9 @@ proc load_flat_design {corners sdc} {
     }
 
     # Keep the hierarchy, which read_spef -path needs to find a copy's ports.
-    read_verilog $results/8_route.v
+    read_verilog $results/9_eco.v
     if {$level ne $partition} {
-        read_verilog $partition_results/8_route.v
+        read_verilog $partition_results/9_eco.v
     }
     link_design -hier $level
 

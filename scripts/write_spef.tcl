@@ -2,7 +2,7 @@
 
 set results $::env(RESULTS)
 set spef $::env(SPEF_FILE)
-read_db $results/8_route.odb
+read_db $results/9_eco.odb
 
 # extract the routed wires and write them for the timer
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
