@@ -81,10 +81,11 @@ reason = "scan chains are stitched after placement, so the RTL ties scan_out low
 workload = "test=workload,seed=1"
 from_ns = "first_burst_start_ns"
 to_ns = "first_burst_end_ns"
-# Each SRAM counts 0.975 mW, the rate of the symbol-buffer SRAM being written, one word in four cycles. Sign-off adds
-# this figure to the 4.10 mW that the SRAM's Liberty charges at this clock whether or not it is accessed, so the
-# figure takes those off.
-macro_mw.fakeram_256x128 = -3.125
+# The specification counts each SRAM at 3 mW accessed every cycle and 0.3 mW idle. Sign-off adds this figure to
+# the 4.10 mW that the SRAM's Liberty charges at this clock whether or not it is accessed, and refuses a figure of
+# zero or below, so every SRAM counts a little over 4.10 mW here, more than the specification's figure for any
+# phase.
+macro_mw.fakeram_256x128 = 0.001
 
 # code that no input reaches
 [[coverage.exclude]]
