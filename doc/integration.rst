@@ -62,11 +62,14 @@ and leave one such cycle after each change. Sixteen chains run from
 Hand-off views
 --------------
 
-The Makefile builds the views that you need from a clean checkout: the GDS,
-the LEF abstract, Liberty at SS and FF, the Verilog netlist, the SPEF and
-the per-mode SDC. Until the design has been routed, only the partition's
-LEF and timing views from placement exist (``make abstract
-LEVEL=rta_antenna``), and they do not yet include clock-tree latency.
+The Makefile builds the views that you need from a clean checkout.
+``make final LEVEL=rta_antenna`` gives the partition's GDS
+(``9_eco.gds``), its netlist (``9_eco.v``), and in ``final/`` its LEF
+abstract and its Liberty at SS, TT and FF, each written in a session of its
+own from the routed database, with the clock tree's latency in every arc.
+``make spef LEVEL=...`` writes the extracted parasitics, and the per-mode
+SDC are ``constraints/LEVEL/func.sdc``, ``shift.sdc`` and ``capture.sdc``.
+The top is not routed in detail yet, so its GDS and views do not exist.
 
 Testbench coverage
 ------------------

@@ -86,3 +86,69 @@ standard-cell area plus SRAMs.
      -
      -
      - ``antenna_04_second_repair.rst``
+   * - 7
+     - rta_antenna
+     - e61edfc
+     - whole sign-off (S1)
+     - +21.9 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     -
+     - 0
+     - 10,729 cells + 6 SRAMs
+     - ``antenna_05_signoff.rst``
+   * - 8
+     - rta_top
+     - working tree, fixes in 830c2cb to 9baa51d
+     - clock tree (T1 to T3)
+     - -446.5 to -121.4
+     -
+     - +1.1 to -68.1
+     - 4,245 (T3)
+     -
+     -
+     - ``top_02_clock_tree.rst``
+   * - 9
+     - rta_antenna
+     - 0c6c406
+     - ECO, whole sign-off (S2)
+     - +1.3 (flow), -1.9 (sign-off)
+     - 0 (flow), -6.8 (sign-off)
+     - +8.1
+     - 0
+     - 0
+     - 10,702 cells + 6 SRAMs
+     - ``antenna_05_signoff.rst``
+   * - 10
+     - rta_top
+     - 8122ecd
+     - global route (T5)
+     - -94.3
+     - -9,036.4
+     - +5.2
+     - 2,941
+     -
+     - 14,680 cells + 16 SRAMs
+     - ``top_02_clock_tree.rst``
+   * - 11
+     - rta_top
+     - 320e8a1 (scratch copy)
+     - global route
+     - -288.8
+     - -27,154.8
+     - -1.0
+     - 98
+     -
+     - 14,444 cells + 16 SRAMs
+     - ``top_02_clock_tree.rst``
+   * - 12
+     - rta_antenna
+     - 3112bda
+     - ECO
+     - +6.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,702 cells + 6 SRAMs
+     - ``antenna_05_signoff.rst``

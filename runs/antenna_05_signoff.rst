@@ -1,0 +1,65 @@
+The partition's first whole sign-off runs
+=========================================
+
+Two whole runs of ``signoff run signoff/rta_antenna.toml`` were made on the
+routed partition, in all three modes at SS and FF. The first (S1) read the
+route of commit e61edfc. The second (S2, with ``--record``) read the route
+of the flow at commit 0c6c406, which had the new edge budgets, the M5
+straps at 2.7 um and the ECO stage.
+
+S1
+--
+
+24 checks passed, among them equiv, lvs, macros, crossings, electrical,
+slack (setup +21.9 ps, hold +5.9 ps), clocks, drc, gatesim, power
+(64.8 mW), bench, coverage and mutants. These failed::
+
+  FAIL  structure  fail latch: 16 latches not listed under [[allow]] ... scan_lockup_0 ...
+                   fail unread_input: 68 unread inputs ... config_window_shift[12] ... ramp_data[100] ...
+  FAIL  ir         fail drop/VDD: 0.86843 % (at most 0.6), 6.08 mV at clkbuf_4_1_0_clk (105.786, 27.27)
+                   fail drop/VSS: 0.96929 % (at most 0.6), 6.79 mV at clkbuf_4_1_0_clk (105.786, 27)
+  FAIL  rtl        fail registers: 332 of 11525 registers' next states differ from the RTL:
+                   g_stream[0].u_derotator.imag_carry[13] ...
+  ERROR record     runs/signoff.csv has no row for rta_antenna
+
+The lockups and the unread inputs (the ramp word's upper half and the
+window offset's top bits, which the two-TRP build does not use) are now
+listed with their reasons (commit f6e7205). The worst drop sat where rows
+start beside an SRAM halo, 3.5 um from the nearest M5 strap, so the M5
+straps now stand 2.7 um apart; the partition's global route then needed
+0.20 of its tracks kept back, not 0.25. The derotator's carry-save
+registers are re-formed by synthesis, which the register-by-register check
+cannot pair; the equivalence check proves the routed netlist equal to the
+RTL, so they are listed under ``[[retimed]]``. The record needs a run with
+``--record``.
+
+S2
+--
+
+structure, rtl's derotator items, drc, lvs, gatesim, crossings, bench and
+coverage passed. These did not::
+
+  FAIL  slack       fail setup/func/SS: -0.001855 ns (at least 0), fft_data[0] to beat_data[0]$_DFF_P_/D;
+                    4 of 22772 endpoints miss, by 0.006756 ns in all
+  FAIL  electrical  fail slew/func/SS: 12 pins over; worst rebuffer8049/A 0.3506 ns (at most 0.32) ...
+  ERROR power, ir   power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+
+The flow had read setup +1.3 ps on that route, so the ECO stage now
+repairs setup to a 6 ps margin. The slew misses are on the scan-enable
+tree, constant in the flow's functional session and so hidden from its
+repair; the ECO stage now repairs slew with the test controls free
+(commit 3112bda). Sign-off refuses a negative SRAM power, which had been
+set to take the SRAM Liberty's 4.10 mW back down to the specification's
+figure, so each SRAM now counts 4.101 mW (commit 340615b).
+
+=========================  ===============  ===============  =================
+figure                     S1 layout        S2 layout        after 3112bda
+=========================  ===============  ===============  =================
+flow setup WNS, SS         +15.8 ps         +1.3 ps          +6.0 ps
+flow hold WNS, FF          +6.1 ps          +8.1 ps          +7.3 ps
+sign-off setup, SS         +21.9 ps         -1.9 ps          see S3
+sign-off IR, VDD / VSS     0.87 / 0.97%     not run          see S3
+router violations          0                0                0
+=========================  ===============  ===============  =================
+
+Not run in S2: power and IR, stopped by the SRAM figure.
