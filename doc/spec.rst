@@ -650,6 +650,25 @@ The PLL keep-out has no cells, no signal routing on M1 to M7 and no power
 grid. VDD and VSS bumps alternate on a 50 um grid that starts 25 um from
 the die's south-west corner, with none over the PLL.
 
+The outline was fixed at RTL freeze (commit 698abbb) from the measured
+cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - area (um2)
+     - basis
+   * - ``rta_antenna``
+     - 304.128 x 90.18
+     - 27,426
+     - 61.5% utilization of the rows beside the SRAMs, as placed
+   * - ``rta_top``
+     - 311.04 x 640.17
+     - 199,118
+     - the partition's width and side margins, and the slabs above
+
 Power and IR budget
 -------------------
 

@@ -6,31 +6,36 @@ It serves four receive antennas on one 100 MHz carrier (30 kHz spacing,
 Doppler from that symbol's own tracking pilots, returns a window offset to
 the FFT, and sends one derotated copy of the symbol per TRP to channel
 estimation. It is implemented in ASAP7 at 1474.56 MHz as four identical
-antenna partitions (`rta_antenna`) and a top (`rta_top`) with 48 SRAM
-macros in all. It is built for two TRPs (`NUM_TRP = 2` in `rta_pkg`, which
-accepts 2 to 4), the value that the first synthesis count pointed to.
+antenna partitions (`rta_antenna`) and a top (`rta_top`). It is built for
+two TRPs (`NUM_TRP = 2` in `rta_pkg`, which accepts 2 to 4), the value that
+the first synthesis count pointed to, and at that size it holds 40 SRAM
+macros: six in each partition and sixteen in the top.
 
 ![routed partition](runs/images/rta_antenna_route.png)
 
-The design is **not signed off**. The table gives what was reached at the
-commit that last changed it, and which run made each figure.
+The design is **not signed off**. The partition is routed and has been
+through two whole sign-off runs; the top is placed, clocked and routed
+globally, but not in detail, because its global route still overflows. The
+table gives what was reached and which run made each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| window offset after the last tracking pilot | 24 cycles | 22 cycles | bench `workload`, `signoff run --only bench` at 2a1a843 |
-| burst accepted per symbol | 4,096 cycles | 4,096 cycles | bench `workload` at 2a1a843 |
-| read-out per symbol | 4,096 cycles | 4,096 cycles | bench `workload` at 2a1a843 |
-| mutants caught, top / partition | 85% all, 70% control | 29/30 and 19/20 / 27/30 and 20/20 | `runs/function_01_mutants.rst` |
-| partition placed setup WNS, func, SS | -34 ps (placement goal) | +15.2 ps | `runs/antenna_04_second_repair.rst` |
-| top placed setup WNS, func, SS | -34 ps (placement goal) | -14.5 ps | `runs/antenna_04_second_repair.rst` |
-| partition routed setup / hold, func, shift, capture | clean at SS / FF | +15.8 / +6.1 ps (func), +256.8 / +6.1 ps (shift, capture) | `runs/antenna_04_second_repair.rst` |
-| router violations, partition | 0 | 0 | `runs/antenna_03_route.rst` |
-| top setup and hold after the tree | clean | not run (top not clocked or routed) | |
-| SLVT share | 28% | 12.0% of partition cells (routed) | `runs/antenna_03_route.rst` |
-| hold buffers | under 7% of cell area | 0.9% (partition) | `runs/antenna_03_route.rst` |
-| skew within each shift phase | 120 ps | not run | |
-| static IR drop | 3% per rail at 1.25 x peak | not run | |
-| partition utilization | 62% | 61.3% | `runs/antenna_02_placement.rst` |
+| window offset after the last tracking pilot | 24 cycles | 22 cycles | top bench `workload`, `signoff run --only design,bench` at 698abbb |
+| burst accepted per symbol | 4,096 cycles | 4,096 cycles | same run |
+| read-out per symbol | 4,096 cycles | 4,096 cycles | same run |
+| mutants caught, top / partition | 26 of 30, 14 of 20 in control | 28/30 and 19/20 / 27/30 and 20/20 | `--only mutants` at c7fdb81 |
+| coverage of lines / branches, partition and top | 90% | 99.8 / 99.8%, 97.3 / 94.9% | `--only coverage` at c7fdb81 |
+| partition setup / hold, func, shift, capture | clean at SS / FF | flow: +6.0 / +7.3 ps (func), +246 / +7.3 ps (test modes); sign-off S2: -1.9 ps setup before the ECO margin | `runs/antenna_05_signoff.rst` |
+| router violations, partition | 0 | 0 | 9_eco at 3112bda |
+| partition static IR, func | 0.6% of the supply | 0.87% VDD, 0.97% VSS (S1, M5 straps at 5.4 um) | `runs/antenna_05_signoff.rst` |
+| shift IR at 1.25 times the shift peak, both levels added | 3% per rail | partition 0.15%; top not routed | `runs/power_01_partition_ir.rst` |
+| SLVT share | 28% | partition 7.6% | `make check-cells` on the 14:54 route of 0c6c406 |
+| hold buffers | under 7% of cell area | partition 1.3% | same run |
+| skew within each shift phase | 120 ps | partition 26.7 ps; top not routed | `make check-skew` on the same route |
+| partition utilization | 62% | 61.5% | `make check-floorplan` at 3112bda |
+| top setup / hold after the tree | clean | -43.4 / -22.5 ps | `runs/top_02_clock_tree.rst`, T5 |
+| top global route | no overflow | 98 gcell edges, setup -288.8 ps | `runs/top_02_clock_tree.rst` |
+| equivalence with the RTL | proved | partition's 9_eco netlist, top's global-route netlist | `make equivalence` in CI |
 
 ## Using the repository
 
@@ -41,13 +46,13 @@ the checkout (for example under `/var/cache`) before a long run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: sign-off's lock, design, bench and mutant checks at both levels, the flow through routing at the partition and placement at the top, sign-off's early constraint check on each placed design, and the floorplan check |
-| `make place LEVEL=rta_antenna` | synthesis, floorplan, power grid and placement of the partition |
-| `make final LEVEL=rta_antenna` | the partition on through stitching, clock tree, routing, GDS and routed views |
-| `make abstract LEVEL=rta_antenna` | the partition's LEF and timing views for the top, from placement |
-| `make fourstate` | every reset alone in the four-state simulator |
-| `make place LEVEL=rta_top` | the same for the top, on the partition's views |
+| `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through routing and its ECO, the top through its global route, the routed-stage limits, equivalence of each level's last netlist, sign-off's early check on each placed design, the floorplan check and the four-state reset simulation |
+| `make signoff` | both levels to GDS from the checkout, the whole sign-off at each level, then the project's own checks |
+| `make final LEVEL=rta_antenna` | the partition through stitching, clock tree, routing, ECO, GDS, routed views and mode timing |
+| `make global-route LEVEL=rta_top` | the top on the partition's routed views, through its global route |
 | `make check-floorplan LEVEL=...` | holds a placed level to the floorplan and scan targets |
+| `make check-cells`, `check-skew`, `flat-timing`, `shift-ir`, `scan-sim`, `equivalence` | the project's own checks of a routed level |
+| `make fourstate` | every reset alone in the four-state simulator |
 
 The test command is `make ci`.
 
@@ -63,22 +68,34 @@ The test command is `make ci`.
 
 ## Status
 
+The RTL is frozen at commit 698abbb. Later RTL changes need a reason from a
+report, a review or a failing test, written in the commit. The outline at
+RTL freeze, from the measured cell area:
+
+| level | die (um) | area (um2) | utilization |
+|---|---|---|---|
+| `rta_antenna` | 304.128 x 90.18 | 27,426 | 61.5% of the rows beside the SRAMs (`make check-floorplan`) |
+| `rta_top` | 311.04 x 640.17 | 199,118 | set by the four partitions, their channels and a 199.8 um centre slab for the sixteen ramp SRAMs |
+
 Closed:
-- the specification, the reference model and the testbench;
-- the RTL of every unit at full size;
-- the mutant checks at both levels;
-- placement at both levels within the placement goal;
-- the partition's routing with clean setup, hold and router checks in every mode.
+- the specification, the reference model and the testbench, with coverage
+  above the bars at both levels;
+- the RTL of every unit at full size, and RTL freeze;
+- the partition routed, with clean setup, hold and router checks in every
+  mode in the flow, and two whole sign-off runs;
+- the top placed, clocked and routed globally on the partition's routed
+  views;
+- equivalence of each level's last netlist with the RTL, in CI;
+- the scan shift simulation, the layout metric scripts and the shift IR
+  script, run on the partition.
 
 Open:
-- the top's clock tree and routing;
-- whole sign-off runs at both levels;
-- the scan shift simulation;
-- flat timing across the hierarchy;
-- the skew, SLVT and shift-IR scripts;
-- equivalence checking in CI;
-- RTL freeze.
+- the top's congestion, its timing after the tree and its detailed route,
+  GDS and sign-off of a routed top (`runs/top_02_clock_tree.rst`);
+- the partition's functional IR drop, last measured with the old grid;
+- flat timing, shift-phase skew, the hold-buffer share and shift IR at the
+  top, which need a routed top.
 
 `signoff/pending` lists every open item with its reason. The project's own
-checks are `scripts/check_floorplan.tcl`, `scripts/check_route.sh` and the
-four-state reset simulation (`make fourstate`), and CI runs each of them.
+checks are in `scripts/` and `tools/sim.mk`, and `tools/README.rst` names
+the tool that runs each step.
