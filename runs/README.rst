@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that reached a stage. Slacks are func mode at SS with 5%
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+level, as ``signoff run CONFIG --record`` writes them; commit it after
+such a run. The table below has one row per run that reached a stage. Slacks are func mode at SS with 5%
 OCV and 20 ps uncertainty, from the stage's own report; hold, overflow and
 DRC are blank until the stage that measures them has run. Area is placed
 standard-cell area plus SRAMs.
