@@ -26,9 +26,12 @@ First review
        hold on every SRAM input, two or three hold buffers on each of
        6,624 inputs, well over the 7% hold-buffer allowance
      - tap each SRAM clock about 60 ps early, one stage up the tree
-     - routed partition: SRAM clocks 44 to 84 ps early, hold +5.6 ps at FF,
-       hold buffers 0.9% of cell area (``runs/antenna_03_route.rst``); the
-       whole sign-off run and the top are not run yet
+     - routed partition: SRAM clocks 44 to 84 ps early, hold buffers 1.3%
+       of cell area (``make check-cells`` on the 14:54 route of 0c6c406),
+       hold clean at FF in sign-off (``runs/antenna_05_signoff.rst``); the
+       top's taps stand 55 to 72 ps early, but its tree needs about 21,000
+       hold buffers elsewhere (11.9% on a trial of its global route), so
+       R1 is open at the top
    * - R2
      - high
      - a ramp of exp(-j(phi + 2πkτ/4096)) adds the delay twice
@@ -71,23 +74,27 @@ First review
        phase by about 1 ns
      - ``scan_en`` changes only in a tester cycle with no scan clock
        pulse; capture SDC carries a multicycle of two from the port
-     - capture-mode timing in sign-off and the scan shift simulation; not
-       run yet
+     - the scan shift simulation drives the protocol and passes on the
+       routed partition and on the top's clock-tree netlist; capture-mode
+       setup and hold pass in the partition's sign-off, and wait for a
+       routed top
    * - R8
      - medium
      - phase 0 joins the top's ``clk`` tree, its ``hclk`` tree and
        ``u_antenna0`` with nothing to balance them
      - the six clock muxes stand together at the die centre and phase 0 is
        one skew group
-     - skew script on every shift phase; not run yet
+     - the skew script gives 26.7 ps on the partition's phase; on a trial
+       of the top's global route phase 0 spreads 179.3 ps (the top's
+       registers against ``u_antenna0``'s), so R8 is open
    * - R9
      - medium
      - the first pilot symbol after power-up or a core reset is compared
        with unwritten Doppler SRAM words
      - a valid flag per pilot store, cleared by reset and by a pilot
        configuration change
-     - bench runs ``reset_core`` and ``powerup`` pass; the four-state
-       project script is not written yet
+     - bench runs ``reset_core`` and ``powerup`` pass, and so does the
+       four-state simulation of every reset alone (``make fourstate``)
    * - R10
      - medium
      - a 20 ms pilot period cannot be placed with a 9-bit symbol number
