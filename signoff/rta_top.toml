@@ -36,9 +36,9 @@ lib = { slow = "build/rta_antenna/final/rta_antenna_SS.lib", typical = "build/rt
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_antenna0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, so the RTL ties scan_out low and feeds u_antenna0 from the scan_in ports, which the top's own segments now stand between"
+reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
 
 # Power over the peak phase, the last read-out, which no burst overlaps
 [power]
