@@ -3,10 +3,11 @@
 #
 # Holds the final stage's reports of one level to no router violation, no
 # wiring fault and no negative setup or hold slack in any mode, or, for a
-# level that routes only globally so far, its global route to no overflow
-# and no negative slack. A missing report or figure is a failure.
+# level that does not route in detail yet, its global route to no overflow
+# and no negative slack, or its clock tree to no negative slack. A missing
+# report or figure is a failure.
 set -uo pipefail
-level=${1:?usage: check_route.sh LEVEL [9_eco|7_global_route]}
+level=${1:?usage: check_route.sh LEVEL [9_eco|7_global_route|6_cts]}
 stage=${2:-9_eco}
 reports=build/$level/reports
 misses=0
@@ -43,7 +44,10 @@ bound() {
 }
 
 echo "check_route: $level at $stage"
-if [ "$stage" = 7_global_route ]; then
+if [ "$stage" = 6_cts ]; then
+  bound "$reports/6_cts_summary.txt" setup_wns_ss_ps ge 0
+  bound "$reports/6_cts_summary.txt" hold_wns_ff_ps ge 0
+elif [ "$stage" = 7_global_route ]; then
   bound "$reports/7_global_route_summary.txt" overflow eq 0
   bound "$reports/7_global_route_summary.txt" setup_wns_ss_ps ge 0
   bound "$reports/7_global_route_summary.txt" hold_wns_ff_ps ge 0

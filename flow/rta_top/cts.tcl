@@ -49,4 +49,9 @@ report_clock_skew -scenes SS > $reports/6_cts_skew.txt
 report_clock_skew -hold -scenes FF >> $reports/6_cts_skew.txt
 report_corners 6_cts
 
+# Join the supplies of the new cells, and write the DEF that the landing checks read while the top's global route
+# is mended.
+global_connect
 save_stage 6_cts
+write_def $results/6_cts.def
+puts "stage: wrote $results/6_cts.def"
