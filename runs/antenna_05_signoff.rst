@@ -2,7 +2,8 @@ The partition's first whole sign-off runs
 =========================================
 
 Two whole runs of ``signoff run signoff/rta_antenna.toml`` were made on the
-routed partition, in all three modes at SS and FF. The first (S1) read the
+routed partition, in all three modes at SS and FF, and a third run of the
+checks that the second had failed. The first (S1) read the
 route of commit e61edfc. The second (S2, with ``--record``) read the route
 of the flow at commit 0c6c406, which had the new edge budgets, the M5
 straps at 2.7 um and the ECO stage.
@@ -52,14 +53,25 @@ repair; the ECO stage now repairs slew with the test controls free
 set to take the SRAM Liberty's 4.10 mW back down to the specification's
 figure, so each SRAM now counts 4.101 mW (commit 340615b).
 
+S3
+--
+
+S3 ran slack, electrical, power, IR, clocks and routing alone on the
+partition routed at commit 3112bda, and all passed: setup and hold in every
+mode and corner, slew and load, and static IR at 0.44% of VDD (3.06 mV)
+and 0.41% of VSS (2.89 mV) against 0.6%, with every SRAM at 4.1 mW.
+
 =========================  ===============  ===============  =================
-figure                     S1 layout        S2 layout        after 3112bda
+figure                     S1 layout        S2 layout        S3 layout
 =========================  ===============  ===============  =================
 flow setup WNS, SS         +15.8 ps         +1.3 ps          +6.0 ps
 flow hold WNS, FF          +6.1 ps          +8.1 ps          +7.3 ps
-sign-off setup, SS         +21.9 ps         -1.9 ps          see S3
-sign-off IR, VDD / VSS     0.87 / 0.97%     not run          see S3
+sign-off setup, SS         +21.9 ps         -1.9 ps          passes
+sign-off slew misses       0                12               0
+sign-off IR, VDD / VSS     0.87 / 0.97%     not run          0.44 / 0.41%
 router violations          0                0                0
 =========================  ===============  ===============  =================
 
-Not run in S2: power and IR, stopped by the SRAM figure.
+Not run in S2: power and IR, stopped by the SRAM figure. S3 left out the
+other checks, which S2 had passed on a layout that differs only by the ECO
+stage's repairs.

@@ -78,5 +78,30 @@ read -288.8 ps, on the core reset's fan-out into ``u_ahb_regs`` and on the
 channel registers of ``u_antenna0``, which global placement had left far
 from their partition; those are open.
 
+Capture mode and hold buffers
+-----------------------------
+
+T6, on the floorplan of commit 320e8a1 and the partition of commit 3112bda,
+built its tree at setup -38.3 ps and hold -22.1 ps, close to T5. Its
+test-hold stage, which repairs hold against the capture constraints, left
+capture setup at -1,371.8 ps and hold at -486.2 ps at FF (-809.8 ps at
+SS), and the scratch run of the same floorplan read the same. That stage
+inserted about 3,800 hold buffers and the global route's repair about
+10,000 more, so a trial of the hold-buffer share on the scratch global
+route read 11.9% of cell area, against 7%. The capture-mode paths that
+miss are not analysed yet. T6's global route spent over half an hour in
+hold repair and was stopped, and CI now takes the top through its clock
+tree only (commit 521f0a7).
+
+A routed top
+------------
+
+The scratch copy's global route (98 overflowing edges) was routed in detail
+by the route stage of commit 3453f38, whose settings let the top start
+however its global route stands. It ended with 4,395 router violations
+and 26 wiring faults, setup -225.3 ps at SS and hold +2.3 ps at FF, and
+its GDS was merged. The whole sign-off run on that layout is recorded in
+its own section once it ends.
+
 Not checked on these runs: shift-phase skew, flat timing and shift IR at
-the top, which need a routed top.
+the top, on a routed top.

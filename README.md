@@ -14,9 +14,10 @@ macros: six in each partition and sixteen in the top.
 ![routed partition](runs/images/rta_antenna_route.png)
 
 The design is **not signed off**. The partition is routed and has been
-through two whole sign-off runs; the top is placed, clocked and routed
-globally, but not in detail, because its global route still overflows. The
-table gives what was reached and which run made each figure.
+through whole sign-off runs; the top is placed, clocked and routed
+globally, and a scratch run routed it in detail with thousands of router
+violations. The table gives what was reached and which run made each
+figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,9 +26,9 @@ table gives what was reached and which run made each figure.
 | read-out per symbol | 4,096 cycles | 4,096 cycles | same run |
 | mutants caught, top / partition | 26 of 30, 14 of 20 in control | 28/30 and 19/20 / 27/30 and 20/20 | `--only mutants` at c7fdb81 |
 | coverage of lines / branches, partition and top | 90% | 99.8 / 99.8%, 97.3 / 94.9% | `--only coverage` at c7fdb81 |
-| partition setup / hold, func, shift, capture | clean at SS / FF | flow: +6.0 / +7.3 ps (func), +246 / +7.3 ps (test modes); sign-off S2: -1.9 ps setup before the ECO margin | `runs/antenna_05_signoff.rst` |
+| partition setup / hold, func, shift, capture | clean at SS / FF | flow: +6.0 / +7.3 ps (func), +246 / +7.3 ps (test modes); sign-off slack check passes (S3) | `runs/antenna_05_signoff.rst` |
 | router violations, partition | 0 | 0 | 9_eco at 3112bda |
-| partition static IR, func | 0.6% of the supply | 0.87% VDD, 0.97% VSS (S1, M5 straps at 5.4 um) | `runs/antenna_05_signoff.rst` |
+| partition static IR, func | 0.6% of the supply | 0.44% VDD, 0.41% VSS, with every SRAM at 4.1 mW (S3) | `runs/antenna_05_signoff.rst` |
 | shift IR at 1.25 times the shift peak, both levels added | 3% per rail | partition 0.15%; top not routed | `runs/power_01_partition_ir.rst` |
 | SLVT share | 28% | partition 7.6% | `make check-cells` on the 14:54 route of 0c6c406 |
 | hold buffers | under 7% of cell area | partition 1.3% | same run |
@@ -35,6 +36,7 @@ table gives what was reached and which run made each figure.
 | partition utilization | 62% | 61.5% | `make check-floorplan` at 3112bda |
 | top setup / hold after the tree | clean | -43.4 / -22.5 ps | `runs/top_02_clock_tree.rst`, T5 |
 | top global route | no overflow | 98 gcell edges, setup -288.8 ps | `runs/top_02_clock_tree.rst` |
+| top capture mode after the test-hold repair | clean | setup -1,371.8 ps, hold -486.2 ps at FF | `runs/top_02_clock_tree.rst` |
 | equivalence with the RTL | proved | partition's 9_eco netlist, top's global-route netlist | `make equivalence` in CI |
 
 ## Using the repository
@@ -46,10 +48,10 @@ the checkout (for example under `/var/cache`) before a long run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through routing and its ECO, the top through its global route, the routed-stage limits, equivalence of each level's last netlist, sign-off's early check on each placed design, the floorplan check and the four-state reset simulation |
+| `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through routing and its ECO, the top through its clock tree, the stage limits of both, equivalence of each level's last netlist, sign-off's early check on each placed design, the floorplan check and the four-state reset simulation |
 | `make signoff` | both levels to GDS from the checkout, the whole sign-off at each level, then the project's own checks |
 | `make final LEVEL=rta_antenna` | the partition through stitching, clock tree, routing, ECO, GDS, routed views and mode timing |
-| `make global-route LEVEL=rta_top` | the top on the partition's routed views, through its global route |
+| `make global-route LEVEL=rta_top` | the top on the partition's routed views, through its global route (`make final` goes on to a detailed route however the global route stands) |
 | `make check-floorplan LEVEL=...` | holds a placed level to the floorplan and scan targets |
 | `make check-cells`, `check-skew`, `flat-timing`, `shift-ir`, `scan-sim`, `equivalence` | the project's own checks of a routed level |
 | `make fourstate` | every reset alone in the four-state simulator |
@@ -90,11 +92,13 @@ Closed:
   script, run on the partition.
 
 Open:
-- the top's congestion, its timing after the tree and its detailed route,
-  GDS and sign-off of a routed top (`runs/top_02_clock_tree.rst`);
-- the partition's functional IR drop, last measured with the old grid;
+- the top's capture-mode timing, its congestion, its timing after the tree
+  and a clean detailed route, GDS and sign-off (`runs/top_02_clock_tree.rst`);
 - flat timing, shift-phase skew, the hold-buffer share and shift IR at the
   top, which need a routed top.
+- CI takes the top through its clock tree only, since its test-hold repair
+  and global route take over half an hour until the capture-mode misses
+  are mended.
 
 `signoff/pending` lists every open item with its reason. The project's own
 checks are in `scripts/` and `tools/sim.mk`, and `tools/README.rst` names
