@@ -661,12 +661,12 @@ cell area.
      - area (um2)
      - basis
    * - ``rta_antenna``
-     - 304.128 x 90.18
-     - 27,426
+     - 302.4 x 90.18
+     - 27,270
      - 61.5% utilization of the rows beside the SRAMs, as placed
    * - ``rta_top``
-     - 311.04 x 640.17
-     - 199,118
+     - 309.312 x 640.17
+     - 198,012
      - the partition's width and side margins, and the slabs above
 
 Power and IR budget

@@ -64,10 +64,16 @@ set unit_widths [lmap unit $units { expr {[llength $unit] * $sram_width + 2 * $m
 set sram_span [tcl::mathop::+ {*}$unit_widths]
 set blocked_area [expr {$sram_span * $blocked_rows * $row_height}]
 set row_area [expr {$cell_area * $placement_growth / $utilization}]
-set die_width [expr {ceil((($row_area + $blocked_area) / $die_height + 2 * $core_margin) / $width_step) * $width_step}]
+set needed_width [expr {ceil((($row_area + $blocked_area) / $die_height + 2 * $core_margin) / $width_step) * $width_step}]
+
+# Keep the outline fixed at RTL freeze, and stop if the netlist no longer
+# fits it at the planned utilization.
+if {$needed_width > $die_width + 0.001} {
+    error [format "floorplan: the netlist needs a die %.3f um wide, over the %.3f um fixed at RTL freeze" $needed_width $die_width]
+}
 set core_width [expr {$die_width - 2 * $core_margin}]
 set logic_width [expr {$core_width - $sram_span}]
-puts [format "floorplan: %.0f um2 of cells, die %.3f x %.3f um" $cell_area $die_width $die_height]
+puts [format "floorplan: %.0f um2 of cells need %.3f um, die %.3f x %.3f um" $cell_area $needed_width $die_width $die_height]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "$core_margin 0 [expr {$die_width - $core_margin}] $die_height" -site $site
 source $platform_dir/openRoad/make_tracks.tcl

@@ -11,6 +11,8 @@ set extra_libs {}
 # can line up with the top's.
 set die_height 90.18
 set width_step 1.728
+# width fixed at RTL freeze, from the netlist's cell area at 62%
+set die_width 302.4
 set utilization 0.62
 set macro_halo 2.0
 set macro_groups {*u_doppler.* u_buffer.*}

@@ -76,8 +76,8 @@ RTL freeze, from the measured cell area:
 
 | level | die (um) | area (um2) | utilization |
 |---|---|---|---|
-| `rta_antenna` | 304.128 x 90.18 | 27,426 | 61.5% of the rows beside the SRAMs (`make check-floorplan`) |
-| `rta_top` | 311.04 x 640.17 | 199,118 | set by the four partitions, their channels and a 199.8 um centre slab for the sixteen ramp SRAMs |
+| `rta_antenna` | 302.4 x 90.18 | 27,270 | 61.5% of the rows beside the SRAMs (`make check-floorplan`) |
+| `rta_top` | 309.312 x 640.17 | 198,012 | set by the four partitions, their channels and a 199.8 um centre slab for the sixteen ramp SRAMs |
 
 Closed:
 - the specification, the reference model and the testbench, with coverage
