@@ -2,9 +2,44 @@
 
 import argparse
 import fnmatch
+import re
 import sys
 
 import klayout.db as db
+
+
+def lef_blocks(paths):
+    """The SIZE of every block MACRO in the LEF files, by name."""
+    sizes = {}
+    for path in paths:
+        name = None
+        block = False
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name, block = words[1], False
+                elif name and len(words) >= 2 and words[0] == "CLASS":
+                    block = words[1].rstrip(";") == "BLOCK"
+                elif name and block and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
+    return sizes
+
+
+def def_places(path, masters, dbu):
+    """The DEF locations of the components of the given masters, in um."""
+    places = {master: set() for master in masters}
+    scale = 1000.0
+    with open(path) as lines:
+        text = lines.read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    if units:
+        scale = float(units.group(1))
+    section = text[text.find("COMPONENTS"):text.find("END COMPONENTS")]
+    for master, x, y in re.findall(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section):
+        if master in places:
+            places[master].add((round(int(x) / scale, 3), round(int(y) / scale, 3)))
+    return places
 
 
 def main():
@@ -34,6 +69,28 @@ def main():
     for path in args.gds:
         layout.read(path)
         print(f"merge_gds: read {path}")
+
+    # The reader puts a mirrored block's origin at the DEF location, as if
+    # the block had no size, which drops a flipped partition (FS) one height
+    # below its place. Move each such instance so that its LEF box starts at
+    # its DEF location again.
+    sizes = lef_blocks(args.lef)
+    places = def_places(args.def_file, sizes, layout.dbu)
+    moved = 0
+    for inst in list(top.each_inst()):
+        name = inst.cell.name
+        if name not in sizes:
+            continue
+        trans = inst.dcplx_trans
+        width, height = sizes[name]
+        box = trans * db.DBox(0, 0, width, height)
+        corner = (round(box.left, 3), round(box.bottom, 3))
+        origin = (round(trans.disp.x, 3), round(trans.disp.y, 3))
+        if corner in places[name] or origin not in places[name]:
+            continue
+        inst.dcplx_trans = db.DCplxTrans(db.DVector(trans.disp.x - box.left, trans.disp.y - box.bottom)) * trans
+        moved += 1
+    print(f"merge_gds: {moved} mirrored blocks moved onto their DEF places")
 
     # Cells without a GDS stay empty, as the kit ships no layout for its SRAM
     # models. Any other cell left without a layout is a fault.
