@@ -154,3 +154,25 @@ standard-cell area plus SRAMs.
      - 0
      - 10,702 cells + 6 SRAMs
      - ``antenna_05_signoff.rst``
+   * - 13
+     - rta_antenna
+     - 3112bda
+     - sign-off checks (S3)
+     - passes (sign-off)
+     - 0
+     - passes (sign-off)
+     - 0
+     - 0
+     - 10,702 cells + 6 SRAMs
+     - ``antenna_05_signoff.rst``
+   * - 14
+     - rta_top
+     - 3453f38 (scratch copy)
+     - detailed route
+     - -225.3
+     - -17,058.7
+     - +2.3
+     - 98
+     - 4,395
+     - 14,444 cells + 16 SRAMs
+     - ``top_02_clock_tree.rst``
