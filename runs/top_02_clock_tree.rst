@@ -88,10 +88,30 @@ capture setup at -1,371.8 ps and hold at -486.2 ps at FF (-809.8 ps at
 SS), and the scratch run of the same floorplan read the same. That stage
 inserted about 3,800 hold buffers and the global route's repair about
 10,000 more, so a trial of the hold-buffer share on the scratch global
-route read 11.9% of cell area, against 7%. The capture-mode paths that
-miss are not analysed yet. T6's global route spent over half an hour in
-hold repair and was stopped, and CI now takes the top through its clock
-tree only (commit 521f0a7).
+route read 11.9% of cell area, against 7%. T6's global route spent over
+half an hour in hold repair and was stopped, and CI now takes the top
+through its clock tree only (commit 521f0a7).
+
+A session on the scratch copy's test-hold database, with the capture
+constraints, gave the worst paths::
+
+  Startpoint: u_antenna3 (falling edge-triggered flip-flop clocked by scan_clk_3)
+  Endpoint: scan_out[12] (output port clocked by scan_clk_3)   -1376.7 slack (VIOLATED)
+
+  Startpoint: aligned_ready[7] (input port clocked by scan_clk_3)
+  Endpoint: u_antenna3 (rising edge-triggered flip-flop clocked by scan_clk_3)   -474.8 slack (VIOLATED)
+  Startpoint: fft_data[127] (input port clocked by scan_clk_3)   -470.3 slack (VIOLATED)
+
+Both are the test-mode port constraints, not the layout. The chains leave
+through ``u_antenna3``'s lockup latch, which opens on the falling edge of
+phase 3, 6.25 ns into the tester cycle, against a 2 ns output budget
+counted from phase 3's rising edge. The FFT and stream ports of
+``u_antenna2`` and ``u_antenna3`` count their input delays from phases 2
+and 3, which clock no register of the top itself, so from the ideal edge,
+while those partitions' registers are clocked about 700 ps later; the
+joined ports take no hold buffer. The mend is in the test-mode constraints
+(the reference of those ports, and the tester's strobe of ``scan_out``),
+after which the hold repair has far less to do. It is open.
 
 A routed top
 ------------
