@@ -37,6 +37,7 @@ figure.
 | top setup / hold after the tree | clean | -43.4 / -22.5 ps | `runs/top_02_clock_tree.rst`, T5 |
 | top global route | no overflow | 98 gcell edges, setup -288.8 ps | `runs/top_02_clock_tree.rst` |
 | top capture mode after the test-hold repair | clean | setup -1,371.8 ps, hold -486.2 ps at FF | `runs/top_02_clock_tree.rst` |
+| top sign-off on a routed layout | SIGNOFF PASS | gatesim, equiv, lvs, parasitics, electrical and slack fail (func setup -221 ps) | whole run on the scratch detailed route of 3453f38, `signoff/pending` |
 | equivalence with the RTL | proved | partition's 9_eco netlist, top's global-route netlist | `make equivalence` in CI |
 
 ## Using the repository
