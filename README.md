@@ -57,7 +57,10 @@ the checkout (for example under `/var/cache`) before a long run.
 | `make check-cells`, `check-skew`, `flat-timing`, `shift-ir`, `scan-sim`, `equivalence` | the project's own checks of a routed level |
 | `make fourstate` | every reset alone in the four-state simulator |
 
-The test command is `make ci`.
+The test command is `make ci`. A dry run from a clean clone of commit
+94945af passed 14 of its 15 steps in about 60 minutes on a loaded machine,
+against an aim of 30; the early check of the top then failed on two scan
+constraints that now stand in `signoff/pending`.
 
 ## Documents
 
