@@ -176,3 +176,14 @@ standard-cell area plus SRAMs.
      - 4,395
      - 14,444 cells + 16 SRAMs
      - ``top_02_clock_tree.rst``
+   * - 15
+     - rta_antenna
+     - 3112bda
+     - whole sign-off (S4), SIGNOFF PASS
+     - +1.3 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 10,702 cells + 6 SRAMs
+     - ``antenna_05_signoff.rst``

@@ -2,8 +2,9 @@ The partition's first whole sign-off runs
 =========================================
 
 Two whole runs of ``signoff run signoff/rta_antenna.toml`` were made on the
-routed partition, in all three modes at SS and FF, and a third run of the
-checks that the second had failed. The first (S1) read the
+routed partition, in all three modes at SS and FF, a third run of the
+checks that the second had failed, and a fourth whole run (S4), which
+passed. The first (S1) read the
 route of commit e61edfc. The second (S2, with ``--record``) read the route
 of the flow at commit 0c6c406, which had the new edge budgets, the M5
 straps at 2.7 um and the ECO stage.
@@ -75,3 +76,14 @@ router violations          0                0                0
 Not run in S2: power and IR, stopped by the SRAM figure. S3 left out the
 other checks, which S2 had passed on a layout that differs only by the ECO
 stage's repairs.
+
+S4
+--
+
+The whole run with ``--record`` on the partition routed at commit 3112bda
+(its width since fixed as a setting at the same 302.4 um) ended::
+
+  SIGNOFF PASS rta_antenna: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup slack +1.3 ps, hold slack +6.4 ps, 72.7 mW and 27,270 um2 of
+die. ``runs/signoff.csv`` holds its figures.

@@ -13,10 +13,10 @@ macros: six in each partition and sixteen in the top.
 
 ![routed partition](runs/images/rta_antenna_route.png)
 
-The design is **not signed off**. The partition is routed and has been
-through whole sign-off runs; the top is placed, clocked and routed
-globally, and a scratch run routed it in detail with thousands of router
-violations. The table gives what was reached and which run made each
+The design is **not signed off**. The partition signs off: its last whole
+run (S4, `runs/antenna_05_signoff.rst`) ended in SIGNOFF PASS. The top is
+placed, clocked and routed globally, and a scratch run routed it in detail
+with thousands of router violations. The table gives what was reached and which run made each
 figure.
 
 | target | limit | measured | run |
@@ -26,7 +26,8 @@ figure.
 | read-out per symbol | 4,096 cycles | 4,096 cycles | same run |
 | mutants caught, top / partition | 26 of 30, 14 of 20 in control | 28/30 and 19/20 / 27/30 and 20/20 | `--only mutants` at c7fdb81 |
 | coverage of lines / branches, partition and top | 90% | 99.8 / 99.8%, 97.3 / 94.9% | `--only coverage` at c7fdb81 |
-| partition setup / hold, func, shift, capture | clean at SS / FF | flow: +6.0 / +7.3 ps (func), +246 / +7.3 ps (test modes); sign-off slack check passes (S3) | `runs/antenna_05_signoff.rst` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +1.3 ps, hold +6.4 ps | whole run S4 on the route of 3112bda, `runs/antenna_05_signoff.rst` |
+| partition setup / hold, func, shift, capture | clean at SS / FF | flow: +6.0 / +7.3 ps (func), +246 / +7.3 ps (test modes) | `runs/antenna_05_signoff.rst` |
 | router violations, partition | 0 | 0 | 9_eco at 3112bda |
 | partition static IR, func | 0.6% of the supply | 0.44% VDD, 0.41% VSS, with every SRAM at 4.1 mW (S3) | `runs/antenna_05_signoff.rst` |
 | shift IR at 1.25 times the shift peak, both levels added | 3% per rail | partition 0.15%; top not routed | `runs/power_01_partition_ir.rst` |
@@ -87,8 +88,7 @@ Closed:
 - the specification, the reference model and the testbench, with coverage
   above the bars at both levels;
 - the RTL of every unit at full size, and RTL freeze;
-- the partition routed, with clean setup, hold and router checks in every
-  mode in the flow, and two whole sign-off runs;
+- the partition routed and signed off (SIGNOFF PASS on its whole run S4);
 - the top placed, clocked and routed globally on the partition's routed
   views;
 - equivalence of each level's last netlist with the RTL, in CI;
