@@ -42,3 +42,15 @@ Survivors that no test reaches, with the reason:
 
 Two top mutants (26 and 98) are caught by a single symbol of
 ``narrow_band``; another seed or stimulus could let them survive.
+
+Later draw at commit c7fdb81
+----------------------------
+
+The channel change of commit 698abbb, which leaves the first stage of each
+qualified channel ungated, moved the top's draw: the top now catches 28 of
+30 and 19 of 20. Top 10 survives as above. Top 23 is new: a mutant of a
+channel clock gate's scan-enable input, which shows only when ``scan_en``
+rises; the functional bench holds ``scan_en`` low, so no run catches it,
+and no better test for it has been written yet. The scan shift simulation
+(``make scan-sim``) exercises that input, but sign-off's mutant runs use the
+functional bench alone.
