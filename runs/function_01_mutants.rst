@@ -17,14 +17,14 @@ band, combs 2 and 3 unused, no masked symbol inside a pilot slot, no
 negative window offset and no offset issued by a moved symbol. A twelfth
 run, ``narrow_band``, covers them (commit 2a1a843).
 
-=========  =======  ========  ========  ========
-level      draw     before    after     floor
-=========  =======  ========  ========  ========
-rta_top    all      25 / 30   29 / 30   26
-rta_top    control  14 / 20   19 / 20   14
-rta_antenna all     26 / 30   27 / 30   26
-rta_antenna control 16 / 20   20 / 20   14
-=========  =======  ========  ========  ========
+===========  =======  ========  ========  ========
+level        draw     before    after     floor
+===========  =======  ========  ========  ========
+rta_top      all      25 / 30   29 / 30   26
+rta_top      control  14 / 20   19 / 20   14
+rta_antenna  all      26 / 30   27 / 30   26
+rta_antenna  control  16 / 20   20 / 20   14
+===========  =======  ========  ========  ========
 
 Survivors that no test reaches, with the reason:
 
