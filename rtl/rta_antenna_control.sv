@@ -69,14 +69,21 @@ module rta_antenna_control
   assign sample_last  = ramp_last;
   assign read_advance = sample_valid;
 
-  // Every ramp word finds a buffered bin. Check only once the pin and its
-  // register are both out of reset, since the registers hold arbitrary start
-  // values until the first reset.
+  // Every ramp word finds a buffered bin. Check only once a reset has
+  // reached the unit and ended, since the registers, the reset pin's own
+  // register among them, hold arbitrary start values until the first reset.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_pin_n && rst_n) begin
+    if (!reset_pin_n || !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && reset_pin_n && rst_n) begin
       assert (!(ramp_valid && !read_available))
         else $error("ramp word with no buffered bin");
     end
   end
+`endif
 
 endmodule

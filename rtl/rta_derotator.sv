@@ -283,13 +283,21 @@ module rta_derotator (
   // no write into a full queue
   assign queue_full = aligned_valid && entry_count == 4'(DEPTH);
 
-  // Check only once the pin and its register are both out of reset, since
-  // the registers hold arbitrary start values until the first reset.
+  // Check only once a reset has reached the unit and ended, since the
+  // registers, the reset pin's own register among them, hold arbitrary start
+  // values until the first reset.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_pin_n && rst_n) begin
+    if (!reset_pin_n || !rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && reset_pin_n && rst_n) begin
       assert (!(incoming_valid && queue_full))
         else $error("derotator queue written while full");
     end
   end
+`endif
 
 endmodule
