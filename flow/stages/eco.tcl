@@ -33,6 +33,15 @@ repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin 6
+
+# Repair setup once more with the test controls free, as the level's timing
+# views leave them. The views' least clock period then counts the SRAM
+# wrappers' test paths too, which set it 40 ps over the core clock at SS
+# although they run only at the scan clock's pace, and the top holds every
+# view's least period to the core clock.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 6
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 
