@@ -47,15 +47,21 @@ proc antenna_ports {antenna direction} {
 
 source /opt/signoff/sdc.tcl
 
-# partition ports, on their own phase
+# Partition ports, on their own phase. The registers behind them are inside the partition, whose timing view hides
+# their clock arrival, so the budgets count from the partition's clock pin instead of the ideal edge. The pin sees the
+# clock earlier than those registers by the partition's insertion delay, which makes output setup stricter than the
+# specification's budget and output hold looser; the partition's own sign-off holds its ports to the budgets against
+# its registers. The tester drives these inputs at the falling edge of their phase, half a tester cycle from the
+# capture edges on either side, because the top's buffers ahead of the pin cannot also take up that insertion delay
+# as hold without missing the functional budget of aligned_ready.
 foreach antenna {0 1 2 3} {
-    set tester [at_mean_arrival scan_clk_$antenna]
+    set pin [get_pins u_antenna$antenna/clk]
     set inputs [antenna_ports $antenna input]
     set outputs [antenna_ports $antenna output]
-    set_input_delay {*}$tester -max 2000 $inputs
-    set_input_delay {*}$tester -min 0 $inputs
-    set_output_delay {*}$tester -max 2000 $outputs
-    set_output_delay {*}$tester -min 0 $outputs
+    set_input_delay -clock scan_clk_$antenna -clock_fall -reference_pin $pin -max 2000 $inputs
+    set_input_delay -clock scan_clk_$antenna -clock_fall -reference_pin $pin -min 0 $inputs
+    set_output_delay -clock scan_clk_$antenna -reference_pin $pin -max 2000 $outputs
+    set_output_delay -clock scan_clk_$antenna -reference_pin $pin -min 0 $outputs
 }
 
 # top ports, on phase 0
@@ -67,8 +73,10 @@ set_input_delay {*}$tester -min 0 $inputs
 set_output_delay {*}$tester -max 2000 $outputs
 set_output_delay {*}$tester -min 0 $outputs
 
-# scan outputs, on phase 3 where the chains end
-set tester [at_mean_arrival scan_clk_3]
+# Scan outputs, on phase 3 where the chains end. The tester strobes them against the falling edge of phase 3, which
+# opens the lockup latch that ends every chain in u_antenna3, so each output keeps one whole tester cycle between
+# its changes.
+set tester [list -clock scan_clk_3 -clock_fall -reference_pin [get_pins u_antenna3/clk]]
 set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
 set_output_delay {*}$tester -min 0 [get_ports scan_out*]
 

@@ -84,8 +84,16 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 # pace. Hold stays checked.
 set_false_path -setup -from [get_ports scan_in*]
 
+# scan outputs
+set_output_delay {*}$core -max 2000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Skip setup to scan_out because the chains shift only in test modes, whose constraints time them at the tester's
+# pace. Hold stays checked.
+set_false_path -setup -to [get_ports scan_out*]
+
 # scan chains through the partitions
-# Skip setup into the partitions' scan inputs because the chains shift only in test modes. The partitions' views are
-# written with scan_en free, so without this they time these pins as if the scan flops took them here. Hold stays
-# checked.
-set_false_path -setup -to [get_pins u_antenna*/scan_in*]
+# Bound the hops into the partitions' scan inputs by a plain delay in place of the core clock, because the chains
+# shift only in test modes. The partitions' views are written with scan_en free, so they time these pins as if the
+# scan flops took them here, from a lockup latch that opens half a core cycle earlier. The bound keeps the hops from
+# hclk lockup latches inside the crossing limit. Hold stays checked.
+set_max_delay 1350 -ignore_clock_latency -to [get_pins u_antenna*/scan_in*]
