@@ -40,9 +40,8 @@ foreach {slab height} $slabs {
 }
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
-# Rows run across the die in the strips, channels and centre slab, between the side margins in the partition slabs,
-# and in the south strip only in a clock zone west of the PLL. Repair buffers that land over a partition would
-# otherwise be legalized into narrow side rows or the empty south strip, far off their nets. The rows stop short of
+# Rows run across the die in every slab but the south strip, where they stand only in a clock zone west of the PLL,
+# since repair buffers would otherwise be legalized into its empty rows, far off their nets. The rows stop short of
 # the die edge, where the grid would make supply pins.
 set pll_x [expr {$die_width - $pll_size}]
 set clock_zone [expr {$pll_x - $clock_pin_span - $clock_zone_margin}]
@@ -52,8 +51,6 @@ foreach slab [lreverse [dict keys $slab_height]] {
     set high [expr {min([dict get $slab_top $slab], $die_height - $core_margin)}]
     if {$slab eq "south_strip"} {
         lappend bands [list $low $high $clock_zone $pll_x]
-    } elseif {[dict exists $partition_orients $slab]} {
-        lappend bands [list $low $high $side_margin [expr {$die_width - $side_margin}]]
     } else {
         lappend bands [list $low $high $core_margin [expr {$die_width - $core_margin}]]
     }
@@ -254,5 +251,15 @@ puts "floorplan: [dict size $outer] cells of the outer channels, the rest of the
 # taps, with rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# The short rows left beside each partition take only the buffers of its FFT and stream ports, which placement
+# stands there level with their pins. Blockages keep every other cell out, because repair buffers that land over a
+# partition would otherwise be legalized into them, far off their nets.
+foreach name [dict keys $partition_orients] {
+    set low [dict get $slab_bottom $name]
+    set high [dict get $slab_top $name]
+    create_blockage -region [list 0 $low $side_margin $high]
+    create_blockage -region [list [expr {$die_width - $side_margin}] $low $die_width $high]
+}
 
 save_stage 2_floorplan

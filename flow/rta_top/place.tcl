@@ -97,27 +97,114 @@ foreach buffer [concat [list $root] $branches $leaves] {
 }
 puts "place: scan enable tree of [llength $branches] branches and [llength $leaves] leaves"
 
-# Join the FFT and stream ports straight to the partition pins level with them, whose own port buffers drive and take
-# the signals. The partition's budgets on these ports allow for that short wire alone, so no repair may buffer it. A
-# port that the top's logic also reads (fft_first[0], for the sequencer) is buffered as usual.
-set direct 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {![string match fft_* [$bterm getName]] && ![string match aligned_* [$bterm getName]]} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne [[ord::get_db] findMaster rta_antenna]} {
-        puts "place: [$bterm getName] has loads besides its partition pin and is buffered"
-        continue
-    }
-    $net setDoNotTouch 1
-    incr direct
-}
-puts "place: $direct FFT and stream ports joined straight to their partition pins"
-
-# buffer the other ports and repair slew, load and fan-out
+# Buffer every port. Slew, load and fan-out are repaired below with the test controls free, because their constant
+# values would hide the slew of the test_mode and scan-enable nets, which sign-off measures in every mode.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+
+# Stand the buffers of the FFT and stream ports in the short rows beside the partitions, level with the partition
+# pins, and hold them and their wires through the repairs: the partition's budgets on these ports leave the top
+# little more than one buffer. Two buffers fit in each row, the first against the partition's side.
+set side_west [ord::microns_to_dbu $side_margin]
+set side_east [expr {[[$block getDieArea] xMax] - $side_west}]
+set side_rows {west {} east {}}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $side_west} {
+        dict lappend side_rows west $row
+    } elseif {[$box xMin] >= $side_east} {
+        dict lappend side_rows east $row
+    }
+}
+set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+set row_use {}
+set held 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match fft_* $name] && ![string match aligned_* $name]} continue
+    set port_net [$bterm getNet]
+    set buffer [[lindex [$port_net getITerms] 0] getInst]
+    set inner_net ""
+    set partition_pin ""
+    foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq $port_net || [$net getSigType] ne "SIGNAL"} continue
+        set inner_net $net
+        foreach load [$net getITerms] {
+            if {[[$load getInst] getMaster] eq [[ord::get_db] findMaster rta_antenna]} {
+                set partition_pin $load
+            }
+        }
+    }
+    if {$partition_pin eq ""} {
+        error "place: the buffer of $name meets no partition pin"
+    }
+
+    # nearest row on the port's side with room left
+    set side [expr {[string match fft_* $name] ? "west" : "east"}]
+    set pin_y [expr {([[$partition_pin getBBox] yMin] + [[$partition_pin getBBox] yMax]) / 2}]
+    set best ""
+    foreach row [dict get $side_rows $side] {
+        if {[dict exists $row_use [$row getName]] && [dict get $row_use [$row getName]] >= 2} continue
+        set box [$row getBBox]
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "place: no room beside the partitions for the buffer of $name"
+    }
+    set slot [expr {[dict exists $row_use [$best getName]] ? [dict get $row_use [$best getName]] : 0}]
+    dict set row_use [$best getName] [expr {$slot + 1}]
+    set box [$best getBBox]
+    set width [[$buffer getMaster] getWidth]
+    if {$side eq "west"} {
+        set x [expr {[$box xMax] - $tap_width - ($slot + 1) * $width}]
+    } else {
+        set x [expr {[$box xMin] + $tap_width + $slot * $width}]
+    }
+    place_inst -name [$buffer getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [$box yMin]]] \
+        -orientation [$best getOrient] -status FIRM
+    $buffer setDoNotTouch 1
+    $port_net setDoNotTouch 1
+    if {[llength [$inner_net getITerms]] == 2} {
+        $inner_net setDoNotTouch 1
+    }
+    incr held
+}
+puts "place: $held FFT and stream port buffers beside their partition pins"
+
+# Shrink the floorplan's blockages beside the partitions to the sites that the port buffers left free, so that they
+# still keep every other cell out but lie over no fixed cell.
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] <= $side_west || [$box xMin] >= $side_east} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+set width [[[ord::get_db] findMaster $port_buffer] getWidth]
+dict for {side rows} $side_rows {
+    foreach row $rows {
+        set box [$row getBBox]
+        set used [expr {[dict exists $row_use [$row getName]] ? [dict get $row_use [$row getName]] : 0}]
+        set west [expr {[$box xMin] + $tap_width}]
+        set east [expr {[$box xMax] - $tap_width}]
+        if {$side eq "west"} {
+            set east [expr {$east - $used * $width}]
+        } else {
+            set west [expr {$west + $used * $width}]
+        }
+        if {$east > $west} {
+            odb::dbBlockage_create $block $west [$box yMin] $east [$box yMax]
+        }
+    }
+}
+
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # legalize
 detailed_placement
