@@ -60,7 +60,9 @@ set bump_pitch 50.0
 set bump_offset 25.0
 set bump_pad 20.0
 set rail_width 0.018
-set core_strap_m5 {0.12 0.072 5.4 0.3}
+# The M5 pairs start 0.06 um into the core, so that the short rows beside the
+# partitions find a VDD and a VSS strap on both sides of the die.
+set core_strap_m5 {0.12 0.072 5.4 0.06}
 set core_strap_m6 {0.288 0.096 5.4 0.513}
 set stub_m7 {0.544 0.256 10.8 2.0}
 set mesh {1.6 3.4 10.0}
@@ -99,6 +101,9 @@ set keepout_top_layer M7
 # which has 19.
 set clock_wire_layer M5
 set clock_max_skew 30
+# Sign-off holds register clock pins to 60 ps of slew at the typical corner;
+# a few hclk pins at 85 ps broke it on the first routed top.
+set clock_max_sink_slew 60
 # The ramp SRAMs are clocked about 60 ps ahead of the registers, as in the
 # partition, so that their inputs need no hold buffers.
 set sram_clock_lead 60
@@ -108,6 +113,12 @@ set sram_tap_reach 150
 set sram_tap_window 100
 set sram_tap_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 5
+# Buffers between the hclk mux and its tree, about 30 ps each at SS and up
+# to 16, bring its registers level with the clk tree's in the shift phase
+# that both share.
+set phase_delay_buffer BUFx4_ASAP7_75t_R
+set phase_delay_step 30
+set phase_delay_stages 16
 
 # Routing
 # Each threshold needs fillers of its own implant.
