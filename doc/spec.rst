@@ -381,8 +381,10 @@ and applies the tester protocol above:
 
 The testbench runs eight patterns (``SCAN_PATTERNS``) and ends on ``SCAN
 PASS`` or ``SCAN FAIL``, with a nonzero exit on failure. In each 5 ns
-tester cycle phase i rises at 1.25i ns, ``scan_out`` is strobed at 2 ns,
-and ``scan_in`` and ``scan_en`` are driven at 4.5 ns. At 2 ns the last
+tester cycle phase i rises at 1.25i ns, ``scan_out`` is sampled at 2 ns,
+and ``scan_in`` and ``scan_en`` are driven at 4.5 ns. With no delays, a
+sample at 2 ns sees the bit that the constraints strobe at the next
+falling edge of phase 3 (Port budgets). At 2 ns the last
 lockup latch of a chain shows the previous cycle's shift at either level,
 so the delay of a chain equals its number of flops. The partition has one
 clock, which takes the place of phase 0. Because the simulation has no
@@ -515,8 +517,9 @@ last column.
        ``scan_en`` at 0, leaves ``scan_in`` free and proves every output and
        register equal to the RTL, which never reads ``scan_in``, so no chain's
        end is observed in this mode
-   * - setup false paths from the top's ``scan_in`` ports and into the
-       partitions' ``scan_in`` pins
+   * - setup false paths from the top's ``scan_in`` ports and to its
+       ``scan_out`` ports, and a 1.35 ns ``set_max_delay`` in place of the
+       core clock on the hops into the partitions' ``scan_in`` pins
      - func
      - the same proof at the top
 
@@ -525,20 +528,25 @@ Port budgets
 
 The top's budgets are the specification's. The partition's are derived
 here. Its west and east edges lie 3.5 um inside the die's, and the top
-joins each ``fft_*`` and ``aligned_*`` pin straight to its port, with no
-buffer. The top's budgets of 250 ps and 270 ps still count from the mean
-clock arrival at the top's registers, so the partition must also allow for
-the spread between that mean and its own (up to 30 ps), the 5% derate on
-the 530 ps of clock path that the top's tree and the partition's do not
-share (about 55 ps), and the wire (5 ps). The partition therefore gives the
-outside 340 ps on ``fft_*`` and 360 ps on the ``aligned_*`` outputs.
-These ports are registered at the edge, which leaves 300 ps or more for the
-port buffer and the register. With no buffer on the top's side, hold is the
-partition's alone: its inputs on these edges hold for 40 ps and its
-outputs for 60 ps after its mean clock arrival, the top's clock arriving up
-to that much earlier (68 ps at FF on the first top tree, with the pins
-joined straight). At 60 ps the input registers, which stand up to 30 ps
-late in the partition's tree, could not be held without missing setup.
+drives or takes each ``fft_*`` and ``aligned_*`` pin through one port
+buffer beside it, since sign-off wants a buffer at every port. The top's
+budgets of 250 ps and 270 ps still count from the mean clock arrival at
+the top's registers, so the partition must also allow for the spread
+between that mean and its own (up to 30 ps), the 5% derate on the 530 ps
+of clock path that the top's tree and the partition's do not share (about
+55 ps), and the wire (5 ps). The partition gives the outside 340 ps on
+``fft_*`` and 360 ps on the ``aligned_*`` outputs. The top's port buffer
+(about 15 ps at SS) comes on top of that sum, so these two budgets are
+about 15 ps short of it. Because these ports are registered at the edge,
+which leaves 300 ps or more for the partition's own port buffer and
+register, the top's timing through the partition's view, which carries
+that slack, is the check that binds. Hold is set by the partition's
+budgets: its inputs on these edges hold for 40 ps and its outputs for
+60 ps after its mean clock arrival, the top's clock arriving up to that
+much earlier (68 ps at FF on the first top tree, with the pins joined
+straight and no buffer). At 60 ps the input registers, which stand up to
+30 ps late in the partition's tree, could not be held without missing
+setup.
 ``aligned_ready`` is the exception, because it steers the output queues in
 its own cycle: 360 ps and 60 ps left it 26 ps short of setup and 35 ps
 short of hold at once, so it takes 300 ps and 30 ps, and the top must
@@ -550,8 +558,21 @@ arrival up to 30 ps, and the 5% derate the rest: about 150 ps. The
 partition therefore gives the outside 200 ps each way on those ports. Every
 partition input is registered at the edge and every output comes from a
 register, so the 418 ps that remain on the partition's side leave well over
-the 100 ps that its port buffer and register need. In shift and capture
-every port is a tester pin at 2 ns.
+the 100 ps that its port buffer and register need.
+
+In shift and capture every port is a tester pin at 2 ns. At the top the
+budgets of a partition's ``fft_*`` and ``aligned_*`` ports count from that
+partition's clock pin on its own phase, because the registers behind them
+are inside the partition's timing view, which hides their clock arrival.
+The pin sees the clock earlier than those registers by the partition's
+insertion delay, so the top checks input hold and output setup more
+strictly than the budgets, and input setup and output hold less strictly.
+The partition's own sign-off holds the same ports to the budgets against
+its registers' mean arrival. ``scan_out`` is strobed at the falling edge
+of phase 3, 2 ns after its data must settle. That edge opens the lockup
+latch that ends every chain in ``u_antenna3``, so each bit is held for a
+whole tester cycle, 3 ns of which cover the path from ``u_antenna3`` to
+the north edge.
 
 Window loop budget
 ------------------
@@ -646,7 +667,11 @@ which faces the die centre at ``u_antenna0`` and ``u_antenna1`` and, after
 mirroring, at ``u_antenna2`` and ``u_antenna3``. The partition routes on M1
 to M6 with its supply pins on M6. The top routes signals on M1 to M7, and
 M8 and M9 carry only its power mesh, joined to the partitions by M7 stubs.
-The PLL keep-out has no cells, no signal routing on M1 to M7 and no power
+The partitions stand 3.456 um from the die's west and east edges. In each
+side margin a column of short rows, 0.54 um of free sites each, holds the
+buffers of that partition's ``fft_*`` or ``aligned_*`` ports level with
+their pins, and placement blockages keep every other cell out of it. The
+PLL keep-out has no cells, no signal routing on M1 to M7 and no power
 grid. VDD and VSS bumps alternate on a 50 um grid that starts 25 um from
 the die's south-west corner, with none over the PLL.
 
