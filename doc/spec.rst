@@ -534,23 +534,24 @@ budgets of 250 ps and 270 ps still count from the mean clock arrival at
 the top's registers, so the partition must also allow for the spread
 between that mean and its own (up to 30 ps), the 5% derate on the 530 ps
 of clock path that the top's tree and the partition's do not share (about
-55 ps), and the wire (5 ps). The partition gives the outside 340 ps on
-``fft_*`` and 360 ps on the ``aligned_*`` outputs. The top's port buffer
-(about 15 ps at SS) comes on top of that sum, so these two budgets are
-about 15 ps short of it. Because these ports are registered at the edge,
-which leaves 300 ps or more for the partition's own port buffer and
-register, the top's timing through the partition's view, which carries
-that slack, is the check that binds. Hold is set by the partition's
-budgets: its inputs on these edges hold for 40 ps and its outputs for
-60 ps after its mean clock arrival, the top's clock arriving up to that
-much earlier (68 ps at FF on the first top tree, with the pins joined
-straight and no buffer). At 60 ps the input registers, which stand up to
-30 ps late in the partition's tree, could not be held without missing
-setup.
+55 ps), the wire (5 ps) and the port buffer (31 ps at SS, 15 ps at FF).
+The partition therefore gives the outside 370 ps on ``fft_*`` and 390 ps
+on the ``aligned_*`` outputs. Hold is set by the partition's budgets: its
+inputs on these edges hold for 25 ps and its outputs for 45 ps after its
+mean clock arrival. The top's clock may arrive up to 40 ps and 60 ps
+earlier than the partition's (68 ps at FF on the first top tree), and the
+top's port buffer takes back at least 15 ps of that. With less hold
+allowed, the input registers, which stand up to 30 ps late in the
+partition's tree, could not be held without missing setup.
 ``aligned_ready`` is the exception, because it steers the output queues in
-its own cycle: 360 ps and 60 ps left it 26 ps short of setup and 35 ps
-short of hold at once, so it takes 300 ps and 30 ps, and the top must
-balance its tree against the partition's to within 30 ps. Every other partition port
+its own cycle: the budgets of the other outputs (360 ps and 60 ps before
+the port buffer was counted) left it 26 ps short of setup and 35 ps short
+of hold at once, so it takes 40 ps less setup and 10 ps less hold than the
+other inputs, 330 ps and 15 ps, and the top must balance its tree against
+the partition's to within 30 ps. On the
+first routed partition the repairs of hold padded these inputs with up to
+five buffers (about 200 ps at SS), which left 6 ps of setup slack at the
+earlier budgets of 340 ps and 300 ps. Every other partition port
 meets one of the top's channel registers. On the top's side of such a path
 at SS, clock to output is about 70 ps, a BUFx4 repeater about 35 ps, 100 um
 of M7 about 10 ps, the spread of the top's channel registers about the mean
@@ -565,14 +566,18 @@ budgets of a partition's ``fft_*`` and ``aligned_*`` ports count from that
 partition's clock pin on its own phase, because the registers behind them
 are inside the partition's timing view, which hides their clock arrival.
 The pin sees the clock earlier than those registers by the partition's
-insertion delay, so the top checks input hold and output setup more
-strictly than the budgets, and input setup and output hold less strictly.
-The partition's own sign-off holds the same ports to the budgets against
-its registers' mean arrival. ``scan_out`` is strobed at the falling edge
-of phase 3, 2 ns after its data must settle. That edge opens the lockup
-latch that ends every chain in ``u_antenna3``, so each bit is held for a
-whole tester cycle, 3 ns of which cover the path from ``u_antenna3`` to
-the north edge.
+insertion delay, so the top checks output setup more strictly than the
+budget and output hold less strictly. The tester drives these inputs at
+the falling edge of their phase, half a tester cycle from the capture
+edges on either side: counted from the rising edge at the pin, their hold
+would need the top to pad each input with the partition's insertion
+delay, which the functional budget of ``aligned_ready`` cannot take. The
+partition's own sign-off holds the same ports to the budgets against its
+registers' mean arrival. ``scan_out`` is strobed at the falling edge of
+phase 3, 2 ns after its data must settle. That edge opens the lockup latch
+that ends every chain in ``u_antenna3``, so each bit is held for a whole
+tester cycle, 3 ns of which cover the path from ``u_antenna3`` to the north
+edge.
 
 Window loop budget
 ------------------

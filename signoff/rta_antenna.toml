@@ -26,8 +26,8 @@ sdc = ["constraints/rta_antenna/capture.sdc"]
 [[timing.port]]
 name = ["fft_*"]
 modes = ["func"]
-input_ns = [-0.04, 0.34]
-output_ns = [-0.06, 0.34]
+input_ns = [-0.025, 0.37]
+output_ns = [-0.045, 0.37]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -35,8 +35,8 @@ load_ff = 4.0
 [[timing.port]]
 name = ["aligned_*"]
 modes = ["func"]
-input_ns = [-0.03, 0.30]
-output_ns = [-0.06, 0.36]
+input_ns = [-0.015, 0.33]
+output_ns = [-0.045, 0.39]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6.0
 

@@ -33,23 +33,24 @@ set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
 # FFT interface on the west edge, which abuts the FFT. The top's budget
-# grows by the 90 ps that the top spends between its pin and this one, and
-# hold allows for the top's clock arriving ahead of this one's, by 40 ps at
-# the inputs, whose registers stand up to 30 ps late in the tree, and 60 ps
-# at the output.
+# grows by the 120 ps that the top spends between its pin and this one, its
+# port buffer included, and hold allows for the top's clock arriving ahead
+# of this one's, by 40 ps at the inputs, whose registers stand up to 30 ps
+# late in the tree, and 60 ps at the output, less the 15 ps that the top's
+# port buffer takes at least.
 set fft_in [get_ports -filter "direction == input" fft_*]
-set_input_delay {*}$outside -max 340 $fft_in
-set_input_delay {*}$outside -min -40 $fft_in
-set_output_delay {*}$outside -max 340 [get_ports fft_ready]
-set_output_delay {*}$outside -min -60 [get_ports fft_ready]
+set_input_delay {*}$outside -max 370 $fft_in
+set_input_delay {*}$outside -min -25 $fft_in
+set_output_delay {*}$outside -max 370 [get_ports fft_ready]
+set_output_delay {*}$outside -min -45 [get_ports fft_ready]
 
 # Channel-estimation streams on the east edge, likewise, but for the ready,
 # which steers the output queues in its cycle and so keeps 30 ps of margin
 # each way.
-set_input_delay {*}$outside -max 300 [get_ports aligned_ready]
-set_input_delay {*}$outside -min -30 [get_ports aligned_ready]
-set_output_delay {*}$outside -max 360 [get_ports -filter "direction == output" aligned_*]
-set_output_delay {*}$outside -min -60 [get_ports -filter "direction == output" aligned_*]
+set_input_delay {*}$outside -max 330 [get_ports aligned_ready]
+set_input_delay {*}$outside -min -15 [get_ports aligned_ready]
+set_output_delay {*}$outside -max 390 [get_ports -filter "direction == output" aligned_*]
+set_output_delay {*}$outside -min -45 [get_ports -filter "direction == output" aligned_*]
 
 # Ports toward the die centre meet a channel register of the top across up to
 # 100 um of M7, so each side takes 200 ps of the period.
