@@ -8,8 +8,7 @@ related_clocks = [["scan_clk_0", "scan_clk_1", "scan_clk_2", "scan_clk_3"]]
 
 [files]
 synth = "build/rta_top/1_synth.v"
-# The top stops at its global route until its congestion is mended, so sign-off reads that layout and has no GDS.
-def = "build/rta_top/7_global_route.def"
+def = "build/rta_top/9_eco.def"
 gds = "build/rta_top/9_eco.gds"
 
 [[mode]]

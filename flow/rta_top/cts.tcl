@@ -31,40 +31,102 @@ tap_sram_clocks $sram_nets clk $register_mean
 estimate_parasitics -placement
 puts [format "cts: mean register clock arrival %.1f ps at SS with the SRAMs on the tree" [mean_clock_arrival clk SS]]
 
+# Note what the tree builder aimed at: each partition's clock pin ahead of the registers' mean by the partition's own
+# insertion delay.
+set placed_mean [mean_clock_arrival clk SS]
+set partitions {u_antenna0 u_antenna1 u_antenna2 u_antenna3}
+set partition_lead {}
+foreach name $partitions {
+    dict set partition_lead $name [expr {$placed_mean - [clock_arrival [get_pins $name/clk] clk SS]}]
+}
+
+# Judge the trees on global-route wires from here on. On the placement estimate of the first tree the partitions'
+# long branches read 70 ps slower, and the registers' own tree 80 ps faster, than on the global route, which left
+# the partitions' registers 150 ps ahead of the top's at the global route stage.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Put a chain of buffers behind a clock mux, given the mux's output as a database pin.
+proc delay_clock {mux_output stages prefix} {
+    global phase_delay_buffer
+    lassign [[$mux_output getInst] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -net [[$mux_output getNet] getName] -buffer_cell $phase_delay_buffer -location $location \
+            -buffer_name ${prefix}_$stage
+    }
+}
+
+# The output of the clock mux ahead of a pin, through the tree's buffers.
+proc clock_mux_output {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "cts: no clock mux ahead of [get_full_name $pin]"
+        }
+        if {[string match *clock_mux* [[$driver getInst] getName]]} {
+            return $driver
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Delay each partition's branch until its pin again leads the registers' mean by its insertion delay. A branch that
+# arrives late is left as it is.
+set mean [mean_clock_arrival clk SS]
+global_route -start_incremental
+foreach name $partitions {
+    set pin [get_pins $name/clk]
+    set late [expr {$mean - [dict get $partition_lead $name] - [clock_arrival $pin clk SS]}]
+    set stages [expr {max(0, min($phase_delay_stages, round($late / $phase_delay_step)))}]
+    puts [format "cts: %s clock pin %.1f ps early on global-route wires, %d delay stages" $name $late $stages]
+    delay_clock [clock_mux_output $pin] $stages ${name}_clock_delay
+}
+
 # Delay the hclk tree to the depth of the clk tree below their muxes. In the test modes both muxes pass scan_clk_0,
 # and the two trees and u_antenna0 make one shift phase, whose registers must stand within the phase skew limit.
 # In functional operation hclk is asynchronous to clk, so its later arrival moves only its port budgets, which
 # follow the tree.
 set core_mux [get_pins u_clock_reset.u_core_clock_mux.u_cell/Y]
 set bus_mux [get_pins u_clock_reset.u_bus_clock_mux.u_cell/Y]
-lassign [[[sta::sta_to_db_pin $bus_mux] getInst] getLocation] mux_x mux_y
-set mux_location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
-set core_depth [expr {[mean_clock_arrival clk SS] - [clock_arrival $core_mux clk SS]}]
-for {set stage 0} {$stage <= $phase_delay_stages} {incr stage} {
-    set bus_depth [expr {[mean_clock_arrival hclk SS] - [clock_arrival $bus_mux hclk SS]}]
-    puts [format "cts: below the muxes clk arrives at %.1f ps and hclk at %.1f ps, %d delay stages" \
-        $core_depth $bus_depth $stage]
-    if {$core_depth - $bus_depth < $phase_delay_step / 2 || $stage == $phase_delay_stages} break
-    set bus_net [[sta::sta_to_db_pin $bus_mux] getNet]
-    insert_buffer -net [$bus_net getName] -buffer_cell $phase_delay_buffer -location $mux_location \
-        -buffer_name hclk_phase_delay_$stage
-    estimate_parasitics -placement
-}
+set core_depth [expr {$mean - [clock_arrival $core_mux clk SS]}]
+set bus_depth [expr {[mean_clock_arrival hclk SS] - [clock_arrival $bus_mux hclk SS]}]
+set stages [expr {max(0, min($phase_delay_stages, round(($core_depth - $bus_depth) / $phase_delay_step)))}]
+puts [format "cts: below the muxes clk arrives at %.1f ps and hclk at %.1f ps, %d delay stages" \
+    $core_depth $bus_depth $stages]
+delay_clock [sta::sta_to_db_pin $bus_mux] $stages hclk_phase_delay
+global_route -end_incremental
+estimate_parasitics -global_routing
 
-# report where the partitions' clocks arrive
-foreach name {u_antenna0 u_antenna1 u_antenna2 u_antenna3} {
-    puts [format "cts: %s clock pin at %.1f ps at SS" $name [clock_arrival [get_pins $name/clk] clk SS]]
+# report where the clocks arrive
+set mean [mean_clock_arrival clk SS]
+puts [format "cts: mean register clock arrival %.1f ps at SS" $mean]
+foreach name $partitions {
+    set arrival [clock_arrival [get_pins $name/clk] clk SS]
+    puts [format "cts: %s clock pin at %.1f ps at SS, %.1f ps ahead of the mean, aim %.1f" $name $arrival \
+        [expr {$mean - $arrival}] [dict get $partition_lead $name]]
 }
-puts [format "cts: mean hclk register clock arrival %.1f ps at SS" [mean_clock_arrival hclk SS]]
+puts [format "cts: below the muxes clk arrives at %.1f ps and hclk at %.1f ps" \
+    [expr {$mean - [clock_arrival $core_mux clk SS]}] \
+    [expr {[mean_clock_arrival hclk SS] - [clock_arrival $bus_mux hclk SS]}]]
 
 # repair setup and hold at both corners, then legalize
+global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
 # time the trees and the repairs
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_clock_skew -scenes SS > $reports/6_cts_skew.txt
 report_clock_skew -hold -scenes FF >> $reports/6_cts_skew.txt
 report_corners 6_cts
