@@ -25,6 +25,12 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
+# Route once more from the repaired placement, because the incremental update
+# can leave overflow where the repairs added cells: one gcell edge on the
+# partition after its budgets grew, which a full route cleared.
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
+
 # Count the gcell edges over their adjusted capacity, and those over the
 # full capacity of their tracks, which the detailed router cannot mend.
 set congested 0
