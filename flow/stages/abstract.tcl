@@ -40,7 +40,89 @@ if {$stage in {8_route 9_eco}} {
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 puts "abstract: wrote $views/${level}_$corner.lib"
+# Move each obstruction that overlaps a signal pin on its layer into that
+# pin's port: it is the pin's own wire, and as an obstruction it shorts every
+# wire that the level above brings to the pin.
+proc free_pins {path} {
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+
+    # signal pin shapes by layer, and the pin whose port each line ends
+    set pins {}
+    set port_end {}
+    set pin ""
+    set signal 0
+    set layer ""
+    set obs 0
+    set obs_rects {}
+    set index 0
+    foreach line $lines {
+        if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+            set signal 0
+        } elseif {$pin ne "" && [regexp {^    USE SIGNAL} $line]} {
+            set signal 1
+        } elseif {$pin ne "" && [regexp {^    END$} $line]} {
+            dict set port_end $index $pin
+        } elseif {[regexp {^  END (\S+)$} $line -> name] && $name eq $pin} {
+            set pin ""
+        } elseif {[regexp {^  OBS$} $line]} {
+            set obs 1
+        } elseif {$obs && [regexp {^  END$} $line]} {
+            set obs 0
+        } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+        } elseif {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+            if {$pin ne "" && $signal} {
+                dict lappend pins $layer [list $pin $x0 $y0 $x1 $y1]
+            } elseif {$obs} {
+                lappend obs_rects [list $index $layer $x0 $y0 $x1 $y1]
+            }
+        }
+        incr index
+    }
+
+    # obstructions that overlap a pin shape on their layer
+    set moved {}
+    set dropped {}
+    foreach rect $obs_rects {
+        lassign $rect line layer x0 y0 x1 y1
+        if {![dict exists $pins $layer]} continue
+        foreach shape [dict get $pins $layer] {
+            lassign $shape pin px0 py0 px1 py1
+            if {$x0 < $px1 && $px0 < $x1 && $y0 < $py1 && $py0 < $y1} {
+                dict lappend moved $pin "      LAYER $layer ;" "        RECT  $x0 $y0 $x1 $y1 ;"
+                dict set dropped $line 1
+                break
+            }
+        }
+    }
+
+    # write the ports with their wires and the obstructions without them
+    set out {}
+    set index 0
+    foreach line $lines {
+        if {[dict exists $dropped $index]} {
+            incr index
+            continue
+        }
+        if {[dict exists $port_end $index]} {
+            set pin [dict get $port_end $index]
+            if {[dict exists $moved $pin]} {
+                lappend out {*}[dict get $moved $pin]
+            }
+        }
+        lappend out $line
+        incr index
+    }
+    set channel [open $path w]
+    puts -nonewline $channel [join $out \n]
+    close $channel
+    return [dict size $dropped]
+}
+
+# The obstructions keep the exact shapes within a micron of the edge, where
+# the level above reaches the pins, and close the rest of each layer.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/$level.lef
-    puts "abstract: wrote $views/$level.lef"
+    write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $views/$level.lef
+    puts "abstract: wrote $views/$level.lef, [free_pins $views/$level.lef] pin wires moved into their ports"
 }
