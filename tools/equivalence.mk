@@ -19,7 +19,7 @@ EQUIVALENCE_CLOCKS   = clk
 EQUIVALENCE_JOINS    =
 EQUIVALENCE_CONTROLS = on
 else
-EQUIVALENCE_NETLIST ?= $(RESULTS)/6_cts.def
+EQUIVALENCE_NETLIST ?= $(RESULTS)/9_eco.v
 EQUIVALENCE_CLOCKS   = clk hclk scan_clk_0 scan_clk_1 scan_clk_2 scan_clk_3
 # The top stitches the first partition's scan_in to its own segment, where
 # the RTL has the scan_in ports.
