@@ -44,17 +44,15 @@ step signoff_top_function \
 step signoff_antenna_function \
   signoff run signoff/rta_antenna.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_antenna_function -j "$THREADS"
 
-# Flow at full size, partition first: the partition through detailed routing
-# and its ECO, the top through its clock tree. The top's test-hold repair and
-# global route take over half an hour on capture-mode misses that are not
-# mended yet, so they run in make signoff alone.
+# Flow at full size, partition first: each level through detailed routing,
+# its ECO and its mode timing.
 step flow_antenna make place LEVEL=rta_antenna THREADS="$THREADS"
 step route_antenna make final LEVEL=rta_antenna THREADS="$THREADS"
 step route_limits_antenna bash scripts/check_route.sh rta_antenna
 step equivalence_antenna make equivalence LEVEL=rta_antenna
 step flow_top make place LEVEL=rta_top THREADS="$THREADS"
-step route_top make cts LEVEL=rta_top THREADS="$THREADS"
-step route_limits_top bash scripts/check_route.sh rta_top 6_cts
+step route_top make eco modes LEVEL=rta_top THREADS="$THREADS"
+step route_limits_top bash scripts/check_route.sh rta_top
 step equivalence_top make equivalence LEVEL=rta_top
 
 # constraints and taps on the placed databases
