@@ -6,16 +6,16 @@ rta_antenna,bench_last_readout_end_ns,26020.6
 rta_antenna,bench_last_readout_start_ns,23243.5
 rta_antenna,bench_readout_cycles,4096
 rta_antenna,bench_window_latency_cycles,22
-rta_antenna,cell_area_um2,10701.8
+rta_antenna,cell_area_um2,10706.2
 rta_antenna,core_area_um2,27173
 rta_antenna,die_area_um2,27270.4
 rta_antenna,excepted_endpoints,22286
 rta_antenna,exceptions,8
-rta_antenna,hold_slack_ns,0.006477
+rta_antenna,hold_slack_ns,0.007197
 rta_antenna,multicycles,3
 rta_antenna,period_ns,0.678168
-rta_antenna,power_mw,72.6877
-rta_antenna,setup_slack_ns,0.00133
-rta_antenna,synth_cells,63553
+rta_antenna,power_mw,73.1093
+rta_antenna,setup_slack_ns,0.010716
+rta_antenna,synth_cells,64014
 rta_antenna,timed_endpoints,81724
-rta_antenna,wire_length_um,453096
+rta_antenna,wire_length_um,458583
