@@ -127,5 +127,9 @@ set route_adjustment 0.25
 # The first full pass routes the top however its global route stands, so
 # that sign-off lists every failure of a routed top; the partition keeps the
 # strict start (no overflow, setup within 30 ps).
-set route_wns_limit -400
-set route_overflow_limit 200
+set route_wns_limit -1500
+set route_overflow_limit 400
+# The router takes about 1.5 minutes a pass on the top and was still
+# clearing a few hundred violations after 16 passes, so the first pass stops
+# it after 10.
+set route_end_iteration 10

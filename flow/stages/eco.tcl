@@ -67,7 +67,11 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # route the changes, then fill again
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $reports/9_eco_drc.rpt -verbose 1
+if {![info exists route_end_iteration]} {
+    set route_end_iteration 64
+}
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $reports/9_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $route_end_iteration
 set antenna [check_antennas -report_file $reports/9_eco_antenna.txt]
 set wiring [check_wiring]
 filler_placement $fill_cells

@@ -20,7 +20,12 @@ load_constraints_after_tree
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # route on the global guides
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $reports/8_route_drc.rpt -verbose 1
+# A level may bound the router's passes: the default is all 64.
+if {![info exists route_end_iteration]} {
+    set route_end_iteration 64
+}
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $reports/8_route_drc.rpt -verbose 1 \
+    -droute_end_iter $route_end_iteration
 
 # check antennas and wiring
 set antenna [check_antennas -report_file $reports/8_route_antenna.txt]
