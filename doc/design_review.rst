@@ -29,9 +29,11 @@ First review
      - routed partition: SRAM clocks 44 to 84 ps early, hold buffers 1.3%
        of cell area (``make check-cells`` on the 14:54 route of 0c6c406),
        hold clean at FF in sign-off (``runs/antenna_05_signoff.rst``); the
-       top's taps stand 55 to 72 ps early, but its tree needs about 21,000
-       hold buffers elsewhere (11.9% on a trial of its global route), so
-       R1 is open at the top
+       top's taps stood 38 to 72 ps early in the tree stage of M4, but the
+       top needs about 24,000 hold buffers elsewhere, on scan hops and data
+       inputs behind a clk tree that spreads about 200 ps (11.7% of cell
+       area by ``scripts/check_cells.tcl`` on the routed top M3,
+       ``runs/top_03_first_route.rst``), so R1 is open at the top
    * - R2
      - high
      - a ramp of exp(-j(phi + 2πkτ/4096)) adds the delay twice
@@ -84,9 +86,11 @@ First review
        ``u_antenna0`` with nothing to balance them
      - the six clock muxes stand together at the die centre and phase 0 is
        one skew group
-     - the skew script gives 26.7 ps on the partition's phase; on a trial
-       of the top's global route phase 0 spreads 179.3 ps (the top's
-       registers against ``u_antenna0``'s), so R8 is open
+     - the skew script gives 26.7 ps on the partition's phase; the top's
+       tree stage now delays the hclk tree behind its mux to the clk
+       tree's depth (within 4 ps on the routed top M3), but the clk tree's
+       own registers spread about 200 ps by the timer, and the skew script
+       has not been run on a routed top, so R8 is open
    * - R9
      - medium
      - the first pilot symbol after power-up or a core reset is compared

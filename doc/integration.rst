@@ -67,9 +67,14 @@ The Makefile builds the views that you need from a clean checkout.
 (``9_eco.gds``), its netlist (``9_eco.v``), and in ``final/`` its LEF
 abstract and its Liberty at SS, TT and FF, each written in a session of its
 own from the routed database, with the clock tree's latency in every arc.
-``make spef LEVEL=...`` writes the extracted parasitics, and the per-mode
-SDC are ``constraints/LEVEL/func.sdc``, ``shift.sdc`` and ``capture.sdc``.
-The top is not routed in detail yet, so its GDS and views do not exist.
+The LEF keeps the exact shapes of every layer within a micron of the
+partition's edge and blocks the rest, and each pin's port includes the
+pin's own wire at the edge, so that a wire from outside reaches the pin
+without crossing an obstruction. ``make spef LEVEL=...`` writes the
+extracted parasitics, and the per-mode SDC are
+``constraints/LEVEL/func.sdc``, ``shift.sdc`` and ``capture.sdc``.
+``make eco gds LEVEL=rta_top`` gives the top's routed database and GDS,
+which are not signed off (``signoff/pending``).
 
 Testbench coverage
 ------------------

@@ -187,3 +187,58 @@ standard-cell area plus SRAMs.
      - 0
      - 10,702 cells + 6 SRAMs
      - ``antenna_05_signoff.rst``
+   * - 16
+     - rta_antenna
+     - f859d5c
+     - whole sign-off (S6), SIGNOFF PASS
+     - +10.7 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 10,706 cells + 6 SRAMs
+     - ``antenna_05_signoff.rst``
+   * - 17
+     - rta_top
+     - 46cc387 (scratch M0)
+     - global routing
+     - -218.0
+     - -23,512.9
+     - +3.9
+     - 85
+     -
+     - 13,625 cells + 16 SRAMs
+     - ``top_03_first_route.rst``
+   * - 18
+     - rta_top
+     - ad95e48 (M1)
+     - global routing
+     - -111.3
+     - -9,621.5
+     - +5.2
+     - 2
+     -
+     - 14,198 cells + 16 SRAMs
+     - ``top_03_first_route.rst``
+   * - 19
+     - rta_top
+     - f859d5c (M3)
+     - ECO on the detailed route
+     - -323.5 (-18.9 routed)
+     - -11,241.6
+     - -42.2
+     - 5
+     - 5,800 (4,051 routed)
+     - 14,973 cells + 16 SRAMs
+     - ``top_03_first_route.rst``
+   * - 20
+     - rta_top
+     - 3553288 (M4)
+     - global routing
+     - -1,275.3
+     - -49,224.8
+     - -16.8
+     - 169
+     -
+     - 14,845 cells + 16 SRAMs
+     - ``top_03_first_route.rst``

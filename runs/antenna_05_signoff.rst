@@ -87,3 +87,38 @@ The whole run with ``--record`` on the partition routed at commit 3112bda
 
 with setup slack +1.3 ps, hold slack +6.4 ps, 72.7 mW and 27,270 um2 of
 die. ``runs/signoff.csv`` holds its figures.
+
+S5 and S6
+---------
+
+The top's sign-off failed ``min_period`` on every partition pin: the SS view
+gave a least clock period of 717.7 ps against the 678.2 ps core clock. The
+views are written with ``scan_en`` and ``test_mode`` free, and with
+``test_mode`` free the SRAM wrappers' test paths counted at the core clock::
+
+  Startpoint: beat_data[16]$_DFF_P_
+  Endpoint: u_buffer.g_sram[2].u_sram.read_data[112]$_DFFE_PP_
+    ... 5 rebuffers ... _090730_/Y (AO332x1_ASAP7_75t_R)
+    -39.55   slack (VIOLATED)
+
+With ``test_mode`` at 0 the least period was 666.1 ps. The ECO stage now
+repairs setup a second time with the test controls free (commit 46cc387),
+which brought the SS view to 667.7 ps. S5, a whole run on that route, was
+stopped after its slack check passed, when the partition's edge budgets
+changed for the top's port buffers (commit b552b07). S6 is the whole run
+with ``--record`` on the route of commit f859d5c::
+
+  SIGNOFF PASS rta_antenna: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================  ==========  ==========
+figure                 S4          S6
+=====================  ==========  ==========
+setup slack (ps)       +1.3        +10.7
+hold slack (ps)        +6.4        +7.2
+power (mW)             72.7        73.1
+IR drop VDD / VSS (%)  0.44 / 0.41 0.58 / 0.53
+SS view least period   717.7 ps    665.9 ps
+=====================  ==========  ==========
+
+The worst drop of S6 sits at an SRAM clock tap buffer
+(``sram_clock_tap_2_1``), 0.02 points under the 0.6% limit.
