@@ -242,3 +242,14 @@ standard-cell area plus SRAMs.
      -
      - 14,845 cells + 16 SRAMs
      - ``top_03_first_route.rst``
+   * - 21
+     - rta_top
+     - f859d5c (M3)
+     - whole sign-off, not finished at this record
+     - -299.6 (sign-off)
+     - -9,626
+     - -39.8 (sign-off)
+     - 5
+     - 5,800 (router), 197 LVS shorts
+     - 14,973 cells + 16 SRAMs
+     - ``top_03_first_route.rst``

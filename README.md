@@ -14,10 +14,11 @@ macros: six in each partition and sixteen in the top.
 ![routed partition](runs/images/rta_antenna_route.png)
 
 The design is **not signed off**. The partition signs off: its last whole
-run (S4, `runs/antenna_05_signoff.rst`) ended in SIGNOFF PASS. The top is
-placed, clocked and routed globally, and a scratch run routed it in detail
-with thousands of router violations. The table gives what was reached and which run made each
-figure.
+run (S6, `runs/antenna_05_signoff.rst`) ended in SIGNOFF PASS. The top is
+routed from committed files, but with router violations, setup and hold
+misses and too many hold buffers, and its sign-off lists the failures
+(`runs/top_03_first_route.rst`, `signoff/pending`). The table gives what was
+reached and which run made each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,20 +27,21 @@ figure.
 | read-out per symbol | 4,096 cycles | 4,096 cycles | same run |
 | mutants caught, top / partition | 26 of 30, 14 of 20 in control | 28/30 and 19/20 / 27/30 and 20/20 | `--only mutants` at c7fdb81 |
 | coverage of lines / branches, partition and top | 90% | 99.8 / 99.8%, 97.3 / 94.9% | `--only coverage` at c7fdb81 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +1.3 ps, hold +6.4 ps | whole run S4 on the route of 3112bda, `runs/antenna_05_signoff.rst` |
-| partition setup / hold, func, shift, capture | clean at SS / FF | flow: +6.0 / +7.3 ps (func), +246 / +7.3 ps (test modes) | `runs/antenna_05_signoff.rst` |
-| router violations, partition | 0 | 0 | 9_eco at 3112bda |
-| partition static IR, func | 0.6% of the supply | 0.44% VDD, 0.41% VSS, with every SRAM at 4.1 mW (S3) | `runs/antenna_05_signoff.rst` |
-| shift IR at 1.25 times the shift peak, both levels added | 3% per rail | partition 0.15%; top not routed | `runs/power_01_partition_ir.rst` |
-| SLVT share | 28% | partition 7.6% | `make check-cells` on the 14:54 route of 0c6c406 |
-| hold buffers | under 7% of cell area | partition 1.3% | same run |
-| skew within each shift phase | 120 ps | partition 26.7 ps; top not routed | `make check-skew` on the same route |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +10.7 ps, hold +7.2 ps, 73.1 mW | whole run S6 on the route of f859d5c, `runs/antenna_05_signoff.rst` |
+| partition setup / hold, func, shift, capture | clean at SS / FF | flow: +11.3 / +7.3 ps (func), +249.8 / +7.3 ps (test modes) | 9_eco at f859d5c |
+| router violations, partition | 0 | 0 | 9_eco at f859d5c |
+| partition static IR, func | 0.6% of the supply | 0.58% VDD, 0.53% VSS, with every SRAM at 4.1 mW | S6 |
+| shift IR at 1.25 times the shift peak, both levels added | 3% per rail | partition 0.15%; not run on the routed top | `runs/power_01_partition_ir.rst` |
+| SLVT share | 28% | partition 7.6%, top 17.4% | `make check-cells` on the 14:54 route of 0c6c406; the same script on the routed top M3 |
+| hold buffers | under 7% of cell area | partition 1.3%, top 11.7% | same runs |
+| skew within each shift phase | 120 ps | partition 26.7 ps; not run on the routed top | `make check-skew` on the partition's route of 0c6c406 |
 | partition utilization | 62% | 61.5% | `make check-floorplan` at 3112bda |
-| top setup / hold after the tree | clean | -43.4 / -22.5 ps | `runs/top_02_clock_tree.rst`, T5 |
-| top global route | no overflow | 98 gcell edges, setup -288.8 ps | `runs/top_02_clock_tree.rst` |
-| top capture mode after the test-hold repair | clean | setup -1,371.8 ps, hold -486.2 ps at FF | `runs/top_02_clock_tree.rst` |
-| top sign-off on a routed layout | SIGNOFF PASS | gatesim, equiv, lvs, parasitics, electrical and slack fail (func setup -221 ps) | whole run on the scratch detailed route of 3453f38, `signoff/pending` |
-| equivalence with the RTL | proved | partition's 9_eco netlist, top's global-route netlist | `make equivalence` in CI |
+| top setup / hold after the tree | clean | -38.3 / -26.7 ps | M3, `runs/top_03_first_route.rst` |
+| top global route | no overflow | 5 gcell edges, setup -47.8 ps | M3 |
+| top capture mode after the test-hold repair | clean | setup +197.3 ps, hold +5.9 ps at FF | M3 |
+| router violations, top | 0 | 4,051 after routing, 5,800 after the ECO (4,020 shorts at the partition pins, since mended in the abstract) | M3 |
+| top sign-off on a routed layout | SIGNOFF PASS | func setup -299.6 ps and hold -39.8 ps at FF, 197 LVS shorts, and u_antenna0's scan_in pins in equiv and rtl (a tool row); shift and capture timing, electrical, parasitics, power and gatesim pass; ir, drc, clocks and the constraint checks had not ended when this table was written | whole run on M3, the route of f859d5c, `signoff/pending` |
+| equivalence with the RTL | proved | partition's and top's 9_eco netlists | `make equivalence` in CI |
 
 ## Using the repository
 
@@ -50,18 +52,21 @@ the checkout (for example under `/var/cache`) before a long run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition through routing and its ECO, the top through its clock tree, the stage limits of both, equivalence of each level's last netlist, sign-off's early check on each placed design, the floorplan check and the four-state reset simulation |
+| `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, both levels through detailed routing, their ECO and mode timing, the stage limits of both, equivalence of each level's last netlist, sign-off's early check on each placed design, the floorplan check and the four-state reset simulation |
 | `make signoff` | both levels to GDS from the checkout, the whole sign-off at each level, then the project's own checks |
 | `make final LEVEL=rta_antenna` | the partition through stitching, clock tree, routing, ECO, GDS, routed views and mode timing |
-| `make global-route LEVEL=rta_top` | the top on the partition's routed views, through its global route (`make final` goes on to a detailed route however the global route stands) |
+| `make eco LEVEL=rta_top` | the top on the partition's routed views, through its detailed route and ECO; its first pass routes however the global route stands and stops the router after 10 passes |
 | `make check-floorplan LEVEL=...` | holds a placed level to the floorplan and scan targets |
 | `make check-cells`, `check-skew`, `flat-timing`, `shift-ir`, `scan-sim`, `equivalence` | the project's own checks of a routed level |
 | `make fourstate` | every reset alone in the four-state simulator |
 
 The test command is `make ci`. A dry run from a clean clone of commit
-94945af passed 14 of its 15 steps in about 60 minutes on a loaded machine,
-against an aim of 30; the early check of the top then failed on two scan
-constraints that now stand in `signoff/pending`.
+94945af, which took the top through its clock tree only, passed 14 of its
+15 steps in about 60 minutes. No clean-clone dry run was made of the
+current flow, which routes the top as well: its top stages took about 30
+minutes for the clock tree, 5 for the global route and 15 for the detailed
+route in the build runs of `runs/top_03_first_route.rst`, so the landing
+checks now take well over the aim of 30 minutes.
 
 ## Documents
 
@@ -88,21 +93,24 @@ Closed:
 - the specification, the reference model and the testbench, with coverage
   above the bars at both levels;
 - the RTL of every unit at full size, and RTL freeze;
-- the partition routed and signed off (SIGNOFF PASS on its whole run S4);
-- the top placed, clocked and routed globally on the partition's routed
-  views;
+- the partition routed and signed off (SIGNOFF PASS on its whole run S6);
+- the top placed, clocked, routed and taken through its ECO from committed
+  files, with its GDS, and a whole sign-off run on that layout;
+- the test-mode port constraints of the top, a buffer at every top port,
+  the phase-0 balance of the hclk tree and the clock balance of the
+  partition branches;
 - equivalence of each level's last netlist with the RTL, in CI;
 - the scan shift simulation, the layout metric scripts and the shift IR
   script, run on the partition.
 
 Open:
-- the top's capture-mode timing, its congestion, its timing after the tree
-  and a clean detailed route, GDS and sign-off (`runs/top_02_clock_tree.rst`);
-- flat timing, shift-phase skew, the hold-buffer share and shift IR at the
-  top, which need a routed top.
-- CI takes the top through its clock tree only, since its test-hold repair
-  and global route take over half an hour until the capture-mode misses
-  are mended.
+- the top's clk tree spreads its registers over about 200 ps, which draws
+  about 24,000 hold buffers (11.7% of cell area) and leaves setup misses,
+  router violations and, on the run after the abstract was mended, a
+  congested global route (`runs/top_03_first_route.rst`);
+- the held FFT and stream port nets miss hold by up to 47 ps at FF;
+- flat timing, shift-phase skew and shift IR at the top, and the scan shift
+  simulation of the routed top, are not yet run.
 
 `signoff/pending` lists every open item with its reason. The project's own
 checks are in `scripts/` and `tools/sim.mk`, and `tools/README.rst` names
