@@ -102,9 +102,10 @@ at FF::
   Violations left: 190 Lef58EolKeepOut on M2, 170 Lef58EolKeepOut on M4, 100 Lef58SpacingEndOfLine on M2,
   72 Lef58SpacingEndOfLine on M4, 42 Lef58EolKeepOut on M5, 30 Lef58EolKeepOut on M3, 28 Lef58EolKeepOut on M6, 27 Short on M6.
 
-Its ECO was still rerouting about 42,000 violations after 5 of its 10
-passes when this record was written, since the repairs on a layout that
-misses by 0.9 ns touch thousands of nets.
+Its ECO, whose repairs on a layout that misses by 0.9 ns touched 15,691
+nets, ended at 23,769 router violations, setup -2,575.2 ps and hold
+-29.3 ps at FF. On a layout this far off, the ECO stage does more harm than
+good, and it should run only once the route is near clean.
 
 Hold buffers
 ------------
