@@ -549,8 +549,8 @@ the port buffer was counted) left it 26 ps short of setup and 35 ps short
 of hold at once, so it takes 40 ps less setup and 10 ps less hold than the
 other inputs, 330 ps and 15 ps, and the top must balance its tree against
 the partition's to within 30 ps. On the
-first routed partition the repairs of hold padded these inputs with up to
-five buffers (about 200 ps at SS), which left 6 ps of setup slack at the
+partition routed at commit 46cc387 the repairs of hold padded these inputs
+with up to five buffers (about 200 ps at SS), which left 6 ps of setup slack at the
 earlier budgets of 340 ps and 300 ps. Every other partition port
 meets one of the top's channel registers. On the top's side of such a path
 at SS, clock to output is about 70 ps, a BUFx4 repeater about 35 ps, 100 um
