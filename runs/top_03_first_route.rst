@@ -157,7 +157,14 @@ by the time of this record::
   OPEN  slack        fail setup/func/SS: -0.29962 ns ... g_channel[0].u_profile.g_stage[1].data_q[32] ... u_combine.stage1_sum[16][8]
                      fail hold/func/FF: -0.039836 ns (at least 0), aligned_ready[6] to u_antenna3/aligned_ready[0]; 111 of 32670 endpoints miss
 
-Shift and capture pass at every corner, and so does the partitions' least
+Later in the same run::
+
+  PASS  macros       11 of 11 items passed
+  FAIL  ir           fail drop/VDD: 4.9564 % (at most 1.8), 34.7 mV at u_antenna0 (154.656, 590.049)
+                     fail drop/VSS: 4.0184 % (at most 1.8), 28.1 mV at u_antenna3 (156.064, 91.572)
+
+The scratch top of the session before passed IR with the earlier grid, and
+the cause of this drop is not yet found. Shift and capture pass at every corner, and so does the partitions' least
 clock period. The netlist simulation passes from three random starts and
 from all ones now that the queue assertions wait for a first reset, and the
 test_mode and scan-enable nets meet the slew limits since placement repairs

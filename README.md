@@ -40,7 +40,7 @@ reached and which run made each figure.
 | top global route | no overflow | 5 gcell edges, setup -47.8 ps | M3 |
 | top capture mode after the test-hold repair | clean | setup +197.3 ps, hold +5.9 ps at FF | M3 |
 | router violations, top | 0 | 4,051 after routing, 5,800 after the ECO (4,020 shorts at the partition pins, since mended in the abstract) | M3 |
-| top sign-off on a routed layout | SIGNOFF PASS | func setup -299.6 ps and hold -39.8 ps at FF, 197 LVS shorts, and u_antenna0's scan_in pins in equiv and rtl (a tool row); shift and capture timing, electrical, parasitics, power and gatesim pass; ir, drc, clocks and the constraint checks had not ended when this table was written | whole run on M3, the route of f859d5c, `signoff/pending` |
+| top sign-off on a routed layout | SIGNOFF PASS | func setup -299.6 ps and hold -39.8 ps at FF, 197 LVS shorts, static IR 4.96% / 4.02% against 1.8%, and u_antenna0's scan_in pins in equiv and rtl (a tool row); shift and capture timing, electrical, parasitics, power, macros and gatesim pass; drc, clocks and the constraint checks had not ended when this table was written | whole run on M3, the route of f859d5c, `signoff/pending` |
 | equivalence with the RTL | proved | partition's and top's 9_eco netlists | `make equivalence` in CI |
 
 ## Using the repository
