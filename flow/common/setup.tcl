@@ -38,6 +38,17 @@ proc load_stage {name} {
     load_constraints
 }
 
+# Route signals on the level's layers, and the clock tree above its leaves on
+# the upper ones where the level names them.
+proc set_level_routing_layers {} {
+    global min_routing_layer max_routing_layer clock_min_routing_layer
+    if {[info exists clock_min_routing_layer]} {
+        set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+    } else {
+        set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    }
+}
+
 proc load_constraints {} {
     global platform_dir dont_use
     read_sdc $::env(SDC_FILE)

@@ -4,7 +4,7 @@ source flow/common/setup.tcl
 source flow/common/corners.tcl
 source flow/common/clock.tcl
 load_stage_corners 5_stitch
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 set block [ord::get_db_block]
 
 # estimate clock wires on the layer they route on

@@ -2,7 +2,7 @@
 
 source flow/common/setup.tcl
 load_stage 3_pdn
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 
 # place for wire and timing
 global_placement -timing_driven -density $place_density

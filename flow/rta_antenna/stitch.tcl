@@ -4,7 +4,7 @@ source flow/common/setup.tcl
 source flow/common/corners.tcl
 source flow/common/stitch.tcl
 load_stage_corners 4_place
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 set block [ord::get_db_block]
 
 # stitch the segments in placement order

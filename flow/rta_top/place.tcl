@@ -3,7 +3,7 @@
 source flow/common/setup.tcl
 source flow/common/stitch.tcl
 load_stage 3_pdn
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 set block [ord::get_db_block]
 
 # Place within the fences first, with no buffers: these would join no fence and crowd the few rows outside them.

@@ -76,6 +76,9 @@ set supply_volts 0.63
 # Placement
 set min_routing_layer M2
 set max_routing_layer M7
+# The clock tree above its leaves routes on M5 to M7, as its estimate
+# assumes, and not on the slower layers below.
+set clock_min_routing_layer M5
 set place_density 0.62
 set scan_enable_root BUFx16f_ASAP7_75t_R
 set scan_enable_branch BUFx8_ASAP7_75t_R

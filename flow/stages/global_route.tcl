@@ -4,7 +4,7 @@ source flow/common/setup.tcl
 source flow/common/corners.tcl
 load_stage_corners 6_test_hold
 load_constraints_after_tree
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 
 # route on the level's layers, with room kept for the detailed router
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment

@@ -17,7 +17,7 @@ if {[dict get $judged setup_wns_ss_ps] < $route_wns_limit} {
 
 load_stage_corners 7_global_route
 load_constraints_after_tree
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 
 # route on the global guides
 # A level may bound the router's passes: the default is all 64.

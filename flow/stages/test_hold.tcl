@@ -9,7 +9,7 @@ source flow/common/corners.tcl
 set ::env(SDC_FILE) constraints/$level/capture.sdc
 load_stage_corners 6_cts
 load_constraints_after_tree
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 
 # repair hold at both corners, then legalize
 estimate_parasitics -placement
