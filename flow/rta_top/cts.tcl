@@ -4,7 +4,7 @@ source flow/common/setup.tcl
 source flow/common/corners.tcl
 source flow/common/clock.tcl
 load_stage_corners 4_place
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 set block [ord::get_db_block]
 
 # estimate clock wires on the layer they route on
@@ -22,6 +22,150 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_sl
 
 # time the trees as built
 load_constraints_after_tree
+estimate_parasitics -placement
+
+# Order the scan flops by the leaf of the tree that clocks them, in a serpentine over bands of the leaves' centres,
+# and chain them into the same segments again. The buffers that drove only scan inputs go, so that the repair
+# buffers the new hops from their own places.
+proc restitch_by_clock_leaf {band} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set step [expr {int($band * $dbu)}]
+
+    # scan flops by leaf
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+
+    # the head and the lockup latch of each segment
+    set heads {}
+    set latches {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+        set head [$bterm getNet]
+        foreach iterm [$head getITerms] {
+            if {[string match input* [[$iterm getInst] getName]] && ![$iterm isOutputSignal]} {
+                set head [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        dict set heads $index $head
+        set latch [$block findInst scan_lockup_$index]
+        if {$latch eq "NULL"} {
+            error "cts: no lockup latch for scan_in\[$index\]"
+        }
+        dict set latches $index $latch
+    }
+    set chains [dict size $heads]
+
+    # count the hops that cross from one leaf to another
+    set crossings 0
+    dict for {name flops} $leaves {
+        foreach inst $flops {
+            set net [[$inst findITerm SI] getNet]
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+                set net [[$driver findITerm A] getNet]
+            }
+            if {$driver ne "" && [regexp {^SDF} [[$driver getMaster] getName]] &&
+                [[[$driver findITerm CLK] getNet] getName] ne $name} {
+                incr crossings
+            }
+        }
+    }
+    puts "cts: [llength [concat {*}[dict values $leaves]]] scan hops, $crossings of them from one leaf to another"
+
+    # free the scan inputs and the latches
+    dict for {name flops} $leaves {
+        foreach inst $flops {
+            [$inst findITerm SI] disconnect
+        }
+    }
+    dict for {index latch} $latches {
+        [$latch findITerm D] disconnect
+    }
+
+    # remove the buffers that are left driving nothing
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            if {[$inst isDoNotTouch] || [regexp {^(input|output|clkbuf|scan_enable)} [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set changed 1
+        }
+    }
+
+    # leaves in a serpentine over bands of their centres, and each leaf's flops along its band's direction
+    set ordered {}
+    dict for {name flops} $leaves {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set row [expr {$sum_y / [llength $flops] / $step}]
+        set sign [expr {$row % 2 ? -1 : 1}]
+        set members [lmap inst $flops { lassign [$inst getLocation] x y; list [expr {$sign * $x}] $y $inst }]
+        set members [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $members]] { lindex $item 2 }]
+        lappend ordered [list $row [expr {$sign * $sum_x / [llength $flops]}] $members]
+    }
+    set flops {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
+        lappend flops {*}[lindex $item 2]
+    }
+    set count [llength $flops]
+
+    # chain each segment and end it on its latch, clocked and placed like its last flop
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set segment [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+        if {[string match {*sync.stage\[0\]*} [[lindex $segment end] getName]]} {
+            set segment [concat [lrange $segment 0 end-2] [list [lindex $segment end] [lindex $segment end-1]]]
+        }
+        set previous [dict get $heads $chain]
+        foreach inst $segment {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block scan_chain_${chain}_[$inst getId]]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        set tail [lindex $segment end]
+        set latch [dict get $latches $chain]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] disconnect
+        [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
+        $latch setLocation {*}[$tail getLocation]
+    }
+    puts "cts: $count scan flops on [dict size $leaves] leaves stitched again in $chains segments, $removed scan buffers removed"
+}
+
+# Stitch the top's segments again, one leaf of the tree after another. A hop between two leaves is timed with the
+# clock paths that the leaves do not share, and at the fast corner their derates alone ask for a hold buffer; the
+# chains of the placement crossed leaves at more than half of their hops.
+restitch_by_clock_leaf $restitch_band
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk SS]
 puts [format "cts: mean register clock arrival %.1f ps at SS" $register_mean]
@@ -120,7 +264,9 @@ puts [format "cts: below the muxes clk arrives at %.1f ps and hclk at %.1f ps" \
 # repair setup and hold at both corners, then legalize
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

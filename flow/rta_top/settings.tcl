@@ -116,6 +116,13 @@ set sram_tap_reach 150
 set sram_tap_window 100
 set sram_tap_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 5
+# Hold repair may use the kit's delay cells, which the platform bars along with
+# its other small cells: one gives about twice the delay of a buffer of its
+# area, and hold buffers are held to a share of the cell area.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+# The segments are stitched again after the tree, leaf by leaf, over bands
+# of this height.
+set restitch_band 20.0
 # Buffers between the hclk mux and its tree, about 30 ps each at SS and up
 # to 16, bring its registers level with the clk tree's in the shift phase
 # that both share.

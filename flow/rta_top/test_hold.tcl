@@ -9,14 +9,16 @@ source flow/common/corners.tcl
 set ::env(SDC_FILE) constraints/$level/capture.sdc
 load_stage_corners 6_cts
 load_constraints_after_tree
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
 # repair hold at both corners, then legalize
 global_route -start_incremental
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

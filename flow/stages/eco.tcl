@@ -4,7 +4,7 @@ source flow/common/setup.tcl
 source flow/common/corners.tcl
 load_stage_corners 8_route
 load_constraints_after_tree
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 set block [ord::get_db_block]
 
 # time the extracted wires
@@ -31,7 +31,13 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {[info exists hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_delay_cells]} {
+    set_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -setup -setup_margin 6
 
 # Repair setup once more with the test controls free, as the level's timing
