@@ -10,6 +10,8 @@ SYNTH_VERSION = $(shell gatesyn --version 2>&1)
 # placement and routing, which takes OpenROAD's commands
 PNR           = laypnr -no_splash -threads $(THREADS) -exit
 PNR_VERSION   = $(shell laypnr --version 2>&1)
+# the router's commands beyond OpenROAD's, which the layout scripts call
+PNR_HOOKS     = tools/layout.tcl
 
 # open tools for pictures and checks on DEF
 OPENROAD      = openroad -no_splash -threads $(THREADS) -exit
