@@ -47,7 +47,7 @@ endif
 RTL_FILES  = $(shell tclsh scripts/rtl_files.tcl $(RTL_DIR) $(LEVEL) $(SYNTH_BLACKBOXES))
 # the clock tree helpers count only for the clock tree stage
 CLOCK_TCL  = flow/common/clock.tcl
-COMMON_TCL = $(filter-out $(CLOCK_TCL),$(sort $(wildcard flow/common/*.tcl)))
+COMMON_TCL = $(filter-out $(CLOCK_TCL),$(sort $(wildcard flow/common/*.tcl))) $(PNR_HOOKS)
 SETTINGS   = flow/$(LEVEL)/settings.tcl
 STAGE_ENV  = LEVEL=$(LEVEL) RESULTS=$(RESULTS) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE)
 

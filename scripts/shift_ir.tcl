@@ -31,7 +31,7 @@ if {![file exists $results/$stage.odb]} {
 }
 set ::env(SDC_FILE) constraints/$level/shift.sdc
 load_stage $stage
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
 puts "shift_ir: $level loaded from $results/$stage.odb with [file tail $::env(SDC_FILE)]"

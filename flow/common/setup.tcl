@@ -5,6 +5,7 @@ set results $::env(RESULTS)
 set reports $results/reports
 file mkdir $reports
 source flow/common/kit.tcl
+source tools/layout.tcl
 source flow/$level/settings.tcl
 
 # read the views of one corner

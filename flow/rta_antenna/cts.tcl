@@ -15,7 +15,7 @@ estimate_parasitics -placement
 set sram_nets [detach_sram_clocks]
 
 # Build the tree of buffers alone, so that every level has the clock's polarity.
-clock_tree_synthesis -max_skew $clock_max_skew -no_inverters
+build_clock_trees $clock_max_skew
 
 # time the tree as built
 load_constraints_after_tree

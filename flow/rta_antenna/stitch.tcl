@@ -60,7 +60,7 @@ if {$longest - $shortest > $scan_balance} {
 # analysis keeps them from a plain repair, and the longer QN nets.
 detailed_placement
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 detailed_placement
 check_placement -verbose
 

@@ -18,7 +18,7 @@ set sram_nets [detach_sram_clocks]
 # with the insertion delay that their timing views give. The channel registers' clock gates take their enables from
 # the partitions, so they are copied down to their clusters: one gate ahead of a whole channel stage stood 370 ps
 # before its registers and missed setup by 91 ps.
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -no_inverters -clone_clock_gates
+build_clock_trees $clock_max_skew $clock_max_sink_slew 1
 
 # time the trees as built
 load_constraints_after_tree

@@ -33,7 +33,7 @@ if {$stage ni {4_place 5_stitch}} {
 read_sdc $views/views.sdc
 source $platform_dir/setRC.tcl
 if {$stage in {8_route 9_eco}} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_for_timing $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
@@ -123,6 +123,6 @@ proc free_pins {path} {
 # The obstructions keep the exact shapes within a micron of the edge, where
 # the level above reaches the pins, and close the rest of each layer.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $views/$level.lef
+    write_abstract 1.0 $views/$level.lef
     puts "abstract: wrote $views/$level.lef, [free_pins $views/$level.lef] pin wires moved into their ports"
 }

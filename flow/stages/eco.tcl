@@ -8,7 +8,7 @@ set_level_routing_layers
 set block [ord::get_db_block]
 
 # time the extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 lassign [corner_slack SS max] setup_before
 lassign [corner_slack FF min] hold_before
 puts [format "eco: before repair setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
@@ -79,13 +79,13 @@ if {![info exists route_end_iteration]} {
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $reports/9_eco_drc.rpt -verbose 1 \
     -droute_end_iter $route_end_iteration
 set antenna [check_antennas -report_file $reports/9_eco_antenna.txt]
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
 # count what the router's checker finds on the final layout
-detailed_route -check_only -output_drc $reports/9_eco_drc.rpt
+check_routed_layout $reports/9_eco_drc.rpt
 set violations 0
 if {[file exists $reports/9_eco_drc.rpt]} {
     set channel [open $reports/9_eco_drc.rpt]
@@ -100,5 +100,5 @@ write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $results/9_eco
 puts "stage: wrote $results/9_eco.def and $results/9_eco.v"
 
 # time the extracted layout
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_corners 9_eco [list router_violations $violations antenna $antenna wiring_faults $wiring eco_nets [dict size $touched]]

@@ -11,7 +11,7 @@ set ::env(SDC_FILE) constraints/$level/$mode.sdc
 load_stage_corners $stage
 load_constraints_after_tree
 if {$stage in {8_route 9_eco}} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_for_timing $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

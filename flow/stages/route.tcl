@@ -29,7 +29,7 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 
 # check antennas and wiring
 set antenna [check_antennas -report_file $reports/8_route_antenna.txt]
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 
 # fill the rows and join the fillers to the supplies
 filler_placement $fill_cells
@@ -37,7 +37,7 @@ global_connect
 check_placement -verbose
 
 # count what the router's checker finds on the final layout
-detailed_route -check_only -output_drc $reports/8_route_drc.rpt
+check_routed_layout $reports/8_route_drc.rpt
 set violations 0
 if {[file exists $reports/8_route_drc.rpt]} {
     set channel [open $reports/8_route_drc.rpt]
@@ -52,5 +52,5 @@ write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $results/8_rou
 puts "stage: wrote $results/8_route.def and $results/8_route.v"
 
 # time the extracted layout
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_corners 8_route [list router_violations $violations antenna $antenna wiring_faults $wiring]
