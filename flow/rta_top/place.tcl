@@ -118,7 +118,39 @@ foreach row [$block getRows] {
 }
 set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
 set row_use {}
+
+# Stand a cell in the nearest side row with room left, the first against the partition's side.
+proc stand_beside {inst side pin_y} {
+    global side_rows row_use tap_width
+    set best ""
+    foreach row [dict get $side_rows $side] {
+        if {[dict exists $row_use [$row getName]] && [dict get $row_use [$row getName]] >= 2} continue
+        set box [$row getBBox]
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "place: no room beside the partitions for [$inst getName]"
+    }
+    set slot [expr {[dict exists $row_use [$best getName]] ? [dict get $row_use [$best getName]] : 0}]
+    dict set row_use [$best getName] [expr {$slot + 1}]
+    set box [$best getBBox]
+    set width [[$inst getMaster] getWidth]
+    if {$side eq "west"} {
+        set x [expr {[$box xMax] - $tap_width - ($slot + 1) * $width}]
+    } else {
+        set x [expr {[$box xMin] + $tap_width + $slot * $width}]
+    }
+    place_inst -name [$inst getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [$box yMin]]] \
+        -orientation [$best getOrient] -status FIRM
+    $inst setDoNotTouch 1
+}
+
 set held 0
+set branches 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![string match fft_* $name] && ![string match aligned_* $name]} continue
@@ -139,42 +171,36 @@ foreach bterm [$block getBTerms] {
     if {$partition_pin eq ""} {
         error "place: the buffer of $name meets no partition pin"
     }
-
-    # nearest row on the port's side with room left
     set side [expr {[string match fft_* $name] ? "west" : "east"}]
     set pin_y [expr {([[$partition_pin getBBox] yMin] + [[$partition_pin getBBox] yMax]) / 2}]
-    set best ""
-    foreach row [dict get $side_rows $side] {
-        if {[dict exists $row_use [$row getName]] && [dict get $row_use [$row getName]] >= 2} continue
-        set box [$row getBBox]
-        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $row
-            set best_distance $distance
+    stand_beside $buffer $side $pin_y
+    $port_net setDoNotTouch 1
+
+    # Give the top's own loads of the signal a buffer of their own beside the port buffer, so that their long wire
+    # loads neither the port buffer nor the partition pin. The sequencer reads antenna 0's FFT handshake this way.
+    set others {}
+    foreach iterm [$inner_net getITerms] {
+        if {$iterm ne $partition_pin && [$iterm getInst] ne $buffer} {
+            lappend others $iterm
         }
     }
-    if {$best eq ""} {
-        error "place: no room beside the partitions for the buffer of $name"
+    if {[llength $others]} {
+        set label [string map {[ _ ] {}} $name]
+        set branch [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${label}_branch]
+        set branch_net [odb::dbNet_create $block ${label}_branch]
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $branch_net
+        }
+        [$branch findITerm A] connect $inner_net
+        [$branch findITerm Y] connect $branch_net
+        stand_beside $branch $side $pin_y
+        incr branches
     }
-    set slot [expr {[dict exists $row_use [$best getName]] ? [dict get $row_use [$best getName]] : 0}]
-    dict set row_use [$best getName] [expr {$slot + 1}]
-    set box [$best getBBox]
-    set width [[$buffer getMaster] getWidth]
-    if {$side eq "west"} {
-        set x [expr {[$box xMax] - $tap_width - ($slot + 1) * $width}]
-    } else {
-        set x [expr {[$box xMin] + $tap_width + $slot * $width}]
-    }
-    place_inst -name [$buffer getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [$box yMin]]] \
-        -orientation [$best getOrient] -status FIRM
-    $buffer setDoNotTouch 1
-    $port_net setDoNotTouch 1
-    if {[llength [$inner_net getITerms]] == 2} {
-        $inner_net setDoNotTouch 1
-    }
+    $inner_net setDoNotTouch 1
     incr held
 }
-puts "place: $held FFT and stream port buffers beside their partition pins"
+puts "place: $held FFT and stream port buffers beside their partition pins, $branches with a branch for the top's own loads"
 
 # Shrink the floorplan's blockages beside the partitions to the sites that the port buffers left free, so that they
 # still keep every other cell out but lie over no fixed cell.
