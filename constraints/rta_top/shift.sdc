@@ -48,6 +48,21 @@ proc antenna_ports {antenna direction} {
 
 source /opt/signoff/sdc.tcl
 
+# The clock pin of a partition copy. Where the copies are read flat, across the levels, it is the first pin that the
+# clock reaches inside the copy, since a reference pin must be a leaf pin.
+proc partition_clock_pin {antenna} {
+    set pin [get_pins u_antenna$antenna/clk]
+    if {![get_property [get_cells u_antenna$antenna] is_hierarchical]} {
+        return $pin
+    }
+    foreach load [get_pins -of_objects [get_nets u_antenna$antenna/clk]] {
+        if {$load ne $pin && ![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+            return $load
+        }
+    }
+    error "no clock pin inside u_antenna$antenna"
+}
+
 # Partition ports, on their own phase. The registers behind them are inside the partition, whose timing view hides
 # their clock arrival, so the budgets count from the partition's clock pin instead of the ideal edge. The pin sees the
 # clock earlier than those registers by the partition's insertion delay, which makes output setup stricter than the
@@ -56,7 +71,7 @@ source /opt/signoff/sdc.tcl
 # capture edges on either side, because the top's buffers ahead of the pin cannot also take up that insertion delay
 # as hold without missing the functional budget of aligned_ready.
 foreach antenna {0 1 2 3} {
-    set pin [get_pins u_antenna$antenna/clk]
+    set pin [partition_clock_pin $antenna]
     set inputs [antenna_ports $antenna input]
     set outputs [antenna_ports $antenna output]
     set_input_delay -clock scan_clk_$antenna -clock_fall -reference_pin $pin -max 2000 $inputs
@@ -77,6 +92,6 @@ set_output_delay {*}$tester -min 0 $outputs
 # Scan outputs, on phase 3 where the chains end. The tester strobes them against the falling edge of phase 3, which
 # opens the lockup latch that ends every chain in u_antenna3, so each output keeps one whole tester cycle between
 # its changes.
-set tester [list -clock scan_clk_3 -clock_fall -reference_pin [get_pins u_antenna3/clk]]
+set tester [list -clock scan_clk_3 -clock_fall -reference_pin [partition_clock_pin 3]]
 set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
 set_output_delay {*}$tester -min 0 [get_ports scan_out*]
