@@ -49,9 +49,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr slvt_cells
     }
 
-    # The router's hold repair names its buffers hold1, hold2 and so on.
+    # The router's hold repair names its buffers hold1, hold2 and so on. At the
+    # top they may also be the kit's delay cells (HB1xp67 to HB4xp67).
     if {[regexp {^hold\d+$} [$inst getName]]} {
-        if {![string match BUF* $name]} {
+        if {![regexp {^(BUF|HB\d+xp67_)} $name]} {
             lappend not_buffers "[$inst getName] ($name)"
             continue
         }
