@@ -11,6 +11,31 @@ if {[catch {load_flat_design [list $corner] constraints/$level/$mode.sdc} copies
     exit 2
 }
 
+# Judge the paths that start and end at registers, SRAMs or clock gates, across the levels. The port budgets count
+# from the mean clock arrival at the top's own registers, as sign-off times them with the partitions as blocks. Read
+# flat, that mean takes in the partitions' registers too, so the port paths are shown here but not judged.
+set registers [all_registers]
+proc slack_of {text} {
+    set worst ""
+    set total 0.0
+    set count 0
+    foreach line [split $text \n] {
+        if {[lindex $line end] ni {(MET) (VIOLATED)}} continue
+        set slack [lindex $line end-1]
+        if {![string is double -strict $slack]} {
+            error "unread line in the end report: $line"
+        }
+        incr count
+        if {$worst eq "" || $slack < [lindex $worst 1]} {
+            set worst [list [lindex $line 0] $slack]
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $total $count]
+}
+
 # time setup at the slow corner only, and hold at both
 set checks {min}
 if {$corner eq "SS"} {
@@ -20,27 +45,25 @@ set failures 0
 set figures {}
 foreach check $checks {
     set kind [dict get {max setup min hold} $check]
-    set wns [sta::worst_slack -$check]
-    set tns [sta::total_negative_slack -$check]
-    if {![string is double -strict $wns] || ![string is double -strict $tns] || $wns > 1e30} {
-        puts "flat_timing: FAIL $name: no $kind paths timed"
+    with_output_to_variable ends {
+        report_checks -path_delay $check -from $registers -to $registers -group_path_count 1000000 -format end -digits 1
+    }
+    lassign [slack_of $ends] worst tns count
+    if {!$count} {
+        puts "flat_timing: FAIL $name: no $kind paths between registers timed"
         incr failures
         continue
     }
-    lappend figures ${kind}_wns_ps [format %.1f $wns] ${kind}_tns_ps [format %.1f $tns]
+    set wns [lindex $worst 1]
+    lappend figures ${kind}_wns_ps [format %.1f $wns] ${kind}_tns_ps [format %.1f $tns] ${kind}_ends $count
 
-    # keep the worst paths, and show their ends
-    report_checks -path_delay $check -group_path_count 10 -format full_clock_expanded \
+    # keep the worst paths
+    report_checks -path_delay $check -from $registers -to $registers -group_path_count 10 -format full_clock_expanded \
         -fields {fanout cap slew input_pin} -digits 1 > $reports/${name}_${kind}_paths.txt
-    with_output_to_variable ends {report_checks -path_delay $check -group_path_count 5 -format end -digits 1}
-    puts $ends
-    set worst ""
-    foreach line [split $ends \n] {
-        if {[lindex $line end] ni {(MET) (VIOLATED)}} continue
-        if {$worst eq "" || [lindex $line end-1] < [lindex $worst 1]} {
-            set worst [list [lindex $line 0] [lindex $line end-1]]
-        }
-    }
+
+    # show the worst port path, which is not judged
+    set port_wns [sta::worst_slack -$check]
+    puts [format "flat_timing: %s %s: worst path of any kind %.1f ps, port paths included" $name $kind $port_wns]
     if {$wns < 0} {
         puts [format "flat_timing: FAIL %s %s: WNS %.1f ps at %s, TNS %.1f ps" $name $kind $wns [lindex $worst 0] $tns]
         incr failures

@@ -96,4 +96,10 @@ set_false_path -setup -to [get_ports scan_out*]
 # shift only in test modes. The partitions' views are written with scan_en free, so they time these pins as if the
 # scan flops took them here, from a lockup latch that opens half a core cycle earlier. The bound keeps the hops from
 # hclk lockup latches inside the crossing limit. Hold stays checked.
-set_max_delay 1350 -ignore_clock_latency -to [get_pins u_antenna*/scan_in*]
+# Read flat, across the levels, these are module pins, which only -through takes.
+set scan_hops [get_pins u_antenna*/scan_in*]
+if {[get_property [get_cells u_antenna0] is_hierarchical]} {
+    set_max_delay 1350 -ignore_clock_latency -through $scan_hops
+} else {
+    set_max_delay 1350 -ignore_clock_latency -to $scan_hops
+}
