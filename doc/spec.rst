@@ -492,6 +492,20 @@ The partition has one clock port, ``clk``, which its constraints call
 the shift-phase plan leaves one such cycle after each change, so its
 capture-mode paths have two tester cycles; no phase is 2 ns after another.
 
+Six ``rta_clock_gate`` instances clock registers that load only with a
+qualifier: the second stage of each partition's profile channel and both
+stages of antenna combining. A gate passes a rising edge of its clock only
+when its enable or ``scan_en`` was high before the edge, so a register
+behind it holds its value in every cycle whose enable is low while
+``scan_en`` is low, and loads on every edge while ``scan_en`` is high. The
+testbench's clock gate check (``tb/rta_clock_gate_check.sv``) stops a run at
+the first edge that a closed gate lets through, judging each gate against
+the ``scan_en`` port rather than its own pin. Sign-off's own bench may not
+reach inside the design, so the check runs there as a second bench of the
+top (``[[extra_bench]]`` in ``signoff/rta_top.toml``, the ``powerup`` run),
+which the mutant and coverage checks count and a release does not. Every
+run that reads ``tb/rta_tb.f``, such as ``make fourstate``, binds it too.
+
 The only crossings are in ``rta_ahb_regs``: the configuration request and
 acknowledge, the held configuration copy, the snapshot request and
 acknowledge, the held status copy, and the synchronized fabric reset used

@@ -48,9 +48,31 @@ Later draw at commit c7fdb81
 
 The channel change of commit 698abbb, which leaves the first stage of each
 qualified channel ungated, moved the top's draw: the top now catches 28 of
-30 and 19 of 20. Top 10 survives as above. Top 23 is new: a mutant of a
-channel clock gate's scan-enable input, which shows only when ``scan_en``
-rises; the functional bench holds ``scan_en`` low, so no run catches it,
-and no better test for it has been written yet. The scan shift simulation
-(``make scan-sim``) exercises that input, but sign-off's mutant runs use the
-functional bench alone.
+30 and 19 of 20. Top 10 survives as above. Top 23 is new: it inverts the
+scan-enable input of one channel clock gate, so that the gate passes every
+clock edge in functional operation. The channel registers behind it are
+read only in the cycle in which all four profiles have arrived, so the
+extra loads change nothing at the ports, and no port-level test can catch
+it.
+
+A clock gate check was then added to the testbench
+(``tb/rta_clock_gate_check.sv``). It is bound to every ICG cell and stops a
+run at the first gated edge whose enable and ``scan_en`` were both low.
+Sign-off's design check refuses a bench that reaches inside the design, so
+the check runs as a second bench of the top (``[[extra_bench]]``, the
+``powerup`` run), which the mutant check counts and a release does not.
+It was seen to fail on a copy of the RTL with that one gate's scan-enable
+inverted, in the simulator and in Verilator (``gated clock rose with enable
+and scan_en low``), and to pass on the RTL in the ``powerup``,
+``reset_core``, ``workload`` and ``narrow_band`` runs.
+
+===========================================  ========  =========  ==========
+run, at commit 4b0290e with the check        top 23    all draw   control
+===========================================  ========  =========  ==========
+``--only design,bench,mutants``, no extra    survived  28 / 30    19 / 20
+``--only bench,mutants``, extra bench        caught    29 / 30    19 / 20
+===========================================  ========  =========  ==========
+
+Top 10 and top 99 (``test_mode`` stuck at 0 in one ramp-store wrapper, like
+top 100 before) survive for the reasons given above. At a release, where
+the extra bench does not count, top 23 stands as a survivor again.

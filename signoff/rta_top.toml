@@ -109,3 +109,11 @@ reason = "a top segment whose last flop is on hclk ends on a lockup latch on hcl
 scheme = "reset"
 from = ["u_clock_reset.fabric_reset_bus_n"]
 reason = "the fabric reset, registered on hclk, enters a three-stage synchronizer on clk"
+
+# The clock gate check binds to every ICG cell, which the design's own bench
+# may not do, so it runs as a second bench of the top. It catches a gate that
+# passes edges while its enable and scan_en are low, which no port shows.
+[[extra_bench]]
+top = "rta_tb"
+files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_clock_gate_check.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv"]
+plusargs = ["+test=powerup +seed=11"]

@@ -31,5 +31,6 @@ ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 model/rta_model_pkg.sv
+tb/rta_clock_gate_check.sv
 tb/rta_stimulus_pkg.sv
 tb/rta_tb.sv

@@ -62,6 +62,7 @@ module rta_tb;
   logic hreadyout;
   logic hresp;
   logic [15:0] scan_out;
+  logic scan_en = 1'b0;
 
   assign hready = hreadyout;
 
@@ -94,7 +95,7 @@ module rta_tb;
     .hresp            (hresp),
     .scan_in          (16'h0000),
     .scan_out         (scan_out),
-    .scan_en          (1'b0),
+    .scan_en          (scan_en),
     .test_mode        (1'b0),
     .scan_clk_0       (1'b0),
     .scan_clk_1       (1'b0),
