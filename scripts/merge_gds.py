@@ -111,7 +111,12 @@ def main():
     keep = set(top.called_cells()) | {top.cell_index()}
     unused = [cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in keep]
     layout.delete_cells(unused)
-    layout.write(args.out)
+
+    # Write no time stamps, so that the same layout gives the same file: sign-off judges a level's partition by the
+    # file's contents.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: wrote {args.out} with {len(keep)} cells")
     return 0
 
