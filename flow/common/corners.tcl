@@ -28,6 +28,18 @@ proc load_constraints_after_tree {} {
     set_wire_rc -clock -layer $clock_wire_layer
 }
 
+# Read the constraints again once wires are estimated or extracted, and time
+# the wires again, so that the port delays count from the registers' mean
+# arrival on those wires, where sign-off takes it. Read before the wires, the
+# top's reference register stood about 50 ps after the mean at global route.
+# A level that does not set ports_on_wires keeps its first reading.
+proc time_ports_on_wires {args} {
+    global ports_on_wires
+    if {![info exists ports_on_wires] || !$ports_on_wires} return
+    load_constraints_after_tree
+    {*}$args
+}
+
 # worst slack and negative total of one corner, from its end report
 proc corner_slack {corner delay} {
     with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner -group_path_count 100000 -format end]

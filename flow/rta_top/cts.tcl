@@ -248,6 +248,7 @@ puts [format "cts: below the muxes clk arrives at %.1f ps and hclk at %.1f ps, %
 delay_clock [sta::sta_to_db_pin $bus_mux] $stages hclk_phase_delay
 global_route -end_incremental
 estimate_parasitics -global_routing
+time_ports_on_wires estimate_parasitics -global_routing
 
 # report where the clocks arrive
 set mean [mean_clock_arrival clk SS]
@@ -273,6 +274,7 @@ global_route -end_incremental
 
 # time the trees and the repairs
 estimate_parasitics -global_routing
+time_ports_on_wires estimate_parasitics -global_routing
 report_clock_skew -scenes SS > $reports/6_cts_skew.txt
 report_clock_skew -hold -scenes FF >> $reports/6_cts_skew.txt
 report_corners 6_cts

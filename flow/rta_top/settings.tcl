@@ -116,6 +116,9 @@ set sram_tap_reach 150
 set sram_tap_window 100
 set sram_tap_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 5
+# Port delays count from the registers' mean arrival on the wires of each
+# stage, as sign-off counts them.
+set ports_on_wires 1
 # Hold repair may use the kit's delay cells, which the platform bars along with
 # its other small cells: one gives about twice the delay of a buffer of its
 # area, and hold buffers are held to a share of the cell area.
@@ -143,3 +146,9 @@ set route_overflow_limit 400
 # clearing a few hundred violations after 16 passes, so the first pass stops
 # it after 10.
 set route_end_iteration 10
+# The ECO repairs only the slew and load that miss their limits, because the
+# wires of its new buffers on the routed top can detour: on the first routed
+# tops it buffered 890 to 1,000 nets, some wires ran 200 um for 15, and setup
+# fell by about 100 ps.
+set eco_slew_margin 0
+set eco_cap_margin 0

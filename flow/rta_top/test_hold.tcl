@@ -13,6 +13,7 @@ set_level_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -allow_congestion
 estimate_parasitics -global_routing
+time_ports_on_wires estimate_parasitics -global_routing
 
 # repair hold at both corners, then legalize
 global_route -start_incremental
@@ -25,6 +26,7 @@ global_route -end_incremental
 
 # time the capture mode
 estimate_parasitics -global_routing
+time_ports_on_wires estimate_parasitics -global_routing
 report_corners 6_test_hold
 
 save_stage 6_test_hold

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 
 # time the extracted wires
 extract_for_timing $platform_dir/rcx_patterns.rules
+time_ports_on_wires extract_for_timing $platform_dir/rcx_patterns.rules
 lassign [corner_slack SS max] setup_before
 lassign [corner_slack FF min] hold_before
 puts [format "eco: before repair setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
@@ -29,7 +30,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 10
+if {![info exists eco_slew_margin]} {
+    set eco_slew_margin 20
+    set eco_cap_margin 10
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {[info exists hold_delay_cells]} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -101,4 +106,5 @@ puts "stage: wrote $results/9_eco.def and $results/9_eco.v"
 
 # time the extracted layout
 extract_for_timing $platform_dir/rcx_patterns.rules
+time_ports_on_wires extract_for_timing $platform_dir/rcx_patterns.rules
 report_corners 9_eco [list router_violations $violations antenna $antenna wiring_faults $wiring eco_nets [dict size $touched]]

@@ -14,6 +14,7 @@ global_route -allow_congestion -congestion_report_file $congestion
 
 # time the routes as they stand
 estimate_parasitics -global_routing
+time_ports_on_wires estimate_parasitics -global_routing
 lassign [corner_slack SS max] routed_wns routed_tns
 puts [format "global_route: before repair wns %.1f ps, tns %.1f ps" $routed_wns $routed_tns]
 
@@ -48,6 +49,7 @@ if {[file exists $congestion]} {
 
 # time the repaired routes
 estimate_parasitics -global_routing
+time_ports_on_wires estimate_parasitics -global_routing
 report_corners 7_global_route [list overflow $overflow congested_edges $congested antenna [check_antennas -report_file $reports/7_global_route_antenna.txt]]
 
 save_stage 7_global_route

@@ -12,6 +12,7 @@ load_stage_corners $stage
 load_constraints_after_tree
 if {$stage in {8_route 9_eco}} {
     extract_for_timing $platform_dir/rcx_patterns.rules
+    time_ports_on_wires extract_for_timing $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

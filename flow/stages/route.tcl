@@ -53,4 +53,5 @@ puts "stage: wrote $results/8_route.def and $results/8_route.v"
 
 # time the extracted layout
 extract_for_timing $platform_dir/rcx_patterns.rules
+time_ports_on_wires extract_for_timing $platform_dir/rcx_patterns.rules
 report_corners 8_route [list router_violations $violations antenna $antenna wiring_faults $wiring]
