@@ -88,14 +88,27 @@ proc buffer_patches {net size master prefix} {
 }
 
 # Build the rest of the tree by place: leaves for small patches of scan-enable pins, branches for larger patches of
-# leaves, all kept through the repairs.
+# leaves and trunks for larger patches of branches, all kept through the repairs. Without the trunks the root drove
+# 24 branches across the die, with up to 937 ps of slew at SS. A leaf of a crowded patch in the channels drives over
+# a hundred pins, so it grows with its load: with BUFx4f leaves, 718 pins broke the slew limit on the routed top,
+# and the ECO buffered 822 nets for them. Splitting such patches into more leaves (870) left setup at -124.3 ps
+# after the tree instead of +0.8 ps.
 set root_net [[$root findITerm Y] getNet]
 set leaves [buffer_patches $root_net $scan_enable_leaf_patch $scan_enable_leaf scan_enable_leaf]
+foreach leaf $leaves {
+    set loads [expr {[llength [[[$leaf findITerm Y] getNet] getITerms]] - 1}]
+    foreach {count master} $scan_enable_leaf_sizes {
+        if {$loads > $count} {
+            $leaf swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
+}
 set branches [buffer_patches $root_net $scan_enable_branch_patch $scan_enable_branch scan_enable_branch]
-foreach buffer [concat [list $root] $branches $leaves] {
+set trunks [buffer_patches $root_net $scan_enable_trunk_patch $scan_enable_branch scan_enable_trunk]
+foreach buffer [concat [list $root] $trunks $branches $leaves] {
     $buffer setDoNotTouch 1
 }
-puts "place: scan enable tree of [llength $branches] branches and [llength $leaves] leaves"
+puts "place: scan enable tree of [llength $trunks] trunks, [llength $branches] branches and [llength $leaves] leaves"
 
 # Buffer every port. Slew, load and fan-out are repaired below with the test controls free, because their constant
 # values would hide the slew of the test_mode and scan-enable nets, which sign-off measures in every mode.
@@ -103,8 +116,8 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
 # Stand the buffers of the FFT and stream ports in the short rows beside the partitions, level with the partition
-# pins, and hold them and their wires through the repairs: the partition's budgets on these ports leave the top
-# little more than one buffer. Two buffers fit in each row, the first against the partition's side.
+# pins, and hold them and the port wires through the repairs: the partition's budgets on these ports leave the top
+# little more than one buffer. Two buffers stand in each row, the first against the partition's side.
 set side_west [ord::microns_to_dbu $side_margin]
 set side_east [expr {[[$block getDieArea] xMax] - $side_west}]
 set side_rows {west {} east {}}
@@ -187,7 +200,7 @@ foreach bterm [$block getBTerms] {
     if {[llength $others]} {
         set label [string map {[ _ ] {}} $name]
         set branch [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${label}_branch]
-        set branch_net [odb::dbNet_create $block ${label}_branch]
+        set branch_net [odb::dbNet_create $block ${label}_branch_out]
         foreach iterm $others {
             $iterm disconnect
             $iterm connect $branch_net
@@ -197,13 +210,14 @@ foreach bterm [$block getBTerms] {
         stand_beside $branch $side $pin_y
         incr branches
     }
-    $inner_net setDoNotTouch 1
     incr held
 }
 puts "place: $held FFT and stream port buffers beside their partition pins, $branches with a branch for the top's own loads"
 
 # Shrink the floorplan's blockages beside the partitions to the sites that the port buffers left free, so that they
-# still keep every other cell out but lie over no fixed cell.
+# still keep every other cell out but lie over no fixed cell. The rows next to those with port buffers stay open for
+# the delay cells of hold repair: at FF the partitions' inputs need the data up to about 35 ps later than one buffer
+# brings it, setup at SS leaves about 90 ps for it, and the rows hold no more than the two buffers.
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box xMax] <= $side_west || [$box xMin] >= $side_east} {
@@ -212,9 +226,14 @@ foreach blockage [$block getBlockages] {
 }
 set width [[[ord::get_db] findMaster $port_buffer] getWidth]
 dict for {side rows} $side_rows {
-    foreach row $rows {
+    set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+    set uses [lmap row $rows { expr {[dict exists $row_use [$row getName]] ? [dict get $row_use [$row getName]] : 0} }]
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        set row [lindex $rows $index]
         set box [$row getBBox]
-        set used [expr {[dict exists $row_use [$row getName]] ? [dict get $row_use [$row getName]] : 0}]
+        set used [lindex $uses $index]
+        set near [lrange $uses [expr {max(0, $index - $side_hold_rows)}] [expr {$index + $side_hold_rows}]]
+        if {!$used && [tcl::mathfunc::max {*}$near] > 0} continue
         set west [expr {[$box xMin] + $tap_width}]
         set east [expr {[$box xMax] - $tap_width}]
         if {$side eq "west"} {

@@ -83,10 +83,14 @@ set place_density 0.62
 set scan_enable_root BUFx16f_ASAP7_75t_R
 set scan_enable_branch BUFx8_ASAP7_75t_R
 set scan_enable_branch_patch 80.0
+set scan_enable_trunk_patch 160.0
 set scan_enable_leaf BUFx4f_ASAP7_75t_R
 set scan_enable_leaf_patch 16.0
+set scan_enable_leaf_sizes {24 BUFx8_ASAP7_75t_R 48 BUFx16f_ASAP7_75t_R}
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_band 10.0
+# side rows left open for hold repair on each side of a row with port buffers
+set side_hold_rows 2
 
 # Checks. The top's rows are sized by the partition slabs, so its cells fill them loosely.
 set utilization_band {0.05 0.62}
