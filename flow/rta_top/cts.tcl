@@ -111,8 +111,10 @@ proc restitch_by_clock_leaf {band} {
         }
     }
 
-    # leaves in a serpentine over bands of their centres, and each leaf's flops along its band's direction
-    set ordered {}
+    # Order the leaves in a serpentine over the bands of their centres, turning at every band that holds one, so that
+    # the chain crosses a partition from the end where it left the band below; each leaf's flops follow its band's
+    # direction. Turning by the band's place on the die could send the chain back across the whole width as well.
+    set bands {}
     dict for {name flops} $leaves {
         set sum_x 0
         set sum_y 0
@@ -121,15 +123,22 @@ proc restitch_by_clock_leaf {band} {
             incr sum_x $x
             incr sum_y $y
         }
-        set row [expr {$sum_y / [llength $flops] / $step}]
-        set sign [expr {$row % 2 ? -1 : 1}]
-        set members [lmap inst $flops { lassign [$inst getLocation] x y; list [expr {$sign * $x}] $y $inst }]
-        set members [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $members]] { lindex $item 2 }]
-        lappend ordered [list $row [expr {$sign * $sum_x / [llength $flops]}] $members]
+        set count [llength $flops]
+        dict lappend bands [expr {$sum_y / $count / $step}] [list [expr {$sum_x / $count}] $name]
     }
     set flops {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
-        lappend flops {*}[lindex $item 2]
+    set turns 0
+    foreach row [lsort -integer [dict keys $bands]] {
+        set sign [expr {$turns % 2 ? -1 : 1}]
+        set band [lmap item [dict get $bands $row] { list [expr {$sign * [lindex $item 0]}] [lindex $item 1] }]
+        foreach leaf [lsort -integer -index 0 $band] {
+            set members [lmap inst [dict get $leaves [lindex $leaf 1]] {
+                lassign [$inst getLocation] x y
+                list [expr {$sign * $x}] $y $inst
+            }]
+            lappend flops {*}[lmap item [lsort -integer -index 0 [lsort -integer -index 1 $members]] { lindex $item 2 }]
+        }
+        incr turns
     }
     set count [llength $flops]
 
