@@ -25,9 +25,9 @@ load_constraints_after_tree
 estimate_parasitics -placement
 
 # Order the scan flops by the leaf of the tree that clocks them, in a serpentine over bands of the leaves' centres,
-# and chain them into the same segments again. The buffers that drove only scan inputs go, so that the repair
+# and chain them into segments again, each within one slab. The buffers that drove only scan inputs go, so that the repair
 # buffers the new hops from their own places.
-proc restitch_by_clock_leaf {band} {
+proc restitch_by_clock_leaf {band region_gap} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set step [expr {int($band * $dbu)}]
@@ -126,9 +126,16 @@ proc restitch_by_clock_leaf {band} {
         set count [llength $flops]
         dict lappend bands [expr {$sum_y / $count / $step}] [list [expr {$sum_x / $count}] $name]
     }
+    set regions {}
     set flops {}
     set turns 0
+    set last ""
     foreach row [lsort -integer [dict keys $bands]] {
+        if {$last ne "" && $row - $last > $region_gap} {
+            lappend regions $flops
+            set flops {}
+        }
+        set last $row
         set sign [expr {$turns % 2 ? -1 : 1}]
         set band [lmap item [dict get $bands $row] { list [expr {$sign * [lindex $item 0]}] [lindex $item 1] }]
         foreach leaf [lsort -integer -index 0 $band] {
@@ -140,11 +147,45 @@ proc restitch_by_clock_leaf {band} {
         }
         incr turns
     }
-    set count [llength $flops]
+    lappend regions $flops
+    set count [llength [concat {*}$regions]]
+    if {[llength $regions] > $chains} {
+        error "cts: [llength $regions] regions of scan flops for $chains segments"
+    }
+
+    # Share the segments among the regions by their flops, at least one each, so that no hop crosses a partition.
+    set shares {}
+    set given 0
+    foreach region $regions {
+        set share [expr {max(1, int(double($chains) * [llength $region] / $count))}]
+        lappend shares $share
+        incr given $share
+    }
+    while {$given != $chains} {
+        set best ""
+        for {set index 0} {$index < [llength $regions]} {incr index} {
+            set share [lindex $shares $index]
+            set load [expr {double([llength [lindex $regions $index]]) / $share}]
+            if {$given > $chains && $share == 1} continue
+            if {$best eq "" || ($given < $chains ? $load > $best_load : $load < $best_load)} {
+                set best $index
+                set best_load $load
+            }
+        }
+        lset shares $best [expr {[lindex $shares $best] + ($given < $chains ? 1 : -1)}]
+        incr given [expr {$given < $chains ? 1 : -1}]
+    }
+    set segments {}
+    foreach region $regions share $shares {
+        for {set part 0} {$part < $share} {incr part} {
+            lappend segments [lrange $region [expr {$part * [llength $region] / $share}] \
+                [expr {($part + 1) * [llength $region] / $share - 1}]]
+        }
+    }
 
     # chain each segment and end it on its latch, clocked and placed like its last flop
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set segment [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+        set segment [lindex $segments $chain]
         if {[string match {*sync.stage\[0\]*} [[lindex $segment end] getName]]} {
             set segment [concat [lrange $segment 0 end-2] [list [lindex $segment end] [lindex $segment end-1]]]
         }
@@ -164,13 +205,14 @@ proc restitch_by_clock_leaf {band} {
         [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
         $latch setLocation {*}[$tail getLocation]
     }
-    puts "cts: $count scan flops on [dict size $leaves] leaves stitched again in $chains segments, $removed scan buffers removed"
+    puts "cts: $count scan flops on [dict size $leaves] leaves stitched again in $chains segments, [join $shares +] over\
+        [llength $regions] slabs, $removed scan buffers removed"
 }
 
 # Stitch the top's segments again, one leaf of the tree after another. A hop between two leaves is timed with the
 # clock paths that the leaves do not share, and at the fast corner their derates alone ask for a hold buffer; the
 # chains of the placement crossed leaves at more than half of their hops.
-restitch_by_clock_leaf $restitch_band
+restitch_by_clock_leaf $restitch_band $restitch_region_gap
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design

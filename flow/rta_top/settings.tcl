@@ -130,6 +130,9 @@ set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP
 # The segments are stitched again after the tree, leaf by leaf, over bands
 # of this height.
 set restitch_band 20.0
+# Bands of flops further apart than this many bands lie in different slabs,
+# with a partition between them, and get segments of their own.
+set restitch_region_gap 2
 # Buffers between the hclk mux and its tree, about 30 ps each at SS and up
 # to 16, bring its registers level with the clk tree's in the shift phase
 # that both share.
