@@ -28,12 +28,12 @@ First review
      - tap each SRAM clock about 60 ps early, one stage up the tree
      - routed partition: SRAM clocks 44 to 84 ps early, hold buffers 1.3%
        of cell area (``make check-cells`` on the 14:54 route of 0c6c406),
-       hold clean at FF in sign-off (``runs/antenna_05_signoff.rst``); the
-       top's taps stood 38 to 72 ps early in the tree stage of M4, but the
-       top needs about 24,000 hold buffers elsewhere, on scan hops and data
-       inputs behind a clk tree that spreads about 200 ps (11.7% of cell
-       area by ``scripts/check_cells.tcl`` on the routed top M3,
-       ``runs/top_03_first_route.rst``), so R1 is open at the top
+       hold clean at FF in sign-off (``runs/antenna_05_signoff.rst``); at
+       the top, with the chains stitched again leaf by leaf and the tree
+       routed on M5 to M7, hold buffers take 2.07% of cell area
+       (``scripts/check_cells.tcl`` on the routed top M13,
+       ``runs/top_04_tree_chains_ports.rst``) and hold is clean at FF
+       after the ECO in the flow, which sign-off judges on M13
    * - R2
      - high
      - a ramp of exp(-j(phi + 2πkτ/4096)) adds the delay twice
@@ -86,11 +86,10 @@ First review
        ``u_antenna0`` with nothing to balance them
      - the six clock muxes stand together at the die centre and phase 0 is
        one skew group
-     - the skew script gives 26.7 ps on the partition's phase; the top's
-       tree stage now delays the hclk tree behind its mux to the clk
-       tree's depth (within 4 ps on the routed top M3), but the clk tree's
-       own registers spread about 200 ps by the timer, and the skew script
-       has not been run on a routed top, so R8 is open
+     - the skew script gives 26.7 ps on the partition's phase, and on the
+       routed top M13 113.2 ps on phase 0 (18.6 ps on phases 1 to 3),
+       within the 120 ps limit with 6.8 ps to spare
+       (``runs/top_04_tree_chains_ports.rst``)
    * - R9
      - medium
      - the first pilot symbol after power-up or a core reset is compared

@@ -349,7 +349,14 @@ Scan and test
 Every flop is a scan flop. There are sixteen chains; chain c runs from
 ``scan_in[c]`` through the top's segment on phase 0, then partitions 0 to 3,
 to ``scan_out[c]``, and every segment ends on a lockup latch of its own
-phase. In ``test_mode`` each ``rta_sram`` holds its macro's enable low and
+phase. The top's segments are stitched in placement order, then again once
+the clock tree stands, one leaf of the tree after another in a serpentine
+over the leaves' places, so that a hop between two flops seldom joins two
+leaves, whose unshared clock paths would ask for hold buffers at FF. Each
+segment then lies within one slab (the north channel, the centre slab or the
+south channel), with the sixteen shared among the slabs by their flops, so
+no hop crosses a partition and the top's segments differ in length.
+In ``test_mode`` each ``rta_sram`` holds its macro's enable low and
 its read-data register takes the write data, so no unknown value reaches a
 scan flop in capture. ``scan_en`` changes only in a tester cycle with no
 scan clock pulse, and the tester leaves one such cycle after each change.
@@ -408,21 +415,17 @@ timing, which the capture and shift modes of sign-off cover.
      - pass, 8 patterns, no unknown or wrong bit
      - about 15 s with the trace
    * - ``rta_top``
-     - after the clock tree, not routed
+     - run M13 (routed at 66cdae6)
      - 16
-     - 3,740 (chain 0) and 3,745, 59,915 in all
+     - 3,424 to 3,799, 59,915 in all
      - pass, 8 patterns, no unknown or wrong bit
-     - about 2.5 min with the trace
+     - about 60 s
 
 The partition's figures are from ``make scan-sim LEVEL=rta_antenna`` at the
 commit that added this section, on the routed partition of run 5 in the
-table of runs. The top has not been routed yet. Its figures are from the
-same command with ``LEVEL=rta_top`` and ``SCAN_NETLISTS_rta_top`` set to a
-netlist written from the top's database after the clock tree and the
-test-mode hold repair (``6_test_hold.odb``), with the partition as routed
-after run 5, on which the partition's own run passed again with the same
-chain lengths. In capture, 1,312 to 3,438 of the top's flops per pattern
-kept their loaded value behind a closed clock gate. A chain inverts when
+table of runs. The top's are from ``make scan-sim LEVEL=rta_top`` on the
+routed netlist of run M13, with the partition of that build. The top's
+segments differ in length, since each lies within one slab. A chain inverts when
 it holds an odd number of flops, since every flop drives the next from its
 QN.
 
@@ -575,6 +578,15 @@ partition input is registered at the edge and every output comes from a
 register, so the 418 ps that remain on the partition's side leave well over
 the 100 ps that its port buffer and register need.
 
+The top balances its tree against the partition's at SS, and the two scale
+differently with the corner: the partition's pin and its own tree lose a
+third of their delay from SS to FF, the top's buffer-dominated tree half.
+At FF the partition's registers therefore stand about 55 to 70 ps after the
+top's, and its ``fft_*`` inputs and ``aligned_ready`` need the data up to
+about 35 ps later than one port buffer brings it. Hold repair pads these
+nets with delay cells in the side rows next to the port buffers
+(Floorplan); at SS they keep about 90 ps of setup for that.
+
 In shift and capture every port is a tester pin at 2 ns. At the top the
 budgets of a partition's ``fft_*`` and ``aligned_*`` ports count from that
 partition's clock pin on its own phase, because the registers behind them
@@ -689,7 +701,11 @@ M8 and M9 carry only its power mesh, joined to the partitions by M7 stubs.
 The partitions stand 3.456 um from the die's west and east edges. In each
 side margin a column of short rows, 0.54 um of free sites each, holds the
 buffers of that partition's ``fft_*`` or ``aligned_*`` ports level with
-their pins, and placement blockages keep every other cell out of it. The
+their pins, two to a row. The sequencer also reads antenna 0's
+``fft_valid``, ``fft_first`` and ``fft_ready``, so each of these gets a
+second buffer in the side row for the top's own loads. The two rows on each
+side of a row with port buffers stay open for the delay cells of hold
+repair, and placement blockages keep every other cell out of the column. The
 PLL keep-out has no cells, no signal routing on M1 to M7 and no power
 grid. VDD and VSS bumps alternate on a 50 um grid that starts 25 um from
 the die's south-west corner, with none over the PLL.

@@ -253,3 +253,113 @@ standard-cell area plus SRAMs.
      - 5,800 (router), 197 LVS shorts
      - 14,973 cells + 16 SRAMs
      - ``top_03_first_route.rst``
+   * - 22
+     - rta_top
+     - 4b0290e + scratch (M5)
+     - clock tree
+     - -245.8
+     - -12,815.9
+     - -48.6
+     -
+     -
+     - 13,288 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``
+   * - 23
+     - rta_top
+     - 4b0290e + scratch (M6)
+     - ECO
+     - -19.2
+     - -81.1
+     - -36.0
+     - 4
+     - 1
+     - 13,635 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``
+   * - 24
+     - rta_top
+     - 11622d1 (M7)
+     - ECO
+     - -91.9
+     - -541.6
+     - -33.0
+     - 1
+     - 0
+     - 13,138 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``
+   * - 25
+     - rta_top
+     - scratch (M8)
+     - ECO
+     - -95.2
+     - -805.0
+     - +1.7
+     - 3
+     - 0
+     - 13,367 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``
+   * - 26
+     - rta_top
+     - scratch (M9)
+     - ECO
+     - -30.1
+     - -805.8
+     - +1.5
+     - 3
+     - 1
+     - 13,178 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``
+   * - 27
+     - rta_top
+     - scratch (M10)
+     - clock tree
+     - -178.3
+     - -9,084.7
+     - +1.4
+     -
+     -
+     - 12,829 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``
+   * - 28
+     - rta_top
+     - scratch (M11)
+     - detailed route
+     - -24.6
+     - -178.9
+     - -6.5
+     - 3
+     - 0
+     - 13,174 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``
+   * - 29
+     - rta_top
+     - scratch (M12)
+     - capture hold repair
+     - -49.4 (tree)
+     - -1,743.6
+     - +3.0
+     -
+     -
+     - 13,167 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``
+   * - 30
+     - rta_top
+     - 66cdae6 (M13)
+     - ECO, shift and capture timing
+     - -71.1
+     - -305.2
+     - +1.5
+     - 9
+     - 0
+     - 13,398 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``
+   * - 31
+     - rta_top
+     - 66cdae6 + scratch (M15)
+     - ECO
+     - -48.6
+     - -834.4
+     - +0.8
+     - 2
+     - 0
+     - 13,328 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``
