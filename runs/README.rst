@@ -363,3 +363,14 @@ standard-cell area plus SRAMs.
      - 0
      - 13,328 cells + 16 SRAMs
      - ``top_04_tree_chains_ports.rst``
+   * - 32
+     - rta_antenna
+     - 66cdae6 (S7)
+     - whole sign-off, SIGNOFF PASS
+     - +10.7 (sign-off)
+     -
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 10,706 cells + 6 SRAMs
+     - ``antenna_05_signoff.rst``

@@ -122,3 +122,16 @@ SS view least period   717.7 ps    665.9 ps
 
 The worst drop of S6 sits at an SRAM clock tap buffer
 (``sram_clock_tap_2_1``), 0.02 points under the 0.6% limit.
+
+S7
+--
+
+The merged GDS carried a time stamp, so every rebuild of the same layout
+gave a new file, and the top's levels check, which wants the partition's
+own run on the same GDS, no longer found S6's. The merge now writes no
+time stamps (commit f31af44). The partition's flow at commit 66cdae6
+rebuilt the same ECO database as S6's (the same sha256 of its DEF, LEF and
+Liberty views), and S7, a whole run with ``--record`` on that build, ended
+in SIGNOFF PASS with every figure of S6 unchanged in ``signoff.csv``::
+
+  SIGNOFF PASS rta_antenna: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
