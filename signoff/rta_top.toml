@@ -98,13 +98,6 @@ from = ["rst_n"]
 to = ["u_clock_reset.u_core_reset_sync.stage"]
 reason = "the asynchronous core reset enters a three-stage synchronizer on clk"
 
-# scan segments
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_antenna0.scan_in"]
-reason = "a top segment whose last flop is on hclk ends on a lockup latch on hclk; the chains shift only in the test modes, where hclk and clk are both scan_clk_0, and in func no output or register depends on scan_in, which the equivalence check proves with scan_en at 0"
-
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_reset.fabric_reset_bus_n"]
