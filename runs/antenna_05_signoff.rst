@@ -110,15 +110,15 @@ with ``--record`` on the route of commit f859d5c::
 
   SIGNOFF PASS rta_antenna: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-=====================  ==========  ==========
-figure                 S4          S6
-=====================  ==========  ==========
-setup slack (ps)       +1.3        +10.7
-hold slack (ps)        +6.4        +7.2
-power (mW)             72.7        73.1
-IR drop VDD / VSS (%)  0.44 / 0.41 0.58 / 0.53
-SS view least period   717.7 ps    665.9 ps
-=====================  ==========  ==========
+=====================  ===========  ===========
+figure                 S4           S6
+=====================  ===========  ===========
+setup slack (ps)       +1.3         +10.7
+hold slack (ps)        +6.4         +7.2
+power (mW)             72.7         73.1
+IR drop VDD / VSS (%)  0.44 / 0.41  0.58 / 0.53
+SS view least period   717.7 ps     665.9 ps
+=====================  ===========  ===========
 
 The worst drop of S6 sits at an SRAM clock tap buffer
 (``sram_clock_tap_2_1``), 0.02 points under the 0.6% limit.

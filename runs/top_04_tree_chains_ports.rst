@@ -10,22 +10,22 @@ the flow, in ps. Runs M5, M6, M8 to M12, M14 and M15 ran in scratch
 copies of the checkout with 7 or 8 threads; M7 and M13 ran in the main
 build from committed files.
 
-=====================  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
-figure                 M5       M6       M7       M8       M9       M10      M11      M12      M13      M15
-=====================  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
-tree stage setup       -245.8   -39.4    -41.8    +1.2     +0.8     -178.3   -17.2    -49.4    -49.4    -16.2
-tree stage hold        -48.6    -35.4    -21.2    +1.1     +1.8     +1.4     +0.2     +3.0     +3.0     -14.0
-hold buffers, tree     7,292    4,201    2,152                                                2,745
-capture hold repair             2,766    1,128                                                1,286
-global route setup              -37.4    -48.8    -1.8     -1.3              -40.2             -35.5    -6.8
-global route overflow           4        1        3        3                 3                 9        2
-routed setup                    -17.6    -32.4    +9.0     +8.1              -24.6             -25.2    +11.7
-routed hold                     -36.0    -32.9    -7.4     -6.3              -6.5              -13.7    -11.3
-router violations               1        0        0        1                 0                 0        0
-ECO setup                       -19.2    -91.9    -95.2    -30.1                               -71.1    -48.6
-ECO hold                        -36.0    -33.0    +1.7     +1.5                                +1.5     +0.8
-nets the ECO rerouted           3,441    2,950    3,582    3,753                               3,359    3,728
-=====================  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+=====================  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+figure                 M5       M6       M7       M8       M9       M10      M11      M12      M13      M15      M16
+=====================  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+tree stage setup       -245.8   -39.4    -41.8    +1.2     +0.8     -178.3   -17.2    -49.4    -49.4    -16.2    -0.8
+tree stage hold        -48.6    -35.4    -21.2    +1.1     +1.8     +1.4     +0.2     +3.0     +3.0     -14.0    +3.9
+hold buffers, tree     7,292    4,201    2,152                                                 2,745
+capture hold repair             2,766    1,128                                                 1,286
+global route setup              -37.4    -48.8    -1.8     -1.3              -40.2             -35.5    -6.8     -67.5
+global route overflow           4        1        3        3                 3                 9        2        5
+routed setup                    -17.6    -32.4    +9.0     +8.1              -24.6             -25.2    +11.7    -51.3
+routed hold                     -36.0    -32.9    -7.4     -6.3              -6.5              -13.7    -11.3    -4.2
+router violations               1        0        0        1                 0                 0        0        1
+ECO setup                       -19.2    -91.9    -95.2    -30.1                               -71.1    -48.6    -151.9
+ECO hold                        -36.0    -33.0    +1.7     +1.5                                +1.5     +0.8     +1.3
+nets the ECO rerouted           3,441    2,950    3,582    3,753                               3,359    3,728    2,992
+=====================  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
 What each run changed:
 
@@ -53,6 +53,8 @@ What each run changed:
   came out as M13's, and it was stopped.
 - M15: M14 with a spine buffer for each half of the die between the root
   and the trunks. It is not committed (see The ECO).
+- M16: M15 with a crowded leaf patch split into leaves of at most 64 pins
+  (485 leaves). It is not committed either.
 
 Hold buffers behind the tree
 ----------------------------
@@ -146,10 +148,13 @@ eight trunks across the die. M15 put a spine buffer between the root and
 the trunks of each half of the die, which cleared them, and the route met
 setup (+11.7 ps); but 252 scan-enable pins in ``u_combine``, on leaves
 with the most pins, then read up to 355 ps against 320, the ECO buffered
-1,086 nets for them, and setup fell to -48.6 ps. Its changes are not
-committed: the leaves of the densest patches need more drive or more
-leaves without moving the placement, and the ECO's slew repair needs to
-stay on the nets that miss.
+1,086 nets for them, and setup fell to -48.6 ps. M16 split the densest
+patches into leaves of at most 64 pins: the tree stage met setup (-0.8 ps)
+and hold (+3.9 ps), but the route ended at -51.3 ps, 107 pins still missed
+with the test controls free, and the ECO buffered 951 nets and left 1,252
+router violations and -151.9 ps. Neither change is committed: the
+scan-enable slew must be met before the detailed route, and the ECO's slew
+repair must stay on the nets that miss.
 
 Checks on M7's routed top
 -------------------------
