@@ -33,7 +33,7 @@ First review
        routed on M5 to M7, hold buffers take 2.07% of cell area
        (``scripts/check_cells.tcl`` on the routed top M13,
        ``runs/top_04_tree_chains_ports.rst``) and hold is clean at FF
-       after the ECO in the flow, which sign-off judges on M13
+       after the ECO, also in the whole sign-off run on M13, so R1 is closed
    * - R2
      - high
      - a ramp of exp(-j(phi + 2πkτ/4096)) adds the delay twice

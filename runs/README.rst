@@ -374,3 +374,14 @@ standard-cell area plus SRAMs.
      - 0
      - 10,706 cells + 6 SRAMs
      - ``antenna_05_signoff.rst``
+   * - 33
+     - rta_top
+     - 66cdae6 (M13)
+     - whole sign-off, DRC not run on its GDS; LVS alone passes
+     - -54.9 (sign-off)
+     - -148.6
+     - hold clean (sign-off)
+     - 9
+     - 0 (router), LVS clean
+     - 13,398 cells + 16 SRAMs
+     - ``top_04_tree_chains_ports.rst``

@@ -211,4 +211,51 @@ Phase 0 reads 113.2 ps of the 120 ps allowed, from the top's earliest
 register (a channel register of ``g_channel[3]``, 655.6 ps) to the latest in
 ``u_antenna0`` (768.7 ps), so little margin is left there.
 
+Whole sign-off of M13
+---------------------
+
+``signoff run signoff/rta_top.toml`` was run whole on M13's ECO database,
+after the partition's own run S7 on the same partition. The flow's ``make
+eco modes`` had not rebuilt the top's GDS, so that run read the GDS of M3:
+its LVS traced 2,015,975 wires of the database that the file lacked, and
+its DRC was stopped. LVS was then run alone on the GDS of M13
+(``--only lvs``) and passed; its one failing item asked to remove the LVS
+row of ``signoff/pending``. DRC, which needs about 200 windows at the top,
+was not run on M13's GDS before this record. The checks that ended::
+
+  PASS  lock, size, design, structure, bench, coverage, placement, grid, power,
+        parasitics, electrical, corners, macros, mutants
+  OPEN  slack        53 of 54 items passed
+        fail setup/func/SS: -0.054922 ns, g_loop[1].u_loop_filter.phase_state[16]$_DFFE_PP_/QN
+             to u_ramp_writer.angle[1][15]$_DFFE_PP_/D; 11 of 33096 endpoints miss
+  OPEN  ir           fail drop/VDD: 4.9574 %, 34.7 mV at u_antenna0 (154.656, 590.049)
+                     fail drop/VSS: 4.0199 %, 28.1 mV at u_antenna3 (156.064, 91.572)
+  OPEN  equiv, rtl   u_antenna0's 16 scan_in pins (tool rows)
+  FAIL  gatesim      the final netlist from random start seed 1
+  FAIL  crossings    the entry for a segment ending on an hclk flop matched nothing
+
+Hold passes at SS and FF in every mode, and shift and capture are clean.
+The crossing entry was removed (commit e7ef551), and ``--only crossings``
+then passed, 9 of 9. The mutant check caught 29 of 30 and 19 of 20, with
+top mutant 23 caught by the clock gate check.
+
+The static drop is the same to 0.1 mV as on M3, although the top's layout
+changed in between. The solver hangs each partition's whole current on one
+node at the middle of its M6 supply straps, where all of them have their
+centre (x = 154.656 um), so that about 68% of ``u_antenna0``'s 107 mA flows
+through the one M7 stub over that line. The router's own grid analysis of
+the same databases, with the current spread along the straps, read 1.57%
+VDD and 1.74% VSS at the partition pins, and 2.0% to 2.4% VDD at the SRAM
+clock taps at the far ends of the centre slab's SRAM channels, whose rows
+one M5 pair feeds from one side. Halving the M5 strap pitch brought these
+to 1.3% in that analysis; it is not yet in the flow.
+
+The netlist simulation fails on the final netlist from random start seed 1
+only, 2 ns in, on the assertion that every ramp word finds a buffered bin
+in ``u_antenna1``; seeds 2 and 3, the all-ones start and the synthesized
+netlist pass. The assertion waits for a first low on the partition's reset,
+which a register's random start value can give for one cycle before the
+top's reset has reached the ramp pipeline. That cause has not yet been
+shown in a trace.
+
 The whole sign-off runs on M13 are in the table of runs.

@@ -14,33 +14,36 @@ macros: six in each partition and sixteen in the top.
 ![routed partition](runs/images/rta_antenna_route.png)
 
 The design is **not signed off**. The partition signs off: its last whole
-run (S6, `runs/antenna_05_signoff.rst`) ended in SIGNOFF PASS. The top is
-routed from committed files, but with router violations, setup and hold
-misses and too many hold buffers, and its sign-off lists the failures
-(`runs/top_03_first_route.rst`, `signoff/pending`). The table gives what was
-reached and which run made each figure.
+run (S7, `runs/antenna_05_signoff.rst`) ended in SIGNOFF PASS. The top is
+routed from committed files with no router violation and hold met, but its
+setup misses after the ECO, and its sign-off lists the failures
+(`runs/top_04_tree_chains_ports.rst`, `signoff/pending`). The table gives
+what was reached and which run made each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | window offset after the last tracking pilot | 24 cycles | 22 cycles | top bench `workload`, `signoff run --only design,bench` at 698abbb |
 | burst accepted per symbol | 4,096 cycles | 4,096 cycles | same run |
 | read-out per symbol | 4,096 cycles | 4,096 cycles | same run |
-| mutants caught, top / partition | 26 of 30, 14 of 20 in control | 28/30 and 19/20 / 27/30 and 20/20 | `--only mutants` at c7fdb81 |
+| mutants caught, top / partition | 26 of 30, 14 of 20 in control | 29/30 and 19/20, with the clock gate check as a second bench (28/30 by the design's own bench, which binds at a release) / 27/30 and 20/20 | whole top run on M13 (commit 66cdae6); the partition at c7fdb81 |
 | coverage of lines / branches, partition and top | 90% | 99.8 / 99.8%, 97.3 / 94.9% | `--only coverage` at c7fdb81 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +10.7 ps, hold +7.2 ps, 73.1 mW | whole run S6 on the route of f859d5c, `runs/antenna_05_signoff.rst` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +10.7 ps, hold +7.2 ps, 73.1 mW | whole runs S6 and S7 on the same layout, S7 at 66cdae6, `runs/antenna_05_signoff.rst` |
 | partition setup / hold, func, shift, capture | clean at SS / FF | flow: +11.3 / +7.3 ps (func), +249.8 / +7.3 ps (test modes) | 9_eco at f859d5c |
 | router violations, partition | 0 | 0 | 9_eco at f859d5c |
-| partition static IR, func | 0.6% of the supply | 0.58% VDD, 0.53% VSS, with every SRAM at 4.1 mW | S6 |
-| shift IR at 1.25 times the shift peak, both levels added | 3% per rail | partition 0.15%; not run on the routed top | `runs/power_01_partition_ir.rst` |
-| SLVT share | 28% | partition 7.6%, top 17.4% | `make check-cells` on the 14:54 route of 0c6c406; the same script on the routed top M3 |
-| hold buffers | under 7% of cell area | partition 1.3%, top 11.7% | same runs |
-| skew within each shift phase | 120 ps | partition 26.7 ps; not run on the routed top | `make check-skew` on the partition's route of 0c6c406 |
+| partition static IR, func | 0.6% of the supply | 0.58% VDD, 0.53% VSS, with every SRAM at 4.1 mW | S6, S7 |
+| shift IR at 1.25 times the shift peak, both levels added | 3% per rail | partition 0.15%, top with partitions 0.88% VDD and 0.95% VSS | `runs/power_01_partition_ir.rst`; `scripts/shift_ir.tcl` on the routed top M13 |
+| SLVT share | 28% | partition 7.6%, top 20.5% | `make check-cells` on the 14:54 route of 0c6c406; the same script on the routed top M13 (commit 66cdae6) |
+| hold buffers | under 7% of cell area | partition 1.3%, top 2.07% | same runs |
+| skew within each shift phase | 120 ps | partition 26.7 ps; top 113.2 ps in phase 0, 18.6 ps in phases 1 to 3 | `make check-skew` on the partition's route of 0c6c406; `scripts/check_skew.tcl` on M13 |
 | partition utilization | 62% | 61.5% | `make check-floorplan` at 3112bda |
-| top setup / hold after the tree | clean | -38.3 / -26.7 ps | M3, `runs/top_03_first_route.rst` |
-| top global route | no overflow | 5 gcell edges, setup -47.8 ps | M3 |
-| top capture mode after the test-hold repair | clean | setup +197.3 ps, hold +5.9 ps at FF | M3 |
-| router violations, top | 0 | 4,051 after routing, 5,800 after the ECO (4,020 shorts at the partition pins, since mended in the abstract) | M3 |
-| top sign-off on a routed layout | SIGNOFF PASS | func setup -299.6 ps and hold -39.8 ps at FF, 197 LVS shorts, static IR 4.96% / 4.02% against 1.8%, and u_antenna0's scan_in pins in equiv and rtl (a tool row); shift and capture timing, electrical, parasitics, power, macros and gatesim pass; drc, clocks and the constraint checks had not ended when this table was written | whole run on M3, the route of f859d5c, `signoff/pending` |
+| top setup / hold after the tree | clean | -49.4 / +3.0 ps | M13, `runs/top_04_tree_chains_ports.rst` |
+| top global route | no overflow | 9 gcell edges, setup -35.5 ps, hold +4.0 ps | M13 |
+| top shift and capture after the ECO | clean | setup +179.6 ps, hold +6.9 ps at FF | M13 |
+| router violations, top | 0 | 0 after routing and after the ECO | M13 |
+| top func setup / hold after the ECO | clean | -71.1 / +1.5 ps (-25.2 / -13.7 ps after routing) | M13 |
+| flat timing across the levels | clean | func setup -71.1 ps (the same path), hold +6.9 ps at FF; shift and capture clean | `scripts/flat_timing.tcl` on M13 |
+| scan shift simulation | every chain | 16 chains, 59,915 flops, 8 patterns, no unknown or wrong bit | `make scan-sim LEVEL=rta_top` on M13 |
+| top sign-off on a routed layout | SIGNOFF PASS | on M13: func setup -54.9 ps at SS (11 endpoints); hold, shift and capture, electrical, parasitics, power, corners, macros, placement, grid, bench and coverage pass; LVS passes on its own run with the GDS of M13; static IR 4.96% / 4.02% against 1.8% from how the solver loads the partitions (a tool row); the final netlist's simulation fails from one random start; crossings failed on an entry that matched nothing, since removed; u_antenna0's scan_in pins in equiv and rtl (a tool row) | whole run on M13 (commit 66cdae6) and its own LVS run, `signoff/pending` |
 | equivalence with the RTL | proved | partition's and top's 9_eco netlists | `make equivalence` in CI |
 
 ## Using the repository
@@ -60,13 +63,12 @@ the checkout (for example under `/var/cache`) before a long run.
 | `make check-cells`, `check-skew`, `flat-timing`, `shift-ir`, `scan-sim`, `equivalence` | the project's own checks of a routed level |
 | `make fourstate` | every reset alone in the four-state simulator |
 
-The test command is `make ci`. A dry run from a clean clone of commit
-94945af, which took the top through its clock tree only, passed 14 of its
-15 steps in about 60 minutes. No clean-clone dry run was made of the
-current flow, which routes the top as well: its top stages took about 30
-minutes for the clock tree, 5 for the global route and 15 for the detailed
-route in the build runs of `runs/top_03_first_route.rst`, so the landing
-checks now take well over the aim of 30 minutes.
+The test command is `make ci`. The last landing's CI run took 8,183 s,
+with the top's stages of the flow before this one. In the build runs of
+`runs/top_04_tree_chains_ports.rst` the current flow takes the top from
+placement through its ECO and mode timing in about 20 minutes on 8
+threads, and the partition in about 12. No clean-clone dry run of the
+current flow was made.
 
 ## Documents
 
@@ -93,24 +95,38 @@ Closed:
 - the specification, the reference model and the testbench, with coverage
   above the bars at both levels;
 - the RTL of every unit at full size, and RTL freeze;
-- the partition routed and signed off (SIGNOFF PASS on its whole run S6);
-- the top placed, clocked, routed and taken through its ECO from committed
-  files, with its GDS, and a whole sign-off run on that layout;
-- the test-mode port constraints of the top, a buffer at every top port,
-  the phase-0 balance of the hclk tree and the clock balance of the
-  partition branches;
+- the partition routed and signed off (SIGNOFF PASS on its whole runs S6 and S7);
+- the top placed, clocked, routed with no router violation and taken
+  through its ECO from committed files, with its GDS, clean in LVS, and
+  with hold met at SS and FF in every mode in sign-off;
+- the top's hold buffers (2.07% of cell area, from 11.7%), by stitching the
+  scan segments again leaf by leaf after the tree, routing the tree on M5
+  to M7 and padding hold with the kit's delay cells;
+- hold at the partitions' FFT and stream inputs, padded in side rows kept
+  open beside the port buffers;
+- the project's own checks on the routed top: cell shares, shift-phase
+  skew, flat timing in shift and capture, the scan shift simulation and
+  shift IR;
 - equivalence of each level's last netlist with the RTL, in CI;
-- the scan shift simulation, the layout metric scripts and the shift IR
-  script, run on the partition.
+- the clock gate check in the testbench, which catches top mutant 23.
 
 Open:
-- the top's clk tree spreads its registers over about 200 ps, which draws
-  about 24,000 hold buffers (11.7% of cell area) and leaves setup misses,
-  router violations and, on the run after the abstract was mended, a
-  congested global route (`runs/top_03_first_route.rst`);
-- the held FFT and stream port nets miss hold by up to 47 ps at FF;
-- flat timing, shift-phase skew and shift IR at the top, and the scan shift
-  simulation of the routed top, are not yet run.
+- the top's setup after its ECO: sign-off reads -54.9 ps at SS on M13 (the
+  flow -71.1 ps), because the ECO's slew repair with the test controls free
+  buffers about 900 nets whose new wires detour; the scan-enable leaves of
+  the densest patches and the root's wires to the trunks must meet their
+  slew limit before the detailed route instead;
+- the top's static IR in sign-off, which hangs each partition's current on
+  one node at its centre (a tool row in `signoff/pending`); with the
+  current spread over the partition's supply straps the router's grid
+  analysis reads 2.0% to 2.4% at the SRAM clock taps, against 1.8%, and
+  halving the M5 strap pitch is the proposed fix; no own functional IR
+  check of the top is in place yet;
+- the netlist simulation of the top's final netlist, which fails from one
+  random start on a queue assertion of the partition;
+- DRC of the top's GDS, not yet run on M13, whose LVS passes;
+- u_antenna0's scan_in pins in sign-off's equivalence checks (tool rows);
+- phase 0 keeps only 6.8 ps of margin on its 120 ps skew limit.
 
 `signoff/pending` lists every open item with its reason. The project's own
 checks are in `scripts/` and `tools/sim.mk`, and `tools/README.rst` names
