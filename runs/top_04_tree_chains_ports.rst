@@ -211,6 +211,11 @@ Phase 0 reads 113.2 ps of the 120 ps allowed, from the top's earliest
 register (a channel register of ``g_channel[3]``, 655.6 ps) to the latest in
 ``u_antenna0`` (768.7 ps), so little margin is left there.
 
+.. image:: images/rta_top_route_m13.png
+   :width: 300
+
+The routed top of M13, drawn from its ECO database without the supply grid.
+
 Whole sign-off of M13
 ---------------------
 
