@@ -238,6 +238,10 @@ was not run on M13's GDS before this record. The checks that ended::
   OPEN  equiv, rtl   u_antenna0's 16 scan_in pins (tool rows)
   FAIL  gatesim      the final netlist from random start seed 1
   FAIL  crossings    the entry for a segment ending on an hclk flop matched nothing
+  FAIL  sdc          33 of 37: the test-mode budgets of the partitions' FFT and stream
+                     ports, [-0.1354, 1.865] ns in and [0.1354, 2.135] ns out against
+                     the mean clock arrival, since they count from the partition clock pin
+  PASS  exceptions, constrained, clocks, routing
 
 Hold passes at SS and FF in every mode, and shift and capture are clean.
 The crossing entry was removed (commit e7ef551), and ``--only crossings``

@@ -125,6 +125,9 @@ Open:
 - the netlist simulation of the top's final netlist, which fails from one
   random start on a queue assertion of the partition;
 - DRC of the top's GDS, not yet run on M13, whose LVS passes;
+- the test-mode budgets of the partitions' FFT and stream ports, which count
+  from each partition's clock pin and so read 135 ps off the tester's 2 ns
+  against the mean clock arrival in sign-off's sdc check;
 - u_antenna0's scan_in pins in sign-off's equivalence checks (tool rows);
 - phase 0 keeps only 6.8 ps of margin on its 120 ps skew limit.
 
