@@ -88,11 +88,11 @@ proc buffer_patches {net size master prefix} {
 }
 
 # Build the rest of the tree by place: leaves for small patches of scan-enable pins, branches for larger patches of
-# leaves and trunks for larger patches of branches, all kept through the repairs. Without the trunks the root drove
-# 24 branches across the die, with up to 937 ps of slew at SS. A leaf of a crowded patch in the channels drives over
-# a hundred pins, so it grows with its load: with BUFx4f leaves, 718 pins broke the slew limit on the routed top,
-# and the ECO buffered 822 nets for them. Splitting such patches into more leaves (870) left setup at -124.3 ps
-# after the tree instead of +0.8 ps.
+# leaves, trunks for larger patches of branches and a spine for each half of the die, all kept through the repairs.
+# With the root driving 24 branches across the die, the branches saw up to 937 ps of slew at SS, and with the root
+# driving 8 trunks up to 731 ps. A leaf of a crowded patch in the channels drives over a hundred pins, so it grows
+# with its load: with BUFx4f leaves, 718 pins broke the slew limit on the routed top, and the ECO buffered 822 nets
+# for them. Splitting such patches into more leaves (870) left setup at -124.3 ps after the tree instead of +0.8 ps.
 set root_net [[$root findITerm Y] getNet]
 set leaves [buffer_patches $root_net $scan_enable_leaf_patch $scan_enable_leaf scan_enable_leaf]
 foreach leaf $leaves {
@@ -105,10 +105,12 @@ foreach leaf $leaves {
 }
 set branches [buffer_patches $root_net $scan_enable_branch_patch $scan_enable_branch scan_enable_branch]
 set trunks [buffer_patches $root_net $scan_enable_trunk_patch $scan_enable_branch scan_enable_trunk]
-foreach buffer [concat [list $root] $trunks $branches $leaves] {
+set spines [buffer_patches $root_net $scan_enable_spine_patch $scan_enable_root scan_enable_spine]
+foreach buffer [concat [list $root] $spines $trunks $branches $leaves] {
     $buffer setDoNotTouch 1
 }
-puts "place: scan enable tree of [llength $trunks] trunks, [llength $branches] branches and [llength $leaves] leaves"
+puts "place: scan enable tree of [llength $spines] spines, [llength $trunks] trunks, [llength $branches] branches and\
+    [llength $leaves] leaves"
 
 # Buffer every port. Slew, load and fan-out are repaired below with the test controls free, because their constant
 # values would hide the slew of the test_mode and scan-enable nets, which sign-off measures in every mode.

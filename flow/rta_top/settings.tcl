@@ -84,6 +84,7 @@ set scan_enable_root BUFx16f_ASAP7_75t_R
 set scan_enable_branch BUFx8_ASAP7_75t_R
 set scan_enable_branch_patch 80.0
 set scan_enable_trunk_patch 160.0
+set scan_enable_spine_patch 330.0
 set scan_enable_leaf BUFx4f_ASAP7_75t_R
 set scan_enable_leaf_patch 16.0
 set scan_enable_leaf_sizes {24 BUFx8_ASAP7_75t_R 48 BUFx16f_ASAP7_75t_R}
