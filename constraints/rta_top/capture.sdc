@@ -62,21 +62,26 @@ proc partition_clock_pin {antenna} {
     error "no clock pin inside u_antenna$antenna"
 }
 
-# Partition ports, on their own phase. The registers behind them are inside the partition, whose timing view hides
-# their clock arrival, so the budgets count from the partition's clock pin instead of the ideal edge. The pin sees the
-# clock earlier than those registers by the partition's insertion delay, which makes output setup stricter than the
-# specification's budget and output hold looser; the partition's own sign-off holds its ports to the budgets against
-# its registers. The tester drives these inputs at the falling edge of their phase, half a tester cycle from the
-# capture edges on either side, because the top's buffers ahead of the pin cannot also take up that insertion delay
-# as hold without missing the functional budget of aligned_ready.
+# Partition ports, on their own phase. The tester drives these inputs at the falling edge of their phase, half a
+# tester cycle from the capture edges on either side, because the top's buffers ahead of the pin cannot also take up
+# the partition's insertion delay as hold without missing the functional budget of aligned_ready.
+# Phase 0 also clocks the top's registers and is balanced over them and u_antenna0's registers, so u_antenna0's ports
+# count from that phase's mean arrival. The registers behind the other partitions' ports are hidden in the timing
+# view, so their budgets count from the partition's clock pin, which sees the clock earlier than those registers by
+# the insertion delay. That makes output setup stricter than the specification's budget and output hold looser, and
+# the partition's own sign-off holds its ports to the budgets against its registers.
 foreach antenna {0 1 2 3} {
-    set pin [partition_clock_pin $antenna]
+    if {$antenna == 0} {
+        set tester [at_mean_arrival scan_clk_0]
+    } else {
+        set tester [list -clock scan_clk_$antenna -reference_pin [partition_clock_pin $antenna]]
+    }
     set inputs [antenna_ports $antenna input]
     set outputs [antenna_ports $antenna output]
-    set_input_delay -clock scan_clk_$antenna -clock_fall -reference_pin $pin -max 2000 $inputs
-    set_input_delay -clock scan_clk_$antenna -clock_fall -reference_pin $pin -min 0 $inputs
-    set_output_delay -clock scan_clk_$antenna -reference_pin $pin -max 2000 $outputs
-    set_output_delay -clock scan_clk_$antenna -reference_pin $pin -min 0 $outputs
+    set_input_delay {*}$tester -clock_fall -max 2000 $inputs
+    set_input_delay {*}$tester -clock_fall -min 0 $inputs
+    set_output_delay {*}$tester -max 2000 $outputs
+    set_output_delay {*}$tester -min 0 $outputs
 }
 
 # top ports, on phase 0
