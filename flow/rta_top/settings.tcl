@@ -160,3 +160,12 @@ set route_end_iteration 10
 # fell by about 100 ps.
 set eco_slew_margin 0
 set eco_cap_margin 0
+set eco_repair_misses_only 1
+# Cells that keep their place and master stay put through the ECO's
+# legalisation, so that only the nets of new and resized cells are routed again.
+set eco_lock_unchanged 1
+# Drivers of partition pins that still miss hold may become these delay cells
+# in place, where setup keeps 5 ps. The partitions' aligned_ready inputs leave
+# the top a window of only 10 to 20 ps between setup at SS and hold at FF.
+set eco_hold_swap_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set eco_hold_swap_setup 5

@@ -17,7 +17,7 @@ puts [format "eco: before repair setup %.1f ps at SS, hold %.1f ps at FF" $setup
 # note where every cell stands before the edits
 set places {}
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Take the fill out so that new and resized cells find room, and repair on
@@ -34,7 +34,44 @@ if {![info exists eco_slew_margin]} {
     set eco_slew_margin 20
     set eco_cap_margin 10
 }
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# A level may repair slew and load only on the nets that miss a limit. The
+# repair otherwise also buffers long nets and nets into blocks that meet their
+# limits, and on a routed level the new wires can detour: on the top it
+# buffered about 1,000 nets for 252 scan-enable pins, and setup fell by 60 ps.
+# Every other net is held for the repair, and freed again after it.
+if {[info exists eco_repair_misses_only] && $eco_repair_misses_only} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set missed {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "eco: no pin or port $name in the slew report"
+            }
+            set net [$bterm getNet]
+        } else {
+            set net [$iterm getNet]
+        }
+        dict set missed [$net getName] $net
+    }
+    puts "eco: [dict size $missed] nets miss slew, load or fan-out with the test controls free: [lrange [dict keys $missed] 0 9]"
+    set held {}
+    foreach net [$block getNets] {
+        if {[dict exists $missed [$net getName]] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        lappend held $net
+        $net setDoNotTouch 1
+    }
+    if {[dict size $missed] > 0} {
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    }
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+} else {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {[info exists hold_delay_cells]} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -53,7 +90,94 @@ repair_timing -setup -setup_margin 6
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 6
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Slow a driver ahead of each block pin that still misses hold by a delay
+# cell of the same or a smaller width in its place, the one that leaves the
+# most of the lesser of hold and setup, where setup keeps its margin.
+# The repair leaves a few of the top's port paths into the partitions short,
+# because the side rows beside those pins are full, and a new cell there is
+# legalised so far away that its wires cost over 100 ps of setup.
+proc pin_slack {name delay corner} {
+    with_output_to_variable text [list report_checks -to [get_pins $name] -path_delay $delay -scenes $corner -format end]
+    if {![regexp {(\S+) \((VIOLATED|MET)\)} $text -> slack]} {
+        error "eco: no $delay path to $name at $corner"
+    }
+    return $slack
+}
+set swapped {}
+if {[info exists eco_hold_swap_cells]} {
+    with_output_to_variable text [list report_checks -path_delay min -scenes FF -group_path_count 1000 -slack_max $hold_margin -format end]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+\S+ \((VIOLATED|MET)\)} $line -> name]} continue
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+        # walk back along the single buffers ahead of the pin
+        set drivers {}
+        set net [$iterm getNet]
+        while {[llength $drivers] < 4} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$driver getITerms]] > 4} break
+            lappend drivers $driver
+            set input [$driver findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+            set net [$input getNet]
+        }
+        set least [expr {min([pin_slack $name min FF], [pin_slack $name max SS])}]
+        set best ""
+        foreach driver $drivers {
+            set original [$driver getMaster]
+            set held [$driver isDoNotTouch]
+            $driver setDoNotTouch 0
+            foreach cell $eco_hold_swap_cells {
+                set master [[ord::get_db] findMaster $cell]
+                if {$master eq $original || [$master getWidth] > [$original getWidth]} continue
+                $driver swapMaster $master
+                set hold [pin_slack $name min FF]
+                set setup [pin_slack $name max SS]
+                set worse [expr {min($hold, $setup)}]
+                if {$setup >= $eco_hold_swap_setup && $worse > $least && ($best eq "" || $worse > [lindex $best 4])} {
+                    set best [list $driver $master $hold $setup $worse]
+                }
+            }
+            $driver swapMaster $original
+            $driver setDoNotTouch $held
+        }
+        if {$best ne ""} {
+            lassign $best driver master hold setup -
+            set held [$driver isDoNotTouch]
+            $driver setDoNotTouch 0
+            $driver swapMaster $master
+            $driver setDoNotTouch $held
+            puts [format "eco: %s ahead of %s becomes %s, hold %.1f ps, setup %.1f ps" [$driver getName] $name [$master getName] $hold $setup]
+            lappend swapped $driver
+        }
+    }
+    puts "eco: [llength $swapped] drivers of block pins slowed for hold"
+}
+
+# A level may hold every cell that kept its place and master through the
+# legalisation, so that only new and resized cells move, and fewer routed
+# nets have to be routed again.
+set locked {}
+if {[info exists eco_lock_unchanged] && $eco_lock_unchanged} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    puts "eco: [llength $locked] cells held in place"
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Drop the wires of every net that meets a new or moved cell, so that the
@@ -61,7 +185,7 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [$inst getLocation] && $inst ni $swapped} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
