@@ -46,6 +46,7 @@ for level in rta_antenna rta_top; do
 done
 step flat_timing make flat-timing
 step shift_ir make shift-ir
+step func_ir make func-ir
 step bumps make check-bumps
 step fourstate make fourstate
 
