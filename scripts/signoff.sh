@@ -45,7 +45,7 @@ for level in rta_antenna rta_top; do
   step "equivalence_$level" make equivalence LEVEL=$level
 done
 step flat_timing make flat-timing
-step shift_ir make shift-ir
+step shift_ir make shift-ir LEVEL=rta_top
 step func_ir make func-ir
 step bumps make check-bumps
 step fourstate make fourstate
