@@ -587,13 +587,16 @@ about 35 ps later than one port buffer brings it. Hold repair pads these
 nets with delay cells in the side rows next to the port buffers
 (Floorplan); at SS they keep about 90 ps of setup for that.
 
-In shift and capture every port is a tester pin at 2 ns. At the top the
-budgets of a partition's ``fft_*`` and ``aligned_*`` ports count from that
-partition's clock pin on its own phase, because the registers behind them
-are inside the partition's timing view, which hides their clock arrival.
-The pin sees the clock earlier than those registers by the partition's
-insertion delay, so the top checks output setup more strictly than the
-budget and output hold less strictly. The tester drives these inputs at
+In shift and capture every port is a tester pin at 2 ns. Phase 0 clocks
+the top's registers and ``u_antenna0`` and is balanced over both, so the
+budgets of ``u_antenna0``'s ``fft_*`` and ``aligned_*`` ports count from
+the mean arrival of phase 0, as those of the top's own ports do. The
+budgets of the other partitions' ports count from that partition's clock
+pin on its own phase, because the registers behind them are inside the
+partition's timing view, which hides their clock arrival. The pin sees the
+clock earlier than those registers by the partition's insertion delay, so
+the top checks output setup more strictly than the budget and output hold
+less strictly. The tester drives these inputs at
 the falling edge of their phase, half a tester cycle from the capture
 edges on either side: counted from the rising edge at the pin, their hold
 would need the top to pad each input with the partition's insertion
