@@ -287,11 +287,25 @@ module rta_derotator (
   // registers, the reset pin's own register among them, hold arbitrary start
   // values until the first reset.
 `ifndef SYNTHESIS
+  // The port reset reaches the unit through seven registers: three of the
+  // synchronizer, the core reset, the shared and the control channel stage,
+  // and the unit's own reset register. Their start values can pulse the
+  // unit's reset low for a cycle before the port reset arrives, so a reset
+  // counts only once it has stayed low for more than seven cycles.
+  localparam int RESET_PIPELINE_STAGES = 7;
   bit reset_seen = 1'b0;
+  int unsigned reset_low_cycles = 0;
 
   always_ff @(posedge clk) begin
     if (!reset_pin_n || !rst_n) begin
-      reset_seen <= 1'b1;
+      if (reset_low_cycles < RESET_PIPELINE_STAGES + 1) begin
+        reset_low_cycles <= reset_low_cycles + 1;
+      end
+      if (reset_low_cycles >= RESET_PIPELINE_STAGES) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_low_cycles <= 0;
     end
     if (reset_seen && reset_pin_n && rst_n) begin
       assert (!(incoming_valid && queue_full))
