@@ -385,3 +385,36 @@ standard-cell area plus SRAMs.
      - 0 (router), LVS clean
      - 13,398 cells + 16 SRAMs
      - ``top_04_tree_chains_ports.rst``
+   * - 34
+     - rta_top
+     - 0754abb (M17), again from an empty build folder at e9e45c3
+     - ECO
+     - +0.7
+     - 0.0
+     - -4.0
+     - 1
+     - 0
+     - 13,213.8 (86,148 cells) + 16 SRAMs
+     - ``top_05_eco_repair.rst``
+   * - 35
+     - rta_top
+     - 0754abb (M17)
+     - whole sign-off, cut off in its DRC check when the machine stopped; the final netlist's simulation failed 12 of 24 runs
+     - +1.5 (sign-off)
+     -
+     - -7.0 (sign-off)
+     - 1
+     -
+     - 13,213.8 + 16 SRAMs
+     - ``top_05_eco_repair.rst``
+   * - 36
+     - rta_top
+     - e9e45c3 (M17)
+     - whole sign-off
+     - +1.5 (sign-off)
+     -
+     - -7.0 (sign-off)
+     - 1
+     - see the record
+     - 13,213.8 + 16 SRAMs
+     - ``top_05_eco_repair.rst``
