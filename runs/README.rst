@@ -418,3 +418,14 @@ standard-cell area plus SRAMs.
      - see the record
      - 13,213.8 + 16 SRAMs
      - ``top_05_eco_repair.rst``
+   * - 37
+     - rta_antenna
+     - e9e45c3 (S8)
+     - whole sign-off, SIGNOFF PASS
+     - +10.7 (sign-off)
+     -
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 10,706 + 6 SRAMs
+     - ``top_05_eco_repair.rst``

@@ -19,3 +19,24 @@ rta_antenna,setup_slack_ns,0.010716
 rta_antenna,synth_cells,64014
 rta_antenna,timed_endpoints,81724
 rta_antenna,wire_length_um,458583
+rta_top,bench_burst_cycles,4096
+rta_top,bench_first_burst_end_ns,2913.4
+rta_top,bench_first_burst_start_ns,136.3
+rta_top,bench_last_readout_end_ns,26020.6
+rta_top,bench_last_readout_start_ns,23243.5
+rta_top,bench_readout_cycles,4096
+rta_top,bench_window_latency_cycles,22
+rta_top,cell_area_um2,13213.8
+rta_top,core_area_um2,196988
+rta_top,die_area_um2,198012
+rta_top,excepted_endpoints,31640
+rta_top,exceptions,16
+rta_top,hold_slack_ns,-0.007033
+rta_top,max_delays_ns,1.35
+rta_top,multicycles,3
+rta_top,period_ns,0.678168
+rta_top,power_mw,99.9847
+rta_top,setup_slack_ns,0.001499
+rta_top,synth_cells,53026
+rta_top,timed_endpoints,113603
+rta_top,wire_length_um,1.36694e+06

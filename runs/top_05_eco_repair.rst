@@ -221,8 +221,10 @@ exceptions, constrained, clocks and goals.
   It is listed in ``signoff/pending`` with its fix, which changes the top's
   layout and so waits for the next layout run.
 - levels wants a run of the partition's own on the GDS that the top reads,
-  which this machine's build had made afresh; the partition's whole run S8
-  (run 37) followed.
+  which this machine's build had made afresh. The partition's whole run S8
+  (run 37, commit e9e45c3) followed and ended in SIGNOFF PASS in 3,571 s,
+  with every figure as in S7 (setup +10.7 ps, hold +7.2 ps, 73.1 mW); the
+  top's levels check then passed in a run of its own (``--only levels``).
 
 .. image:: images/rta_top_route_m17.png
    :width: 300
