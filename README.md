@@ -13,37 +13,42 @@ macros: six in each partition and sixteen in the top.
 
 ![routed partition](runs/images/rta_antenna_route.png)
 
-The design is **not signed off**. The partition signs off: its last whole
-run (S7, `runs/antenna_05_signoff.rst`) ended in SIGNOFF PASS. The top is
-routed from committed files with no router violation and hold met, but its
-setup misses after the ECO, and its sign-off lists the failures
-(`runs/top_04_tree_chains_ports.rst`, `signoff/pending`). The table gives
-what was reached and which run made each figure.
+The design is **not signed off**. The partition signs off: its whole runs
+S7 (`runs/antenna_05_signoff.rst`) and S8 (run 37, on this commit's RTL)
+ended in SIGNOFF PASS. The top is routed from committed files (M17, run
+34) with no router violation, and its whole sign-off (run 36,
+`runs/top_05_eco_repair.rst`) ended in SIGNOFF FAIL: setup passes in every
+mode, hold misses by 7.0 ps at FF on two stream ports into `u_antenna3`,
+one V4 spacing fault lies where the top's router met a partition pin, and
+two equivalence items are tool rows; `signoff/pending` lists each. The
+table gives what was reached and which run made each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| window offset after the last tracking pilot | 24 cycles | 22 cycles | top bench `workload`, `signoff run --only design,bench` at 698abbb |
+| window offset after the last tracking pilot | 24 cycles | 22 cycles | top bench `workload`, run 36 |
 | burst accepted per symbol | 4,096 cycles | 4,096 cycles | same run |
 | read-out per symbol | 4,096 cycles | 4,096 cycles | same run |
-| mutants caught, top / partition | 26 of 30, 14 of 20 in control | 29/30 and 19/20, with the clock gate check as a second bench (28/30 by the design's own bench, which binds at a release) / 27/30 and 20/20 | whole top run on M13 (commit 66cdae6); the partition at c7fdb81 |
-| coverage of lines / branches, partition and top | 90% | 99.8 / 99.8%, 97.3 / 94.9% | `--only coverage` at c7fdb81 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +10.7 ps, hold +7.2 ps, 73.1 mW | whole runs S6 and S7 on the same layout, S7 at 66cdae6, `runs/antenna_05_signoff.rst` |
+| mutants caught, top / partition | 26 of 30, 14 of 20 in control | 28/30 (93.3%) and 19/20 (95.0%) by the design's own bench / 27/30 and 20/20 | run 36 at e9e45c3; the partition at c7fdb81 |
+| coverage of lines / branches, partition and top | 90% | 99.8 / 99.8%, 97.3 / 95.0% | the partition at c7fdb81; run 36 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +10.7 ps, hold +7.2 ps | S7 at 66cdae6 and S8 (run 37) at e9e45c3, on the same layout |
 | partition setup / hold, func, shift, capture | clean at SS / FF | flow: +11.3 / +7.3 ps (func), +249.8 / +7.3 ps (test modes) | 9_eco at f859d5c |
 | router violations, partition | 0 | 0 | 9_eco at f859d5c |
 | partition static IR, func | 0.6% of the supply | 0.58% VDD, 0.53% VSS, with every SRAM at 4.1 mW | S6, S7 |
-| shift IR at 1.25 times the shift peak, both levels added | 3% per rail | partition 0.15%, top with partitions 0.88% VDD and 0.95% VSS | `runs/power_01_partition_ir.rst`; `scripts/shift_ir.tcl` on the routed top M13 |
-| SLVT share | 28% | partition 7.6%, top 20.5% | `make check-cells` on the 14:54 route of 0c6c406; the same script on the routed top M13 (commit 66cdae6) |
-| hold buffers | under 7% of cell area | partition 1.3%, top 2.07% | same runs |
-| skew within each shift phase | 120 ps | partition 26.7 ps; top 113.2 ps in phase 0, 18.6 ps in phases 1 to 3 | `make check-skew` on the partition's route of 0c6c406; `scripts/check_skew.tcl` on M13 |
+| top static IR, func, in sign-off | 1.8% | 1.49% VDD (10.4 mV), 1.39% VSS (9.7 mV) | run 36 |
+| top functional IR, own check with each partition's current spread over its straps | 14.175 mV | 12.21 mV VDD, 13.30 mV VSS (at `u_antenna3`) | `make func-ir` on M17 |
+| shift IR at 1.25 times the shift peak, both levels added | 3% per rail | 0.99% VDD, 1.00% VSS | `make shift-ir LEVEL=rta_top` on M17 |
+| SLVT share | 28% | partition 7.6%, top 18.03% | `make check-cells` on the 14:54 route of 0c6c406; on M17 |
+| hold buffers | under 7% of cell area | partition 1.3%, top 2.78% | same runs |
+| skew within each shift phase | 120 ps | partition 26.7 ps; top 76.9 ps in phase 0, 18.6 ps in phases 1 to 3 | `make check-skew` on the partition's route of 0c6c406; on M17 |
 | partition utilization | 62% | 61.5% | `make check-floorplan` at 3112bda |
-| top setup / hold after the tree | clean | -49.4 / +3.0 ps | M13, `runs/top_04_tree_chains_ports.rst` |
-| top global route | no overflow | 9 gcell edges, setup -35.5 ps, hold +4.0 ps | M13 |
-| top shift and capture after the ECO | clean | setup +179.6 ps, hold +6.9 ps at FF | M13 |
-| router violations, top | 0 | 0 after routing and after the ECO | M13 |
-| top func setup / hold after the ECO | clean | -71.1 / +1.5 ps (-25.2 / -13.7 ps after routing) | M13 |
-| flat timing across the levels | clean | func setup -71.1 ps (the same path), hold +6.9 ps at FF; shift and capture clean | `scripts/flat_timing.tcl` on M13 |
-| scan shift simulation | every chain | 16 chains, 59,915 flops, 8 patterns, no unknown or wrong bit | `make scan-sim LEVEL=rta_top` on M13 |
-| top sign-off on a routed layout | SIGNOFF PASS | on M13: func setup -54.9 ps at SS (11 endpoints); hold, shift and capture, electrical, parasitics, power, corners, macros, placement, grid, bench and coverage pass; LVS passes on its own run with the GDS of M13; static IR 4.96% / 4.02% against 1.8% from how the solver loads the partitions (a tool row); the final netlist's simulation fails from one random start; crossings failed on an entry that matched nothing, since removed; u_antenna0's scan_in pins in equiv and rtl (a tool row) | whole run on M13 (commit 66cdae6) and its own LVS run, `signoff/pending` |
+| top setup / hold after the tree | clean | -16.2 / -14.0 ps, then -9.2 / +5.9 ps after the test-mode hold repair | M17 |
+| top global route | no overflow | 1 gcell edge, setup -20.0 ps, hold -15.8 ps | M17 |
+| router violations, top | 0 | 0 after routing and after the ECO | M17 |
+| top func setup / hold after the ECO | clean | +0.7 / -4.0 ps (-12.6 / -16.5 ps after routing) | M17 |
+| top shift and capture after the ECO | clean | setup +35.2 ps, hold +7.0 ps at FF | M17 |
+| flat timing across the levels | clean | func setup -19.6 ps inside `u_antenna2` (the partition alone +22.8 ps on the same path), hold +7.0 ps at FF; shift and capture clean | `make flat-timing` on M17 |
+| scan shift simulation | every chain | 16 chains, 59,915 flops, 8 patterns, no unknown or wrong bit | `make scan-sim LEVEL=rta_top` on M17 |
+| top sign-off on a routed layout | SIGNOFF PASS | SIGNOFF FAIL on M17: setup +1.5 ps at SS; hold -7.0 ps at FF on `aligned_ready[6]` and `[7]` into `u_antenna3`; one V4.S.1-2-3 marker next to a pin of `u_antenna1` in the 403 windows that the deck ran; the netlist simulation, LVS, IR, power, clocks, electrical, corners, crossings, sdc, bench and coverage pass; u_antenna0's scan_in pins in equiv and rtl (tool rows); levels wanted the partition's own run on this GDS, and passed in a run of its own after S8 | run 36 (commit e9e45c3) |
 | equivalence with the RTL | proved | partition's and top's 9_eco netlists | `make equivalence` in CI |
 
 ## Using the repository
@@ -64,11 +69,11 @@ the checkout (for example under `/var/cache`) before a long run.
 | `make fourstate` | every reset alone in the four-state simulator |
 
 The test command is `make ci`. The last landing's CI run took 8,183 s,
-with the top's stages of the flow before this one. In the build runs of
-`runs/top_04_tree_chains_ports.rst` the current flow takes the top from
-placement through its ECO and mode timing in about 20 minutes on 8
-threads, and the partition in about 12. No clean-clone dry run of the
-current flow was made.
+with the top's stages of the flow before this one. From an empty build
+folder at commit e9e45c3, `make eco gds modes route-image LEVEL=rta_top
+THREADS=8` took both levels to the top's ECO, GDS and mode timing in about
+20 minutes. A whole sign-off run of the top took 7,771 s with 8 jobs, most
+of it in DRC. No clean-clone dry run of `make ci` or `make signoff` was made.
 
 ## Documents
 
@@ -95,41 +100,42 @@ Closed:
 - the specification, the reference model and the testbench, with coverage
   above the bars at both levels;
 - the RTL of every unit at full size, and RTL freeze;
-- the partition routed and signed off (SIGNOFF PASS on its whole runs S6 and S7);
+- the partition routed and signed off (SIGNOFF PASS on its whole runs S6,
+  S7 and S8);
 - the top placed, clocked, routed with no router violation and taken
-  through its ECO from committed files, with its GDS, clean in LVS, and
-  with hold met at SS and FF in every mode in sign-off;
-- the top's hold buffers (2.07% of cell area, from 11.7%), by stitching the
-  scan segments again leaf by leaf after the tree, routing the tree on M5
-  to M7 and padding hold with the kit's delay cells;
-- hold at the partitions' FFT and stream inputs, padded in side rows kept
-  open beside the port buffers;
+  through its ECO from committed files, with its GDS, clean in LVS;
+- the top's setup in every mode in sign-off (+1.5 ps at SS in func mode),
+  after the scan-enable spines and an ECO that repairs only what misses;
+- the top's static IR in sign-off (1.49% VDD, 1.39% VSS against 1.8%), and
+  the own functional IR check of the top;
+- the netlist simulation of the top's final netlist, whose queue
+  assertions now wait for a reset longer than the reset pipeline;
+- the test-mode budgets of the partitions' ports in sign-off's sdc check;
+- the top's hold buffers (2.78% of cell area) and the shift-phase skew
+  (76.9 ps in phase 0);
 - the project's own checks on the routed top: cell shares, shift-phase
-  skew, flat timing in shift and capture, the scan shift simulation and
-  shift IR;
-- equivalence of each level's last netlist with the RTL, in CI;
-- the clock gate check in the testbench, which catches top mutant 23.
+  skew, the scan shift simulation, shift and functional IR, and flat
+  timing in shift and capture;
+- equivalence of each level's last netlist with the RTL, in CI.
 
 Open:
-- the top's setup after its ECO: sign-off reads -54.9 ps at SS on M13 (the
-  flow -71.1 ps), because the ECO's slew repair with the test controls free
-  buffers about 900 nets whose new wires detour; the scan-enable leaves of
-  the densest patches and the root's wires to the trunks must meet their
-  slew limit before the detailed route instead;
-- the top's static IR in sign-off, which hangs each partition's current on
-  one node at its centre (a tool row in `signoff/pending`); with the
-  current spread over the partition's supply straps the router's grid
-  analysis reads 2.0% to 2.4% at the SRAM clock taps, against 1.8%, and
-  halving the M5 strap pitch is the proposed fix; no own functional IR
-  check of the top is in place yet;
-- the netlist simulation of the top's final netlist, which fails from one
-  random start on a queue assertion of the partition;
-- DRC of the top's GDS, not yet run on M13, whose LVS passes;
-- the test-mode budgets of the partitions' FFT and stream ports, which count
-  from each partition's clock pin and so read 135 ps off the tester's 2 ns
-  against the mean clock arrival in sign-off's sdc check;
+- hold at FF on `aligned_ready[6]` and `[7]` into `u_antenna3`, -7.0 ps in
+  sign-off: at SS the tree puts the partition's registers on the top's
+  mean, at FF they lag it by about 48 ps, and the delay cells that mend
+  hold at FF cost 2.7 times as much at SS, where these ports keep only
+  0.7 to 13 ps of setup; the window opens only inside the partition
+  (`runs/top_05_eco_repair.rst`);
+- one V4 spacing fault (24 nm against 33 nm) between the top's via on the
+  wire to `u_antenna1/fft_data[9]` and the partition's own via at that pin,
+  which the partition's abstract does not show the top's router, since it
+  carries no cut layers; the deck ran on 403 of 2,015 windows, so more may
+  lie at other pins; the fix is to put the cut shapes near the edge into
+  the abstract's obstructions and route the top again;
+- flat timing of the top, which fails func setup by 19.6 ps inside
+  `u_antenna2` from a term for inputs that switch together that the timer
+  adds only in the flat reading;
 - u_antenna0's scan_in pins in sign-off's equivalence checks (tool rows);
-- phase 0 keeps only 6.8 ps of margin on its 120 ps skew limit.
+- the CI run time, far over the 30 minutes aimed at.
 
 `signoff/pending` lists every open item with its reason. The project's own
 checks are in `scripts/` and `tools/sim.mk`, and `tools/README.rst` names
