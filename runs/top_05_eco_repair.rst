@@ -226,6 +226,113 @@ exceptions, constrained, clocks and goals.
   with every figure as in S7 (setup +10.7 ps, hold +7.2 ps, 73.1 mW); the
   top's levels check then passed in a run of its own (``--only levels``).
 
+A trial of the fix for the V4 fault
+-----------------------------------
+
+In a scratch copy of the checkout at commit 918c0b6, the partition's
+abstract stage added the cut shapes of its signal wires within a micron of
+the edge to the abstract's obstructions (16,422 shapes on V1 to V5), and
+the top was built again from synthesis on those views (trial M18). Its
+figures against M17's:
+
+==========================  ================  ====================
+figure                      M17               M18 (trial)
+==========================  ================  ====================
+tree stage setup / hold     -16.2 / -14.0     -16.2 / -14.0
+global route setup / hold   -20.0 / -15.8     -20.0 / -15.8
+routed setup / hold         -12.6 / -16.5     -10.6 / -16.9
+router violations           0                 0
+ECO setup / hold            +0.7 / -4.0       +0.7 / -4.4
+shift and capture after     +35.2 / +7.0      +29.9 / +7.0
+the ECO, setup / hold
+==========================  ================  ====================
+
+A scratch KLayout script that compares the top's cut shapes with the
+partitions' within a micron on both sides of every partition edge, for V1
+to V7 at the deck's spacings, found on M17 the one pair that sign-off's
+DRC reported (24 nm on V4) and no other, and on M18 none.
+
+Sign-off on M18, ``--only drc,slack,lvs`` with its own output folder:
+LVS passed 7 of 7; slack read setup +1.4 ps at SS in func mode and hold
+-7.5 ps at FF on the same port, ``aligned_ready[6]`` into ``u_antenna3``
+(2 endpoints, -10.9 ps in all), against +1.5 and -7.0 ps on M17.
+DRC had covered 269 of its 403 windows when this record was written,
+window 240 among them, with no V4.S.1-2-3 marker where M17 had one; the
+rest was not read, since the machine that held the trial stopped before
+it was.
+
+The change to ``flow/stages/abstract.tcl`` that made M18's views::
+
+  diff --git a/flow/stages/abstract.tcl b/flow/stages/abstract.tcl
+  index b012100..53a7471 100644
+  --- a/flow/stages/abstract.tcl
+  +++ b/flow/stages/abstract.tcl
+  @@ -120,9 +120,60 @@ proc free_pins {path} {
+       return [dict size $dropped]
+   }
+
+  +# Add the cut shapes of the signal wires within a micron of the edge to the
+  +# obstructions. The abstract closes only the metal layers, so the level
+  +# above could drop a via next to one of the level's own vias at a pin: on the
+  +# top M17 one V4 stood 24 nm from a partition's V4, where the rule asks for
+  +# 33 nm.
+  +proc add_cut_obstructions {path band} {
+  +    set block [ord::get_db_block]
+  +    set die [$block getDieArea]
+  +    set band [ord::microns_to_dbu $band]
+  +    set inner [list [expr {[$die xMin] + $band}] [expr {[$die yMin] + $band}] \
+  +        [expr {[$die xMax] - $band}] [expr {[$die yMax] - $band}]]
+  +    set rects {}
+  +    set shapes [odb::dbWireShapeItr]
+  +    set shape [odb::dbShape]
+  +    foreach net [$block getNets] {
+  +        if {[$net getSigType] in {POWER GROUND}} continue
+  +        set wire [$net getWire]
+  +        if {$wire eq "NULL"} continue
+  +        $shapes begin $wire
+  +        while {[$shapes next $shape]} {
+  +            if {![$shape isVia]} continue
+  +            lassign [$shape getViaXY] x y
+  +            if {$x > [lindex $inner 0] && $x < [lindex $inner 2] && $y > [lindex $inner 1] && $y < [lindex $inner 3]} continue
+  +            set via [$shape getTechVia]
+  +            if {$via eq "NULL"} {
+  +                set via [$shape getVia]
+  +            }
+  +            foreach box [$via getBoxes] {
+  +                set layer [$box getTechLayer]
+  +                if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+  +                lappend rects [format "    LAYER %s ;\n      RECT %.3f %.3f %.3f %.3f ;" [$layer getName] \
+  +                    [ord::dbu_to_microns [expr {$x + [$box xMin]}]] [ord::dbu_to_microns [expr {$y + [$box yMin]}]] \
+  +                    [ord::dbu_to_microns [expr {$x + [$box xMax]}]] [ord::dbu_to_microns [expr {$y + [$box yMax]}]]]
+  +            }
+  +        }
+  +    }
+  +    set channel [open $path]
+  +    set text [read $channel]
+  +    close $channel
+  +    set end [string last "\n  END\nEND " $text]
+  +    if {[string first "\n  OBS\n" $text] < 0 || $end < 0} {
+  +        error "abstract: no obstruction section in $path"
+  +    }
+  +    set text "[string range $text 0 $end][join $rects \n][string range $text $end end]"
+  +    set channel [open $path w]
+  +    puts -nonewline $channel $text
+  +    close $channel
+  +    return [llength $rects]
+  +}
+  +
+   # The obstructions keep the exact shapes within a micron of the edge, where
+   # the level above reaches the pins, and close the rest of each layer.
+   if {$corner eq "SS"} {
+       write_abstract 1.0 $views/$level.lef
+       puts "abstract: wrote $views/$level.lef, [free_pins $views/$level.lef] pin wires moved into their ports"
+  +    puts "abstract: [add_cut_obstructions $views/$level.lef 1.0] cut shapes near the edge added to the obstructions"
+   }
+
+The fix changes the top's layout, and run 36 judged M17, so it is not in
+the committed flow yet: it goes in with the next layout run of the top and
+a whole sign-off of that layout.
+
 .. image:: images/rta_top_route_m17.png
    :width: 300
 

@@ -128,9 +128,10 @@ Open:
 - one V4 spacing fault (24 nm against 33 nm) between the top's via on the
   wire to `u_antenna1/fft_data[9]` and the partition's own via at that pin,
   which the partition's abstract does not show the top's router, since it
-  carries no cut layers; the deck ran on 403 of 2,015 windows, so more may
-  lie at other pins; the fix is to put the cut shapes near the edge into
-  the abstract's obstructions and route the top again;
+  carries no cut layers; a scratch script over every partition edge found
+  no other such pair; the fix, the partition's cut shapes near its edge in
+  the abstract's obstructions, was tried on a scratch build (M18) and goes
+  in with the next layout run and its whole sign-off;
 - flat timing of the top, which fails func setup by 19.6 ps inside
   `u_antenna2` from a term for inputs that switch together that the timer
   adds only in the flat reading;
