@@ -120,9 +120,60 @@ proc free_pins {path} {
     return [dict size $dropped]
 }
 
+# Add the cut shapes of the signal wires within a micron of the edge to the
+# obstructions. The abstract closes only the metal layers, so the level
+# above could drop a via next to one of the level's own vias at a pin: on the
+# top M17 one V4 stood 24 nm from a partition's V4, where the rule asks for
+# 33 nm.
+proc add_cut_obstructions {path band} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set band [ord::microns_to_dbu $band]
+    set inner [list [expr {[$die xMin] + $band}] [expr {[$die yMin] + $band}] \
+        [expr {[$die xMax] - $band}] [expr {[$die yMax] - $band}]]
+    set rects {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia]} continue
+            lassign [$shape getViaXY] x y
+            if {$x > [lindex $inner 0] && $x < [lindex $inner 2] && $y > [lindex $inner 1] && $y < [lindex $inner 3]} continue
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+                lappend rects [format "    LAYER %s ;\n      RECT %.3f %.3f %.3f %.3f ;" [$layer getName] \
+                    [ord::dbu_to_microns [expr {$x + [$box xMin]}]] [ord::dbu_to_microns [expr {$y + [$box yMin]}]] \
+                    [ord::dbu_to_microns [expr {$x + [$box xMax]}]] [ord::dbu_to_microns [expr {$y + [$box yMax]}]]]
+            }
+        }
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set end [string last "\n  END\nEND " $text]
+    if {[string first "\n  OBS\n" $text] < 0 || $end < 0} {
+        error "abstract: no obstruction section in $path"
+    }
+    set text "[string range $text 0 $end][join $rects \n][string range $text $end end]"
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+    return [llength $rects]
+}
+
 # The obstructions keep the exact shapes within a micron of the edge, where
 # the level above reaches the pins, and close the rest of each layer.
 if {$corner eq "SS"} {
     write_abstract 1.0 $views/$level.lef
     puts "abstract: wrote $views/$level.lef, [free_pins $views/$level.lef] pin wires moved into their ports"
+    puts "abstract: [add_cut_obstructions $views/$level.lef 1.0] cut shapes near the edge added to the obstructions"
 }
