@@ -57,6 +57,50 @@ proc load_constraints {} {
     set_dont_use $dont_use
 }
 
+# Repair hold with the cells that the level allows for padding: its delay
+# cells (hold_delay_cells), and, where it names hold_vt, only the buffers and
+# delay cells of that threshold. The paths between the levels join clocks
+# that lose different shares of their delay from SS to FF, so their padding
+# must add more delay at FF than setup at SS can pay for, and an SLVT cell
+# loses less of its delay from SS to FF than an RVT one: in the kit's
+# Liberty, at the middle of the tables, HB2xp67 is 1.98 times slower at SS
+# than at FF at RVT and 1.74 at SLVT, BUFx2 2.03 and 1.81.
+proc repair_hold {margin} {
+    global hold_delay_cells hold_vt
+    set padding {}
+    set barred {}
+    if {[info exists hold_delay_cells]} {
+        foreach cell [get_lib_cells $hold_delay_cells] {
+            if {![info exists hold_vt] || [string match *_75t_$hold_vt [get_name $cell]]} {
+                lappend padding $cell
+            }
+        }
+    }
+    if {[info exists hold_vt]} {
+        foreach cell [get_lib_cells */BUFx*] {
+            if {![string match *_75t_$hold_vt [get_name $cell]]} {
+                lappend barred $cell
+            }
+        }
+        if {[llength $barred] == 0} {
+            error "repair_hold: no buffer outside threshold $hold_vt"
+        }
+    }
+    if {[llength $padding] > 0} {
+        unset_dont_use $padding
+    }
+    if {[llength $barred] > 0} {
+        set_dont_use $barred
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[llength $barred] > 0} {
+        unset_dont_use $barred
+    }
+    if {[llength $padding] > 0} {
+        set_dont_use $padding
+    }
+}
+
 proc save_stage {name} {
     global results
     write_db $results/$name.odb

@@ -31,7 +31,7 @@ puts [format "cts: mean register clock arrival %.1f ps at SS with the SRAMs on t
 
 # repair setup and hold at both corners, then legalize
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -316,9 +316,7 @@ puts [format "cts: below the muxes clk arrives at %.1f ps and hclk at %.1f ps" \
 # repair setup and hold at both corners, then legalize
 global_route -start_incremental
 repair_timing -setup
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_delay_cells]
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

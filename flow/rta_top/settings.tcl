@@ -128,6 +128,11 @@ set ports_on_wires 1
 # its other small cells: one gives about twice the delay of a buffer of its
 # area, and hold buffers are held to a share of the cell area.
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+# Of those and of the buffers, hold repair takes the SLVT ones alone
+# (repair_hold): the partitions' registers stand about 48 ps later than the
+# top's at FF and level with them at SS, so the padding of the port paths
+# into them must hold at FF with little setup at SS.
+set hold_vt SL
 # The segments are stitched again after the tree, leaf by leaf, over bands
 # of this height.
 set restitch_band 20.0
@@ -167,5 +172,5 @@ set eco_lock_unchanged 1
 # Drivers of partition pins that still miss hold may become these delay cells
 # in place, where setup keeps 5 ps. The partitions' aligned_ready inputs leave
 # the top a window of only 10 to 20 ps between setup at SS and hold at FF.
-set eco_hold_swap_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set eco_hold_swap_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL}
 set eco_hold_swap_setup 5

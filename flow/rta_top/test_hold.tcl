@@ -17,9 +17,7 @@ time_ports_on_wires estimate_parasitics -global_routing
 
 # repair hold at both corners, then legalize
 global_route -start_incremental
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_delay_cells]
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -73,13 +73,7 @@ if {[info exists eco_repair_misses_only] && $eco_repair_misses_only} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-if {[info exists hold_delay_cells]} {
-    unset_dont_use [get_lib_cells $hold_delay_cells]
-}
-repair_timing -hold -hold_margin $hold_margin
-if {[info exists hold_delay_cells]} {
-    set_dont_use [get_lib_cells $hold_delay_cells]
-}
+repair_hold $hold_margin
 repair_timing -setup -setup_margin 6
 
 # Repair setup once more with the test controls free, as the level's timing

@@ -21,7 +21,7 @@ puts [format "global_route: before repair wns %.1f ps, tns %.1f ps" $routed_wns 
 # repair setup and hold on the routed wires, and route the changes
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -13,7 +13,7 @@ set_level_routing_layers
 
 # repair hold at both corners, then legalize
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 
