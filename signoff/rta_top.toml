@@ -33,11 +33,16 @@ lef = "build/rta_antenna/final/rta_antenna.lef"
 gds = "build/rta_antenna/9_eco.gds"
 lib = { slow = "build/rta_antenna/final/rta_antenna_SS.lib", typical = "build/rta_antenna/final/rta_antenna_TT.lib", fast = "build/rta_antenna/final/rta_antenna_FF.lib" }
 
+# Stitching feeds u_antenna0's scan_in pins from the ends of the top's own
+# segments, where the RTL wires the top's scan_in ports. The partition's RTL
+# reads no scan_in, and its own equivalence check proves its netlist equal to
+# that RTL with scan_en at 0, so with scan_en at 0 nothing but its scan_out
+# depends on those pins; they are held at 0 in both designs.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_antenna0/scan_in[0]" = 0, "u_antenna0/scan_in[1]" = 0, "u_antenna0/scan_in[2]" = 0, "u_antenna0/scan_in[3]" = 0, "u_antenna0/scan_in[4]" = 0, "u_antenna0/scan_in[5]" = 0, "u_antenna0/scan_in[6]" = 0, "u_antenna0/scan_in[7]" = 0, "u_antenna0/scan_in[8]" = 0, "u_antenna0/scan_in[9]" = 0, "u_antenna0/scan_in[10]" = 0, "u_antenna0/scan_in[11]" = 0, "u_antenna0/scan_in[12]" = 0, "u_antenna0/scan_in[13]" = 0, "u_antenna0/scan_in[14]" = 0, "u_antenna0/scan_in[15]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
+reason = "scan chains are stitched after placement, so the RTL ties scan_out low and wires scan_in straight to u_antenna0, whose scan_in pins then meet the top's segments; with scan_en at 0 the partition reads them only into its chains"
 
 # Power over the peak phase, the last read-out, which no burst overlaps
 [power]
