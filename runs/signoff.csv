@@ -26,17 +26,17 @@ rta_top,bench_last_readout_end_ns,26020.6
 rta_top,bench_last_readout_start_ns,23243.5
 rta_top,bench_readout_cycles,4096
 rta_top,bench_window_latency_cycles,22
-rta_top,cell_area_um2,13213.8
+rta_top,cell_area_um2,13217.7
 rta_top,core_area_um2,196988
 rta_top,die_area_um2,198012
 rta_top,excepted_endpoints,31640
 rta_top,exceptions,16
-rta_top,hold_slack_ns,-0.007033
+rta_top,hold_slack_ns,0.003968
 rta_top,max_delays_ns,1.35
 rta_top,multicycles,3
 rta_top,period_ns,0.678168
-rta_top,power_mw,99.9847
-rta_top,setup_slack_ns,0.001499
+rta_top,power_mw,392.38
+rta_top,setup_slack_ns,0.000713
 rta_top,synth_cells,53026
 rta_top,timed_endpoints,113603
-rta_top,wire_length_um,1.36694e+06
+rta_top,wire_length_um,1.37089e+06
