@@ -585,7 +585,11 @@ At FF the partition's registers therefore stand about 55 to 70 ps after the
 top's, and its ``fft_*`` inputs and ``aligned_ready`` need the data up to
 about 35 ps later than one port buffer brings it. Hold repair pads these
 nets with delay cells in the side rows next to the port buffers
-(Floorplan); at SS they keep about 90 ps of setup for that.
+(Floorplan); at SS they keep about 90 ps of setup for that. The top's hold
+repair pads with SLVT buffers and delay cells alone, because an SLVT cell
+loses less of its delay from SS to FF than an RVT one (in the kit's
+Liberty, HB2xp67 is 1.74 times slower at SS than at FF at SLVT and 1.98
+at RVT), so the same hold at FF costs less setup at SS.
 
 In shift and capture every port is a tester pin at 2 ns. Phase 0 clocks
 the top's registers and ``u_antenna0`` and is balanced over both, so the
