@@ -429,3 +429,69 @@ standard-cell area plus SRAMs.
      - 0
      - 10,706 + 6 SRAMs
      - ``top_05_eco_repair.rst``
+   * - 38
+     - rta_top
+     - 08dd6ad (M18 rebuilt)
+     - ECO, GDS
+     - +0.7
+     -
+     - -4.4
+     - 1
+     - 0
+     - 13,214.4 + 16 SRAMs
+     - ``top_06_slvt_hold.rst``
+   * - 39
+     - rta_antenna
+     - c5adeb5 (S9)
+     - whole sign-off, SIGNOFF PASS
+     - +10.7 (sign-off)
+     -
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 10,706 + 6 SRAMs
+     - ``top_06_slvt_hold.rst``
+   * - 40
+     - rta_top
+     - trial, SLVT hold padding at both levels
+     - global route, stopped
+     - -253.3 (tree stage)
+     -
+     - +2.2 (tree stage)
+     -
+     -
+     - 13,175.9 (tree stage)
+     - ``top_06_slvt_hold.rst``
+   * - 41
+     - rta_top
+     - d21c216 (M19)
+     - ECO, GDS
+     - +1.3
+     -
+     - +5.2
+     - 1
+     - 0
+     - 13,217.7 + 16 SRAMs
+     - ``top_06_slvt_hold.rst``
+   * - 42
+     - rta_top
+     - d21c216 (M19)
+     - whole sign-off, SIGNOFF FAIL on pending rows that no longer failed, and IR
+     - +0.7 (sign-off)
+     -
+     - +4.0 (sign-off)
+     - 1
+     - 0 judged in 403 windows
+     - 13,217.7 + 16 SRAMs
+     - ``top_06_slvt_hold.rst``
+   * - 43
+     - rta_top
+     - b9379f3 (M19)
+     - whole sign-off, SIGNOFF OPEN, IR alone (tool row)
+     - +0.7 (sign-off)
+     -
+     - +4.0 (sign-off)
+     - 1
+     - 0 judged in 403 windows
+     - 13,217.7 + 16 SRAMs
+     - ``top_06_slvt_hold.rst``

@@ -212,7 +212,11 @@ exceptions, constrained, clocks and goals.
   1.39% against 1.8%. Their three pending rows are removed. The IR row was
   a tool row: the drop read 4.96% on M13 with each partition's current on
   one node; whether signoff 1.6d now spreads that current or M17's layout
-  made the difference was not looked into.
+  made the difference was not looked into. Correction, from run 42
+  (``top_06_slvt_hold.rst``): neither. Run 36's build held no run of the
+  partition's own, so the partitions were counted with no current (power
+  99.98 mW against 392.38 mW on run 42); with it the drop reads 4.96% VDD
+  again, and the IR row is back as a tool row.
 - The V4 fault lies between the top's via on the wire to
   ``u_antenna1/fft_data[9]`` at (3.468, 477.900) and the partition's own
   V4 at that pin, at (3.516, 477.900), read from the GDS: 24 nm apart. The
