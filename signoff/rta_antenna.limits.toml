@@ -26,3 +26,9 @@ period_ns = 5.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.020]
+
+# outline fixed at RTL freeze: 302.4 x 90.18 um, 62% utilization of the rows beside the SRAMs
+[[goal]]
+figure = "die_area_um2"
+min = 27269
+max = 27272

@@ -100,3 +100,9 @@ max = 4096
 [[goal]]
 figure = "bench_window_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: 309.312 x 640.17 um, about 2:1, four partitions with 12 um channels and the ramp SRAM slab
+[[goal]]
+figure = "die_area_um2"
+min = 198011
+max = 198014
