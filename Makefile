@@ -31,6 +31,8 @@ LEVEL_VIEWS      =
 LEVEL_LAYOUTS    =
 CTS_INPUT        = 5_stitch.odb
 GLOBAL_ROUTE_SHARED =
+# the partition's chains are stitched after placement
+PLACED_DEF       = 5_stitch.def
 else ifeq ($(LEVEL),rta_top)
 SYNTH_BLACKBOXES = rta_antenna
 SYNTH_EXTRA_LIBS = $(PARTITION)/rta_antenna_SS.lib
@@ -40,6 +42,7 @@ LEVEL_LAYOUTS    = build/rta_antenna/9_eco.gds
 CTS_INPUT        = 4_place.def
 # the top's global routing script runs the shared one
 GLOBAL_ROUTE_SHARED = flow/stages/global_route.tcl
+PLACED_DEF       = 4_place.def
 else
 $(error LEVEL must be rta_antenna or rta_top)
 endif
@@ -51,7 +54,7 @@ COMMON_TCL = $(filter-out $(CLOCK_TCL),$(sort $(wildcard flow/common/*.tcl))) $(
 SETTINGS   = flow/$(LEVEL)/settings.tcl
 STAGE_ENV  = LEVEL=$(LEVEL) RESULTS=$(RESULTS) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC_FILE)
 
-.PHONY: synth floorplan pdn place stitch cts test-hold global-route route eco gds views modes final check-floorplan image route-image partition-views FORCE
+.PHONY: synth floorplan pdn place placed stitch cts test-hold global-route route eco gds views modes final check-floorplan image route-image partition-views FORCE
 FORCE:
 
 synth: $(RESULTS)/1_synth.v
@@ -59,6 +62,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
 place: $(RESULTS)/4_place.def
 stitch: $(RESULTS)/5_stitch.odb
+placed: $(RESULTS)/$(PLACED_DEF)
 cts: $(RESULTS)/6_cts.odb
 test-hold: $(RESULTS)/6_test_hold.odb
 global-route: $(RESULTS)/7_global_route.odb
@@ -110,6 +114,8 @@ $(eval $(call stage,2_floorplan.odb,floorplan,$(RESULTS)/1_synth.v))
 $(eval $(call stage,3_pdn.odb,pdn,$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage,4_place.def,place,$(RESULTS)/3_pdn.odb))
 $(eval $(call stage,5_stitch.odb,stitch,$(RESULTS)/4_place.def))
+$(RESULTS)/5_stitch.def: $(RESULTS)/5_stitch.odb
+	@test -f $@ || { echo "stitch: $@ is missing beside $<"; exit 1; }
 $(eval $(call stage,6_cts.odb,cts,$(RESULTS)/$(CTS_INPUT),$(CLOCK_TCL)))
 $(eval $(call stage,6_test_hold.odb,test_hold,$(RESULTS)/6_cts.odb,constraints/$(LEVEL)/capture.sdc))
 $(eval $(call stage,7_global_route.odb,global_route,$(RESULTS)/6_test_hold.odb,$(GLOBAL_ROUTE_SHARED)))
@@ -145,8 +151,8 @@ $(FINAL)/$(LEVEL)_TT.lib: $(STAMPS)/views | $(LOGS)
 $(REPORTS)/9_eco_%_summary.txt: $(RESULTS)/9_eco.def flow/stages/modes.tcl constraints/$(LEVEL)/%.sdc | $(LOGS)
 	$(STAGE_ENV) MODE=$* STAGE=9_eco $(PNR) flow/stages/modes.tcl 2>&1 | tee $(LOGS)/9_eco_$*.log
 
-# checks and pictures of the layout
-check-floorplan: $(RESULTS)/4_place.def | $(LOGS)
+# checks and pictures of the layout, on the placed and stitched design
+check-floorplan: $(RESULTS)/$(PLACED_DEF) | $(LOGS)
 	$(STAGE_ENV) DEF_FILE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 $(REPORTS)/$(LEVEL)_place.png: $(RESULTS)/4_place.def scripts/save_image.tcl | $(REPORTS)

@@ -69,3 +69,4 @@ estimate_parasitics -placement
 report_corners 5_stitch [list scan_segments [llength $latches] scan_flops_shortest $shortest scan_flops_longest $longest]
 
 save_stage 5_stitch
+write_def $results/5_stitch.def
