@@ -13,6 +13,7 @@
   "rtl/rta_product_pair.sv",
   "rtl/rta_sincos.sv",
   "rtl/rta_sine_rom.sv",
+  "rtl/rta_split_accumulator.sv",
   "rtl/rta_sram.sv",
   "rtl/rta_symbol_buffer.sv"
  ],

@@ -24,6 +24,7 @@
   "rtl/rta_sequencer.sv",
   "rtl/rta_sincos.sv",
   "rtl/rta_sine_rom.sv",
+  "rtl/rta_split_accumulator.sv",
   "rtl/rta_sram.sv",
   "rtl/rta_symbol_buffer.sv",
   "rtl/rta_sync.sv",

@@ -247,19 +247,32 @@ module rta_doppler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      total_real <= '0;
-      total_imag <= '0;
-    end else begin
-      if (adding[2]) begin
-        total_real <= total_real + 32'(product);
-      end
-      if (adding[3]) begin
-        total_imag <= total_imag + 32'(product);
-      end
-    end
-  end
+  // Each part adds in two halves with a registered carry between them, so
+  // the sum is exact from the second cycle after its last add. The top takes
+  // it only with profile_valid, which comes no earlier than that cycle,
+  // because the correlators close the same last pilot through stall-free
+  // pipelines one cycle longer than this unit's.
+  rta_split_accumulator #(
+    .WIDTH     (32),
+    .LOW_WIDTH (16)
+  ) u_total_real (
+    .clk    (clk),
+    .clear  (start),
+    .add    (adding[2]),
+    .addend (32'(product)),
+    .sum    (total_real)
+  );
+
+  rta_split_accumulator #(
+    .WIDTH     (32),
+    .LOW_WIDTH (16)
+  ) u_total_imag (
+    .clk    (clk),
+    .clear  (start),
+    .add    (adding[3]),
+    .addend (32'(product)),
+    .sum    (total_imag)
+  );
 
   assign doppler_sum = {total_imag, total_real};
 
