@@ -174,3 +174,6 @@ include scripts/ir.mk
 
 # equivalence of the last netlist of the flow with the RTL
 include tools/equivalence.mk
+
+# formal proofs of the project's own
+include scripts/formal.mk
