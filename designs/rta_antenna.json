@@ -10,6 +10,7 @@
   "rtl/rta_doppler.sv",
   "rtl/rta_gold_sequence.sv",
   "rtl/rta_pilot_extract.sv",
+  "rtl/rta_prefix_adder.sv",
   "rtl/rta_product_pair.sv",
   "rtl/rta_sincos.sv",
   "rtl/rta_sine_rom.sv",

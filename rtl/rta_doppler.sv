@@ -247,11 +247,11 @@ module rta_doppler
     end
   end
 
-  // Each part adds in two halves with a registered carry between them, so
-  // the sum is exact from the second cycle after its last add. The top takes
-  // it only with profile_valid, which comes no earlier than that cycle,
-  // because the correlators close the same last pilot through stall-free
-  // pipelines one cycle longer than this unit's.
+  // The real and imaginary sums each add in two halves with a registered
+  // carry between them, so each is exact from the second cycle after its
+  // last add. The top takes them only with profile_valid, which comes no
+  // earlier than that cycle, because the correlators close the same last
+  // pilot through stall-free pipelines one cycle longer than this unit's.
   rta_split_accumulator #(
     .WIDTH     (32),
     .LOW_WIDTH (16)

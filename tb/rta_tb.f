@@ -15,6 +15,7 @@ rtl/rta_doppler.sv
 rtl/rta_gold_sequence.sv
 rtl/rta_loop_filter.sv
 rtl/rta_pilot_extract.sv
+rtl/rta_prefix_adder.sv
 rtl/rta_product_pair.sv
 rtl/rta_ramp_store.sv
 rtl/rta_ramp_writer.sv
