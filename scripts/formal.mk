@@ -2,7 +2,7 @@
 
 FORMAL_DIR         = build/formal
 ACCUMULATOR_PROOFS = doppler
-ACCUMULATOR_CASES  = dropped_carry carry_held
+ACCUMULATOR_CASES  = dropped_carry carry_held short_prefix
 
 .PHONY: accumulator-proof
 

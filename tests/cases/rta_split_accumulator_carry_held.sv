@@ -16,15 +16,37 @@ module rta_split_accumulator #(
   logic [HIGH_WIDTH-1:0] high;
   logic                  carry;
   logic [WIDTH-1:0]      taken;
-  logic [LOW_WIDTH:0]    low_total;
-  logic [HIGH_WIDTH-1:0] high_total;
+  logic [LOW_WIDTH-1:0]  low_next;
+  logic [HIGH_WIDTH-1:0] high_next;
+  logic                  carry_next;
 
-  assign taken = addend;
+  // Add zero between adds, which takes in the last carry.
+  assign taken = add ? addend : '0;
 
   // Add each half on its own. The carry out of the low half is registered
-  // and joins the high half one cycle later.
-  assign low_total  = {1'b0, low} + {1'b0, taken[LOW_WIDTH-1:0]};
-  assign high_total = high + taken[WIDTH-1:LOW_WIDTH] + HIGH_WIDTH'(carry);
+  // and joins the high half one cycle later. Each half adds through a
+  // written-out prefix network, because synthesis builds a plain sum as a
+  // ripple of full adders wherever its estimate allows, which leaves the
+  // path no margin in the layout.
+  rta_prefix_adder #(
+    .WIDTH (LOW_WIDTH)
+  ) u_low (
+    .left      (low),
+    .right     (taken[LOW_WIDTH-1:0]),
+    .carry_in  (1'b0),
+    .sum       (low_next),
+    .carry_out (carry_next)
+  );
+
+  rta_prefix_adder #(
+    .WIDTH (HIGH_WIDTH)
+  ) u_high (
+    .left      (high),
+    .right     (taken[WIDTH-1:LOW_WIDTH]),
+    .carry_in  (carry),
+    .sum       (high_next),
+    .carry_out ()
+  );
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -32,9 +54,9 @@ module rta_split_accumulator #(
       high  <= '0;
       carry <= 1'b0;
     end else if (add) begin
-      low   <= low_total[LOW_WIDTH-1:0];
-      high  <= high_total;
-      carry <= low_total[LOW_WIDTH];
+      low   <= low_next;
+      high  <= high_next;
+      carry <= carry_next;
     end
   end
 

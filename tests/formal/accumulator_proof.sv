@@ -12,6 +12,7 @@ module accumulator_proof #(
 
   logic [WIDTH-1:0] sum;
   logic [WIDTH-1:0] reference;
+  logic [WIDTH-1:0] pending;
   logic             started = 1'b0;
   logic             added = 1'b0;
 
@@ -68,9 +69,11 @@ module accumulator_proof #(
 
   // Hold the halves and the pending carry to the reference in every cycle,
   // so that the check above is inductive.
+  assign pending = WIDTH'(u_accumulator.carry) << LOW_WIDTH;
+
   always_comb begin
     if (started) begin
-      assert ({u_accumulator.high, u_accumulator.low} + (WIDTH'(u_accumulator.carry) << LOW_WIDTH) == reference);
+      assert (sum + pending == reference);
     end
   end
 
