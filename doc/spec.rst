@@ -188,6 +188,16 @@ TRP when the store was valid at the start of the symbol, after that rule;
 ``doppler_spacing`` is (a_now - a_stored) mod 2,240. After the
 symbol the store holds this symbol's pilots and index, and is valid.
 
+Each 32-bit part of D is kept as two 16-bit halves. The carry out of the
+low half is registered and joins the high half in the next cycle, so
+``doppler_sum`` is exact from the second cycle after the last add and can be
+short by 2^16 in the cycle between. The top takes ``doppler_sum`` only in the
+cycle of ``profile_valid``. That signal follows the same last pilot through
+the correlator, whose pipeline has no stalls and ends one cycle later than
+the estimator's, so ``profile_valid`` comes two or more cycles after the last
+add. ``make accumulator-proof`` proves the sum equal to that of a one-cycle
+accumulator in every cycle that does not follow an add.
+
 Symbol buffer and derotators
 ----------------------------
 
