@@ -48,6 +48,7 @@ function_lane() {
   step signoff_antenna_function \
     signoff run signoff/rta_antenna.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_antenna_function -j "$SIGNOFF_JOBS"
   step fourstate make fourstate
+  step accumulator_proof make accumulator-proof
 }
 
 # Flow at full size, partition first: each level through detailed routing,
@@ -78,6 +79,6 @@ cat build/ci/function_lane.out
 
 passed=$(grep -c ' passed$' "$results")
 failed=$(grep -c ' failed$' "$results")
-steps=15
+steps=16
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$steps" ]
