@@ -60,9 +60,34 @@ proc load_flat_design {corners sdc} {
         puts "flat: $level with [llength $copies] copies of $partition ([join $copies {, }])"
     }
 
+    # Stop the clock at each copy's first clock pin while the constraints are
+    # read. Sign-off takes the port budgets from the mean clock arrival at the
+    # top's own registers, with the partitions as blocks, and read flat that
+    # mean would also take in the partitions' registers, which stand later in
+    # the tree.
+    set entries {}
+    foreach copy $copies {
+        set found 0
+        foreach pin [get_pins -quiet -of_objects [get_nets $copy/clk]] {
+            if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+            lappend entries $pin
+            incr found
+        }
+        if {!$found} {
+            error "no clock pin inside $copy"
+        }
+    }
+    if {[llength $entries]} {
+        set_disable_timing $entries
+    }
+
     # read the constraints behind the tree, then the parasitics
     set ::clock_tree_built 1
     read_sdc $sdc
+    if {[llength $entries]} {
+        unset_disable_timing $entries
+        puts "flat: port budgets count from the top's own registers, with the clock stopped at [join [lmap pin $entries {get_full_name $pin}] {, }] while the constraints were read"
+    }
     set_propagated_clock [all_clocks]
 
     read_spef $results/final/$level.spef
