@@ -48,7 +48,7 @@ flat-timing: $(call level_spef,rta_top) $(call level_spef,rta_antenna)
 	    LEVEL=rta_top RESULTS=build/rta_top PARTITION_RESULTS=build/rta_antenna PLATFORM_DIR=$(PLATFORM_DIR) \
 	      MODE=$$mode CORNER=$$corner FLAT_DIR=$(METRICS)/flat \
 	      $(PNR) scripts/flat_timing.tcl > $(METRICS)/flat/$${mode}_$$corner.log 2>&1 || misses=$$((misses + 1)); \
-	    grep -E '^(flat_timing:|flat:|(setup|hold)_[wt]ns_ps )' $(METRICS)/flat/$${mode}_$$corner.log \
+	    grep -E '^(flat_timing:|flat:|(setup|hold)_(input_|output_)?[wt]ns_ps )' $(METRICS)/flat/$${mode}_$$corner.log \
 	      || tail -n 5 $(METRICS)/flat/$${mode}_$$corner.log; \
 	  done; \
 	done; \

@@ -11,10 +11,18 @@ if {[catch {load_flat_design [list $corner] constraints/$level/$mode.sdc} copies
     exit 2
 }
 
-# Judge the paths that start and end at registers, SRAMs or clock gates, across the levels. The port budgets count
-# from the mean clock arrival at the top's own registers, as sign-off times them with the partitions as blocks. Read
-# flat, that mean takes in the partitions' registers too, so the port paths are shown here but not judged.
+# Judge the paths between registers (SRAMs and clock gates among them), and
+# the port paths: those from the inputs, and those from registers to the
+# outputs. The port budgets count from the mean clock arrival at the top's
+# own registers, as sign-off takes it with the partitions as blocks.
 set registers [all_registers]
+set groups [dict create \
+    {} [list -from $registers -to $registers] \
+    input_ [list -from [all_inputs -no_clocks]] \
+    output_ [list -from $registers -to [all_outputs]]]
+set labels {{} {paths between registers} input_ {paths from input ports} output_ {paths to output ports}}
+
+# worst endpoint, negative total and count of an end report
 proc slack_of {text} {
     set worst ""
     set total 0.0
@@ -45,30 +53,47 @@ set failures 0
 set figures {}
 foreach check $checks {
     set kind [dict get {max setup min hold} $check]
-    with_output_to_variable ends {
-        report_checks -path_delay $check -from $registers -to $registers -group_path_count 1000000 -format end -digits 1
-    }
-    lassign [slack_of $ends] worst tns count
-    if {!$count} {
-        puts "flat_timing: FAIL $name: no $kind paths between registers timed"
-        incr failures
-        continue
-    }
-    set wns [lindex $worst 1]
-    lappend figures ${kind}_wns_ps [format %.1f $wns] ${kind}_tns_ps [format %.1f $tns] ${kind}_ends $count
 
-    # keep the worst paths
+    # gather each kind of path
+    set results {}
+    dict for {prefix options} $groups {
+        with_output_to_variable ends {
+            report_checks -path_delay $check {*}$options -group_path_count 1000000 -format end -digits 1
+        }
+        dict set results $prefix [slack_of $ends]
+    }
+
+    # keep the worst paths of each kind
     report_checks -path_delay $check -from $registers -to $registers -group_path_count 10 -format full_clock_expanded \
         -fields {fanout cap slew input_pin} -digits 1 > $reports/${name}_${kind}_paths.txt
+    with_output_to_variable text {
+        dict for {prefix options} $groups {
+            if {$prefix eq ""} continue
+            report_checks -path_delay $check {*}$options -group_path_count 10 -format full_clock_expanded \
+                -fields {fanout cap slew input_pin} -digits 1
+        }
+    }
+    set channel [open $reports/${name}_${kind}_port_paths.txt w]
+    puts $channel $text
+    close $channel
 
-    # show the worst port path, which is not judged
-    set port_wns [sta::worst_slack -$check]
-    puts [format "flat_timing: %s %s: worst path of any kind %.1f ps, port paths included" $name $kind $port_wns]
-    if {$wns < 0} {
-        puts [format "flat_timing: FAIL %s %s: WNS %.1f ps at %s, TNS %.1f ps" $name $kind $wns [lindex $worst 0] $tns]
-        incr failures
-    } else {
-        puts [format "flat_timing: PASS %s %s: WNS %.1f ps at %s" $name $kind $wns [lindex $worst 0]]
+    # judge them
+    dict for {prefix result} $results {
+        lassign $result worst tns count
+        set label [dict get $labels $prefix]
+        if {!$count} {
+            puts "flat_timing: FAIL $name $kind: no $label timed"
+            incr failures
+            continue
+        }
+        set wns [lindex $worst 1]
+        lappend figures ${kind}_${prefix}wns_ps [format %.1f $wns] ${kind}_${prefix}tns_ps [format %.1f $tns] ${kind}_${prefix}ends $count
+        if {$wns < 0} {
+            puts [format "flat_timing: FAIL %s %s, %s: WNS %.1f ps at %s, TNS %.1f ps" $name $kind $label $wns [lindex $worst 0] $tns]
+            incr failures
+        } else {
+            puts [format "flat_timing: PASS %s %s, %s: WNS %.1f ps at %s" $name $kind $label $wns [lindex $worst 0]]
+        }
     }
 }
 
