@@ -6,9 +6,13 @@ set stage $::env(ABSTRACT_STAGE)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-# read the design at one corner only
+# Read the design at one corner only. The views of the level below are the
+# flow's own, or those in BELOW_VIEWS_DIR where it is set.
 read_db $results/$stage.odb
 set level_libs [lmap lib $extra_libs { string map [list _SS.lib _$corner.lib] $lib }]
+if {[info exists ::env(BELOW_VIEWS_DIR)]} {
+    set level_libs [lmap lib $level_libs { file join $::env(BELOW_VIEWS_DIR) [file tail $lib] }]
+}
 foreach lib [concat [kit_libs $corner] [list $macro_lib] $level_libs] {
     read_liberty $lib
 }
@@ -16,12 +20,14 @@ foreach lib [concat [kit_libs $corner] [list $macro_lib] $level_libs] {
 # Write the views from the functional constraints without their driving
 # cells, which the model would count into every arc. The test controls stay
 # free and the scan outputs timed, so that the views carry the scan paths
-# that the top times in its test modes.
+# that the top times in its test modes. Lines that write_sdc continues are
+# joined first.
 set channel [open $::env(SDC_FILE)]
-set lines [split [read $channel] \n]
+set lines [split [string map [list "\\\n" " "] [read $channel]] \n]
 close $channel
 set dropped {^\s*(set_driving_cell|set_case_analysis|set_false_path .*scan_out)}
-set channel [open $views/views.sdc w]
+set views_sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "$views/views.sdc"}]
+set channel [open $views_sdc w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines $dropped] \n]
 close $channel
 
@@ -30,7 +36,7 @@ close $channel
 if {$stage ni {4_place 5_stitch}} {
     set ::clock_tree_built 1
 }
-read_sdc $views/views.sdc
+read_sdc $views_sdc
 source $platform_dir/setRC.tcl
 if {$stage in {8_route 9_eco}} {
     extract_for_timing $platform_dir/rcx_patterns.rules
