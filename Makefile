@@ -174,3 +174,6 @@ include scripts/ir.mk
 
 # equivalence of the last netlist of the flow with the RTL
 include tools/equivalence.mk
+
+# hand-off views of both levels for chip integration
+include scripts/handoff.mk
