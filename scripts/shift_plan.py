@@ -230,7 +230,7 @@ def main():
         except PlanError as error:
             sys.exit(f"shift_plan: FAIL: {error}")
         clocked = [name for name, phase in zip(owners, phases) if phase == clock]
-        clocked = [f"``{name}``, own registers" if name == args.level else f"``{name}``" for name in clocked]
+        clocked = [f"``{name}`` (own registers)" if name == args.level else f"``{name}``" for name in clocked]
         rows.append([f"``{clock}`` (port ``{clocks[clock]['port']}``)", f"{clocks[clock]['rise'] / 1000:.2f}",
                      f"{clocks[clock]['fall'] / 1000:.2f}", ", ".join(clocked),
                      registers, spans[0], spans[1], f"{skews[0]:.1f}", f"{skews[1]:.1f}"])
