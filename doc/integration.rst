@@ -21,6 +21,49 @@ uses M1 to M7 for signals and M8 and M9 for its power mesh; its VDD and VSS
 bumps alternate on a 50 um grid that starts 25 um from the south-west
 corner, with none over the PLL.
 
+Pin order
+---------
+
+Every signal pin of the macro lies on one edge, on M4 on the west and east
+edges and on M7 on the north and south edges. On the west edge, from south
+to north, come the FFT pins of antennas 3 and 2, the window offset, and
+the FFT pins of antennas 1 and 0. The 49 FFT pins of one antenna
+(``fft_data``, ``fft_valid``, ``fft_ready``, ``fft_first``,
+``fft_symbol`` and ``fft_window_count`` of that antenna) lie together,
+level with its partition, and the 17 window pins (``window_offset`` and
+``window_valid``) lie within 7 um of each other at the middle of the
+centre slab. On the east edge the 35 pins of each stream (``aligned_data``,
+``aligned_valid``, ``aligned_last`` and ``aligned_ready``) lie together,
+level with their antenna's partition. From south to north they are streams
+7, 6, 5, 4, 2, 3, 0 and 1: partitions 2 and 3 are mirrored, so their TRP 1
+stream lies south of their TRP 0 stream, and the other way round in
+partitions 0 and 1. On the north edge, from west to east, come the 87
+AHB-Lite pins, ``hclk`` and the 38 scan and test pins. ``clk`` and
+``rst_n`` are on the south edge at 239.4 um, about 20 um west of the PLL
+keep-out.
+
+The table gives each interface's place as the routed DEF of build M19
+(commit d21c216) has it, with offsets from the macro's south-west corner.
+``make handoff`` writes it again as ``rta_top_pins.rst``, and every pin's
+own row (edge, layer, offset and order on its edge) as
+``rta_top_pins.csv``. Within an interface the bits are not in index order,
+because each ``fft_*`` and ``aligned_*`` pin stands level with the pin of
+its partition, whose order the partition's pin placement chose. Take the
+order of the bits from the CSV.
+
+.. include:: pin_order.inc
+
+You must keep two things when you connect the west edge. The FFT abuts
+the macro, so its pins for each antenna must face that antenna's
+``fft_*`` pins, bit for bit in the order of the CSV, and join them without
+repeaters or detours. The specification gives the FFT side 250 ps each
+way, and the macro uses the rest of the cycle. The window offset instead
+feeds the sample buffer ahead of the FFT, which stands farther away, so
+its pins are gathered at the middle of the edge and the specification
+gives that side 340 ps, 90 ps more, for the wire and repeaters that you
+need to reach the sample buffer. An FFT connection that needs repeaters
+does not fit in its budget.
+
 Clocks and resets
 -----------------
 
@@ -58,23 +101,122 @@ cycle. Change ``scan_en`` only in a tester cycle with no scan clock pulse,
 and leave one such cycle after each change. Sixteen chains run from
 ``scan_in[c]`` through the top's segment and partitions 0 to 3 to
 ``scan_out[c]``; each segment ends on a lockup latch of its own phase.
+The specification (Shift-phase plan) gives the segments, lockup latches,
+skew and shift IR of the routed build, and ``rta_top_scan_chains.csv`` in
+the hand-off folder lists every flop of every chain in shift order.
 
 Hand-off views
 --------------
 
-The Makefile builds the views that you need from a clean checkout.
-``make final LEVEL=rta_antenna`` gives the partition's GDS
-(``9_eco.gds``), its netlist (``9_eco.v``), and in ``final/`` its LEF
-abstract and its Liberty at SS, TT and FF, each written in a session of its
-own from the routed database, with the clock tree's latency in every arc.
-The LEF keeps the exact shapes of every layer within a micron of the
-partition's edge and blocks the rest, and each pin's port includes the
-pin's own wire at the edge, so that a wire from outside reaches the pin
-without crossing an obstruction. ``make spef LEVEL=...`` writes the
-extracted parasitics, and the per-mode SDC are
-``constraints/LEVEL/func.sdc``, ``shift.sdc`` and ``capture.sdc``.
-``make eco gds LEVEL=rta_top`` gives the top's routed database and GDS,
-which are not signed off (``signoff/pending``).
+``make handoff`` builds every view that you need from a clean checkout,
+into one folder a level: ``build/handoff/rta_top`` and
+``build/handoff/rta_antenna``. It first routes both levels (``make final``)
+and runs the skew and shift IR checks that the shift-phase plan quotes. To
+take the layouts of a build that already stands, name its folder, which
+holds ``rta_antenna/``, ``rta_top/`` and ``metrics/``, in
+``HANDOFF_FROM``, and the build in ``HANDOFF_LABEL``, which the tables
+quote:
+
+::
+
+   make handoff -j 2 THREADS=2 HANDOFF_FROM=/path/to/build HANDOFF_LABEL="M19, commit d21c216"
+
+.. list-table::
+   :header-rows: 1
+
+   * - file (LEVEL is ``rta_top`` or ``rta_antenna``)
+     - contents
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - the routed database and DEF of the ECO stage (``9_eco``). The
+       database is in the router's own format, which OpenROAD does not
+       read, so other tools take the DEF.
+   * - ``LEVEL.gds``
+     - the GDS, merged with the cells' and, at the top, the partition's
+   * - ``LEVEL.v``
+     - the final gate netlist
+   * - ``LEVEL.lef``
+     - the abstract
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Liberty, each corner written in a session of its own from the routed
+       database and ``LEVEL_func.sdc``, without its driving cells and with
+       ``scan_en`` and ``test_mode`` free, so that the clock tree's latency
+       is in every arc and the scan paths are timed
+   * - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
+     - parasitics at the slow and fast extraction corners. ASAP7 has one
+       set of extraction rules, so both hold the same values.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
+     - constraints of each mode that stand alone: they source nothing, and
+       every port delay is a number counted from the register that stands
+       nearest the mean clock arrival
+   * - ``LEVEL_pins.csv``, ``LEVEL_pins.rst``
+     - the pin order (Pin order)
+   * - ``LEVEL_shift_plan.rst``, ``LEVEL_scan_chains.csv``
+     - the shift-phase plan, and every flop and lockup latch of every chain
+       in shift order (specification, Shift-phase plan)
+   * - ``manifest.csv``
+     - every file with its size and SHA-256, what made it, the commit of the
+       checkout that ran the target, and the build of the layouts
+
+The abstract keeps the exact shapes of every layer within a micron of the
+level's edge and blocks the rest, and each pin's port includes the pin's
+own wire at the edge, so that a wire from outside reaches the pin without
+crossing an obstruction. At the top the partitions are inside the
+abstract, so you need only ``rta_top``'s views.
+
+Each SDC is written by ``write_sdc`` from a timer session that has read the
+project's constraints of the mode on the final netlist and both SPEF files.
+A second session reads the written file on the same netlist and
+parasitics, and the target fails unless the worst setup slack at SS and
+the worst hold slack at FF are the same with either file, or if the
+written file reads with any warning. The abstract and the three Liberty
+files of each level are then read into a fresh session beside a parent
+netlist whose only instance is the level. Their pins must equal the
+netlist's ports by name and direction, every pin of the abstract must
+have a shape on the edge and layer that the routed DEF gives it, each
+Liberty file must read as many arcs as it has timing groups, the same at
+every corner, and the parent must link and time at every corner. Any
+warning or error there fails the target too.
+
+The table gives the read-back of ``make handoff -j 2 THREADS=2`` on the
+routed build M19 (commit d21c216). It took 6.5 minutes with both levels'
+layouts taken from that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - worst setup at SS, project's SDC and written SDC (ps)
+     - worst hold at FF, project's SDC and written SDC (ps)
+   * - ``rta_antenna``
+     - func
+     - 9.785 and 9.785
+     - 7.304 and 7.304
+   * - ``rta_antenna``
+     - shift
+     - 271.855 and 271.855
+     - 7.304 and 7.304
+   * - ``rta_antenna``
+     - capture
+     - 271.855 and 271.855
+     - 7.304 and 7.304
+   * - ``rta_top``
+     - func
+     - 0.272 and 0.272
+     - 4.829 and 4.829
+   * - ``rta_top``
+     - shift
+     - 44.690 and 44.690
+     - 7.086 and 7.086
+   * - ``rta_top``
+     - capture
+     - 52.886 and 52.886
+     - 7.086 and 7.086
+
+Both levels' abstracts and Liberty read back, ``rta_top`` with 621 pins
+and 1,208 arcs at each corner and ``rta_antenna`` with 1,144 pins and
+2,154 arcs. These are the flow's own figures in the OpenROAD timer, not
+sign-off's. The top is not signed off (``signoff/pending``).
 
 Testbench coverage
 ------------------
