@@ -429,6 +429,55 @@ segments differ in length, since each lies within one slab. A chain inverts when
 it holds an odd number of flops, since every flop drives the next from its
 QN.
 
+Shift-phase plan
+----------------
+
+The four scan clocks are phases of one 5 ns tester cycle, so that the
+partitions do not shift at once and the shift current is spread over the
+cycle. ``scan_clk_i`` rises at 1.25·i ns and falls 2.5 ns later. Phase 0
+clocks every register of the top and ``u_antenna0``, and phase i clocks
+``u_antenna<i>``, through the clock muxes that select the phases when
+``test_mode`` is 1.
+
+Chain c runs from ``scan_in[c]`` through a segment of the top, then one
+segment of each partition in the order 0 to 3, to ``scan_out[c]``. Every
+segment ends on a DLLx1 lockup latch on its own phase, which is open while
+its clock is low. The last flop of a segment shifts at the rising edge of
+its phase, the latch passes the bit on at the falling edge, and the first
+flop of the next segment takes it at the next rising edge of its own
+phase. Where the phase changes, from partition i to partition i + 1, that
+edge comes 1.25 ns before the latch opens, so hold has 1.25 ns less the
+difference between the two phases' clock arrivals, and setup has 3.75 ns.
+Between the top's segment and ``u_antenna0``, both on phase 0, hold and
+setup have 2.5 ns each. The tester strobes ``scan_out`` against the
+falling edge of phase 3, which opens the last latch of every chain, so each
+bit stands for a whole tester cycle.
+
+``scan_en`` is held at 1 in shift. It changes only in a tester cycle in
+which no scan clock pulses, and the tester leaves one more such cycle after
+every change, so in capture its paths have two tester cycles: the capture
+constraints carry a multicycle of 2 for setup and 1 for hold from the
+port. In capture every phase pulses once, in phase order.
+
+On build M19 (commit d21c216) the top's segments hold 526 to 1,015 flops,
+since each lies within one slab, and the partitions' 695 or 696. The skew
+within phase 0, which spans the top and ``u_antenna0``, is 77.1 ps at SS,
+and within phases 1 to 3 it is 18.6 ps, against the limit of 120 ps. On
+the clocks alone, before the latch's own delay, hold at FF keeps 1,199.7 ps
+from phase 0 to phase 1, 1,248.9 ps from phase 1 to 2 and 1,202.4 ps from
+phase 2 to 3. The static IR drop in shift at 1.25 times the shift peak
+(157.4 mW for the block) is 6.228 mV on VDD (0.99%) and 6.298 mV on VSS
+(1.00%), the top's and the partition's drops added, against 18.9 mV
+(``make shift-ir LEVEL=rta_top`` on M19).
+
+The tables below are generated from that build by
+``scripts/shift_plan.py``. ``make handoff`` writes them again as
+``build/handoff/rta_top/rta_top_shift_plan.rst``, with every flop and
+lockup latch of every chain in shift order in ``rta_top_scan_chains.csv``,
+and ``make handoff-doc`` copies them here.
+
+.. include:: shift_plan.inc
+
 Size
 ----
 
