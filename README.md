@@ -69,6 +69,7 @@ the checkout (for example under `/var/cache`) before a long run.
 | `make check-floorplan LEVEL=...` | holds a placed level to the floorplan and scan targets |
 | `make check-cells`, `check-skew`, `flat-timing`, `shift-ir`, `scan-sim`, `equivalence` | the project's own checks of a routed level |
 | `make fourstate` | every reset alone in the four-state simulator |
+| `make handoff` | both levels to GDS and their checks, then one folder a level under `build/handoff` with the database, DEF, GDS, netlist, LEF, Liberty, SPEF, a standalone SDC per mode, the pin order and the shift-phase plan, each read back (Integration notes, Hand-off views) |
 
 The test command is `make ci`. The last landing's CI run took 8,183 s,
 with the top's stages of the flow before this one. At commit 41eeb6b,
