@@ -177,9 +177,9 @@ Liberty file must read as many arcs as it has timing groups, the same at
 every corner, and the parent must link and time at every corner. Any
 warning or error there fails the target too.
 
-The table gives the read-back of ``make handoff -j 2 THREADS=2`` on the
-routed build M19 (commit d21c216). It took 6.5 minutes with both levels'
-layouts taken from that build.
+The table gives the read-back of ``make handoff -j 2 THREADS=2`` with both
+levels' layouts taken from the routed build M19 (commit d21c216). From an
+empty hand-off folder it took 735 s, on a machine busy with other runs.
 
 .. list-table::
    :header-rows: 1
