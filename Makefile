@@ -183,3 +183,6 @@ include tools/equivalence.mk
 
 # formal proofs of the project's own
 include scripts/formal.mk
+
+# hand-off views of both levels for chip integration
+include scripts/handoff.mk
