@@ -36,7 +36,8 @@ PLACED_DEF       = 5_stitch.def
 else ifeq ($(LEVEL),rta_top)
 SYNTH_BLACKBOXES = rta_antenna
 SYNTH_EXTRA_LIBS = $(PARTITION)/rta_antenna_SS.lib
-LEVEL_VIEWS      = $(PARTITION)/rta_antenna.lef $(PARTITION)/rta_antenna_SS.lib $(PARTITION)/rta_antenna_FF.lib $(PARTITION)/rta_antenna_TT.lib
+LEVEL_VIEWS      = $(PARTITION)/rta_antenna.lef $(PARTITION)/rta_antenna_SS.lib $(PARTITION)/rta_antenna_FF.lib $(PARTITION)/rta_antenna_TT.lib \
+                   $(PARTITION)/rta_antenna_SS_clock.txt
 LEVEL_LAYOUTS    = build/rta_antenna/9_eco.gds
 # the top stitches its scan segments in placement
 CTS_INPUT        = 4_place.def
@@ -69,7 +70,7 @@ global-route: $(RESULTS)/7_global_route.odb
 route: $(RESULTS)/8_route.def
 eco: $(RESULTS)/9_eco.def
 gds: $(RESULTS)/9_eco.gds
-views: $(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_FF.lib $(FINAL)/$(LEVEL)_TT.lib
+views: $(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_SS_clock.txt $(FINAL)/$(LEVEL)_FF.lib $(FINAL)/$(LEVEL)_TT.lib
 modes: $(foreach mode,$(TEST_MODES),$(REPORTS)/9_eco_$(mode)_summary.txt)
 final: gds views modes
 image: $(REPORTS)/$(LEVEL)_place.png
@@ -138,7 +139,7 @@ $(RESULTS)/9_eco.gds: $(RESULTS)/9_eco.def scripts/merge_gds.py $(LEVEL_LAYOUTS)
 $(STAMPS)/views: $(RESULTS)/9_eco.def FORCE
 	@scripts/stamp.sh $@ $(RESULTS)/9_eco.odb $(COMMON_TCL) $(SETTINGS) flow/stages/abstract.tcl $(SDC_FILE) -- "$(PNR_VERSION)"
 
-$(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_SS.lib &: $(STAMPS)/views | $(LOGS)
+$(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_SS.lib $(FINAL)/$(LEVEL)_SS_clock.txt &: $(STAMPS)/views | $(LOGS)
 	$(STAGE_ENV) CORNER=SS ABSTRACT_STAGE=9_eco VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_SS.log
 
 $(FINAL)/$(LEVEL)_FF.lib: $(STAMPS)/views | $(LOGS)

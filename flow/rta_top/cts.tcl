@@ -226,14 +226,17 @@ tap_sram_clocks $sram_nets clk $register_mean
 estimate_parasitics -placement
 puts [format "cts: mean register clock arrival %.1f ps at SS with the SRAMs on the tree" [mean_clock_arrival clk SS]]
 
-# Note what the tree builder aimed at: each partition's clock pin ahead of the registers' mean by the partition's own
-# insertion delay.
-set placed_mean [mean_clock_arrival clk SS]
+# Aim each partition's clock pin ahead of the registers' mean by the mean clock arrival at the partition's own
+# registers, from its routed run at SS. The builder aims by the middle of the view's clock tree paths, which start at
+# the SRAMs' early taps, and so left the partitions' registers 30 to 50 ps behind the top's.
 set partitions {u_antenna0 u_antenna1 u_antenna2 u_antenna3}
-set partition_lead {}
-foreach name $partitions {
-    dict set partition_lead $name [expr {$placed_mean - [clock_arrival [get_pins $name/clk] clk SS]}]
+set channel [open [string map {_SS.lib _SS_clock.txt} [lindex $extra_libs 0]]]
+set partition_insertion [string trim [read $channel]]
+close $channel
+if {![string is double -strict $partition_insertion]} {
+    error "cts: no partition insertion delay in its clock file"
 }
+puts [format "cts: partition registers %.1f ps behind the partition clock pin at SS" $partition_insertion]
 
 # Judge the trees on global-route wires from here on. On the placement estimate of the first tree the partitions'
 # long branches read 70 ps slower, and the registers' own tree 80 ps faster, than on the global route, which left
@@ -273,13 +276,30 @@ proc clock_mux_output {pin} {
     }
 }
 
-# Delay each partition's branch until its pin again leads the registers' mean by its insertion delay. A branch that
-# arrives late is left as it is.
+# Delay the top's own tree below its mux until no partition's registers stand behind the top's by more than half a
+# delay stage.
+set core_mux [get_pins u_clock_reset.u_core_clock_mux.u_cell/Y]
+set mean [mean_clock_arrival clk SS]
+set latest 0.0
+foreach name $partitions {
+    set behind [expr {[clock_arrival [get_pins $name/clk] clk SS] + $partition_insertion - $mean}]
+    puts [format "cts: %s registers %.1f ps behind the top's on global-route wires" $name $behind]
+    set latest [expr {max($latest, $behind)}]
+}
+set stages [expr {max(0, min($phase_delay_stages, round($latest / $phase_delay_step)))}]
+puts [format "cts: top's own tree delayed by %d stages" $stages]
+global_route -start_incremental
+delay_clock [sta::sta_to_db_pin $core_mux] $stages core_phase_delay
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Delay each partition's branch until its pin again leads the registers' mean by the partition's insertion delay. A
+# branch that arrives late is left as it is.
 set mean [mean_clock_arrival clk SS]
 global_route -start_incremental
 foreach name $partitions {
     set pin [get_pins $name/clk]
-    set late [expr {$mean - [dict get $partition_lead $name] - [clock_arrival $pin clk SS]}]
+    set late [expr {$mean - $partition_insertion - [clock_arrival $pin clk SS]}]
     set stages [expr {max(0, min($phase_delay_stages, round($late / $phase_delay_step)))}]
     puts [format "cts: %s clock pin %.1f ps early on global-route wires, %d delay stages" $name $late $stages]
     delay_clock [clock_mux_output $pin] $stages ${name}_clock_delay
@@ -289,7 +309,6 @@ foreach name $partitions {
 # and the two trees and u_antenna0 make one shift phase, whose registers must stand within the phase skew limit.
 # In functional operation hclk is asynchronous to clk, so its later arrival moves only its port budgets, which
 # follow the tree.
-set core_mux [get_pins u_clock_reset.u_core_clock_mux.u_cell/Y]
 set bus_mux [get_pins u_clock_reset.u_bus_clock_mux.u_cell/Y]
 set core_depth [expr {$mean - [clock_arrival $core_mux clk SS]}]
 set bus_depth [expr {[mean_clock_arrival hclk SS] - [clock_arrival $bus_mux hclk SS]}]
@@ -307,7 +326,7 @@ puts [format "cts: mean register clock arrival %.1f ps at SS" $mean]
 foreach name $partitions {
     set arrival [clock_arrival [get_pins $name/clk] clk SS]
     puts [format "cts: %s clock pin at %.1f ps at SS, %.1f ps ahead of the mean, aim %.1f" $name $arrival \
-        [expr {$mean - $arrival}] [dict get $partition_lead $name]]
+        [expr {$mean - $arrival}] $partition_insertion]
 }
 puts [format "cts: below the muxes clk arrives at %.1f ps and hclk at %.1f ps" \
     [expr {$mean - [clock_arrival $core_mux clk SS]}] \

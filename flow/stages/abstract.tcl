@@ -40,6 +40,16 @@ if {$stage in {8_route 9_eco}} {
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 puts "abstract: wrote $views/${level}_$corner.lib"
+
+# Write the mean clock arrival at the level's registers behind its clock
+# port, which the level above aims the port's branch by. The view's clock
+# tree paths run from the SRAMs' early taps to the latest register, so
+# their middle lies well ahead of the registers' mean.
+set insertion [mean_clock_arrival clk]
+set channel [open $views/${level}_${corner}_clock.txt w]
+puts $channel [format %.1f $insertion]
+close $channel
+puts [format "abstract: mean register clock arrival %.1f ps at %s" $insertion $corner]
 # Move each obstruction that overlaps a signal pin on its layer into that
 # pin's port: it is the pin's own wire, and as an obstruction it shorts every
 # wire that the level above brings to the pin.
