@@ -140,13 +140,13 @@ $(STAMPS)/views: $(RESULTS)/9_eco.def FORCE
 	@scripts/stamp.sh $@ $(RESULTS)/9_eco.odb $(COMMON_TCL) $(SETTINGS) flow/stages/abstract.tcl $(SDC_FILE) -- "$(PNR_VERSION)"
 
 $(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_SS.lib $(FINAL)/$(LEVEL)_SS_clock.txt &: $(STAMPS)/views | $(LOGS)
-	$(STAGE_ENV) CORNER=SS ABSTRACT_STAGE=9_eco VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_SS.log
+	$(STAGE_ENV) CORNER=SS ABSTRACT_STAGE=9_eco VIEWS_DIR=$(FINAL) VIEWS_SDC=$(FINAL)/views_SS.sdc $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_SS.log
 
 $(FINAL)/$(LEVEL)_FF.lib: $(STAMPS)/views | $(LOGS)
-	$(STAGE_ENV) CORNER=FF ABSTRACT_STAGE=9_eco VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_FF.log
+	$(STAGE_ENV) CORNER=FF ABSTRACT_STAGE=9_eco VIEWS_DIR=$(FINAL) VIEWS_SDC=$(FINAL)/views_FF.sdc $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_FF.log
 
 $(FINAL)/$(LEVEL)_TT.lib: $(STAMPS)/views | $(LOGS)
-	$(STAGE_ENV) CORNER=TT ABSTRACT_STAGE=9_eco VIEWS_DIR=$(FINAL) $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_TT.log
+	$(STAGE_ENV) CORNER=TT ABSTRACT_STAGE=9_eco VIEWS_DIR=$(FINAL) VIEWS_SDC=$(FINAL)/views_TT.sdc $(PNR) flow/stages/abstract.tcl 2>&1 | tee $(LOGS)/views_TT.log
 
 # routed timing in the test modes, each in a session of its own
 $(REPORTS)/9_eco_%_summary.txt: $(RESULTS)/9_eco.def flow/stages/modes.tcl constraints/$(LEVEL)/%.sdc | $(LOGS)

@@ -56,6 +56,7 @@ set channel [open $views/${level}_${corner}_clock.txt w]
 puts $channel [format %.1f $insertion]
 close $channel
 puts [format "abstract: mean register clock arrival %.1f ps at %s" $insertion $corner]
+
 # Move each obstruction that overlaps a signal pin on its layer into that
 # pin's port: it is the pin's own wire, and as an obstruction it shorts every
 # wire that the level above brings to the pin.
