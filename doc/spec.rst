@@ -7,9 +7,10 @@ with 30 kHz subcarrier spacing and a 4,096-point FFT. For every symbol it
 measures each TRP's delay profile and Doppler from that symbol's own
 tracking pilots, returns a window offset to the FFT, and sends one copy of
 the symbol per TRP to channel estimation, with that TRP's delay and phase
-removed. The ports and registers are in the Chaconne-RTA interface; this page
-defines the function exactly enough to build a bit-exact model from it, and
-then the floorplan, clocking and budgets.
+removed. It is built in ASAP7 at 1474.56 MHz as four copies of one antenna
+partition, ``rta_antenna``, inside a top, ``rta_top``. The function below
+is exact enough to build a bit-exact model from. The ports and registers
+are in the Chaconne-RTA interface.
 
 Numbers and notation
 --------------------
@@ -22,8 +23,8 @@ fractions of a turn: a 16-bit phase ``p`` is ``p/65536`` of a turn, a
 in 1/16 sample (16 bits, signed) and ``tau256`` in 1/256 sample (24 bits,
 signed).
 
-The sizing parameter is ``NUM_TRP`` in ``rta_pkg`` (2 to 4, set to 2; see
-Size).
+The sizing parameter is ``NUM_TRP`` in ``rta_pkg``. It accepts 2 to 4 and
+is set to 2 (Size).
 
 Sign convention
 ---------------
@@ -97,7 +98,7 @@ only once the word of its buffer that it overwrites has been read.
 Pilot extraction
 ----------------
 
-A TRP's tracking pilots occupy every fourth subcarriers of the carrier band,
+A TRP's tracking pilots occupy every fourth subcarrier of the carrier band,
 k = -1638 + c + 4m, where c is the TRP's ``comb`` and m the pilot index,
 0 to 818. Pilot m is used when ``band_first <= m <= band_last``. A symbol
 carries the TRP's pilots when the TRP is enabled, the symbol's slot holds
@@ -141,11 +142,11 @@ half the bin spacing. If the symbol moved the window (see Window offset),
 ``center`` is first reduced by 16 times the outstanding offset. For each
 used pilot with received value p (16-bit I and Q) at subcarrier k:
 
-- the twiddle is w_d = sincos((k · tau16_d) mod 65536);
-- the product is y = p · w_d, taken as ``yr = (pI·wc - pQ·ws) >>> 16`` and
-  ``yi = (pI·ws + pQ·wc) >>> 16``, where (wc, ws) is w_d;
-- the descrambled term is ``zr = sa·yr + sb·yi``, ``zi = sa·yi - sb·yr``;
-- the bin accumulates ``A_d += z`` in 28-bit real and imaginary parts,
+- The twiddle is w_d = sincos((k · tau16_d) mod 65536).
+- The product is y = p · w_d, taken as ``yr = (pI·wc - pQ·ws) >>> 16`` and
+  ``yi = (pI·ws + pQ·wc) >>> 16``, where (wc, ws) is w_d.
+- The descrambled term is ``zr = sa·yr + sb·yi``, ``zi = sa·yi - sb·yr``.
+- The bin accumulates ``A_d += z`` in 28-bit real and imaginary parts,
   starting from zero at the symbol's first beat.
 
 When the TRP's last used pilot has been added, the bin power is
@@ -202,7 +203,8 @@ Symbol buffer and derotators
 ----------------------------
 
 Each partition writes every accepted beat to its symbol buffer, four bins a
-word, in four SRAMs of 256 words; bin b is in word b/4, SRAM b/1024. In the
+word, in four SRAMs of 256 words. Bin b is in buffer word b/4, which lies
+in SRAM b/1024. In the
 read-out the partition reads the oldest complete symbol in bin order and
 pairs bin b with ramp word b. For TRP t with ramp value r = (rc, rs) and
 sample x:
@@ -211,14 +213,10 @@ sample x:
     out_im = sat16((xI·rs + xQ·rc + 16384) >>> 15)
 
 Each stream has a queue of 16 entries. The partition raises
-``readout_hold`` while any queue has 12 or fewer free entries. From the
-hold register to the last word that can still arrive is twelve words at
-``u_antenna0``, the farthest copy in the round trip: three cycles for the
-hold to reach ``rta_sequencer`` and nine for words already read (SRAM and
-wrapper register, read mux and broadcast register, two channel registers,
-partition input register, three multiplier stages and rounding, less the
-one cycle that the hold's own register overlaps). Twelve free entries
-therefore always suffice, and an assertion checks that no queue is written
+``readout_hold`` while any queue has 12 or fewer free entries. Up to
+twelve words can still arrive after the hold (Read-out hold budget), so
+twelve free entries always suffice. An assertion checks that no queue is
+written
 when full.
 
 Combining
@@ -291,8 +289,8 @@ zero. After every symbol, in this order:
       theta = atan2(Dci, Dcr) as a 16-bit phase by the CORDIC below,
       f = theta · R(spacing) with R(s) = (65536 + s/2) / s in integers,
       e = f - nu, then Inu += e >>> ki_doppler and nu = Inu + (e >>>
-      kp_doppler). f and e are formed in 34 bits; Inu and nu keep their
-      low 32 bits.
+      kp_doppler). f and e are formed in 34 bits, and Inu and nu keep
+      their low 32 bits.
 
 tau256 and Itau keep their low 24 bits. In the window rule and the delay
 error, center and half_spacing are used at full width, without wrapping.
@@ -315,7 +313,7 @@ Ramp word b holds, for each TRP t below ``NUM_TRP``,
 
     sincos((k · center_t - (phi_t >> 16)) mod 65536)
 
-in bits [32t +: 32], cos in the low half; unused TRP fields are zero. Word
+in bits [32t +: 32], cos in the low half. Unused TRP fields are zero. Word
 b lives in SRAM b/256 of the top's sixteen at address b mod 256. The ramp
 writer writes one word a cycle, and ``rta_ramp_store`` reads one word a
 cycle during the read-out into a registered broadcast to all partitions.
@@ -356,20 +354,26 @@ snapshot crossing works the same way in the other direction.
 Scan and test
 -------------
 
-Every flop is a scan flop. There are sixteen chains; chain c runs from
-``scan_in[c]`` through the top's segment on phase 0, then partitions 0 to 3,
-to ``scan_out[c]``, and every segment ends on a lockup latch of its own
-phase. The top's segments are stitched in placement order, then again once
-the clock tree stands, one leaf of the tree after another in a serpentine
-over the leaves' places, so that a hop between two flops seldom joins two
+Every flop is a scan flop, swapped in at the floorplan stage. Sixteen
+chains run from ``scan_in[c]`` through a segment of the top on phase 0,
+then through one segment of each partition in the order 0 to 3, to
+``scan_out[c]``. Every segment ends on a lockup latch of its own phase.
+The partition's segments are stitched after placement and balanced within
+ten flops.
+
+The top's segments are stitched in placement order, then again once the
+clock tree stands, one leaf of the tree after another in a serpentine over
+the leaves' places. A hop between two flops therefore seldom joins two
 leaves, whose unshared clock paths would ask for hold buffers at FF. Each
-segment then lies within one slab (the north channel, the centre slab or the
-south channel), with the sixteen shared among the slabs by their flops, so
-no hop crosses a partition and the top's segments differ in length.
-In ``test_mode`` each ``rta_sram`` holds its macro's enable low and
-its read-data register takes the write data, so no unknown value reaches a
-scan flop in capture. ``scan_en`` changes only in a tester cycle with no
-scan clock pulse, and the tester leaves one such cycle after each change.
+of the top's segments lies within one slab (the north channel, the centre
+slab or the south channel), and the sixteen are shared among the slabs by
+their flops (1, 14 and 1 on M12). No hop crosses a
+partition, and the top's segments differ in length.
+
+In ``test_mode`` each ``rta_sram`` holds its macro's enable low and its
+read-data register takes the write data, so no unknown value reaches a
+scan flop in capture. The tester's protocol is given under Shift-phase
+plan.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -381,33 +385,33 @@ chain of the netlist back from ``scan_out[c]`` to ``scan_in[c]`` through
 buffers, inverters, lockup latches and partitions. It fails when a chain
 ends on another input, a scan flop is on no chain or a flop is not a scan
 flop. The testbench ``tb/scan/scan_tb.sv`` then holds ``test_mode`` at 1
-and applies the tester protocol above:
+and applies the tester's protocol:
 
-1. It shifts a random stream through every chain and takes each chain's
-   length and polarity from the delay and inversion with which
+1. Measure. It shifts a random stream through every chain and takes each
+   chain's length and polarity from the delay and inversion with which
    ``scan_out`` follows ``scan_in``. Both must equal the traced netlist's.
-2. It loads a random pattern, lowers ``scan_en`` in a cycle without scan
-   clock pulses, leaves one more such cycle, pulses every phase once in
-   phase order, and raises ``scan_en`` in the same way. Every flop that is
-   clocked must be clocked by its own phase (phase i in partition i, phase
-   0 in the top).
-3. It unloads the chains while it loads the next pattern. Every unloaded
-   bit must be known and must equal the flop's D pin just before the edge
-   of its own phase, or the loaded value where a clock gate kept the
-   flop's clock low.
+2. Capture. It loads a random pattern, lowers ``scan_en`` in a cycle
+   without scan clock pulses, leaves one more such cycle, pulses every
+   phase once in phase order, and raises ``scan_en`` in the same way.
+   Every flop that is clocked must be clocked by its own phase (phase i in
+   partition i, phase 0 in the top).
+3. Unload. It unloads the chains while it loads the next pattern. Every
+   unloaded bit must be known and must equal the flop's D pin just before
+   the edge of its own phase, or the loaded value where a clock gate kept
+   the flop's clock low.
 
 The testbench runs eight patterns (``SCAN_PATTERNS``) and ends on ``SCAN
 PASS`` or ``SCAN FAIL``, with a nonzero exit on failure. In each 5 ns
 tester cycle phase i rises at 1.25i ns, ``scan_out`` is sampled at 2 ns,
 and ``scan_in`` and ``scan_en`` are driven at 4.5 ns. With no delays, a
 sample at 2 ns sees the bit that the constraints strobe at the next
-falling edge of phase 3 (Port budgets). At 2 ns the last
-lockup latch of a chain shows the previous cycle's shift at either level,
-so the delay of a chain equals its number of flops. The partition has one
-clock, which takes the place of phase 0. Because the simulation has no
-timing, it shows that the chains, lockup latches, clock muxes and capture
-protocol work and that no unknown value is captured, but not that they meet
-timing, which the capture and shift modes of sign-off cover.
+falling edge of phase 3 (Port budgets). At 2 ns the last lockup latch of a
+chain shows the previous cycle's shift at either level, so the delay of a
+chain equals its number of flops. The partition has one clock, which takes
+the place of phase 0. Because the simulation has no timing, it shows that
+the chains, lockup latches, clock muxes and capture protocol work and that
+no unknown value is captured. It does not show that they meet timing,
+which the capture and shift modes of sign-off cover.
 
 .. list-table::
    :header-rows: 1
@@ -425,19 +429,23 @@ timing, which the capture and shift modes of sign-off cover.
      - pass, 8 patterns, no unknown or wrong bit
      - about 15 s with the trace
    * - ``rta_top``
-     - run M13 (routed at 66cdae6)
+     - M13 (routed at 66cdae6)
      - 16
      - 3,424 to 3,799, 59,915 in all
      - pass, 8 patterns, no unknown or wrong bit
      - about 60 s
+   * - ``rta_top``
+     - M19 (routed at d21c216)
+     - 16
+     - 3,424 to 3,799, 59,915 in all
+     - pass, 8 patterns, no unknown or wrong bit
+     -
 
-The partition's figures are from ``make scan-sim LEVEL=rta_antenna`` at the
-commit that added this section, on the routed partition of run 5 in the
-table of runs. The top's are from ``make scan-sim LEVEL=rta_top`` on the
-routed netlist of run M13, with the partition of that build. The top's
-segments differ in length, since each lies within one slab. A chain inverts when
-it holds an odd number of flops, since every flop drives the next from its
-QN.
+The partition's figures are from ``make scan-sim LEVEL=rta_antenna`` at
+commit 71368d1. The top's are from ``make scan-sim LEVEL=rta_top`` on the
+routed netlists of M13 and M19, each with the partition of its build. A
+chain inverts when it holds an odd number of flops, since every flop
+drives the next from its QN.
 
 Shift-phase plan
 ----------------
@@ -455,30 +463,58 @@ segment ends on a DLLx1 lockup latch on its own phase, which is open while
 its clock is low. The last flop of a segment shifts at the rising edge of
 its phase, the latch passes the bit on at the falling edge, and the first
 flop of the next segment takes it at the next rising edge of its own
-phase. Where the phase changes, from partition i to partition i + 1, that
-edge comes 1.25 ns before the latch opens, so hold has 1.25 ns less the
-difference between the two phases' clock arrivals, and setup has 3.75 ns.
-Between the top's segment and ``u_antenna0``, both on phase 0, hold and
-setup have 2.5 ns each. The tester strobes ``scan_out`` against the
-falling edge of phase 3, which opens the last latch of every chain, so each
-bit stands for a whole tester cycle.
+phase.
 
-``scan_en`` is held at 1 in shift. It changes only in a tester cycle in
-which no scan clock pulses, and the tester leaves one more such cycle after
-every change, so in capture its paths have two tester cycles: the capture
-constraints carry a multicycle of 2 for setup and 1 for hold from the
-port. In capture every phase pulses once, in phase order.
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - hold
+     - setup
+   * - from partition i to partition i + 1
+     - 1.25 ns less the difference between the two phases' clock arrivals
+     - 3.75 ns
+   * - from the top's segment to ``u_antenna0``, both on phase 0
+     - 2.5 ns
+     - 2.5 ns
+
+The tester keeps these rules:
+
+- ``scan_en`` is held at 1 in shift. It changes only in a tester cycle in
+  which no scan clock pulses, and the tester leaves one more such cycle
+  after every change. Its capture-mode paths therefore have two tester
+  cycles, and the capture constraints carry a multicycle of 2 for setup
+  and 1 for hold from the port, since no phase is 2 ns after another.
+- In capture every phase pulses once, in phase order.
+- The tester strobes ``scan_out`` against the falling edge of phase 3,
+  which opens the last latch of every chain, so each bit stands for a
+  whole tester cycle.
 
 On build M19 (commit d21c216) the top's segments hold 526 to 1,015 flops,
-since each lies within one slab, and the partitions' 695 or 696. The skew
-within phase 0, which spans the top and ``u_antenna0``, is 77.1 ps at SS,
-and within phases 1 to 3 it is 18.6 ps, against the limit of 120 ps. On
-the clocks alone, before the latch's own delay, hold at FF keeps 1,199.7 ps
-from phase 0 to phase 1, 1,248.9 ps from phase 1 to 2 and 1,202.4 ps from
-phase 2 to 3. The static IR drop in shift at 1.25 times the shift peak
-(157.4 mW for the block) is 6.228 mV on VDD (0.99%) and 6.298 mV on VSS
-(1.00%), the top's and the partition's drops added, against 18.9 mV
-(``make shift-ir LEVEL=rta_top`` on M19).
+since each lies within one slab, and the partitions' 695 or 696.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure on M19
+     - measured
+     - limit
+   * - skew within phase 0 (the top and ``u_antenna0``), SS
+     - 77.1 ps
+     - 120 ps
+   * - skew within phases 1 to 3, SS
+     - 18.6 ps
+     - 120 ps
+   * - hold at FF on the clocks alone, phase 0 to 1, 1 to 2, 2 to 3
+     - 1,199.7 ps, 1,248.9 ps, 1,202.4 ps
+     -
+   * - static IR drop in shift at 1.25 times the shift peak (157.4 mW for
+       the block), the top's and the partition's drops added
+     - 6.228 mV VDD (0.99%), 6.298 mV VSS (1.00%)
+     - 18.9 mV
+
+The hold figures leave out the lockup latch's own delay. The IR figures
+are from ``make shift-ir LEVEL=rta_top`` on M19.
 
 The tables below are generated from that build by
 ``scripts/shift_plan.py``. ``make handoff`` writes them again as
@@ -491,14 +527,337 @@ and ``make handoff-doc`` copies them here.
 Size
 ----
 
-The first synthesis at four TRPs gave 126,103 cells for one partition
-(about 28,400 cells a TRP: correlator 16,600, Doppler estimator 5,400,
-derotator 5,100, Gold generator 1,400), against the planned 68,000. The
-sizing parameter was then set to two TRPs, which comes nearest the plan:
-62,426 cells for the partition and 52,215 for the top's own logic, with its
-sixteen ramp SRAMs and the partitions as black boxes. These counts are from
-the synthesis runs of the commit that set ``NUM_TRP``; the run records in
-``runs/`` carry the later ones.
+The sizing parameter ``NUM_TRP`` is set to 2. The first synthesis of the
+partition at four TRPs (run 1, commit 924ac5b) gave 126,103 cells, about
+28,400 a TRP and 12,000 shared, against the planned 68,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, synthesized alone
+     - cells per TRP
+     - area per TRP (um2)
+   * - ``rta_correlator``
+     - 16,584
+     - 2,185
+   * - ``rta_doppler``
+     - 5,355
+     - 732
+   * - ``rta_derotator``
+     - 5,071
+     - 764
+   * - ``rta_gold_sequence``
+     - 1,418
+     - 201
+
+Sign-off fits about 110,000 synthesized cells in one level on ASAP7 on
+this machine, so a partition of 126,103 cells could not be signed off as
+one level. At 62% utilization it would also have needed a slab about
+480 um wide against the planned 312 um. Two TRPs is the value within the
+accepted 2 to 4 that comes nearest the plan. At three TRPs the same count
+gives about 97,700 cells a partition, within the sign-off limit but 44%
+over the plan.
+
+No single level could hold the whole block, which comes to about 309,000
+synthesized cells. It is built as one partition, hardened once and placed
+four times, and a top. The top holds what serves all four antennas at
+once: the window loop, which combines the four partitions' profiles and
+must return its offset within 24 cycles, the loop filters and ramp writer,
+and the sixteen ramp SRAMs, whose words are broadcast to every partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - synthesized cells
+     - registers
+     - cells after the ECO
+     - cell area after the ECO (um2)
+     - SRAMs
+   * - ``rta_antenna``
+     - 4
+     - 64,014
+     - 11,135
+     - 70,696
+     - 10,706
+     - 6
+   * - ``rta_top``
+     - 1
+     - 53,026
+     - 15,375
+     - 86,468
+     - 13,218
+     - 16
+   * - block
+     -
+     - 309,082
+     - 59,915
+     - 369,252
+     - 56,043
+     - 40
+
+Synthesized cells are sign-off's count, which leaves out the SRAMs and
+partitions (the top's synthesis reports 53,046 with them). The partition's
+figures are those of its signed-off layout (S9, run 39, commit c5adeb5)
+and the top's those of M19 (commit d21c216, sign-off run 43). Each
+partition has two Doppler stores, one per TRP, and four symbol-buffer
+SRAMs, so the block holds 40 SRAMs against the 48 of a four-TRP build.
+Each ramp word still holds four TRP fields of 32 bits, of which two are
+used. The partition's synthesis at commit b5699e9, which adds the split
+Doppler accumulator, gives 63,699 cells with its six SRAMs and 11,139
+registers (``make floorplan LEVEL=rta_antenna``). That netlist has not
+been routed.
+
+Floorplan
+---------
+
+The die is tall, so that its long west and east edges take the FFT inputs
+and the output streams. Partitions are slabs that span the width, so each
+antenna's data runs west to east through its own partition and never
+crosses another. The top's signals cross partitions only on M7, which is
+vertical, so every top connection between a partition and the centre runs
+north to south.
+
+``flow/rta_top/floorplan.tcl`` takes the partition's size from its
+abstract, makes the die as wide as a partition and two side margins of
+3.456 um, and stacks the slabs of the top's settings from the north edge
+down. Every slab is a whole number of 0.27 um rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slab, north to south
+     - height (um)
+     - from the south edge (um)
+     - contents
+   * - north strip
+     - 4.05
+     - 636.12 to 640.17
+     - AHB-Lite, ``hclk`` and scan pins
+   * - ``u_antenna0`` (R0)
+     - 90.18
+     - 545.94 to 636.12
+     -
+   * - north channel
+     - 11.88
+     - 534.06 to 545.94
+     - channel registers and repeaters of ``u_antenna0``
+   * - ``u_antenna1`` (R0)
+     - 90.18
+     - 443.88 to 534.06
+     -
+   * - centre
+     - 199.8
+     - 244.08 to 443.88
+     - sixteen ramp SRAMs, the six clock muxes and every top unit
+   * - ``u_antenna2`` (MX)
+     - 90.18
+     - 153.90 to 244.08
+     -
+   * - south channel
+     - 11.88
+     - 142.02 to 153.90
+     - channel registers and repeaters of ``u_antenna3``
+   * - ``u_antenna3`` (MX)
+     - 90.18
+     - 51.84 to 142.02
+     -
+   * - south strip
+     - 51.84
+     - 0 to 51.84
+     - PLL keep-out, ``clk`` and ``rst_n`` pins, the clock root
+
+The die is 309.312 by 640.17 um, 2.07 to 1. The partitions are placed
+fixed at x = 3.456 um. ``u_antenna2`` and ``u_antenna3`` are mirrored
+about the x axis, so that every partition's centre-facing pins, which lie
+on its south edge, face the centre slab.
+
+The PLL keep-out covers 50 by 50 um in the south-east corner (x from
+259.312 um). A placement blockage keeps cells out, and routing obstructions
+on M1 to M9 keep out both signal wires and the power grid.
+
+Rows run across the die, 0.54 um inside its edges, in every slab but the
+south strip. There rows stand only in a clock zone 40 um wide west of the
+PLL, because repair buffers would otherwise be legalized into the strip's
+empty rows, far off their nets. Beside each partition, the side margins
+hold short rows, 0.54 um of free sites each, that take only the buffers of
+that partition's ``fft_*`` or ``aligned_*`` ports, level with their pins,
+two to a row. Placement blockages keep every other cell out of them. The
+sequencer also reads antenna 0's ``fft_valid``, ``fft_first`` and
+``fft_ready``, so each of these gets a second buffer in the side row for
+the top's own loads. The two rows on each side of a row with port buffers
+stay open for the delay cells of hold repair. Rows stay 2.16 um from every
+macro across the rows and 0.54 um along them.
+
+The ramp SRAMs stand in two rows of eight, each row 10.8 um inside the
+centre slab, so that the top can reach the partition pins beneath it. With
+the rows 1.08 um from the partitions, the top's global route overflowed in
+2,941 gcell edges, and in 98 with the same netlist once the rows moved
+(runs 10 and 11). The columns are paired so that the pins of each pair
+face one shared channel of 10.8 um. The west SRAM of a pair is mirrored
+(MY) to put its pins on its east side. The pairs stand 4.32 um apart from
+4.32 um off the west edge, so the SRAMs span x = 4.32 to 194.24 um. The
+``window_*`` pins stand on the west edge in the 10.2 um between the two
+rows. The six clock muxes stand in one row at the same height (y = 343.98
+um), just east of the SRAMs, where the ``clk`` trunk from the south meets
+the scan clocks and ``hclk`` from the north.
+
+The top's cells are fenced into the centre slab for the first global
+placement. The channel registers of ``u_antenna0`` and ``u_antenna3``, and
+the logic that feeds only them, may also stand in the two channels.
+
+The ``fft_*`` and ``aligned_*`` pins are placed on M4, level with the
+partition pin on the same net. The ``window_*`` pins are on the west edge
+between the SRAM rows. AHB-Lite and ``hclk`` take the west half of the
+north edge and the scan pins its east half, on M7. ``clk`` and ``rst_n``
+are on the south edge, on M7, within 20 um west of the PLL keep-out. The
+Chaconne-RTA integration notes (Pin order) give the order. The top routes
+signals on M2 to M7, and its clock tree above the leaves on M5 to M7. The
+partitions route up to M6.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+``flow/rta_antenna/floorplan.tcl`` builds the partition as one slab of 334
+rows (90.18 um), enough for the 84 um SRAM column and its 2 um halos, with
+an even count so that VSS rails lie on both edges. The six SRAMs stand in
+one column at y = 3.072 um, on the M4 pin tracks, as three back-to-back
+pairs whose pin sides face logic. The two Doppler stores stand west of
+centre near pilot extraction, and the four symbol-buffer SRAMs east of
+them near the derotators. In each pair the west SRAM stands at R0 and the
+east one is mirrored (MY).
+
+The 189.0 um of row width beside the SRAMs is shared between the regions
+west of, between and east of the pairs, in shares of 35%, 20%, 20% and 25%
+from west to east. The ``fft_*`` pins lie on the west edge and the
+``aligned_*`` pins on the east edge, on M4. Every other pin lies on the
+south edge, on M3, by interface. The configuration pins lie under pilot
+extraction, the profile and Doppler results from the Doppler stores to the
+first buffer pair, and the ramp and ``readout_hold`` from the first buffer
+pair east. Rows stand 0.54 um inside the west and east edges, where the
+power grid would otherwise make supply pins of the rail ends.
+
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze (commit 698abbb), and the partition's
+width has been a setting since commit e9eb4b9. The floorplan stage derives
+the width from the synthesized cell area A after the scan swap, at 62%
+utilization of the rows that the SRAM column leaves:
+
+    width = 2 · 0.54 + (A · 1.06 / 0.62 + S) / 90.18,
+
+rounded up to 1.728 um, a whole number of sites and of M3, M5 and M7
+pitches, so that every copy's vertical tracks line up with the top's. The
+factor 1.06 allows for the taps, port buffers and timing repair that
+placement adds. S is the area of the rows that the SRAMs and their halos
+block, three pairs of 37.44 um (2 · 16.72 + 2 · 2) over 327 rows. The
+stage stops if the netlist needs more than the width fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cell area after the scan swap (A), commit b5699e9
+     - 10,073 um2
+   * - rows for the cells, A · 1.06 / 0.62
+     - 17,222 um2
+   * - rows blocked by the SRAMs and halos (S), 112.32 um by 88.29 um
+     - 9,917 um2
+   * - width needed
+     - 302.01 um, rounded to 302.4 um
+   * - cell area that still fits 302.4 um
+     - 10,002 to 10,093 um2
+   * - core area, 301.32 um by 90.18 um
+     - 27,173 um2
+   * - utilization as placed (``make check-floorplan``, commit 3112bda)
+     - 61.5%
+
+The netlist of commit b5699e9 leaves 20 um2 (0.2%) of cell area before the
+floorplan stage stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - area (um2)
+     - basis
+   * - ``rta_antenna``
+     - 302.4 x 90.18
+     - 27,270
+     - 61.5% utilization of the rows beside the SRAMs, as placed
+   * - ``rta_top``
+     - 309.312 x 640.17
+     - 198,012
+     - the partition's width and side margins, and the slabs above
+
+Channels
+~~~~~~~~
+
+The specification allows plain channels of at most 12 um between
+partitions. Each channel is 44 rows (11.88 um), the most whole rows within
+that limit. Only the two outer partitions have one, since ``u_antenna1``
+and ``u_antenna2`` abut the centre slab. A channel holds the channel
+registers of its outer partition. Each of the partition's 990
+centre-facing signal pins passes two registers on its way to or from the
+top's logic (Chaconne-RTA interface, Partition ports), at most 1,980 scan
+flops of 0.3645 um2, about 720 um2. That is a fifth of the channel's
+3,660 um2 of rows, if every one stood there, and leaves the rest for
+repeaters and hold buffers. From the channel these signals cross the inner
+partition on M7. Over the 302.4 um of a partition, M7 has 4,725 tracks at
+its 64 nm pitch, less about 12% under the supply stubs, so the 990 signals
+and the 126 AHB-Lite, ``hclk`` and scan pins of the north edge take about
+a quarter of them.
+
+Power grid
+----------
+
+``flow/rta_top/pdn.tcl`` and ``flow/rta_antenna/pdn.tcl`` build the grid.
+The top's bumps feed an M8 and M9 mesh, M7 stubs join the mesh to the
+partitions' M6 supply pins, and each level's M5 and M6 straps feed its
+rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``rta_top``
+     - ``rta_antenna``
+   * - M1, M2
+     - rails of 0.018 um along the rows
+     - the same
+   * - M5
+     - straps of 0.12 um, VDD and VSS 0.072 um apart, a pair every
+       5.4 um, also across the ramp SRAMs, whose M4 supply pins they join
+     - the same, a pair every 2.7 um, and over the SRAMs every 5.4 um
+   * - M6
+     - straps of 0.288 um, 0.096 um apart, a pair every 5.4 um
+     - the same, and these straps are the partition's supply pins
+   * - M7
+     - stubs of 0.544 um, 0.256 um apart, a pair every 10.8 um, also over
+       the partitions, where they join the M6 supply pins
+     -
+   * - M8, M9
+     - mesh straps of 1.6 um, 3.4 um apart, a pair every 10 um, M8
+       horizontal and M9 vertical
+     -
+
+A VDD strap of the mesh is centred 2.5 um before every bump column and row
+and a VSS strap 2.5 um after, so that each bump's pad of 20 um covers
+straps of its own net. VDD and VSS bumps alternate on a 50 um grid that
+starts 25 um from the die's south-west corner, with VDD at the corner. The
+grid holds 39 VDD and 38 VSS bumps. The one at (275, 25) um would stand
+over the PLL and is left out. ``scripts/bumps.tcl`` writes the feed points
+under every bump pad that sign-off takes as its sources (390 for VDD, 380
+for VSS), and ``make check-bumps`` holds the committed copy to the grid.
+The top's supply pins are its M9 straps alone.
+
+The partition's M5 straps stand 2.7 um apart because at 5.4 um the rows
+that start beside an SRAM's halo were fed from one side over 3.5 um of
+rail, and the partition dropped 0.87% against its 0.6% (S1, run 7).
 
 Clocks and modes
 ----------------
@@ -524,7 +883,8 @@ Clocks and modes
      - in shift and capture, phase i clocks partition i, and phase 0 also
        clocks every register of the top
 
-Six ``rta_clock_mux`` instances stand together at the die centre: one per
+Six ``rta_clock_mux`` instances stand in one row in the middle of the
+centre slab, east of the ramp SRAMs (Floorplan). There is one per
 partition clock, one for the top's ``clk`` registers and one for its
 ``hclk`` registers. Each selects its scan phase when ``test_mode`` is 1.
 The partition has one clock port, ``clk``, which its constraints call
@@ -544,29 +904,26 @@ The partition has one clock port, ``clk``, which its constraints call
    * - ``scan_en``
      - 0 by case analysis
      - 1 by case analysis
-     - free, with a multicycle of two from its port
+     - free, with a multicycle of two from its port (Shift-phase plan)
    * - clocks
      - ``clk``, ``hclk``
      - four scan phases
      - four scan phases, one capture pulse per phase in phase order
 
-``scan_en`` changes only in a tester cycle with no scan clock pulse, and
-the shift-phase plan leaves one such cycle after each change, so its
-capture-mode paths have two tester cycles; no phase is 2 ns after another.
-
 Six ``rta_clock_gate`` instances clock registers that load only with a
 qualifier: the second stage of each partition's profile channel and both
 stages of antenna combining. A gate passes a rising edge of its clock only
-when its enable or ``scan_en`` was high before the edge, so a register
-behind it holds its value in every cycle whose enable is low while
+when its enable or ``scan_en`` was high before the edge. A register behind
+it therefore holds its value in every cycle whose enable is low while
 ``scan_en`` is low, and loads on every edge while ``scan_en`` is high. The
-testbench's clock gate check (``tb/rta_clock_gate_check.sv``) stops a run at
-the first edge that a closed gate lets through, judging each gate against
-the ``scan_en`` port rather than its own pin. Sign-off's own bench may not
-reach inside the design, so the check runs there as a second bench of the
-top (``[[extra_bench]]`` in ``signoff/rta_top.toml``, the ``powerup`` run),
-which the mutant and coverage checks count and a release does not. Every
-run that reads ``tb/rta_tb.f``, such as ``make fourstate``, binds it too.
+testbench's clock gate check (``tb/rta_clock_gate_check.sv``) stops a run
+at the first edge that a closed gate lets through, judging each gate
+against the ``scan_en`` port rather than its own pin. Sign-off's own bench
+may not reach inside the design, so the check runs there as a second bench
+of the top (``[[extra_bench]]`` in ``signoff/rta_top.toml``, the
+``powerup`` run), which the mutant and coverage checks count and a release
+does not. Every run that reads ``tb/rta_tb.f``, such as ``make
+fourstate``, binds it too.
 
 The only crossings are in ``rta_ahb_regs``: the configuration request and
 acknowledge, the held configuration copy, the snapshot request and
@@ -586,7 +943,7 @@ last column.
    * - multicycle of two (hold one) from the ``scan_en`` port
      - capture
      - the scan shift simulation (``make scan-sim``), which drives the
-       tester protocol above and checks every captured bit
+       tester's protocol and checks every captured bit
    * - setup false path to the partition's ``scan_out`` ports
      - func
      - the equivalence check (``make equivalence``), which holds
@@ -599,56 +956,172 @@ last column.
      - func
      - the same proof at the top
 
+Clock trees
+~~~~~~~~~~~
+
+Each level's clock tree stage (``flow/LEVEL/cts.tcl``) builds its trees of
+buffers alone, so every level has the clock's polarity. The trees aim at
+30 ps of skew. The top's trees also aim at 60 ps of slew at the register
+clock pins, sign-off's limit at the typical corner, which a few ``hclk``
+pins broke on the first routed top. At the top the tree above its leaves
+routes on M5 to M7, the layers that its estimate assumes. On the
+signal layers the same tree reached its registers at 757 ps on
+global-route wires, and on M5 to M7 at 643 ps (M5 and M6). The top's
+stage runs these steps:
+
+1. SRAM clocks off. The SRAM clock pins leave their nets before the tree
+   is built, or the builder would give them a tree of their own, clocked
+   well after the registers.
+2. Trees. The builder counts each partition's clock pin with the insertion
+   delay of its view, and copies the channel registers' clock gates down
+   to their clusters.
+3. Chains. The top's segments are stitched again leaf by leaf (Scan and
+   test).
+4. SRAM taps. Each SRAM clock pin gets a branch of one or two BUFx12f from
+   the level of the tree within 150 um that brings it nearest 60 ps ahead
+   of the registers' mean arrival (SRAM clock lead).
+5. Partition branches. On global-route wires, the top's own tree is
+   delayed below its mux, in BUFx4 stages of about 30 ps (at most 16),
+   until no partition's registers stand behind the top's by more than
+   half a stage. Each partition's branch is then delayed until its pin
+   leads the top's registers by the mean clock arrival at the partition's
+   own registers, which the partition's view stage writes at SS.
+6. Bus clock. The ``hclk`` tree is delayed below its mux to the depth of
+   the ``clk`` tree, because in the test modes both muxes pass
+   ``scan_clk_0`` and the two trees and ``u_antenna0`` make one shift
+   phase.
+7. Repair. Setup and hold are repaired at both corners, and the cells
+   legalized.
+
+The partition's stage runs steps 1, 2, 4 and 7. Step 5 took its present
+form at commit da8d49d, after M19. On M19 the builder aimed each partition
+pin by the middle of the view's clock paths, which start at the SRAMs'
+early taps, and the partitions' registers stood level with the top's at
+SS and about 48 ps behind them at FF (run 41). No layout with the present
+step 5 is recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rta_antenna``
+     - ``rta_top``
+     - run
+   * - setup and hold after the tree stage
+     - +18.6 and +5.2 ps
+     - -9.4 and +2.5 ps
+     - run 4, M19
+   * - SRAM clock lead, aim 60 ps
+     - 44 to 84 ps
+     - not measured
+     - run 4
+   * - skew within each shift phase, SS
+     - 18.6 ps
+     - 77.1 ps in phase 0, 18.6 ps in phases 1 to 3
+     - M19 (``make check-skew``)
+   * - hold buffers, share of cell area
+     - 1.29%
+     - 2.97%
+     - M19 (``make check-cells``)
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Every SRAM input needs 50 ps of hold at every corner, 55 ps with the 10%
+derate that the constraints give the typical-only SRAM view. The
+registers that drive those inputs are clocked at the tree's mean arrival.
+With the SRAM clock pin L ps earlier than those registers, hold asks the
+data to arrive 55 + 8 - L ps after the launching edge, with 8 ps of hold
+uncertainty. At L = 60 ps that is 3 ps, less than any register's clock to
+output, so no SRAM input needs a hold buffer. Setup pays for the lead,
+and the input paths keep 678 - 60 - 55 - 20 = 543 ps before derates, about
+520 ps with them. The read path gains the 60 ps, because the SRAM's output
+(0.22 ns at the typical corner) starts that much earlier and goes straight
+into the wrapper's register. An SRAM clock 60 ps later than its drivers
+would instead ask about 120 ps of hold on each of the 5,520 SRAM inputs
+at two TRPs (40 SRAMs of 138 inputs), two or three hold buffers each, most
+of the 7% hold-buffer allowance (design review, R1).
+
 Port budgets
 ------------
 
-The top's budgets are the specification's. The partition's are derived
-here. Its west and east edges lie 3.5 um inside the die's, and the top
-drives or takes each ``fft_*`` and ``aligned_*`` pin through one port
-buffer beside it, since sign-off wants a buffer at every port. The top's
-budgets of 250 ps and 270 ps still count from the mean clock arrival at
-the top's registers, so the partition must also allow for the spread
-between that mean and its own (up to 30 ps), the 5% derate on the 530 ps
-of clock path that the top's tree and the partition's do not share (about
-55 ps), the wire (5 ps) and the port buffer (31 ps at SS, 15 ps at FF).
-The partition therefore gives the outside 370 ps on ``fft_*`` and 390 ps
-on the ``aligned_*`` outputs. Hold is set by the partition's budgets: its
-inputs on these edges hold for 25 ps and its outputs for 45 ps after its
-mean clock arrival. The top's clock may arrive up to 40 ps and 60 ps
-earlier than the partition's (68 ps at FF on the first top tree), and the
-top's port buffer takes back at least 15 ps of that. With less hold
-allowed, the input registers, which stand up to 30 ps late in the
-partition's tree, could not be held without missing setup.
-``aligned_ready`` is the exception, because it steers the output queues in
-its own cycle: the budgets of the other outputs (360 ps and 60 ps before
-the port buffer was counted) left it 26 ps short of setup and 35 ps short
-of hold at once, so it takes 40 ps less setup and 10 ps less hold than the
-other inputs, 330 ps and 15 ps, and the top must balance its tree against
-the partition's to within 30 ps. On the
-partition routed at commit 46cc387 the repairs of hold padded these inputs
-with up to five buffers (about 200 ps at SS), which left 6 ps of setup slack at the
-earlier budgets of 340 ps and 300 ps. Every other partition port
-meets one of the top's channel registers. On the top's side of such a path
-at SS, clock to output is about 70 ps, a BUFx4 repeater about 35 ps, 100 um
-of M7 about 10 ps, the spread of the top's channel registers about the mean
-arrival up to 30 ps, and the 5% derate the rest: about 150 ps. The
-partition therefore gives the outside 200 ps each way on those ports. Every
-partition input is registered at the edge and every output comes from a
-register, so the 418 ps that remain on the partition's side leave well over
-the 100 ps that its port buffer and register need.
+The top's budgets are the specification's, and the Chaconne-RTA
+integration notes (Port timing) list them. The partition's are derived
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - delay, max (ps)
+     - delay, min (ps)
+   * - ``fft_*`` inputs
+     - 370
+     - -25
+   * - ``fft_ready``
+     - 370
+     - -45
+   * - ``aligned_data``, ``aligned_valid``, ``aligned_last``
+     - 390
+     - -45
+   * - ``aligned_ready``
+     - 330
+     - -15
+   * - every centre-facing port
+     - 200
+     - 0
+
+Each delay counts from the mean clock arrival at the partition's
+registers. The partition's west and east edges lie 3.456 um inside the
+die's, and the top drives or takes each ``fft_*`` and ``aligned_*`` pin
+through one port buffer beside it, since sign-off wants a buffer at every
+port. The top's budgets of 250 ps and 270 ps count from the mean clock
+arrival at the top's registers. The partition must also allow for the
+spread between that mean and its own (up to 30 ps), the 5% derate on the
+530 ps of clock path that the top's tree and the partition's do not share
+(about 55 ps), the wire (5 ps) and the port buffer (31 ps at SS, 15 ps at
+FF). That gives the outside 370 ps on ``fft_*`` and 390 ps on the
+``aligned_*`` outputs.
+
+The partition's inputs on these edges hold for 25 ps and its outputs for
+45 ps after its mean clock arrival. The top's clock may arrive up to 40 ps
+and 60 ps earlier than the partition's (68 ps at FF on the first top
+tree), and the top's port buffer takes back at least 15 ps of that. With
+less hold allowed, the input registers, which stand up to 30 ps late in
+the partition's tree, could not be held without missing setup.
+
+``aligned_ready`` is the exception, because it steers the output queues
+in its own cycle. The budgets of the other outputs (360 ps and 60 ps
+before the port buffer was counted) left it 26 ps short of setup and 35 ps
+short of hold at once. It therefore takes 40 ps less setup and 10 ps less
+hold than the other inputs, and the top must balance its tree against the
+partition's to within 30 ps. On the partition routed at commit 46cc387 the
+repairs of hold padded these inputs with up to five buffers (about 200 ps
+at SS), which left 6 ps of setup slack at the earlier budgets of 340 ps
+and 300 ps.
+
+Every other partition port meets one of the top's channel registers. On
+the top's side of such a path at SS, clock to output is about 70 ps, a
+BUFx4 repeater about 35 ps, 100 um of M7 about 10 ps, the spread of the
+top's channel registers about the mean arrival up to 30 ps, and the 5%
+derate the rest, about 150 ps in all. The partition therefore gives the
+outside 200 ps each way on those ports. Every partition input is
+registered at the edge and every output comes from a register, so the
+418 ps that remain on the partition's side leave well over the 100 ps that
+its port buffer and register need.
 
 The top balances its tree against the partition's at SS, and the two scale
-differently with the corner: the partition's pin and its own tree lose a
-third of their delay from SS to FF, the top's buffer-dominated tree half.
-At FF the partition's registers therefore stand about 55 to 70 ps after the
-top's, and its ``fft_*`` inputs and ``aligned_ready`` need the data up to
-about 35 ps later than one port buffer brings it. Hold repair pads these
-nets with delay cells in the side rows next to the port buffers
-(Floorplan); at SS they keep about 90 ps of setup for that. The top's hold
-repair pads with SLVT buffers and delay cells alone, because an SLVT cell
-loses less of its delay from SS to FF than an RVT one (in the kit's
-Liberty, HB2xp67 is 1.74 times slower at SS than at FF at SLVT and 1.98
-at RVT), so the same hold at FF costs less setup at SS.
+differently with the corner. The partition's pin and its own tree lose a
+third of their delay from SS to FF, and the top's buffer-dominated tree
+half. At FF the partition's registers therefore stand after the top's, by
+about 48 ps on M19 (run 41) and 55 to 70 ps on the first routed tops. Its
+``fft_*`` inputs and ``aligned_ready`` then need the data later than one
+port buffer brings it. Hold repair pads these nets with delay cells in the
+side rows next to the port buffers (Floorplan), which costs setup at SS.
+The top's hold repair pads with SLVT buffers and delay cells alone,
+because an SLVT cell loses less of its delay from SS to FF than an RVT one
+(in the kit's Liberty, HB2xp67 is 1.74 times slower at SS than at FF at
+SLVT and 1.98 at RVT), so the same hold at FF costs less setup at SS.
 
 In shift and capture every port is a tester pin at 2 ns. Phase 0 clocks
 the top's registers and ``u_antenna0`` and is balanced over both, so the
@@ -659,42 +1132,42 @@ pin on its own phase, because the registers behind them are inside the
 partition's timing view, which hides their clock arrival. The pin sees the
 clock earlier than those registers by the partition's insertion delay, so
 the top checks output setup more strictly than the budget and output hold
-less strictly. The tester drives these inputs at
-the falling edge of their phase, half a tester cycle from the capture
-edges on either side: counted from the rising edge at the pin, their hold
-would need the top to pad each input with the partition's insertion
-delay, which the functional budget of ``aligned_ready`` cannot take. The
-partition's own sign-off holds the same ports to the budgets against its
-registers' mean arrival. ``scan_out`` is strobed at the falling edge of
-phase 3, 2 ns after its data must settle. That edge opens the lockup latch
-that ends every chain in ``u_antenna3``, so each bit is held for a whole
-tester cycle, 3 ns of which cover the path from ``u_antenna3`` to the north
-edge.
+less strictly. The tester drives every partition's inputs at the falling
+edge of their phase, half a tester cycle from the capture edges on either
+side. Counted from the rising edge at the pin, their hold would need the
+top to pad each input with the partition's insertion delay, which the
+functional budget of ``aligned_ready`` cannot take. The partition's own
+sign-off holds the same ports to the budgets against its registers' mean
+arrival. ``scan_out`` is strobed at the falling edge of phase 3, 2 ns
+after its data must settle. That edge opens the lockup latch that ends
+every chain in ``u_antenna3``, so each bit is held for a whole tester
+cycle, 3 ns of which cover the path from ``u_antenna3`` to the north edge.
 
 Window loop budget
 ------------------
 
-Cycle 0 is the edge at which the symbol's last tracking pilot enters the
-partition's input register.
+The window loop sets the architecture. Cycle 0 is the edge at which the
+symbol's last tracking pilot enters the partition's input register, and
+the offset must be registered at ``window_offset`` by cycle 24.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - pilot select
+   * - pilot select and descrambling
      - 1
-   * - twiddle multiply
+   * - twiddle multiply, three multiplier stages
      - 3
-   * - last pilot's eight bins on two lanes
+   * - last pilot's eight bins, four on each of the two lanes, one a cycle
      - 4
-   * - bin power, overlapped with the bins as they close
+   * - bin power, two stages overlapped with the bins as they close
      - 2
    * - partition output register
      - 1
    * - top channel registers
      - 2
-   * - antenna combining
+   * - antenna combining, an adder tree over four partitions
      - 2
    * - main-path search over eight bins
      - 3
@@ -703,112 +1176,115 @@ partition's input register.
    * - output register on the west edge
      - 1
    * - total
-     - 21, against 24
+     - 21, 3 cycles inside the 24
 
-The testbench prints the largest latency that it sees as
-``FIGURE window_latency_cycles``.
+The testbench prints the largest latency that it sees as ``FIGURE
+window_latency_cycles``. It read 22 cycles in the top's workload on M19's
+RTL (run 42) and in both levels' sign-off records, 2 cycles inside the
+limit. The bench counts one cycle more than the table, and that cycle has
+not been traced to a step.
 
-Floorplan
----------
+Read-out hold budget
+--------------------
 
-The die is tall, about 320 um wide and 640 um high, so that the long west
-and east edges take the FFT inputs and the output streams. Partitions are
-slabs that span the width, so each antenna's data runs west to east
-through its own partition. Top signals cross partitions only on M7, which
-is vertical.
+Every stream has an output queue of 16 entries, and the partition raises
+``readout_hold`` while any queue has 12 or fewer free entries. After the
+hold is registered, words still arrive for the round trip of the hold to
+the sequencer and back, counted at ``u_antenna0``, the farthest copy. One
+hardened partition serves all four positions, so the farthest sets it.
 
 .. list-table::
    :header-rows: 1
 
-   * - region, north to south
-     - height (um)
-     - contents
-   * - north edge
-     - 4
-     - AHB-Lite, ``hclk`` and scan pins
-   * - ``u_antenna0`` (R0)
-     - 90
-     -
-   * - channel
+   * - step
+     - cycles
+   * - the hold to ``rta_sequencer``
+     - 3
+   * - SRAM read and wrapper register
+     - 2
+   * - read mux and broadcast register
+     - 1
+   * - two channel registers
+     - 2
+   * - partition input register
+     - 1
+   * - three multiplier stages
+     - 3
+   * - rounding
+     - 1
+   * - less the cycle that the hold's own register overlaps
+     - -1
+   * - round trip
      - 12
-     - channel registers and repeaters for ``u_antenna0``
-   * - ``u_antenna1`` (R0)
-     - 90
-     -
-   * - centre slab
-     - 200
-     - sixteen ramp SRAMs in two rows of eight, paired so that their pin
-       sides face a shared logic channel, every top unit east of them, the
-       clock muxes and the scan-enable tree root
-   * - ``u_antenna2`` (MX)
-     - 90
-     -
-   * - channel
-     - 12
-     - channel registers and repeaters for ``u_antenna3``
-   * - ``u_antenna3`` (MX)
-     - 90
-     -
-   * - south strip
-     - 52
-     - PLL keep-out of 50 by 50 um in the south-east corner, ``clk`` and
-       ``rst_n`` pins west of it, the clock root
 
-The partition is one slab of 90.18 um (334 rows) whose width follows from
-its cell area at 62% utilization. Its eight SRAMs stand in columns as two
-groups of four with their pin sides facing logic: the Doppler SRAMs west of
-centre near pilot extraction, and the symbol-buffer SRAMs east of centre
-near the derotators. ``fft_*`` pins are on its west edge and ``aligned_*``
-on its east edge, on M4. Every other pin is on its south edge, on M3,
-which faces the die centre at ``u_antenna0`` and ``u_antenna1`` and, after
-mirroring, at ``u_antenna2`` and ``u_antenna3``. The partition routes on M1
-to M6 with its supply pins on M6. The top routes signals on M1 to M7, and
-M8 and M9 carry only its power mesh, joined to the partitions by M7 stubs.
-The partitions stand 3.456 um from the die's west and east edges. In each
-side margin a column of short rows, 0.54 um of free sites each, holds the
-buffers of that partition's ``fft_*`` or ``aligned_*`` ports level with
-their pins, two to a row. The sequencer also reads antenna 0's
-``fft_valid``, ``fft_first`` and ``fft_ready``, so each of these gets a
-second buffer in the side row for the top's own loads. The two rows on each
-side of a row with port buffers stay open for the delay cells of hold
-repair, and placement blockages keep every other cell out of the column. The
-PLL keep-out has no cells, no signal routing on M1 to M7 and no power
-grid. VDD and VSS bumps alternate on a 50 um grid that starts 25 um from
-the die's south-west corner, with none over the PLL.
+A queue that raises the hold at 12 free entries therefore never
+overflows, and an assertion in the partition checks that no queue is
+written when full. The four entries above the round trip let a stream
+hold up to three waiting beats before the read-out pauses, so a short
+stall of one stream does not stop the others (Chaconne-RTA interface,
+Aligned output). An eight-entry queue could never clear the round trip
+(design review, R11). The bench runs ``stalls``, ``hold`` and
+``long_stall`` pass, and the workload reads out every symbol in 4,096
+cycles while channel estimation is ready (run 42).
 
-The outline was fixed at RTL freeze (commit 698abbb) from the measured
-cell area.
+Power and IR budget
+-------------------
+
+The static IR limit is 3% per rail at 1.25 times each mode's peak. A
+static drop grows in proportion to the current, so that is 2.4% at the
+peak. The levels' drops add, so the limit is shared between them. The top
+takes 1.8%, from the bumps to the partition supply pins, and the partition
+0.6%, from its pins to its cells. The top takes the larger share because its
+current, which includes all four partitions', comes from bumps 50 um apart
+through the mesh and the M7 stubs, while each partition feeds its cells
+from M6 pins 5.4 um apart over its whole area.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - die (um)
-     - area (um2)
-     - basis
-   * - ``rta_antenna``
-     - 302.4 x 90.18
-     - 27,270
-     - 61.5% utilization of the rows beside the SRAMs, as placed
-   * - ``rta_top``
-     - 309.312 x 640.17
-     - 198,012
-     - the partition's width and side margins, and the slabs above
+     - share at the peak
+     - at 1.25 times the peak, in mV at 0.63 V
+     - measured
+     - run
+   * - ``rta_antenna``, func
+     - 0.6%
+     - 0.75%, 4.725 mV
+     - 0.58% VDD, 0.53% VSS at the peak, every SRAM at 4.10 mW
+     - sign-off S6 to S9
+   * - ``rta_top``, func
+     - 1.8%
+     - 2.25%, 14.175 mV
+     - 12.21 mV VDD (1.94%), 13.30 mV VSS (2.11%) at 1.25 times
+     - ``make func-ir`` on M19
+   * - both, func
+     - 2.4%
+     - 3%, 18.9 mV
+     - about 2.66% VDD and 2.77% VSS at 1.25 times, the two rows above
+       added
+     - derived
+   * - both, shift
+     - 2.4%
+     - 3%, 18.9 mV
+     - 6.228 mV VDD (0.99%), 6.298 mV VSS (1.00%)
+     - ``make shift-ir LEVEL=rta_top`` on M19
 
-Power and IR budget
--------------------
+The functional sum adds the worst drops of the two levels, which need not
+stand at the same place, so it bounds the drop from above. Sign-off's own
+static IR check of the top reads 4.96% VDD and 4.02% VSS against 1.8%
+(run 43), because its solver hangs each partition's whole current on one
+node at the middle of its supply straps. ``make func-ir`` spreads that
+current over the partition's straps at the pitch of its M5 straps and
+stands in, with each partition at 66.5 mW (its 73.1 mW in sign-off, with
+its six SRAMs at the specification's 3 mW in place of 4.10 mW).
 
-The static IR limit is 3% per rail at 1.25 times each mode's peak, which is
-2.4% at the peak. It is shared as 1.8% for the top (bumps to partition
-supply pins) and 0.6% for the partition (its pins to its cells). The
-functional peak is the phase of highest power among burst, ramp write and
-read-out with two TRPs on the full band, each SRAM counted at 3 mW when
-accessed every cycle and 0.3 mW when idle. The shift peak has half of every
-chain toggling at 200 MHz with every clock gate open.
-
-The specification states the functional peak for four TRPs. The design is
-built with ``NUM_TRP = 2`` (see Size), so the peak is taken at that size,
-which is the one signed off.
+The functional peak is the phase of highest power among burst, ramp write
+and read-out with two TRPs on the full band, each SRAM counted at 3 mW
+when accessed every cycle and 0.3 mW when idle. The specification states
+the functional peak for four TRPs. The design is built with ``NUM_TRP =
+2`` (Size), so the peak is taken at that size, which is the one signed
+off. The shift peak has half of every chain toggling at 200 MHz with every
+clock gate open.
 
 An SRAM accessed in a share a of the cycles is counted at 0.3 + 2.7·a mW.
 
@@ -820,53 +1296,53 @@ An SRAM accessed in a share a of the cycles is counted at 0.3 + 2.7·a mW.
      - ramp write
      - read-out
    * - symbol buffer, four per partition
-     - one written, a word in four cycles: 0.975 mW
+     - 0.975 mW (one written, a word in four cycles)
      - idle
-     - one read, a word in four cycles: 0.975 mW
+     - 0.975 mW (one read, a word in four cycles)
    * - Doppler store, one per TRP
-     - a read and a write in sixteen cycles: 0.6375 mW
+     - 0.6375 mW (a read and a write in sixteen cycles)
      - idle
      - idle
    * - ramp, sixteen in the top
      - idle
-     - one written every cycle: 3 mW
-     - one read every cycle: 3 mW
+     - 3 mW (one written every cycle)
+     - 3 mW (one read every cycle)
 
 The partition's peak is the burst, in which the correlators, the Doppler
 estimators and the symbol buffer work together. The top's own peak is the
 read-out, in which the ramp store feeds the broadcast to all four
 partitions. A count of signal changes in the RTL workload run (seed 1),
-over 1,000 cycles inside each phase, ranks them so: 6,700 a cycle in a
-partition during the burst against 3,300 in the read-out, and 470 a cycle
-in the top's own logic during the read-out against 200 in the ramp write.
-The testbench starts bursts 8,600 cycles apart, so each burst after the
-first runs beside the previous read-out. Sign-off therefore measures the
-partition over the workload's first burst and the top over its last
-read-out, the only ones of their kind that nothing overlaps, between the
-times that the testbench prints as ``first_burst_start_ns`` and
+over 1,000 cycles inside each phase, ranks them so. A partition makes
+6,700 a cycle during the burst against 3,300 in the read-out, and the
+top's own logic 470 a cycle during the read-out against 200 in the ramp
+write. The testbench starts bursts 8,600 cycles apart, so each burst after
+the first runs beside the previous read-out. Sign-off therefore measures
+the partition over the workload's first burst and the top over its last
+read-out, the only ones of their kind that nothing overlaps. The testbench
+prints their bounds as ``first_burst_start_ns`` and
 ``first_burst_end_ns``, and ``last_readout_start_ns`` and
 ``last_readout_end_ns``. At the top each partition counts with its own
 burst power, which adds the peaks of two phases and over-counts. The first
-burst finds the Doppler stores empty and accumulates no Doppler sums, which
-costs about 1.5% of the partition's signal changes against a later burst.
+burst finds the Doppler stores empty and accumulates no Doppler sums,
+which costs about 1.5% of the partition's signal changes against a later
+burst.
 
-Sign-off takes one power figure per macro name, so every SRAM of a level is
-counted at the highest figure of its peak phase, wherever the active one
-stands: 0.975 mW in the partition (5.85 mW for its six SRAMs, against
-3.15 mW in the burst) and 3 mW in the top (48 mW for its sixteen, against
-7.5 mW in the read-out). Sign-off adds that figure to the power of the
-SRAM's Liberty, which charges 1.345 pJ on every clock edge and 0.13 mW of
-leakage, 4.10 mW at 1474.56 MHz whether or not the SRAM is accessed. Each
-level's figure therefore takes those 4.10 mW off, which gives -3.125 mW in
-the partition and -1.1 mW in the top, and must be derived again if the
-clock or that Liberty changes.
+Sign-off takes one power figure per macro name and adds it to the power of
+the SRAM's Liberty, which charges 1.345 pJ on every clock edge and 0.13 mW
+of leakage, 4.10 mW at 1474.56 MHz whether or not the SRAM is accessed.
+Sign-off refuses a figure of zero or below, so each level gives 0.001 mW
+and every SRAM counts at 4.101 mW, more than the specification's figure
+for any phase. The partition's six SRAMs thus count 24.6 mW against the
+specification's 5.85 mW at most, and the top's sixteen 65.6 mW against
+48 mW. Sign-off's power and functional IR figures over-count the SRAMs by
+that much, and rest on a typical-only SRAM model, so they are estimates.
 
 Sign-off measures power in the func mode only, so ``make shift-ir``
 measures the shift peak on the routed databases. It gives every scan flop
 and lockup latch output, and every input, 0.5 transitions per 5 ns scan
-cycle, holds ``test_mode`` and ``scan_en`` at 1, counts each SRAM idle, and
-scales every instance to 1.25 times its power at the SS supply of 0.63 V.
-The partition is fed at its M6 supply pins and the top at its bumps, with
-each partition drawing its own shift power. The partition's worst drop must
-stay within its share of 0.75%, 4.725 mV, and the sum of the top's worst
-drop and the partition's, per rail, within 3%, 18.9 mV.
+cycle, holds ``test_mode`` and ``scan_en`` at 1, counts each SRAM idle,
+and scales every instance to 1.25 times its power at the SS supply of
+0.63 V. The partition is fed at its M6 supply pins and the top at its
+bumps, with each partition drawing its own shift power. The partition's
+worst drop must stay within its share of 0.75%, 4.725 mV, and the sum of
+the top's worst drop and the partition's, per rail, within 3%, 18.9 mV.
