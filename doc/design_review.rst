@@ -3,10 +3,10 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in
 it, each working concrete cases through it. Every fault that they could show
-is listed below with its fix. A finding stays open until the test or run
-that covers it exists and passes; the state column says where each one
-stands at the commit that last changed this table. Bench results are from
-``signoff run signoff/rta_top.toml --only bench`` on that commit.
+is listed below with its fix and the test or run that covers it. A finding
+stays open until that test or run exists and passes. The last column gives
+its state at the commit that last changed this table, and bench results are
+from ``signoff run signoff/rta_top.toml --only bench`` on that commit.
 
 First review
 ------------
@@ -26,35 +26,31 @@ First review
        hold on every SRAM input, two or three hold buffers on each of
        6,624 inputs, well over the 7% hold-buffer allowance
      - tap each SRAM clock about 60 ps early, one stage up the tree
-     - routed partition: SRAM clocks 44 to 84 ps early, hold buffers 1.3%
-       of cell area (``make check-cells`` on the 14:54 route of 0c6c406),
-       hold clean at FF in sign-off (``runs/antenna_05_signoff.rst``); at
-       the top, with the chains stitched again leaf by leaf and the tree
-       routed on M5 to M7, hold buffers take 2.07% of cell area
-       (``scripts/check_cells.tcl`` on the routed top M13,
-       ``runs/top_04_tree_chains_ports.rst``) and hold is clean at FF
-       after the ECO, also in the whole sign-off run on M13, so R1 is closed
+     - SRAM clocks 44 to 84 ps early in the routed partition (run 4).
+       Hold buffers take 1.29% of cell area in the partition and 2.97% at
+       the top (``make check-cells`` on M19), and hold is clean at FF in
+       sign-off at both levels (runs 39 and 43). Closed.
    * - R2
      - high
      - a ramp of exp(-j(phi + 2πkτ/4096)) adds the delay twice
      - ramp exp(j(2πkτ/4096 - phi)), k signed, one sign convention in the
        specification
      - bench run ``fractional`` (10.5 samples and a phase, flat derotated
-       pilots), passes
+       pilots) passes
    * - R3
      - high
      - a window move between two pilot symbols turns the next Doppler sum
        by up to 180 degrees and leaves the bins off centre
      - the offset applies from the symbol that the FFT cut with it, bins and
        delays shift there, and the pair that spans it is not used
-     - bench run ``window_move``, passes
+     - bench run ``window_move`` passes
    * - R4
      - high
      - a toggle crossing lets either reset alone load defaults or a
        half-written set into the core
      - shadow copy with a four-phase request and acknowledge, each reset
        idles only its own half
-     - bench runs ``reset_core`` and ``reset_fabric``, pass
+     - bench runs ``reset_core`` and ``reset_fabric`` pass
    * - R5
      - high
      - ``hresetn`` through a synchronizer drops the first transfers after
@@ -62,34 +58,32 @@ First review
      - ``hresetn`` resets the slave directly and is timed as an AHB-Lite
        input
      - bench run ``reset_fabric`` (write and read-back in the first
-       cycle), passes
+       cycle) passes
    * - R6
      - high
      - a long read-out stall lets the next ramp write overwrite words still
        to be broadcast
      - the next ramp write starts only after the last ramp word of the
        symbol has been broadcast
-     - bench run ``long_stall``, passes
+     - bench run ``long_stall`` passes
    * - R7
      - medium
      - ``scan_en`` with a 2 ns tester budget fails setup into the next
        phase by about 1 ns
      - ``scan_en`` changes only in a tester cycle with no scan clock
-       pulse; capture SDC carries a multicycle of two from the port
-     - the scan shift simulation drives the protocol and passes on the
-       routed partition and on the top's clock-tree netlist; capture-mode
-       setup and hold pass in the partition's sign-off, and wait for a
-       routed top
+       pulse, and the capture constraints carry a multicycle of two from
+       the port
+     - The scan shift simulation drives the protocol and passes at both
+       levels on M19. Capture setup and hold pass in sign-off at both
+       levels (runs 39 and 43). Closed.
    * - R8
      - medium
      - phase 0 joins the top's ``clk`` tree, its ``hclk`` tree and
        ``u_antenna0`` with nothing to balance them
      - the six clock muxes stand together at the die centre and phase 0 is
        one skew group
-     - the skew script gives 26.7 ps on the partition's phase, and on the
-       routed top M13 113.2 ps on phase 0 (18.6 ps on phases 1 to 3),
-       within the 120 ps limit with 6.8 ps to spare
-       (``runs/top_04_tree_chains_ports.rst``)
+     - ``make check-skew`` on M19 gives 77.1 ps on phase 0 and 18.6 ps on
+       phases 1 to 3, against 120 ps. Closed.
    * - R9
      - medium
      - the first pilot symbol after power-up or a core reset is compared
@@ -101,19 +95,20 @@ First review
    * - R10
      - medium
      - a 20 ms pilot period cannot be placed with a 9-bit symbol number
-     - ``fft_symbol`` carries three frame bits; the pattern is a period
-       and offset in slots plus symbols
-     - bench run ``pilot_period``, passes
+     - ``fft_symbol`` carries three frame bits, and the pattern is a
+       period and offset in slots, with a mask of symbols
+     - bench run ``pilot_period`` passes
    * - R11
      - medium
      - an eight-entry output queue never clears a 12-cycle hold round trip
      - sixteen-entry queues
-     - bench runs ``stalls`` and ``hold``, pass
+     - bench runs ``stalls`` and ``hold`` pass
    * - R12
      - low
      - the partition area counted bare SRAMs where halos belong
      - outline set at RTL freeze from measured cell area
-     - floorplan check script on the placed partition, passes at 61.3%
+     - ``make check-floorplan`` passes on the placed partition at 61.5%
+       utilization (commit 3112bda)
 
 Second review
 -------------
@@ -130,21 +125,21 @@ Second review
    * - S1
      - high
      - pilots in symbols 4 and 8 of one slot in every 20 give pair spacings
-       of 4 and 276 symbols; at 100 Hz the phase steps read +5.1 and -5.1
-       degrees and the loop settles at 0 Hz
+       of 4 and 276 symbols, so at 100 Hz the phase steps read +5.1 and
+       -5.1 degrees and the loop settles at 0 Hz
      - each Doppler sum carries its pair spacing in symbols, the phase is
        scaled by it, and pairs beyond ``max_spacing`` only refresh the store
-     - bench run ``doppler_spacing``, passes
+     - bench run ``doppler_spacing`` passes
    * - S2
      - medium
      - a core reset that reaches two partitions a cycle later leaves the
        antennas one symbol apart
-     - every top-to-partition signal, the reset included, passes the same
-       two channel registers; differing symbols or counts set
-       ``STATUS.misaligned``
-     - equal depth by construction; no resynchronization is built, so an
+     - Every top-to-partition signal, the reset included, passes the same
+       two channel registers. Differing symbols or counts set
+       ``STATUS.misaligned``.
+     - Equal depth by construction. No resynchronization is built, so an
        FFT that sends different symbols on different antennas is only
-       reported
+       reported. This stays listed as pending.
    * - S3
      - medium
      - after a long stall a window offset is applied to a symbol that the
@@ -152,25 +147,25 @@ Second review
      - the FFT returns a count of applied offsets with each symbol, and the
        block moves bins and delays only where the count changes
      - bench run ``window_move`` (the FFT applies the offset two symbols
-       late), passes
+       late) passes
    * - S4
      - medium
      - a hold raised below 12 free entries lets the twelfth word in flight
        overflow the queue
      - hold at 12 or fewer free entries, round trip counted in the
        specification, assertion on a write into a full queue
-     - bench run ``hold``, passes
+     - bench run ``hold`` passes
    * - S5
      - high
      - a Gold sequence indexed in arrival order descrambles every pilot
        wrongly
-     - the index counts upward in frequency from the band edge; the
+     - the index counts upward in frequency from the band edge, and the
        generator is started at the burst's first pilot and again at bin
        2048
-     - every bench run (the model indexes by frequency), passes
+     - every bench run (the model indexes by frequency) passes
    * - S6
      - medium
      - at power-up nothing gives the core's configuration a value
      - the core copy is reset only while the core reset and the
        synchronized fabric reset are both low
-     - bench run ``powerup``, passes
+     - bench run ``powerup`` passes
