@@ -168,16 +168,17 @@ between the bumps and its cells, because the drops of its two levels add.
        LEVEL=rta_top`` on M19
 
 Sign-off and the project's own IR checks feed the grid from ideal sources
-at the bumps, at the slow-corner supply of 0.63 V. Any drop in your
-package or in the supply ahead of the bumps is therefore outside the
-macro's budget. The functional peak of the whole macro is not measured in
-one figure: sign-off's own static IR check of the top fails for a fault of
-its solver (Open items), and ``make func-ir`` holds the top alone to its
-share. Sign-off counts 392.38 mW for the macro in the functional
-workload (run 43), with each partition at the 73.1 mW of its own peak,
-which adds the peaks of two phases. At 1.25 times the shift peak the macro
-draws 157.4 mW (``make shift-ir LEVEL=rta_top`` on M19).
-The SRAM model is typical-only, so every power and IR figure is an
+at the bumps. Any drop in your package or in the supply ahead of the bumps
+is therefore outside the macro's budget. No single run gives the
+functional drop of the whole macro. Sign-off's own static IR check of the
+top fails for a fault of its solver (Open items), and ``make func-ir``
+holds the top alone to its share. Added, the worst drops of the two levels
+come to about 2.66% VDD and 2.77% VSS at 1.25 times the peak (Chaconne-RTA
+specification, Power and IR budget). Sign-off counts 392.38 mW for the
+macro in the functional workload (run 43), with each partition at the 73.1
+mW of its own peak, which adds the peaks of two phases. At 1.25 times the
+shift peak the macro draws 157.4 mW (``make shift-ir LEVEL=rta_top`` on
+M19). The SRAM model is typical-only, so every power and IR figure is an
 estimate.
 
 Clocks and resets
@@ -220,7 +221,7 @@ you need no constraint between them. In functional operation hold
      - a three-stage synchronizer on ``clk`` in the top, a register, and
        the same two channel registers to every partition, so every
        partition sees it in the same cycle, at most eight cycles after the
-       port
+       port.
      - ``fft_ready``, every ``aligned_valid`` and ``window_valid`` fall,
        the symbol in progress is lost, the registers and the configuration
        in use are kept
@@ -228,8 +229,8 @@ you need no constraint between them. In functional operation hold
      - the AHB-Lite bus reset, active low, released on a rising ``hclk``
        edge
      - used directly by the AHB-Lite slave and the register file, with no
-       synchronizer, and timed as an AHB-Lite input; the core sees it
-       through an ``hclk`` register and a three-stage synchronizer
+       synchronizer, and timed as an AHB-Lite input. The core sees it
+       through an ``hclk`` register and a three-stage synchronizer.
      - every register returns to its default, the slave goes idle, and
        the configuration in use is kept until the next apply
 
@@ -455,8 +456,8 @@ order and shift-phase plan into these documents.
   time at every corner without a warning or error.
 
 The table gives the read-back of ``make handoff -j 2 THREADS=2`` with both
-levels' layouts taken from the routed build M19 (commit d21c216). From an empty hand-off folder it took 735 s, on a
-machine busy with other runs.
+levels' layouts taken from the routed build M19 (commit d21c216). From an
+empty hand-off folder it took 735 s, on a machine busy with other runs.
 
 .. list-table::
    :header-rows: 1
