@@ -22,8 +22,8 @@ enter on the south edge just west of the sample-clock PLL.
 
 The PLL stands in a keep-out of 50 by 50 um at the macro's south-east
 corner, inside its outline. The macro has no cells, no signal wires and
-no power grid there, and you must keep your own cells and signal wires out
-of the corner on M1 to M7 as well. Note that the abstract of build M19
+no power grid there. Apart from the PLL, keep your own cells and signal
+wires out of the corner on M1 to M7 as well. Note that the abstract of build M19
 blocks the keep-out on every layer, like the rest of the outline, so the
 views do not yet leave the corner open for the PLL (Open items).
 
