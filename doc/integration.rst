@@ -173,8 +173,8 @@ is therefore outside the macro's budget. No single run gives the
 functional drop of the whole macro. Sign-off's own static IR check of the
 top fails for a fault of its solver (Open items), and ``make func-ir``
 holds the top alone to its share. Added, the worst drops of the two levels
-come to about 2.66% VDD and 2.77% VSS at 1.25 times the peak (Chaconne-RTA
-specification, Power and IR budget). Sign-off counts 392.38 mW for the
+come to about 17.3 mV VDD and 17.9 mV VSS at 1.25 times the peak, against
+18.9 mV (Chaconne-RTA specification, Power and IR budget). Sign-off counts 392.38 mW for the
 macro in the functional workload (run 43), with each partition at the 73.1
 mW of its own peak, which adds the peaks of two phases. At 1.25 times the
 shift peak the macro draws 157.4 mW (``make shift-ir LEVEL=rta_top`` on

@@ -1260,8 +1260,8 @@ from M6 pins 5.4 um apart over its whole area.
    * - both, func
      - 2.4%
      - 3%, 18.9 mV
-     - about 2.66% VDD and 2.77% VSS at 1.25 times, the two rows above
-       added
+     - about 17.3 mV VDD (2.74%) and 17.9 mV VSS (2.85%) at 1.25 times,
+       the top's drop added to 1.25 times the partition's
      - derived
    * - both, shift
      - 2.4%
@@ -1270,7 +1270,11 @@ from M6 pins 5.4 um apart over its whole area.
      - ``make shift-ir LEVEL=rta_top`` on M19
 
 The functional sum adds the worst drops of the two levels, which need not
-stand at the same place, so it bounds the drop from above. Sign-off's own
+stand at the same place, so it bounds the drop from above. Sign-off's
+percentages count from 0.7 V (S1 read 6.08 mV as 0.868%), so the
+partition's drops are 4.06 mV VDD and 3.71 mV VSS at the peak, and 5.08 mV
+and 4.64 mV at 1.25 times. The two levels' figures rest on different
+supplies, so the sum is an estimate. Sign-off's own
 static IR check of the top reads 4.96% VDD and 4.02% VSS against 1.8%
 (run 43), because its solver hangs each partition's whole current on one
 node at the middle of its supply straps. ``make func-ir`` spreads that
@@ -1282,8 +1286,8 @@ The functional peak is the phase of highest power among burst, ramp write
 and read-out with two TRPs on the full band, each SRAM counted at 3 mW
 when accessed every cycle and 0.3 mW when idle. The specification states
 the functional peak for four TRPs. The design is built with ``NUM_TRP =
-2`` (Size), so the peak is taken at that size, which is the one signed
-off. The shift peak has half of every chain toggling at 200 MHz with every
+2`` (Size), so the peak is taken at that size, which is the size that
+sign-off judges. The shift peak has half of every chain toggling at 200 MHz with every
 clock gate open.
 
 An SRAM accessed in a share a of the cycles is counted at 0.3 + 2.7·a mW.
