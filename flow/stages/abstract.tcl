@@ -187,10 +187,67 @@ proc add_cut_obstructions {path band} {
     return [llength $rects]
 }
 
+# Take the PLL keep-out out of the obstructions, so that the level above can
+# place the PLL there. The keep-out holds no cell, wire or grid shape of the
+# level. Returns the number of rectangles cut.
+proc open_keep_out {path box} {
+    lassign $box x1 y1 x2 y2
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+
+    set kept {}
+    set obs 0
+    set cut 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obs 1
+        } elseif {$obs && [regexp {^\s*END\s*$} $line]} {
+            set obs 0
+        }
+        set rect [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent a b c d]
+        if {!$obs || !$rect || $c <= $x1 || $a >= $x2 || $d <= $y1 || $b >= $y2} {
+            lappend kept $line
+            continue
+        }
+
+        # keep the parts of the rectangle around the keep-out
+        incr cut
+        set pieces {}
+        if {$a < $x1} {
+            lappend pieces [list $a $b $x1 $d]
+        }
+        if {$c > $x2} {
+            lappend pieces [list $x2 $b $c $d]
+        }
+        set left [expr {max($a, $x1)}]
+        set right [expr {min($c, $x2)}]
+        if {$b < $y1} {
+            lappend pieces [list $left $b $right $y1]
+        }
+        if {$d > $y2} {
+            lappend pieces [list $left $y2 $right $d]
+        }
+        foreach piece $pieces {
+            lappend kept "${indent}RECT  [join $piece { }] ;"
+        }
+    }
+
+    set channel [open $path w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    return $cut
+}
+
 # The obstructions keep the exact shapes within a micron of the edge, where
 # the level above reaches the pins, and close the rest of each layer.
 if {$corner eq "SS"} {
     write_abstract 1.0 $views/$level.lef
     puts "abstract: wrote $views/$level.lef, [free_pins $views/$level.lef] pin wires moved into their ports"
     puts "abstract: [add_cut_obstructions $views/$level.lef 1.0] cut shapes near the edge added to the obstructions"
+    if {[info exists pll_size]} {
+        set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+        set keep_out [list [expr {$die_width - $pll_size}] 0 $die_width $pll_size]
+        puts "abstract: [open_keep_out $views/$level.lef $keep_out] obstruction rectangles opened over the PLL keep-out"
+    }
 }
