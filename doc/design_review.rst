@@ -140,11 +140,15 @@ Second review
      - a core reset that reaches two partitions a cycle later leaves the
        antennas one symbol apart
      - every top-to-partition signal, the reset included, passes the same
-       two channel registers; differing symbols or counts set
-       ``STATUS.misaligned``
-     - equal depth by construction; no resynchronization is built, so an
-       FFT that sends different symbols on different antennas is only
-       reported
+       two channel registers. A partition holds each symbol until the top
+       releases it, and when four pending profiles carry different
+       symbols, the partitions with the older ones discard them: the
+       buffer is freed unread, the pilot stores are emptied, the recorded
+       window count returns, the profile is dropped and ``DISCARDS``
+       counts it (Chaconne-RTA specification, Resynchronization)
+     - covered by: bench runs ``reset_skew``, ``lost_first`` and
+       ``reset_burst``; open until the RTL of the rule is built and these
+       runs pass
    * - S3
      - medium
      - after a long stall a window offset is applied to a symbol that the
