@@ -139,7 +139,8 @@ every cycle in which bin 4095 could have moved, so ``fft_ready`` is high in
 every other cycle while bin 4095 is late. A burst without gaps in
 ``fft_valid`` is accepted in 4,096 consecutive cycles while the previous
 read-out keeps ahead of it. In normal traffic every ``fft_ready`` is high
-again from 8 to 75 cycles after the last antenna's bin 4095 moved
+again from 9 to 80 cycles after the last antenna's bin 4095 moved, later
+only when a long stall of the read-out holds back the loop update
 (Chaconne-RTA specification, Symbol timeline).
 
 Antennas out of step
@@ -172,11 +173,23 @@ this:
      - one more after the next snapshot, for each discard
    * - ``SYMBOLS``
      - the discarded symbol is not counted
+   * - ``TRP_PHASE``
+     - advanced by the phase step once for each discard, as for a symbol
+       without pilots
 
 The next symbol gives no Doppler estimate, because the discarding
 partitions have emptied their pilot stores. A core reset during a discard
-ends it: the first beat offered after the reset is taken as after any core
-reset, and no symbol is held.
+clears the block's state as any core reset does, but not the symbols that
+wait at the FFT ports. If the antennas' ports stand at different symbols
+when the reset ends, the partitions open different symbols, and the block
+discards the older ones again and counts them in the cleared ``DISCARDS``.
+
+A partition takes its configuration at a symbol's first beat, and after a
+lost first beat the lagging antenna opens the next symbol before the others
+do. An apply that lands between those first beats gives that symbol two
+configurations. The block does not prevent this, so you must not apply while
+``DISCARDS`` may change, that is, while an antenna may be losing first
+beats or a discard may still be settling.
 
 Window offset
 ~~~~~~~~~~~~~
@@ -187,7 +200,7 @@ arbitration) asks for a move. It pulses within 24 cycles of the cycle in
 which the symbol's last tracking pilot was accepted on the last antenna.
 No new offset is issued while one is outstanding: an offset is outstanding
 from its pulse until the first symbol whose ``fft_window_count`` differs
-from the count of the symbol before it. The FFT must increment its count
+from the count of the last symbol before it that was not discarded. The FFT must increment its count
 for each offset it applies, starting with the first symbol it cuts with the
 new window.
 
@@ -206,7 +219,8 @@ Core reset
 
 ``rst_n`` passes a three-stage synchronizer and the top's channel
 registers, so it reaches every partition in the same cycle, at most eight
-cycles after it falls or rises. From then until the reset ends there,
+cycles after it falls or rises. However short the pulse at ``rst_n``, the
+reset lasts at least four cycles inside the block. From then until the reset ends there,
 ``fft_ready``, every ``aligned_valid`` and ``window_valid`` are low and any
 symbol in progress is lost, as is every held symbol; no port accepts a
 beat while the logic behind it is in reset. No symbol is held after the
@@ -306,9 +320,10 @@ between symbols takes effect from the next symbol.
    * - 0x024
      - ``DISCARDS``
      - RO
-     - 15:0 discards (snapshot): each counts one settling of antennas out
-       of step, whatever the number of antennas it covers, saturates at
-       65,535 and is cleared by the core reset
+     - 15:0 discards issued (snapshot). A discard counts once however many
+       partitions it covers, and a fault that cost several symbols counts
+       once for each discard that it needed. Saturates at 65,535, cleared
+       by the core reset.
    * - 0x100 + 0x20·t
      - ``TRP_CONTROL``
      - C
@@ -381,6 +396,8 @@ Requests that meet
 - A ``SNAPSHOT`` write while a snapshot is pending is ignored.
 - A snapshot taken in the core cycle of a discard reads ``DISCARDS``
   without it, and the next snapshot counts it.
+- An apply that meets a discard can give the next symbol two
+  configurations (Antennas out of step).
 
 Partition ports
 ---------------
@@ -442,7 +459,8 @@ cycle.
    * - ``burst_done``
      - out
      - 1
-     - pulse: the last beat of a symbol was accepted
+     - pulse: the last beat of a symbol was accepted, and the symbol is
+       held
    * - ``symbol_release``
      - in
      - 1

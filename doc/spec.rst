@@ -90,22 +90,32 @@ for the long-prefix symbol). Each antenna's symbol arrives as one burst of
 About 12,400 of the 52,608 cycles are used. The ramp write of a symbol
 starts only when the symbol has been released (below) and the last ramp
 word of the previous symbol has been broadcast. The read-out starts after
-the ramp write. The next burst may arrive while a read-out is in progress;
-a partition then accepts a beat only once the word of its buffer that it
+the ramp write. The next burst may arrive while a read-out is in progress,
+and a partition then accepts a beat only once the word of its buffer that it
 overwrites has been read.
+
+A symbol's loop update starts only once the ramp write of the previous
+symbol has started, because the ramp writer takes every TRP's centre and
+phase when it starts. When channel estimation stalls the read-out for long,
+the previous ramp write waits for it, and so do this symbol's loop update
+and release.
 
 A partition holds each symbol that it has received until the top settles
 it, by a release or a discard, and accepts no beat of the next symbol
-meanwhile. In normal traffic the
-top releases the symbol in the cycle after the last of three events: the
-combining of four profiles of that symbol (Combining), the end of its loop
-update, and the return of ``burst_done`` from every partition. The release
+meanwhile. The top keeps a ``burst_done`` flag for each partition, set by
+the partition's ``burst_done`` and cleared by every release and by every
+discard that covers the partition, so a flag stands only for the burst of
+the symbol that the partition holds now. In normal traffic the top releases
+the symbol in the cycle after the last of three events: the combining of
+four profiles of that symbol (Combining), the end of its loop update, and
+the setting of every partition's flag. The release clears every flag. It
 passes the top's two channel registers and the partition's input register,
 so every partition raises ``fft_ready`` in the fourth cycle after it. The
 next symbol's bins therefore always use the loop state that this symbol's
-update left. Every ``fft_ready`` is high again from 8 to 75 cycles after
-the last antenna's bin 4095 was accepted, long before the next burst, so
-the FFT meets the hold only when it starts a burst within that time.
+update left. Every ``fft_ready`` is high again from 9 to 80 cycles after the
+last antenna's bin 4095 was accepted, unless a long stall holds back the
+loop update as above, so the FFT meets the hold only when it starts a burst
+within that time.
 
 Because ``fft_ready`` is a register, a partition cannot tell in time
 whether bin 4095 moves in the current cycle. It therefore keeps
@@ -134,21 +144,23 @@ finds the fault when four profiles are pending at the combiner and they
 carry different symbols, and it then discards the older ones.
 
 The order of symbols is taken from ``profile_symbol`` read as a 12-bit
-number s = 512·f + n. Symbol x is older than symbol y when
-(s_y - s_x) mod 4,096 lies in 1 to 2,048. For symbols up to 1,120 apart
-this is their order in time by the index 280·f + n, across the wrap of the
-frame bits from 7 to 0, and of two different values at least one is older
-than the other, so every discard removes something. The rule is:
+number s = 512·f + n. With d = (s_y - s_x) mod 4,096, symbol x is older
+than symbol y when d lies in 1 to 2,047, or when d is 2,048 and s_x is
+2,048 or more. For symbols fewer than 1,120 apart this is their order in
+time by the index 280·f + n, across the wrap of the frame bits from 7 to 0.
+Of two different values exactly one is older than the other, so every
+discard removes something. The rule is:
 
 1. When every partition has a profile pending and two of them differ in
    ``profile_symbol``, every partition whose symbol is older than another
-   partition's is to be discarded. The others keep their symbol and their
-   pending profile.
+   partition's is to be discarded. The others keep their symbol, their
+   pending profile and their ``burst_done`` flag.
 2. The top issues the discard in the first cycle in which, in addition,
-   every partition to be discarded has returned ``burst_done`` for its
-   symbol and no ramp write or read-out is in progress. At that cycle the
-   combiner drops those partitions' pending profiles and the discard count
-   goes up by one, however many partitions the discard covers.
+   every partition to be discarded has its ``burst_done`` flag set and no
+   ramp write or read-out is in progress or waiting to start. In that cycle
+   the top clears those partitions' pending profiles and ``burst_done``
+   flags, advances every TRP's phase by its step (Loop filters), and adds
+   one to the discard count, however many partitions the discard covers.
 3. The discard passes the same registers as the release. In the cycle
    after it reaches a partition's input register, the partition frees its
    symbol buffer without reading it out, marks every TRP's pilot store
@@ -159,14 +171,18 @@ than the other, so every discard removes something. The rule is:
    several symbols were lost each discard removes every symbol older than
    the newest one pending, until the four agree.
 
-A discarded symbol produces no stream output, no window offset, no loop
-update and no Doppler pair, and ``SYMBOLS`` does not count it.
-Should it have moved the window in some partitions, nothing of the move is
-kept: the offset stays outstanding, the recorded counts return, and the
-next symbol moves the window in all four partitions alike. The discarding
-partitions pair the next symbol with an empty store, so that symbol's
-combined Doppler is not valid, and the pilot symbol after it pairs as
-usual.
+Because the discard clears the flags, the next release waits for a
+``burst_done`` of the next symbol from every partition that discarded, and
+never reads out a symbol whose burst is still arriving.
+
+A discarded symbol produces no stream output, no window offset, no Doppler
+pair and no loop update other than the phase step, and ``SYMBOLS`` does not
+count it. Should it have moved the window in some partitions, nothing of the
+move is kept: the offset stays outstanding, the recorded counts return, and
+the next symbol moves the window in all four partitions alike. The
+discarding partitions pair the next symbol with an empty store, so that
+symbol's combined Doppler is not valid, and the pilot symbol after it pairs
+as usual.
 
 The table gives the course of one lost first beat: antenna L loses bin 0
 of symbol n, and the other three receive n.
@@ -190,7 +206,8 @@ of symbol n, and the other three receive n.
      - within 24 cycles of the cycle in which n+1's last tracking pilot
        enters L's input register (bin 4095 if n+1 has none), measured to
        the rise of their ``fft_ready``, or, when a read-out is still in
-       progress, 8 cycles after its last ramp word leaves the ramp store
+       progress, within 8 cycles after its last ramp word leaves the ramp
+       store
    * - 4
      - the other three accept n+1, and their profiles complete the four
        pending profiles of n+1 with L's
@@ -225,8 +242,10 @@ snapshot reads it (``DISCARDS`` in the Chaconne-RTA interface).
 
 A partition takes its configuration at a symbol's first beat, so after a
 discard partition L has taken its configuration for n+1 before the others.
-As for every symbol, software applies between symbols, and an apply that
-lands between these first beats gives n+1 two configurations.
+An apply that lands between these first beats therefore gives n+1 two
+configurations. The block does not guard against this, so software must not
+apply while the antennas may be out of step (Chaconne-RTA interface,
+Antennas out of step).
 
 The channel registers deliver the core reset to every partition in the same
 cycle. If a fault let it reach some partitions a cycle later, two things
@@ -234,10 +253,14 @@ could happen. A reset that ends a cycle later only delays their first beat,
 because ``fft_ready`` is low during the reset and the FFT holds the beat.
 A reset that begins a cycle later lets them accept one more beat, which the
 reset then loses. If that was the first beat of a symbol, the other
-partitions hold that symbol after the reset and discard it as above. A core
-reset at any step ends the sequence: afterwards no partition holds a
-symbol, every symbol buffer and pilot store is empty, and the discard count
-is zero.
+partitions hold that symbol after the reset and discard it as above.
+
+A core reset clears only the block's own state: afterwards no partition
+holds a symbol, every symbol buffer and pilot store is empty, and the
+discard count is zero. It does not change the symbol that waits at each FFT
+port. If those differ when the reset comes, as they can during a discard,
+the partitions open different symbols after the reset, and the rule above
+brings them back into step and counts the discard.
 
 Pilot extraction
 ----------------
@@ -365,7 +388,9 @@ sums per TRP into 34-bit parts Dc. The combined Doppler is valid when
 ``doppler_valid`` was set by all four partitions; its spacing is partition
 0's. Only four profiles with one ``profile_symbol`` are combined. Profiles
 of different symbols are not combined, and the older ones are discarded
-(Resynchronization). If the four combined profiles report different
+(Resynchronization). The compare of the four symbols is registered, so four
+pending profiles are combined, or found to differ, in the cycle after the
+last of them arrives. If the four combined profiles report different
 ``profile_count`` values, ``STATUS.misaligned`` is set, and partition 0's
 ``profile_moved`` decides whether the symbol moved the window.
 
@@ -398,9 +423,8 @@ Window offset
 -------------
 
 Each partition keeps the ``fft_window_count`` of its previous symbol,
-leaving out a discarded one. A
-symbol whose count differs from it moves the window when an offset is
-outstanding: its bins use center - 16·delta, its Doppler pairs are not
+leaving out a discarded one. A symbol whose count differs from it moves the
+window when an offset is outstanding: its bins use center - 16·delta, its Doppler pairs are not
 used, and ``profile_moved`` is set. The top then subtracts 256·delta from
 every TRP's delay before the loop update and clears the outstanding
 offset. A count that changes with no offset outstanding is only recorded.
@@ -435,6 +459,9 @@ zero. After every symbol, in this order:
 tau256 and Itau keep their low 24 bits. In the window rule and the delay
 error, center and half_spacing are used at full width, without wrapping.
 
+A discard (Resynchronization) runs step 2 alone, once, so phi advances by
+nu in every symbol period whether its symbol was combined or discarded.
+
 The CORDIC takes x = Dcr and y = Dci in 36-bit registers. If x < 0 it
 starts with x = -x, y = -y, z = 32768, else z = 0. Then for i = 0 to 15: if
 y >= 0, x += y >>> i, y -= x_old >>> i, z += A_i; otherwise x -= y >>> i,
@@ -466,8 +493,19 @@ The core reset is asynchronous at the port and synchronized in
 and sent through the same channel registers to every partition, whose
 ``rst_n`` is synchronous. A core reset clears every pilot store's valid
 flag, every main path's valid flag, the outstanding offset, every queue,
-the symbol buffer's pointers, every held symbol and the discard count, and
-leaves the loop state and the applied configuration alone. The fabric reset ``hresetn`` resets the AHB-Lite slave
+the symbol buffer's pointers, every held symbol, every pending profile and
+``burst_done`` flag and the discard count, and leaves the loop state and the
+applied configuration alone.
+
+The synchronized core reset is held low for at least four cycles in
+``rta_clock_reset``, however short the pulse at ``rst_n``. The top leaves
+reset in the same cycle as the partitions' ``rst_n`` pins, but a report
+that a partition had in its output register or in the two channel
+registers when the reset began reaches the top's logic up to the fourth
+cycle of the top's reset. A shorter reset would let the top count the
+profile or ``burst_done`` of a symbol that the reset cleared.
+
+The fabric reset ``hresetn`` resets the AHB-Lite slave
 and register file directly, with no synchronizer, so that the first
 transfer after it is taken. The core sees the fabric reset through a register on
 ``hclk`` and a three-stage synchronizer, so one ``hclk`` cycle and two or
@@ -783,6 +821,8 @@ partition's input register.
      - 1
    * - top channel registers
      - 2
+   * - symbol compare
+     - 1
    * - antenna combining
      - 2
    * - main-path search over eight bins
@@ -792,7 +832,7 @@ partition's input register.
    * - output register on the west edge
      - 1
    * - total
-     - 21, against 24
+     - 22, against 24
 
 The testbench prints the largest latency that it sees as
 ``FIGURE window_latency_cycles``.

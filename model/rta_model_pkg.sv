@@ -161,10 +161,14 @@ package rta_model_pkg;
   endfunction
 
   // Order two fft_symbol values, read as 12-bit numbers, across the frame wrap.
+  // At a distance of exactly 2,048 the upper value counts as the older one.
   function automatic bit symbol_older(bit [11:0] symbol, bit [11:0] other);
     bit [11:0] distance;
     distance = other - symbol;
-    return distance != 0 && distance <= 12'd2048;
+    if (distance == 12'd2048) begin
+      return symbol[11];
+    end
+    return distance != 0 && distance < 12'd2048;
   endfunction
 
   class rta_model;
@@ -309,10 +313,14 @@ package rta_model_pkg;
         path[t] = 0;
       end
       spread = 0;
+      for (int a = 0; a < NUM_ANT; a++) begin
+        backlog_size[a] = 0;
+      end
       core_reset();
     endfunction
 
-    // Apply a core reset: loops and configuration are kept.
+    // Apply a core reset: loops and configuration are kept, and so are the
+    // symbols waiting at the FFT ports, which belong to the FFT.
     function void core_reset();
       for (int t = 0; t < NUM_TRP; t++) begin
         path_valid[t] = 0;
@@ -324,7 +332,6 @@ package rta_model_pkg;
         count_known[a] = 0;
         previous_count[a] = 0;
         lost[a] = 0;
-        backlog_size[a] = 0;
         held[a] = 0;
       end
       outstanding = 0;
@@ -568,7 +575,8 @@ package rta_model_pkg;
       partition(a);
     endfunction
 
-    // Drop the held symbol of every partition whose symbol is older than another's.
+    // Drop the held symbol of every partition whose symbol is older than
+    // another's, and step every phase once for the discarded symbol.
     function void discard_older();
       bit older [NUM_ANT];
       for (int a = 0; a < NUM_ANT; a++) begin
@@ -589,6 +597,9 @@ package rta_model_pkg;
         for (int t = 0; t < NUM_TRP; t++) begin
           store_valid[a][t] = 0;
         end
+      end
+      for (int t = 0; t < NUM_TRP; t++) begin
+        phi[t] = wrap_unsigned(phi[t] + nu[t], 32);
       end
       if (discards < DISCARD_LIMIT) begin
         discards++;
