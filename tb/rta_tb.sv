@@ -15,6 +15,9 @@ module rta_tb;
   localparam int HOLD_CYCLES = 40;
   localparam int STALLED_STREAM = NUM_TRP + 1;
   localparam int PRESET_DELAY = 24;
+  localparam int HISTORY = 4;
+  localparam int MATCH_PERCENT = 95;
+  localparam int DRAIN_LIMIT = 20000;
 
   // clocks and resets
   real period_ns = 0.678168;
@@ -126,6 +129,12 @@ module rta_tb;
     end
   endfunction
 
+  // Report a verdict on a whole symbol or run, which the flood of word errors must not hide.
+  function void fail_always(string message);
+    errors++;
+    $display("ERROR [%0d] %s", cycle, message);
+  endfunction
+
   function void note(string message);
     $display("[%0d] %s: %s", cycle, test_name, message);
   endfunction
@@ -171,6 +180,22 @@ module rta_tb;
   int negative_offsets = 0;
   int moved_offsets = 0;
 
+  // input symbols by send number, and the one each stream carried
+  bit [31:0] sent_beats [HISTORY][NUM_ANT][NUM_BINS_FFT];
+  bit [11:0] sent_id [HISTORY];
+  int burst_sent = -1;
+  int ring_sent [RING];
+  int ring_errors [RING];
+  int carried [RING][NUM_STREAM];
+  bit check_identity = 0;
+
+  // fault and recovery
+  int lost_antenna = -1;
+  bit burst_lost = 0;
+  int fault_sent = -1;
+  int realigned_sent = -1;
+  int aligned_after_fault = 0;
+
   // reset windows
   bit core_in_reset = 0;
   longint core_reset_cycle = 0;
@@ -183,6 +208,17 @@ module rta_tb;
     longint first;
     longint last;
     longint pilot_cycle;
+
+    // discard a symbol that one antenna opened without its first beat
+    if (burst_lost) begin
+      note($sformatf("symbol of frame %0d, symbol %0d discarded, since an antenna lost its first beat",
+                     burst_symbol[11:9], burst_symbol[8:0]));
+      burst_lost = 0;
+      burst_open = 0;
+      burst_done_cycle = cycle;
+      return;
+    end
+
     for (int a = 0; a < NUM_ANT; a++) begin
       model.beats[a] = burst[a];
       model.symbol_id[a] = burst_symbol;
@@ -199,6 +235,11 @@ module rta_tb;
     readout_first[slot] = -1;
     readout_last[slot] = -1;
     readout_streams[slot] = 0;
+    ring_sent[slot] = burst_sent;
+    ring_errors[slot] = 0;
+    for (int s = 0; s < NUM_STREAM; s++) begin
+      carried[slot][s] = -1;
+    end
     processed++;
 
     // measure the burst
@@ -305,6 +346,7 @@ module rta_tb;
   int readout_begun = 0;
   longint readout_cycles_max = 0;
   bit [31:0] last_words [NUM_STREAM][NUM_BINS_FFT];
+  int stray_bin [NUM_STREAM];
 
   // ready policies
   int ready_percent [NUM_STREAM];
@@ -329,18 +371,140 @@ module rta_tb;
     return aligned_oldest() == processed;
   endfunction
 
+  function real magnitude(bit [31:0] word);
+    real re;
+    real im;
+    re = real'($signed(word[15:0]));
+    im = real'($signed(word[31:16]));
+    return $sqrt(re * re + im * im);
+  endfunction
+
+  // Derotation keeps each subcarrier's magnitude to within rounding, so the input symbol that a
+  // stream carried is the sent one whose beats on that antenna match its words in magnitude.
+  function int carried_symbol(int s, output int bins_matched);
+    int a;
+    int best;
+    int count;
+    real word_size;
+    real beat_size;
+    a = s / NUM_TRP;
+    best = -1;
+    bins_matched = 0;
+    for (int sent = symbols_started - 1; sent >= 0 && sent >= symbols_started - HISTORY; sent--) begin
+      count = 0;
+      for (int b = 0; b < NUM_BINS_FFT; b++) begin
+        word_size = magnitude(last_words[s][b]);
+        beat_size = magnitude(sent_beats[sent % HISTORY][a][b]);
+        if (word_size - beat_size <= 1.0 + beat_size / 8192.0 && beat_size - word_size <= 1.0 + beat_size / 8192.0) begin
+          count++;
+        end
+      end
+      if (count > bins_matched) begin
+        bins_matched = count;
+        best = sent;
+      end
+    end
+    if (bins_matched * 100 < MATCH_PERCENT * NUM_BINS_FFT) begin
+      return -1;
+    end
+    return best;
+  endfunction
+
+  function string sent_name(int sent);
+    if (sent < 0 || sent < symbols_started - HISTORY) begin
+      return "none";
+    end
+    return $sformatf("%0d.%0d", sent_id[sent % HISTORY][11:9], sent_id[sent % HISTORY][8:0]);
+  endfunction
+
+  // Check that one read-out carried the same input symbol on every stream, the one that the model
+  // derotated, and follow the recovery after a fault.
+  function void judge_readout(int index);
+    int slot;
+    int want;
+    bit same;
+    bit aligned;
+    string found;
+    slot = index % RING;
+    want = ring_sent[slot];
+    same = 1;
+    found = "";
+    for (int s = 0; s < NUM_STREAM; s++) begin
+      same &= carried[slot][s] == want;
+      found = {found, " ", sent_name(carried[slot][s])};
+    end
+    if (same) begin
+      note($sformatf("read-out %0d carries frame.symbol %s on every stream", index, sent_name(want)));
+    end else begin
+      fail_always($sformatf("read-out %0d should carry frame.symbol %s on every stream, streams 0 to %0d carry%s",
+                     index, sent_name(want), NUM_STREAM - 1, found));
+    end
+
+    // follow the recovery
+    if (fault_sent < 0 || want <= fault_sent) begin
+      return;
+    end
+    aligned = same && ring_errors[slot] == 0;
+    if (aligned && realigned_sent < 0) begin
+      realigned_sent = want;
+      note($sformatf("aligned again from frame.symbol %s, %0d after the fault", sent_name(want), want - fault_sent));
+    end
+    if (!aligned) begin
+      realigned_sent = -1;
+    end
+    if (want >= fault_sent + 2) begin
+      if (aligned) begin
+        aligned_after_fault++;
+      end else begin
+        fail_always($sformatf("read-out %0d of frame.symbol %s is not aligned, %0d symbols after the fault", index, sent_name(want), want - fault_sent));
+      end
+    end
+  endfunction
+
+  // Check that the block was aligned again within two symbols of the fault.
+  function void check_realigned();
+    if (fault_sent < 0) begin
+      return;
+    end
+    if (aligned_after_fault == 0) begin
+      fail_always($sformatf("no aligned read-out two or more symbols after the fault at frame.symbol %s", sent_name(fault_sent)));
+    end else begin
+      note($sformatf("%0d aligned read-outs two or more symbols after the fault", aligned_after_fault));
+    end
+  endfunction
+
+  // Collect the words of a read-out that began with no symbol outstanding, to its last word even
+  // if a symbol completes meanwhile, and name the input symbol that they carry.
+  function void stray_take(int s, bit [31:0] word, bit last);
+    int sent;
+    int bins_matched;
+    last_words[s][stray_bin[s]] = word;
+    if (!last && stray_bin[s] < NUM_BINS_FFT - 1) begin
+      stray_bin[s]++;
+      return;
+    end
+    stray_bin[s] = 0;
+    if (check_identity) begin
+      sent = carried_symbol(s, bins_matched);
+      note($sformatf("stream %0d sent a symbol with none outstanding, carrying frame.symbol %s", s, sent_name(sent)));
+    end
+  endfunction
+
   // Compare one accepted word with the model.
   function void aligned_take(int s, bit [31:0] word, bit last);
     int slot;
+    int bins_matched;
     bit [31:0] want;
-    if (read_symbol[s] >= processed) begin
+    if (read_symbol[s] >= processed || stray_bin[s] > 0) begin
       fail($sformatf("stream %0d: word %08h with no symbol outstanding", s, word));
+      stray_take(s, word, last);
       return;
     end
     slot = read_symbol[s] % RING;
     want = ring[slot][s][read_bin[s]];
     if (word !== want) begin
       fail($sformatf("stream %0d symbol %0d bin %0d: expected %08h, got %08h", s, read_symbol[s], read_bin[s], want, word));
+      ring_errors[slot]++;
     end
     if (last !== (read_bin[s] == NUM_BINS_FFT - 1)) begin
       fail($sformatf("stream %0d symbol %0d bin %0d: aligned_last is %b", s, read_symbol[s], read_bin[s], last));
@@ -360,11 +524,20 @@ module rta_tb;
       if (cycle > readout_last[slot]) begin
         readout_last[slot] = cycle;
       end
+      if (check_identity) begin
+        carried[slot][s] = carried_symbol(s, bins_matched);
+        if (carried[slot][s] < 0) begin
+          note($sformatf("stream %0d of read-out %0d matches no sent symbol, at best %0d of %0d bins", s, read_symbol[s], bins_matched, NUM_BINS_FFT));
+        end
+      end
       read_bin[s] = 0;
       read_symbol[s]++;
       readout_streams[slot]++;
       if (readout_streams[slot] == NUM_STREAM && readout_last[slot] - readout_first[slot] + 1 > readout_cycles_max) begin
         readout_cycles_max = readout_last[slot] - readout_first[slot] + 1;
+      end
+      if (readout_streams[slot] == NUM_STREAM && check_identity) begin
+        judge_readout(read_symbol[s] - 1);
       end
     end else begin
       read_bin[s]++;
@@ -501,6 +674,15 @@ module rta_tb;
       fail("unknown window_offset");
     end
   endfunction
+
+  // u_antenna1's reset pin, one cycle late
+  logic partition_reset_seen = 1'b0;
+  logic partition_reset_late = 1'b0;
+
+  always @(negedge clk) begin
+    partition_reset_late = partition_reset_seen;
+    partition_reset_seen = dut.u_antenna1.rst_n;
+  end
 
   // Drive and sample on the falling edge, so the bench never races the clock muxes in the design.
   always @(negedge clk) begin
@@ -752,8 +934,24 @@ module rta_tb;
     channel.make_symbol(frame, symbol, random);
     burst = channel.beats;
     burst_symbol = {3'(frame), 9'(symbol)};
+    sent_beats[symbols_started % HISTORY] = channel.beats;
+    sent_id[symbols_started % HISTORY] = burst_symbol;
+    burst_sent = symbols_started;
     for (int a = 0; a < NUM_ANT; a++) begin
       beat[a] = 0;
+    end
+
+    // Leave one antenna's first beat out of fft_valid for a cycle, then go on with bin 1, which
+    // carries no fft_first. The burst is then measured from the other antennas' first beats.
+    if (lost_antenna >= 0) begin
+      beat[lost_antenna] = 1;
+      accept_cycle[lost_antenna][0] = 64'h7FFF_FFFF_FFFF_FFFF;
+      pause_antenna = lost_antenna;
+      pause_bin = 1;
+      pause_cycles = 1;
+      burst_lost = 1;
+      note($sformatf("antenna %0d loses the first beat of frame %0d, symbol %0d", lost_antenna, frame, symbol));
+      lost_antenna = -1;
     end
     burst_open = 1;
     symbols_started++;
@@ -784,6 +982,23 @@ module rta_tb;
     windows_settled();
   endtask
 
+  // Wait for every read-out, up to a limit, since a misaligned block can hold back a symbol for good.
+  task automatic drain_within(int limit);
+    longint start;
+    start = cycle;
+    while ((burst_open || !aligned_drained()) && cycle < start + limit) begin
+      @(negedge clk);
+    end
+    if (burst_open) begin
+      fail_always($sformatf("burst of frame %0d, symbol %0d not accepted after %0d cycles", burst_symbol[11:9], burst_symbol[8:0], limit));
+    end else if (!aligned_drained()) begin
+      fail_always($sformatf("read-out %0d of frame.symbol %s did not come within %0d cycles", aligned_oldest(),
+                     sent_name(ring_sent[aligned_oldest() % RING]), limit));
+    end
+    wait_cycles(100);
+    windows_settled();
+  endtask
+
   task automatic power_up();
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -800,9 +1015,8 @@ module rta_tb;
     note("out of reset");
   endtask
 
-  // Hold the core reset in mid-traffic, then send the next symbol and read a register at once.
-  task automatic core_reset(int length, int frame, int symbol, int address);
-    bit [31:0] data;
+  // Hold the core reset and drop whatever is in flight.
+  task automatic hold_core_reset(int length);
     rst_n = 1'b0;
     core_in_reset = 1;
     core_reset_cycle = cycle;
@@ -822,6 +1036,12 @@ module rta_tb;
     model.core_reset();
     rst_n = 1'b1;
     core_in_reset = 0;
+  endtask
+
+  // Hold the core reset in mid-traffic, then send the next symbol and read a register at once.
+  task automatic core_reset(int length, int frame, int symbol, int address);
+    bit [31:0] data;
+    hold_core_reset(length);
     fork
       send_symbol(frame, symbol, 1);
       begin
@@ -832,6 +1052,66 @@ module rta_tb;
       end
     join
   endtask
+
+  // Let the end of the core reset reach u_antenna0 and u_antenna3 one cycle after u_antenna1 and
+  // u_antenna2. The top sends one reset through equal channel registers, so the bench drives the
+  // two partitions' reset pins from a copy of u_antenna1's that is one cycle late. It forces and
+  // releases them only while both values agree, because Verilator applies a release a cycle late.
+  task automatic skew_partition_reset();
+    if (dut.u_antenna1.rst_n !== 1'b0 || partition_reset_late !== 1'b0) begin
+      fail("the partitions' reset pins are not low when the skew starts");
+    end
+    force dut.u_antenna0.rst_n = partition_reset_late;
+    force dut.u_antenna3.rst_n = partition_reset_late;
+    while (dut.u_antenna1.rst_n !== 1'b1 || dut.u_antenna2.rst_n !== 1'b1) begin
+      @(negedge clk);
+    end
+    note("core reset ends at antennas 1 and 2");
+    while (partition_reset_late !== 1'b1) begin
+      @(negedge clk);
+    end
+    note("core reset ends at antennas 0 and 3");
+    wait_cycles(4);
+    release dut.u_antenna0.rst_n;
+    release dut.u_antenna3.rst_n;
+  endtask
+
+  // Reset the core in mid-traffic. In the first cycle after the reset, present the next symbol's
+  // first beat and write and read back a register.
+  task automatic core_reset_resume(int length, int frame, int symbol, bit skew);
+    bit [31:0] data;
+    bit [31:0] value;
+    int address;
+    address = register_address(NUM_TRP - 1, TRP_PRESET);
+    value = 32'(16'h5A00 + 16'(symbol));
+    hold_core_reset(length);
+    fault_sent = symbols_started;
+    fork
+      send_symbol(frame, symbol, 1);
+      begin
+        @(negedge hclk);
+        ahb_write_read(address, value, data);
+        if (data !== value) begin
+          fail($sformatf("register %03h reads %08h after the core reset, written %08h", address, data, value));
+        end
+      end
+      begin
+        if (skew) begin
+          skew_partition_reset();
+        end
+      end
+    join
+  endtask
+
+  // Report the cycle in which each antenna took the first beat of the burst just accepted.
+  function void report_first_beats();
+    string cycles;
+    cycles = "";
+    for (int a = 0; a < NUM_ANT; a++) begin
+      cycles = {cycles, $sformatf(" %0d", accept_cycle[a][0])};
+    end
+    note($sformatf("first beat taken on antennas 0 to %0d in cycles%s", NUM_ANT - 1, cycles));
+  endfunction
 
   // tests
 
@@ -1266,6 +1546,67 @@ module rta_tb;
     note($sformatf("%0d offsets earlier, %0d issued by moved symbols", negative_offsets, moved_offsets));
   endtask
 
+  // Every symbol of the slot carries both TRPs' pilots, and the paths sit near the early target,
+  // so no window offset is due.
+  task automatic configure_recovery();
+    configure_core(1, 1, 8, 2, 8, 1, 4, 3, 0);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 2000.0 - 100.0 * t, 9.3 + 1.1 * t, 0.15 + 0.2 * t, 80.0 - 50.0 * t);
+      configure_trp(t, 0, 0, 'h3FFC, 60 + 7 * t, 9.0 + 1.0 * t);
+    end
+    apply_configuration();
+    check_identity = 1;
+  endtask
+
+  // The core reset comes during symbol 3's read-out, and its end reaches the partitions a cycle
+  // apart at symbol 4's first beat.
+  task automatic test_reset_skew();
+    configure_recovery();
+    send_symbol(0, 2);
+    send_symbol(0, 3);
+    wait_readout_begun();
+    wait_cycles(1000);
+    core_reset_resume(24, 0, 4, 1);
+    wait_burst_accepted();
+    report_first_beats();
+    send_symbol(0, 5);
+    send_symbol(0, 6);
+    drain_within(DRAIN_LIMIT);
+    snapshot("end");
+    check_realigned();
+  endtask
+
+  // Antenna 2 loses the first beat of symbol 4 and sends the rest of it.
+  task automatic test_lost_first();
+    configure_recovery();
+    send_symbol(0, 2);
+    send_symbol(0, 3);
+    lost_antenna = 2;
+    fault_sent = symbols_started;
+    send_symbol(0, 4);
+    send_symbol(0, 5);
+    send_symbol(0, 6);
+    drain_within(DRAIN_LIMIT);
+    snapshot("end");
+    check_realigned();
+  endtask
+
+  // The core reset comes 1,500 cycles into symbol 3's burst, while symbol 2 is read out.
+  task automatic test_reset_burst();
+    configure_recovery();
+    send_symbol(0, 2);
+    send_symbol(0, 3);
+    wait_cycles(1500);
+    core_reset_resume(30, 0, 4, 0);
+    wait_burst_accepted();
+    report_first_beats();
+    send_symbol(0, 5);
+    send_symbol(0, 6);
+    drain_within(DRAIN_LIMIT);
+    snapshot("end");
+    check_realigned();
+  endtask
+
   // run
 
   initial begin
@@ -1283,6 +1624,7 @@ module rta_tb;
       ready_percent[s] = 100;
       ready_held_low[s] = 0;
       data_seen[s] = 0;
+      stray_bin[s] = 0;
     end
     for (int a = 0; a < NUM_ANT; a++) begin
       beat[a] = NUM_BINS_FFT;
@@ -1302,6 +1644,9 @@ module rta_tb;
       "hold": test_hold();
       "powerup": test_powerup();
       "narrow_band": test_narrow_band();
+      "reset_skew": test_reset_skew();
+      "lost_first": test_lost_first();
+      "reset_burst": test_reset_burst();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
