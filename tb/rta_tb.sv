@@ -18,6 +18,7 @@ module rta_tb;
   localparam int HISTORY = 4;
   localparam int MATCH_PERCENT = 95;
   localparam int DRAIN_LIMIT = 20000;
+  localparam int DISCARD_CYCLES = 24;
 
   // clocks and resets
   real period_ns = 0.678168;
@@ -144,6 +145,7 @@ module rta_tb;
   bit [31:0] burst [NUM_ANT][NUM_BINS_FFT];
   bit burst_open = 0;
   int beat [NUM_ANT];
+  longint refused_cycle [NUM_ANT] = '{default: 0};
   longint accept_cycle [NUM_ANT][NUM_BINS_FFT];
   bit [11:0] burst_symbol;
   bit [1:0] fft_count = 0;
@@ -191,7 +193,8 @@ module rta_tb;
 
   // fault and recovery
   int lost_antenna = -1;
-  bit burst_lost = 0;
+  bit first_lost [NUM_ANT] = '{default: 1'b0};
+  bit lagging [NUM_ANT] = '{default: 1'b0};
   int fault_sent = -1;
   int realigned_sent = -1;
   int aligned_after_fault = 0;
@@ -208,23 +211,38 @@ module rta_tb;
     longint first;
     longint last;
     longint pilot_cycle;
-
-    // discard a symbol that one antenna opened without its first beat
-    if (burst_lost) begin
-      note($sformatf("symbol of frame %0d, symbol %0d discarded, since an antenna lost its first beat",
-                     burst_symbol[11:9], burst_symbol[8:0]));
-      burst_lost = 0;
-      burst_open = 0;
-      burst_done_cycle = cycle;
-      return;
-    end
+    int discards_before;
 
     for (int a = 0; a < NUM_ANT; a++) begin
       model.beats[a] = burst[a];
       model.symbol_id[a] = burst_symbol;
       model.window_count[a] = fft_count + count_skew[a];
+      if (first_lost[a]) begin
+        model.lose_first(a);
+      end
     end
+    discards_before = model.discards;
     model.process_symbol();
+
+    // The other antennas hold a symbol that one antenna never opened, until its next symbol
+    // settles them.
+    if (!model.produced) begin
+      note($sformatf("frame %0d, symbol %0d held back, since an antenna lost its first beat",
+                     burst_symbol[11:9], burst_symbol[8:0]));
+      for (int a = 0; a < NUM_ANT; a++) begin
+        lagging[a] = first_lost[a];
+        first_lost[a] = 0;
+      end
+      burst_open = 0;
+      burst_done_cycle = cycle;
+      return;
+    end
+    for (int a = 0; a < NUM_ANT; a++) begin
+      first_lost[a] = 0;
+    end
+    if (model.discards != discards_before) begin
+      check_discard_time();
+    end
 
     // keep the expected words
     if (processed - aligned_oldest() >= RING) begin
@@ -282,6 +300,42 @@ module rta_tb;
     burst_done_cycle = cycle;
   endfunction
 
+  // When no read-out is in progress, the holding antennas must take every beat of the next symbol
+  // from the 24th cycle after the lagging antenna's last tracking pilot of that symbol.
+  function void check_discard_time();
+    int pilot_bin;
+    longint pilot_cycle;
+    longint delay;
+    pilot_bin = model.last_pilot_bin < 0 ? NUM_BINS_FFT - 1 : model.last_pilot_bin;
+    pilot_cycle = 0;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      if (lagging[a] && accept_cycle[a][pilot_bin] > pilot_cycle) begin
+        pilot_cycle = accept_cycle[a][pilot_bin];
+      end
+    end
+    if (!aligned_drained() || (processed > 0 && readout_last[(processed - 1) % RING] >= pilot_cycle)) begin
+      note("a read-out ran at the lagging antenna's last tracking pilot, so the discard time is not checked");
+      for (int a = 0; a < NUM_ANT; a++) begin
+        lagging[a] = 0;
+      end
+      return;
+    end
+    for (int a = 0; a < NUM_ANT; a++) begin
+      if (lagging[a]) begin
+        continue;
+      end
+      delay = refused_cycle[a] - pilot_cycle;
+      if (delay > DISCARD_CYCLES) begin
+        fail_always($sformatf("antenna %0d refused a beat %0d cycles after the lagging antenna's last tracking pilot", a, delay));
+      end else begin
+        note($sformatf("antenna %0d refused its last beat %0d cycles after the lagging antenna's last tracking pilot", a, delay));
+      end
+    end
+    for (int a = 0; a < NUM_ANT; a++) begin
+      lagging[a] = 0;
+    end
+  endfunction
+
   // Hold back one antenna's beat at the pause bin until the pause has run out.
   function bit fft_paused(int a);
     if (a != pause_antenna || beat[a] != pause_bin || pause_cycles == 0) begin
@@ -306,6 +360,8 @@ module rta_tb;
       if (moved[a]) begin
         accept_cycle[a][beat[a]] = cycle;
         beat[a]++;
+      end else if (fft_valid[a]) begin
+        refused_cycle[a] = cycle;
       end
     end
     if (burst_open) begin
@@ -834,6 +890,7 @@ module rta_tb;
     ahb_write(ADDRESS_SNAPSHOT, 32'h1);
     wait_status_clear(1);
     check_register(ADDRESS_SYMBOLS, model.status_value(ADDRESS_SYMBOLS), label);
+    check_register(ADDRESS_DISCARDS, model.status_value(ADDRESS_DISCARDS), label);
     ahb_read(ADDRESS_STATUS, data);
     if ((data & 32'h1C) != model.status_value(ADDRESS_STATUS)) begin
       fail($sformatf("%s: STATUS reads %08h, model has %08h", label, data, model.status_value(ADDRESS_STATUS)));
@@ -845,8 +902,8 @@ module rta_tb;
       end
     end
     model.snapshot_taken();
-    note($sformatf("snapshot %s: symbols %0d, offsets %0d, TRP 0 delay %0d/16, step %0d, bin %0d",
-                   label, model.symbols, model.offsets, model.center_of(0),
+    note($sformatf("snapshot %s: symbols %0d, offsets %0d, discards %0d, TRP 0 delay %0d/16, step %0d, bin %0d",
+                   label, model.symbols, model.offsets, model.discards, model.center_of(0),
                    16'(model.nu[0] >>> 16), model.main_bin[0]));
   endtask
 
@@ -949,7 +1006,7 @@ module rta_tb;
       pause_antenna = lost_antenna;
       pause_bin = 1;
       pause_cycles = 1;
-      burst_lost = 1;
+      first_lost[lost_antenna] = 1;
       note($sformatf("antenna %0d loses the first beat of frame %0d, symbol %0d", lost_antenna, frame, symbol));
       lost_antenna = -1;
     end
@@ -1033,6 +1090,10 @@ module rta_tb;
       read_bin[s] = 0;
     end
     readout_begun = processed;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      first_lost[a] = 0;
+      lagging[a] = 0;
+    end
     model.core_reset();
     rst_n = 1'b1;
     core_in_reset = 0;
