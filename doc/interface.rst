@@ -139,7 +139,7 @@ every cycle in which bin 4095 could have moved, so ``fft_ready`` is high in
 every other cycle while bin 4095 is late. A burst without gaps in
 ``fft_valid`` is accepted in 4,096 consecutive cycles while the previous
 read-out keeps ahead of it. In normal traffic every ``fft_ready`` is high
-again from 9 to 80 cycles after the last antenna's bin 4095 moved, later
+again from 9 to 75 cycles after the last antenna's bin 4095 moved, later
 only when a long stall of the read-out holds back the loop update
 (Chaconne-RTA specification, Symbol timeline).
 

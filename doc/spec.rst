@@ -112,7 +112,7 @@ the setting of every partition's flag. The release clears every flag. It
 passes the top's two channel registers and the partition's input register,
 so every partition raises ``fft_ready`` in the fourth cycle after it. The
 next symbol's bins therefore always use the loop state that this symbol's
-update left. Every ``fft_ready`` is high again from 9 to 80 cycles after the
+update left. Every ``fft_ready`` is high again from 9 to 75 cycles after the
 last antenna's bin 4095 was accepted, unless a long stall holds back the
 loop update as above, so the FFT meets the hold only when it starts a burst
 within that time.
@@ -835,7 +835,8 @@ partition's input register.
      - 22, against 24
 
 The testbench prints the largest latency that it sees as
-``FIGURE window_latency_cycles``.
+``FIGURE window_latency_cycles``, 23 in the top's bench runs since the
+symbol compare was registered.
 
 Floorplan
 ---------
