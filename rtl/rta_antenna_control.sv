@@ -73,8 +73,8 @@ module rta_antenna_control
   // fft_ready is high, and the hold can only start a cycle later, so
   // fft_ready drops for the next cycle in any case.
   assign last_possible = fft_ready
-                      && ((beat_write && write_bin == 12'(NUM_BINS_FFT - 2))
-                       || (!beat_valid && symbol_open && write_bin == 12'(NUM_BINS_FFT - 1)));
+                      && &write_bin[11:1]
+                      && ((beat_write && !write_bin[0]) || (!beat_valid && symbol_open && write_bin[0]));
   assign holding = (held && !symbol_release && !symbol_discard) || beat_symbol_last || last_possible;
 
   // port flops
