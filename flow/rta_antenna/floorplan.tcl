@@ -132,14 +132,14 @@ set buffer_first_east [expr {$buffer_west + [lindex $unit_widths $first_buffer]}
 set west [port_names [dict keys [dict filter $pin_sides value west]]]
 set east [port_names [dict keys [dict filter $pin_sides value east]]]
 set configuration [port_names {config_*}]
-set results [port_names {profile_* doppler_* burst_done symbol_release symbol_discard}]
+set result_pins [port_names {profile_* doppler_* burst_done symbol_release symbol_discard}]
 set ramp [port_names {ramp_* readout_hold}]
-set placed [concat $west $east $configuration $results $ramp]
+set placed [concat $west $east $configuration $result_pins $ramp]
 set south [lmap name [port_names *] { if {$name in $placed} continue; set name }]
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $configuration -region [span 0 $doppler_east]
-set_io_pin_constraint -pin_names $results -region [span $doppler_west $buffer_first_east]
+set_io_pin_constraint -pin_names $result_pins -region [span $doppler_west $buffer_first_east]
 set_io_pin_constraint -pin_names $ramp -region [span $buffer_west $die_width]
 set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer
