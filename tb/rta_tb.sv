@@ -19,6 +19,7 @@ module rta_tb;
   localparam int MATCH_PERCENT = 95;
   localparam int DRAIN_LIMIT = 20000;
   localparam int DISCARD_CYCLES = 24;
+  localparam int SKEW_LIMIT = 100;
 
   // clocks and resets
   real period_ns = 0.678168;
@@ -731,14 +732,9 @@ module rta_tb;
     end
   endfunction
 
-  // u_antenna1's reset pin, one cycle late
-  logic partition_reset_seen = 1'b0;
-  logic partition_reset_late = 1'b0;
-
-  always @(negedge clk) begin
-    partition_reset_late = partition_reset_seen;
-    partition_reset_seen = dut.u_antenna1.rst_n;
-  end
+  // partition reset skew
+  logic skew_request = 1'b0;
+  wire skew_done;
 
   // Drive and sample on the falling edge, so the bench never races the clock muxes in the design.
   always @(negedge clk) begin
@@ -1115,26 +1111,20 @@ module rta_tb;
   endtask
 
   // Let the end of the core reset reach u_antenna0 and u_antenna3 one cycle after u_antenna1 and
-  // u_antenna2. The top sends one reset through equal channel registers, so the bench drives the
-  // two partitions' reset pins from a copy of u_antenna1's that is one cycle late. It forces and
-  // releases them only while both values agree, because Verilator applies a release a cycle late.
+  // u_antenna2. The skew is applied inside the design by rta_reset_skew, which only the reset
+  // skew bench compiles, so a bench built without it fails here rather than run unskewed.
   task automatic skew_partition_reset();
-    if (dut.u_antenna1.rst_n !== 1'b0 || partition_reset_late !== 1'b0) begin
-      fail("the partitions' reset pins are not low when the skew starts");
-    end
-    force dut.u_antenna0.rst_n = partition_reset_late;
-    force dut.u_antenna3.rst_n = partition_reset_late;
-    while (dut.u_antenna1.rst_n !== 1'b1 || dut.u_antenna2.rst_n !== 1'b1) begin
+    int count;
+    skew_request = 1'b1;
+    count = 0;
+    while (skew_done !== 1'b1 && count < SKEW_LIMIT) begin
       @(negedge clk);
+      count++;
     end
-    note("core reset ends at antennas 1 and 2");
-    while (partition_reset_late !== 1'b1) begin
-      @(negedge clk);
+    if (skew_done !== 1'b1) begin
+      fail_always($sformatf("no partition reset skew within %0d cycles, so this bench lacks rta_reset_skew", SKEW_LIMIT));
     end
-    note("core reset ends at antennas 0 and 3");
-    wait_cycles(4);
-    release dut.u_antenna0.rst_n;
-    release dut.u_antenna3.rst_n;
+    skew_request = 1'b0;
   endtask
 
   // Reset the core in mid-traffic. In the first cycle after the reset, present the next symbol's
