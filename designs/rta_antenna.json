@@ -67,10 +67,7 @@
    "+test=doppler_spacing +seed=9",
    "+test=hold +seed=10",
    "+test=powerup +seed=11",
-   "+test=narrow_band +seed=12",
-   "+test=reset_skew +seed=13",
-   "+test=lost_first +seed=14",
-   "+test=reset_burst +seed=15"
+   "+test=narrow_band +seed=12"
   ]
  },
  "spec": "doc/spec.rst",

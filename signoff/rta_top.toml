@@ -115,3 +115,11 @@ reason = "the fabric reset, registered on hclk, enters a three-stage synchronize
 top = "rta_tb"
 files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_clock_gate_check.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv"]
 plusargs = ["+test=powerup +seed=11"]
+
+# The reset skew run forces two partitions' reset pins, which the design's own
+# bench may not do, so the resynchronization runs go in a bench of their own
+# that adds rta_reset_skew. lost_first and reset_burst need no force.
+[[extra_bench]]
+top = "rta_tb"
+files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv", "tb/rta_reset_skew.sv"]
+plusargs = ["+test=reset_skew +seed=13", "+test=lost_first +seed=14", "+test=reset_burst +seed=15"]
