@@ -200,9 +200,9 @@ arbitration) asks for a move. It pulses within 24 cycles of the cycle in
 which the symbol's last tracking pilot was accepted on the last antenna.
 No new offset is issued while one is outstanding: an offset is outstanding
 from its pulse until the first symbol whose ``fft_window_count`` differs
-from the count of the last symbol before it that was not discarded. The FFT must increment its count
-for each offset it applies, starting with the first symbol it cuts with the
-new window.
+from the count of the last symbol before it that was not discarded. The FFT
+must increment its count for each offset it applies, starting with the first
+symbol it cuts with the new window.
 
 Aligned output
 ~~~~~~~~~~~~~~
@@ -217,24 +217,23 @@ four or more beats waiting. While every ready is high, a symbol leaves in
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` passes a three-stage synchronizer and the top's channel
-registers, so it reaches every partition in the same cycle, at most eight
-cycles after it falls or rises. However short the pulse at ``rst_n``, the
-reset lasts at least four cycles inside the block. From then until the reset ends there,
+``rst_n`` passes a three-stage synchronizer and the top's channel registers,
+so it reaches every partition in the same cycle, at most eight cycles after
+it falls or rises. However short the pulse at ``rst_n``, the reset lasts at
+least four cycles inside the block. From then until the reset ends there,
 ``fft_ready``, every ``aligned_valid`` and ``window_valid`` are low and any
-symbol in progress is lost, as is every held symbol; no port accepts a
-beat while the logic behind it is in reset. No symbol is held after the
-reset, so the first beat offered after it moves as soon as ``fft_ready``
-rises. The register file and the AHB-Lite slave are not affected. The
-configuration in use by the core is unchanged. Every TRP's loop state
-(delay, phase, Doppler, integrators) is kept, but each pilot store is
-marked empty, so no Doppler estimate is made until one
-pilot symbol has been stored again. An outstanding window offset is
-dropped, and the next symbol's ``fft_window_count`` is recorded without a
-move. The core's counts (``SYMBOLS`` and ``DISCARDS``) return to zero.
-The registers keep the last snapshot until the next one, and a
-``SNAPSHOT`` write in the first ``hclk`` cycle after the reset completes
-and reads the zero counts.
+symbol in progress is lost, as is every held symbol; no port accepts a beat
+while the logic behind it is in reset. No symbol is held after the reset, so
+the first beat offered after it moves as soon as ``fft_ready`` rises. The
+register file and the AHB-Lite slave are not affected. The configuration in
+use by the core is unchanged. Every TRP's loop state (delay, phase, Doppler,
+integrators) is kept, but each pilot store is marked empty, so no Doppler
+estimate is made until one pilot symbol has been stored again. An
+outstanding window offset is dropped, and the next symbol's
+``fft_window_count`` is recorded without a move. The core's counts
+(``SYMBOLS`` and ``DISCARDS``) return to zero. The registers keep the last
+snapshot until the next one, and a ``SNAPSHOT`` write in the first ``hclk``
+cycle after the reset completes and reads the zero counts.
 
 Fabric reset
 ~~~~~~~~~~~~
