@@ -431,4 +431,18 @@ module rta_antenna
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // The Doppler sums carry between their halves for a cycle after each add,
+  // and the top samples them with profile_valid. The split accumulator's
+  // proof assumes that no carry is pending then.
+`ifndef SYNTHESIS
+  for (genvar t = 0; t < NUM_TRP; t++) begin : g_sum_check
+    always_ff @(posedge clk) begin
+      if (profile_valid) begin
+        assert (!g_trp[t].u_doppler.u_total_real.carry && !g_trp[t].u_doppler.u_total_imag.carry)
+          else $error("Doppler sum of TRP %0d read with a carry pending", t);
+      end
+    end
+  end
+`endif
+
 endmodule
