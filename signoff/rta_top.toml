@@ -116,10 +116,11 @@ top = "rta_tb"
 files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_clock_gate_check.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv"]
 plusargs = ["+test=powerup +seed=11"]
 
-# The reset skew run forces two partitions' reset pins, which the design's own
-# bench may not do, so the resynchronization runs go in a bench of their own
-# that adds rta_reset_skew. lost_first and reset_burst need no force.
+# The resynchronization runs go in a bench of their own, since the design's
+# bench holds twelve runs. The reset skew run forces two partitions' reset
+# pins, which the mutant check's flattened top no longer has, so it runs in
+# the partition's configuration only, on the same RTL.
 [[extra_bench]]
 top = "rta_tb"
-files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv", "tb/rta_reset_skew.sv"]
-plusargs = ["+test=reset_skew +seed=13", "+test=lost_first +seed=14", "+test=reset_burst +seed=15"]
+files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv"]
+plusargs = ["+test=lost_first +seed=14", "+test=reset_burst +seed=15"]
