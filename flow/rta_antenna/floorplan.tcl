@@ -142,6 +142,9 @@ set_io_pin_constraint -pin_names $configuration -region [span 0 $doppler_east]
 set_io_pin_constraint -pin_names $result_pins -region [span $doppler_west $buffer_first_east]
 set_io_pin_constraint -pin_names $ramp -region [span $buffer_west $die_width]
 set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer
+# Keep the pins apart by more than the placer's two tracks. Packed at two
+# tracks, the results pins under the Doppler estimators left the rows along
+# the south edge without room for the wires that turn into them.
+place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 save_stage 2_floorplan
