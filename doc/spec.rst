@@ -811,3 +811,55 @@ The partition is fed at its M6 supply pins and the top at its bumps, with
 each partition drawing its own shift power. The partition's worst drop must
 stay within its share of 0.75%, 4.725 mV, and the sum of the top's worst
 drop and the partition's, per rail, within 3%, 18.9 mV.
+
+Mesh resistance
+~~~~~~~~~~~~~~~
+
+The platform's RC settings, which give the router and the grid solver their
+resistance per length, stop at M7, so the solver would take the M8 and M9
+mesh as free of resistance. ``make func-ir`` and ``make shift-ir`` therefore
+set both layers with ``set_layer_rc`` (``m8_resistance`` and
+``m9_resistance`` in the top's settings). The figure is read in the units
+of the loaded Liberty, kilohm per micron, and the solver turns it into a
+sheet resistance by multiplying it by the layer's default width in the
+technology LEF, 0.04 um on M8 and M9. A mesh strap of 1.6 um thus has 1/40
+of the figure per micron.
+
+The figures in use, 8.4e-3 on M8 and 8.9e-3 on M9, are the kit's
+extraction rules for the two layers at 0.04 um (8.44656e-3 and 8.89465e-3
+kilohm per micron), rounded down. Sign-off sets its own resistance on every
+layer, whatever ``set_layer_rc`` said: ohms per square on a metal and ohms
+per cut on a via. On M1 to M7 its figure is the platform's value per length
+times the layer's LEF width (0.401 ohm on M7), on the vias it is the
+platform's value per cut (6.3 ohm on V8), and M8 and M9, which the platform
+leaves out, get M7's 0.401 ohm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - strap width (um)
+     - flow, per square
+     - sign-off, per square
+     - 50 um strap, flow
+     - 50 um strap, sign-off
+   * - M8
+     - 1.6
+     - 0.336 ohm
+     - 0.401 ohm
+     - 10.5 ohm
+     - 12.5 ohm
+   * - M9
+     - 1.6
+     - 0.356 ohm
+     - 0.401 ohm
+     - 11.1 ohm
+     - 12.5 ohm
+
+The flow's figures are therefore 16% (M8) and 11% (M9) below sign-off's,
+so the project's check is the kinder of the two. With sign-off's value on both layers (1.0025e-2, which is
+0.401 ohm over 0.04 um) ``make func-ir`` reads 13.34 mV on VDD and
+14.82 mV on VSS on the routed top M19, against 12.21 and 13.30 mV with the
+flow's, and VSS misses the top's share of 14.175 mV at the east end of
+``u_antenna3``. The shift drop rises from 6.23 and 6.30 mV to 6.66 and
+6.88 mV, well within 18.9 mV.
