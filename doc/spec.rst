@@ -825,41 +825,39 @@ sheet resistance by multiplying it by the layer's default width in the
 technology LEF, 0.04 um on M8 and M9. A mesh strap of 1.6 um thus has 1/40
 of the figure per micron.
 
-The figures in use, 8.4e-3 on M8 and 8.9e-3 on M9, are the kit's
-extraction rules for the two layers at 0.04 um (8.44656e-3 and 8.89465e-3
-kilohm per micron), rounded down. Sign-off sets its own resistance on every
-layer, whatever ``set_layer_rc`` said: ohms per square on a metal and ohms
-per cut on a via. On M1 to M7 its figure is the platform's value per length
-times the layer's LEF width (0.401 ohm on M7), on the vias it is the
-platform's value per cut (6.3 ohm on V8), and M8 and M9, which the platform
-leaves out, get M7's 0.401 ohm.
+Sign-off sets its own resistance on every layer, whatever ``set_layer_rc``
+said: ohms per square on a metal and ohms per cut on a via. On M1 to M7 its
+figure is the platform's value per length times the layer's LEF width
+(0.401 ohm on M7), on the vias it is the platform's value per cut (6.3 ohm
+on V8), and M8 and M9, which the platform leaves out, get M7's 0.401 ohm.
+The project's IR checks must not be kinder than sign-off on the same
+layers, so both figures are sign-off's 0.401 ohm per square over the LEF
+width of 0.04 um, 1.0025e-2 kilohm per micron. The kit's extraction rules
+for the two layers at 0.04 um (8.44656e-3 and 8.89465e-3 kilohm per
+micron) are lower and must not be used.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - strap width (um)
-     - flow, per square
-     - sign-off, per square
-     - 50 um strap, flow
-     - 50 um strap, sign-off
+     - kit's rules, per square
+     - flow and sign-off, per square
+     - 50 um strap, flow and sign-off
    * - M8
      - 1.6
-     - 0.336 ohm
+     - 0.338 ohm
      - 0.401 ohm
-     - 10.5 ohm
      - 12.5 ohm
    * - M9
      - 1.6
      - 0.356 ohm
      - 0.401 ohm
-     - 11.1 ohm
      - 12.5 ohm
 
-The flow's figures are therefore 16% (M8) and 11% (M9) below sign-off's,
-so the project's check is the kinder of the two. With sign-off's value on both layers (1.0025e-2, which is
-0.401 ohm over 0.04 um) ``make func-ir`` reads 13.34 mV on VDD and
-14.82 mV on VSS on the routed top M19, against 12.21 and 13.30 mV with the
-flow's, and VSS misses the top's share of 14.175 mV at the east end of
-``u_antenna3``. The shift drop rises from 6.23 and 6.30 mV to 6.66 and
-6.88 mV, well within 18.9 mV.
+With the kit's rules (rounded down to 8.4e-3 and 8.9e-3) ``make func-ir``
+read 12.21 mV on VDD and 13.30 mV on VSS on the routed top M19. With
+sign-off's figure it reads 13.34 and 14.82 mV, and VSS misses the top's
+share of 14.175 mV at the east end of ``u_antenna3``, next to the PLL
+corner. The shift drop rises from 6.23 and 6.30 mV to 6.66 and 6.88 mV,
+well within 18.9 mV.

@@ -99,9 +99,10 @@ both nets are byte for byte those of run 43.
 Mesh resistance of the flow's checks
 ------------------------------------
 
-``make func-ir`` and ``make shift-ir`` give M8 and M9 8.4e-3 and 8.9e-3 with
-``set_layer_rc``, the kit's extraction rules for the two layers at their
-0.04 um minimum width, since the platform's RC settings stop at M7. A small
+At M19, ``make func-ir`` and ``make shift-ir`` gave M8 and M9 8.4e-3 and
+8.9e-3 with ``set_layer_rc``, the kit's extraction rules for the two layers
+at their 0.04 um minimum width, since the platform's RC settings stop at
+M7. A small
 session on the technology LEF, with one SS Liberty loaded, showed the
 units (resistance 1 kohm, distance 1 um) and what the solver makes of the
 figure: 8.4e-3 became 0.336 ohm per square on M8, which is 8.4 ohm/um times
@@ -142,8 +143,8 @@ per cut, and M8 and M9 take M7's 0.401. The same session fed 1 mA into one
      - 11.04 / 10.95 ohm
      - 12.43 / 12.33 ohm
 
-The flow's check therefore takes 16% less resistance on M8 and 11% less on
-M9 than sign-off does, so it is the kinder of the two.
+The flow's check therefore took 16% less resistance on M8 and 11% less on
+M9 than sign-off does, so it was the kinder of the two.
 Sign-off's current file gives no segment widths, so it cannot give each
 segment's drop, but on every M8 and M9 segment sign-off's value gives 1.19
 (M8) and 1.13 (M9) times the flow's resistance. The busiest ones sit on the
@@ -173,8 +174,11 @@ shift, limit                    18.9              18.9
 The worst func VSS point stays at the feed of ``u_antenna3`` at (298.590,
 55.143), its east end next to the PLL corner, where a bump is missing. The
 flow's M8 and M9 figures should be sign-off's, 1.0025e-2 on both, and with
-them ``make func-ir`` misses the top's share by 0.64 mV on VSS. The
-settings were not changed in this run.
+them ``make func-ir`` misses the top's share by 0.64 mV on VSS. The run
+itself left the settings alone. After it, ``m8_resistance`` and
+``m9_resistance`` in the top's settings became 1.0025e-2, so the project's
+figures now equal sign-off's on M8 and M9, and the miss on VSS stands until
+the grid near the PLL corner changes.
 
 The flow's checks on M19
 ------------------------

@@ -69,8 +69,9 @@ set mesh {1.6 3.4 10.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
-set m8_resistance 8.4e-3
-set m9_resistance 8.9e-3
+# Sign-off's 0.401 ohm per square on M8 and M9, over their 0.04 um LEF width, in kilohm per micron
+set m8_resistance 1.0025e-2
+set m9_resistance 1.0025e-2
 set supply_volts 0.63
 
 # Placement
