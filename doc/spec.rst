@@ -812,6 +812,44 @@ each partition drawing its own shift power. The partition's worst drop must
 stay within its share of 0.75%, 4.725 mV, and the sum of the top's worst
 drop and the partition's, per rail, within 3%, 18.9 mV.
 
+Power grid
+~~~~~~~~~~
+
+The top's grid has rails on M1 and M2, straps on M5 and M6 in its own
+areas, M7 stubs over the partitions that join their M6 supply pins to the
+mesh, and a mesh on M8 and M9 fed at the bumps. M7 also carries the top's
+signals over the partitions, so the stubs are kept narrow. M8 and M9 carry
+nothing else, and each has a VDD and a VSS strap every 10 um, centred
+2.5 um before and after every bump column and row, so that each bump's pad
+covers straps of its own net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width of a strap (um)
+     - pitch of a VDD and VSS pair (um)
+   * - M7 stubs
+     - 0.544
+     - 10.8
+   * - M8
+     - 1.6 (the layer's maximum is 2.0)
+     - 10
+   * - M9
+     - 1.6, and 3.0 on the five pairs over the PLL keep-out
+     - 10
+
+The M9 pairs over the PLL keep-out stop at its north edge, and no bump lies
+beneath them. The VSS current of the east end of ``u_antenna3`` must
+therefore run about 70 um to the nearest VSS bumps, at (275, 125) north
+and (225, 75) west, and these pairs also serve the 34 um strip east of the
+last bump column. They are 3.0 um wide, with 2.0 um between the nets, and
+begin 1.7 um east of the keep-out's west edge. With them ``make func-ir``
+reads 11.23 mV on VDD and 11.75 mV on VSS on the routed top, within the
+top's share with 2.4 mV to spare. The worst VSS point is still the feed of
+``u_antenna3`` next to the PLL corner, and the worst VDD point is now a
+clock buffer of the centre slab. ``make shift-ir`` reads 5.58 and 5.71 mV.
+
 Mesh resistance
 ~~~~~~~~~~~~~~~
 
@@ -860,4 +898,5 @@ read 12.21 mV on VDD and 13.30 mV on VSS on the routed top M19. With
 sign-off's figure it reads 13.34 and 14.82 mV, and VSS misses the top's
 share of 14.175 mV at the east end of ``u_antenna3``, next to the PLL
 corner. The shift drop rises from 6.23 and 6.30 mV to 6.66 and 6.88 mV,
-well within 18.9 mV.
+well within 18.9 mV. The wider M9 pairs over the PLL keep-out (see Power
+grid) remove that miss.

@@ -30,8 +30,17 @@ set offset_m8 [expr {fmod($first - [ord::dbu_to_microns [$core yMin]], $pitch)}]
 set offset_m9 [expr {fmod($first - [ord::dbu_to_microns [$core xMin]], $pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset_m8 \
     -starts_with POWER -extend_to_boundary
+
+# Widen the M9 pairs over the PLL keep-out. They stop at its north edge with no bump beneath, so they carry the east
+# end of u_antenna3 about 70 um north to the next bumps, and they serve the strip east of the last bump column.
+set die [[ord::get_db_block] getDieArea]
+set pll_x [expr {[ord::dbu_to_microns [$die xMax]] - $pll_size}]
+set west_pairs [expr {int(ceil(($pll_x - [ord::dbu_to_microns [$core xMin]] - $offset_m9) / $pitch))}]
 add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset_m9 \
-    -starts_with POWER -extend_to_boundary
+    -number_of_straps $west_pairs -starts_with POWER -extend_to_boundary
+lassign $mesh_over_pll width spacing
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch \
+    -offset [expr {$offset_m9 + $west_pairs * $pitch}] -starts_with POWER -extend_to_boundary
 
 # vias of the core grid
 add_pdn_connect -grid core -layers {M1 M2}

@@ -66,6 +66,7 @@ set core_strap_m5 {0.12 0.072 5.4 0.06}
 set core_strap_m6 {0.288 0.096 5.4 0.513}
 set stub_m7 {0.544 0.256 10.8 2.0}
 set mesh {1.6 3.4 10.0}
+set mesh_over_pll {3.0 2.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
