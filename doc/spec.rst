@@ -1532,9 +1532,98 @@ that much, and rest on a typical-only SRAM model, so they are estimates.
 Sign-off measures power in the func mode only, so ``make shift-ir``
 measures the shift peak on the routed databases. It gives every scan flop
 and lockup latch output, and every input, 0.5 transitions per 5 ns scan
-cycle, holds ``test_mode`` and ``scan_en`` at 1, counts each SRAM idle,
-and scales every instance to 1.25 times its power at the SS supply of
-0.63 V. The partition is fed at its M6 supply pins and the top at its
-bumps, with each partition drawing its own shift power. The partition's
-worst drop must stay within its share of 0.75%, 4.725 mV, and the sum of
-the top's worst drop and the partition's, per rail, within 3%, 18.9 mV.
+cycle, holds ``test_mode`` and ``scan_en`` at 1, counts each SRAM idle, and
+scales every instance to 1.25 times its power at the SS supply of 0.63 V.
+The partition is fed at its M6 supply pins and the top at its bumps, with
+each partition drawing its own shift power. The partition's worst drop must
+stay within its share of 0.75%, 4.725 mV, and the sum of the top's worst
+drop and the partition's, per rail, within 3%, 18.9 mV.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid has rails on M1 and M2, straps on M5 and M6 in its own
+areas, M7 stubs over the partitions that join their M6 supply pins to the
+mesh, and a mesh on M8 and M9 fed at the bumps. M7 also carries the top's
+signals over the partitions, so the stubs are kept narrow. M8 and M9 carry
+nothing else, and each has a VDD and a VSS strap every 10 um, centred
+2.5 um before and after every bump column and row, so that each bump's pad
+covers straps of its own net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width of a strap (um)
+     - pitch of a VDD and VSS pair (um)
+   * - M7 stubs
+     - 0.544
+     - 10.8
+   * - M8
+     - 1.6 (the layer's maximum is 2.0)
+     - 10
+   * - M9
+     - 1.6, and 3.0 on the five pairs over the PLL keep-out
+     - 10
+
+The M9 pairs over the PLL keep-out stop at its north edge, and no bump lies
+beneath them. The VSS current of the east end of ``u_antenna3`` must
+therefore run about 70 um to the nearest VSS bumps, at (275, 125) north
+and (225, 75) west, and these pairs also serve the 34 um strip east of the
+last bump column. They are 3.0 um wide, with 2.0 um between the nets, and
+begin 1.7 um east of the keep-out's west edge. With them ``make func-ir``
+reads 11.23 mV on VDD and 11.75 mV on VSS on the routed top, within the
+top's share with 2.4 mV to spare. The worst VSS point is still the feed of
+``u_antenna3`` next to the PLL corner, and the worst VDD point is now a
+clock buffer of the centre slab. ``make shift-ir`` reads 5.58 and 5.71 mV.
+
+Mesh resistance
+~~~~~~~~~~~~~~~
+
+The platform's RC settings, which give the router and the grid solver their
+resistance per length, stop at M7, so the solver would take the M8 and M9
+mesh as free of resistance. ``make func-ir`` and ``make shift-ir`` therefore
+set both layers with ``set_layer_rc`` (``m8_resistance`` and
+``m9_resistance`` in the top's settings). The figure is read in the units
+of the loaded Liberty, kilohm per micron, and the solver turns it into a
+sheet resistance by multiplying it by the layer's default width in the
+technology LEF, 0.04 um on M8 and M9. A mesh strap of 1.6 um thus has 1/40
+of the figure per micron.
+
+Sign-off sets its own resistance on every layer, whatever ``set_layer_rc``
+said: ohms per square on a metal and ohms per cut on a via. On M1 to M7 its
+figure is the platform's value per length times the layer's LEF width
+(0.401 ohm on M7), on the vias it is the platform's value per cut (6.3 ohm
+on V8), and M8 and M9, which the platform leaves out, get M7's 0.401 ohm.
+The project's IR checks must not be kinder than sign-off on the same
+layers, so both figures are sign-off's 0.401 ohm per square over the LEF
+width of 0.04 um, 1.0025e-2 kilohm per micron. The kit's extraction rules
+for the two layers at 0.04 um (8.44656e-3 and 8.89465e-3 kilohm per
+micron) are lower and must not be used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - strap width (um)
+     - kit's rules, per square
+     - flow and sign-off, per square
+     - 50 um strap, flow and sign-off
+   * - M8
+     - 1.6
+     - 0.338 ohm
+     - 0.401 ohm
+     - 12.5 ohm
+   * - M9
+     - 1.6
+     - 0.356 ohm
+     - 0.401 ohm
+     - 12.5 ohm
+
+With the kit's rules (rounded down to 8.4e-3 and 8.9e-3) ``make func-ir``
+read 12.21 mV on VDD and 13.30 mV on VSS on the routed top M19. With
+sign-off's figure it reads 13.34 and 14.82 mV, and VSS misses the top's
+share of 14.175 mV at the east end of ``u_antenna3``, next to the PLL
+corner. The shift drop rises from 6.23 and 6.30 mV to 6.66 and 6.88 mV,
+well within 18.9 mV. The wider M9 pairs over the PLL keep-out (see Power
+grid) remove that miss.

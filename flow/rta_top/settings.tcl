@@ -66,11 +66,13 @@ set core_strap_m5 {0.12 0.072 5.4 0.06}
 set core_strap_m6 {0.288 0.096 5.4 0.513}
 set stub_m7 {0.544 0.256 10.8 2.0}
 set mesh {1.6 3.4 10.0}
+set mesh_over_pll {3.0 2.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
-set m8_resistance 8.4e-3
-set m9_resistance 8.9e-3
+# Sign-off's 0.401 ohm per square on M8 and M9, over their 0.04 um LEF width, in kilohm per micron
+set m8_resistance 1.0025e-2
+set m9_resistance 1.0025e-2
 set supply_volts 0.63
 
 # Placement
