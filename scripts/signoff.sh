@@ -9,8 +9,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
-failed=()
+failures=build/signoff/failed_steps
 mkdir -p build/signoff
+rm -f "$failures"
 
 # run one step and log it
 step() {
@@ -24,16 +25,18 @@ step() {
   else
     echo "signoff: $name: FAILED after $((SECONDS - start)) s"
     tail -n 5 "$log" | sed 's/^/    /'
-    failed+=("$name")
+    echo "$name" >>"$failures"
   fi
 }
 
-# both levels to GDS with their views
+# The partition to GDS with its views, then its whole sign-off beside the
+# top's flow, which needs only those views. The top's sign-off reads the
+# partition's run, so it comes last.
 step flow_antenna make final LEVEL=rta_antenna THREADS="$THREADS"
+step signoff_antenna signoff run signoff/rta_antenna.toml --record --out build/signoff/rta_antenna -j "$THREADS" &
+antenna_pid=$!
 step flow_top make final LEVEL=rta_top THREADS="$THREADS"
-
-# the sign-off command, whole, one level at a time
-step signoff_antenna signoff run signoff/rta_antenna.toml --record --out build/signoff/rta_antenna -j "$THREADS"
+wait "$antenna_pid"
 step signoff_top signoff run signoff/rta_top.toml --record --out build/signoff/rta_top -j "$THREADS"
 
 # the project's own checks
@@ -49,10 +52,11 @@ step shift_ir make shift-ir LEVEL=rta_top
 step func_ir make func-ir
 step bumps make check-bumps
 step fourstate make fourstate
+step accumulator_proof make accumulator-proof
 
-if [ ${#failed[@]} -eq 0 ]; then
+if [ ! -s "$failures" ]; then
   echo "signoff: every step passed"
 else
-  echo "signoff: ${#failed[@]} steps failed: ${failed[*]}"
+  echo "signoff: $(wc -l <"$failures") steps failed: $(tr '\n' ' ' <"$failures")"
   exit 1
 fi
