@@ -495,3 +495,14 @@ standard-cell area plus SRAMs.
      - 0 judged in 403 windows
      - 13,217.7 + 16 SRAMs
      - ``top_06_slvt_hold.rst``
+   * - 44
+     - rta_top
+     - 6a9de17, M9 3.0 um over the PLL keep-out
+     - ECO, GDS
+     - +2.9
+     -
+     - +3.4
+     - 2
+     - 0
+     - 13,279.9 + 16 SRAMs
+     - ``power_03_pll_corner_grid.rst``
