@@ -29,6 +29,11 @@ set macro_master fakeram_256x128
 set macro_lef $platform_dir/lef/fakeram_256x128.lef
 set macro_lib $lib_dir/fakeram_256x128.lib
 
+# The clock trees take their cells from the SLVT buffers. Left to pick from
+# every library, the tree builder chose RVT buffers alone for one netlist of
+# the top, 163 ps slower than the mixed tree of the netlist before.
+set clock_library asap7sc7p5t_INVBUF_SLVT_SS_nldm_211120
+
 # special cells
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_R H}

@@ -15,6 +15,7 @@ estimate_parasitics -placement
 set sram_nets [detach_sram_clocks]
 
 # Build the tree of buffers alone, so that every level has the clock's polarity.
+set_cts_config -library $clock_library
 build_clock_trees $clock_max_skew
 
 # time the tree as built

@@ -18,6 +18,7 @@ set sram_nets [detach_sram_clocks]
 # with the insertion delay that their timing views give. The channel registers' clock gates take their enables from
 # the partitions, so they are copied down to their clusters: one gate ahead of a whole channel stage stood 370 ps
 # before its registers and missed setup by 91 ps.
+set_cts_config -library $clock_library
 build_clock_trees $clock_max_skew $clock_max_sink_slew 1
 
 # time the trees as built
