@@ -130,66 +130,11 @@ closes after its 4,096th beat; ``fft_first`` is looked at only while no
 symbol is open. Beats that arrive while no symbol is open with
 ``fft_first`` low (after a reset, say) are accepted and dropped.
 
-``fft_ready`` is low while the core reset is active in the partition,
+``fft_ready`` is low while the core reset is active in the partition, and
 while the symbol buffer still holds an unread subcarrier of the previous
-symbol at the word of the next beat, and while the partition holds a
-complete symbol that the top has not yet released or discarded. That hold
-starts in the cycle after bin 4095 moves, and also covers the cycle after
-every cycle in which bin 4095 could have moved, so ``fft_ready`` is high in
-every other cycle while bin 4095 is late. A burst without gaps in
-``fft_valid`` is accepted in 4,096 consecutive cycles while the previous
-read-out keeps ahead of it. In normal traffic every ``fft_ready`` is high
-again from 9 to 75 cycles after the last antenna's bin 4095 moved, later
-only when a long stall of the read-out holds back the loop update
-(Chaconne-RTA specification, Symbol timeline).
-
-Antennas out of step
-~~~~~~~~~~~~~~~~~~~~
-
-An antenna that loses the first beat of a symbol (bin 0 never moves, or a
-reset clears it) opens the next symbol instead, while the other antennas
-hold the lost one. The block then discards the held symbol in those
-partitions, as the Chaconne-RTA specification states (Resynchronization),
-and the antennas continue in step from the next symbol. The ports show
-this:
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - during a discard
-   * - ``fft_ready``
-     - low on every holding antenna from the cycle after its bin 4095 moved
-       until the discard, at most 24 cycles after the lagging antenna's
-       last tracking pilot of its newer symbol when no read-out is in
-       progress; on the lagging antenna as usual
-   * - ``aligned_*``
-     - nothing of the discarded symbol on any stream; the read-out of
-       earlier symbols goes on, with its usual handshake
-   * - ``window_offset``, ``window_valid``
-     - no pulse for the discarded symbol; the next symbol's pulse follows
-       the usual rule, and an offset outstanding before stays outstanding
-   * - ``DISCARDS``
-     - one more after the next snapshot, for each discard
-   * - ``SYMBOLS``
-     - the discarded symbol is not counted
-   * - ``TRP_PHASE``
-     - advanced by the phase step once for each discard, as for a symbol
-       without pilots
-
-The next symbol gives no Doppler estimate, because the discarding
-partitions have emptied their pilot stores. A core reset during a discard
-clears the block's state as any core reset does, but not the symbols that
-wait at the FFT ports. If the antennas' ports stand at different symbols
-when the reset ends, the partitions open different symbols, and the block
-discards the older ones again and counts them in the cleared ``DISCARDS``.
-
-A partition takes its configuration at a symbol's first beat, and after a
-lost first beat the lagging antenna opens the next symbol before the others
-do. An apply that lands between those first beats gives that symbol two
-configurations. The block does not prevent this, so you must not apply while
-``DISCARDS`` may change, that is, while an antenna may be losing first
-beats or a discard may still be settling.
+symbol at the word of the next beat. A burst without gaps in ``fft_valid``
+is accepted in 4,096 consecutive cycles while the previous read-out keeps
+ahead of it.
 
 Window offset
 ~~~~~~~~~~~~~
@@ -200,40 +145,35 @@ arbitration) asks for a move. It pulses within 24 cycles of the cycle in
 which the symbol's last tracking pilot was accepted on the last antenna.
 No new offset is issued while one is outstanding: an offset is outstanding
 from its pulse until the first symbol whose ``fft_window_count`` differs
-from the count of the last symbol before it that was not discarded. The FFT
-must increment its count for each offset it applies, starting with the first
-symbol it cuts with the new window.
+from the count of the symbol before it. The FFT must increment its count
+for each offset it applies, starting with the first symbol it cuts with the
+new window.
 
 Aligned output
 ~~~~~~~~~~~~~~
 
-For each symbol that is not discarded, every stream sends 4,096 beats in
-bin order with ``aligned_last`` on bin 4095. Streams are independent at the
-handshake: a stream whose ready is low does not stop the others until the
-block's read-out pauses, which happens when any stream of any antenna has
-four or more beats waiting. While every ready is high, a symbol leaves in
-4,096 consecutive cycles.
+For each accepted symbol, every stream sends 4,096 beats in bin order with
+``aligned_last`` on bin 4095. Streams are independent at the handshake: a
+stream whose ready is low does not stop the others until the block's
+read-out pauses, which happens when any stream of any antenna has four or
+more beats waiting. While every ready is high, a symbol leaves in 4,096
+consecutive cycles.
 
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` passes a three-stage synchronizer and the top's channel registers,
-so it reaches every partition in the same cycle, at most eight cycles after
-it falls or rises. However short the pulse at ``rst_n``, the reset lasts at
-least four cycles inside the block. From then until the reset ends there,
+``rst_n`` passes a three-stage synchronizer and the top's channel
+registers, so it reaches every partition in the same cycle, at most eight
+cycles after it falls or rises. From then until the reset ends there,
 ``fft_ready``, every ``aligned_valid`` and ``window_valid`` are low and any
-symbol in progress is lost, as is every held symbol; no port accepts a beat
-while the logic behind it is in reset. No symbol is held after the reset, so
-the first beat offered after it moves as soon as ``fft_ready`` rises. The
-register file and the AHB-Lite slave are not affected. The configuration in
-use by the core is unchanged. Every TRP's loop state (delay, phase, Doppler,
-integrators) is kept, but each pilot store is marked empty, so no Doppler
-estimate is made until one pilot symbol has been stored again. An
-outstanding window offset is dropped, and the next symbol's
-``fft_window_count`` is recorded without a move. The core's counts
-(``SYMBOLS`` and ``DISCARDS``) return to zero. The registers keep the last
-snapshot until the next one, and a ``SNAPSHOT`` write in the first ``hclk``
-cycle after the reset completes and reads the zero counts.
+symbol in progress is lost; no port accepts a beat while the logic behind
+it is in reset. The register file and the AHB-Lite slave are not
+affected. The configuration in use by the core is unchanged. Every
+TRP's loop state (delay, phase, Doppler, integrators) is kept, but each
+pilot store is marked empty, so no Doppler estimate is made until one
+pilot symbol has been stored again. An outstanding window offset is
+dropped, and the next symbol's ``fft_window_count`` is recorded without a
+move.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -289,7 +229,7 @@ between symbols takes effect from the next symbol.
      - RO
      - 0 ``apply_pending``; 1 ``snapshot_pending``; 2 ``spread`` (the last
        window choice could not keep every main path inside the cyclic
-       prefix); 3 ``misaligned`` (the four antennas of a combined symbol
+       prefix); 3 ``misaligned`` (antennas started different symbols or
        reported different window counts since the last snapshot); 4
        ``window_outstanding``. Bits 2 to 4 are taken with the snapshot.
    * - 0x010
@@ -314,15 +254,8 @@ between symbols takes effect from the next symbol.
    * - 0x020
      - ``SYMBOLS``
      - RO
-     - 15:0 symbols released for read-out, 31:16 window offsets issued
-       (snapshot); both counts wrap and are cleared by the core reset
-   * - 0x024
-     - ``DISCARDS``
-     - RO
-     - 15:0 discards issued (snapshot). A discard counts once however many
-       partitions it covers, and a fault that cost several symbols counts
-       once for each discard that it needed. Saturates at 65,535, cleared
-       by the core reset.
+     - 15:0 symbols accepted, 31:16 window offsets issued (snapshot);
+       both counts are cleared by the core reset
    * - 0x100 + 0x20·t
      - ``TRP_CONTROL``
      - C
@@ -368,11 +301,9 @@ Snapshot
 
 Writing 1 to ``SNAPSHOT`` asks the core for a copy of its status.
 ``STATUS.snapshot_pending`` reads 1 until the copy arrives, a few
-``hclk`` cycles plus four ``clk`` cycles later; ``SYMBOLS``, ``DISCARDS``
-and the TRP status registers then hold the copy until the next snapshot.
-After ``hresetn`` they read 0 until the next snapshot, from the first
-transfer on. A snapshot asked for during a core reset completes after the
-reset ends.
+``hclk`` cycles plus four ``clk`` cycles later; ``SYMBOLS`` and the TRP
+status registers then hold the copy until the next snapshot. A snapshot
+asked for during a core reset completes after the reset ends.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -393,10 +324,6 @@ Requests that meet
   apply clears the slave's side only; the core still loads the copy and
   acknowledges, and the acknowledge is then ignored.
 - A ``SNAPSHOT`` write while a snapshot is pending is ignored.
-- A snapshot taken in the core cycle of a discard reads ``DISCARDS``
-  without it, and the next snapshot counts it.
-- An apply that meets a discard can give the next symbol two
-  configurations (Antennas out of step).
 
 Partition ports
 ---------------
@@ -458,19 +385,7 @@ cycle.
    * - ``burst_done``
      - out
      - 1
-     - pulse: the last beat of a symbol was accepted, and the symbol is
-       held
-   * - ``symbol_release``
-     - in
-     - 1
-     - pulse: the held symbol is released; the next symbol's first beat
-       may be accepted
-   * - ``symbol_discard``
-     - in
-     - 1
-     - pulse: the held symbol is discarded; free the symbol buffer without
-       read-out, mark every pilot store empty, return the recorded window
-       count to its value before the symbol, and accept the next symbol
+     - pulse: the last beat of a symbol was accepted
    * - ``profile_valid``
      - out
      - 1
