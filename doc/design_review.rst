@@ -169,3 +169,46 @@ Second review
      - the core copy is reset only while the core reset and the
        synchronized fabric reset are both low
      - bench run ``powerup`` passes
+
+Review of the split Doppler accumulator
+---------------------------------------
+
+The Doppler estimator's 32-bit sums add in two 16-bit halves with a
+registered carry between them (Chaconne-RTA specification, Doppler
+estimator). The change was read against the RTL by a reviewer who had no
+part in it, cycle by cycle, with the proof of the accumulator and a
+simulation of the partition beside a plain accumulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - A1
+     - medium
+     - The FFT starts the next burst within 9 cycles of bin 4095, which the
+       port accepts, since the symbol buffer reads ahead. The first beat
+       clears the sums and the correlators, so the last symbol's
+       ``profile_valid`` is never sent and its last pilots are added into
+       the next symbol. With the first beat one or two cycles after bin
+       4095, the top also reads a Doppler sum in the cycle after an add,
+       short by 2^16. The lost profile is older than the split
+       accumulator.
+     - Hold off the next symbol's first beat while a profile is still
+       owed. The resynchronization rule, which keeps ``fft_ready`` low from
+       bin 4095 until the top releases the symbol, does that. A
+       simulation assertion in the partition fails on any read of a
+       Doppler sum with a carry pending.
+     - Open. No bench run sends a burst that close, and the rule is not
+       in this design yet (pending row ``antenna_resync``).
+
+Checked and found sound: the timing of the last add against
+``profile_valid`` in every lane and store phase (smallest margin 2 cycles
+in 206 reads), a last pilot at bin 4095, an empty store, a window move, a
+TRP without pilots, a core reset during the accumulation, a clear with a
+carry pending, the proof's start state and read condition, and the prefix
+adder's width and sign handling.

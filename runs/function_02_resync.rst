@@ -1,6 +1,10 @@
 Resynchronization of the antennas
 =================================
 
+This work was built and checked on its own line of work (merged at
+dbf12ac) and taken out of the landing again at 6bc2bf2, because the top did
+not close with it (below). The pending row ``antenna_resync`` stands.
+
 Fault
 -----
 
@@ -101,6 +105,22 @@ The window latency rose from 22 to 23 cycles against the limit of 24, the
 extra cycle being the registered symbol compare. ``fft_ready`` was high
 again 9 to 74 cycles after the last bin 4095 in the runs. ``make
 fourstate`` passed.
+
+Layout
+------
+
+The partition closed with the rule: its routed ECO stage read +9.6 ps
+setup and +7.1 ps hold with no router violation, once its pins were
+spaced four tracks apart (the pin placer had packed the results pins at
+two tracks, and the global route had overflowed in four gcells). The top
+did not. Its clock tree stage read -35.5 ps setup (-1,733 ps in all), on
+the loop filter's divider (``divisor`` to ``delay_error``, -96 ps on the
+placement estimate), the window's path search (-40 ps) and the FFT valid
+input into the sequencer (-46 ps). After the global route's repair it read
+-45.9 ps with 204 gcells over their tracks and 2,097 congested edges,
+nearly all in the centre slab between x = 100 and 150 um and y = 300 and
+400 um, against 1 and 241 on M19. Why the same top units that met timing
+on M19 missed it here, with 253 more synthesized cells, was not found.
 
 Not covered
 -----------
