@@ -842,7 +842,8 @@ rails.
      -
    * - M8, M9
      - mesh straps of 1.6 um, 3.4 um apart, a pair every 10 um, M8
-       horizontal and M9 vertical
+       horizontal and M9 vertical, and on M9 straps of 3.0 um, 2.0 um
+       apart, in the five pairs over the PLL keep-out
      -
 
 A VDD strap of the mesh is centred 2.5 um before every bump column and row
@@ -1351,32 +1352,8 @@ each partition drawing its own shift power. The partition's worst drop must
 stay within its share of 0.75%, 4.725 mV, and the sum of the top's worst
 drop and the partition's, per rail, within 3%, 18.9 mV.
 
-Power grid
-~~~~~~~~~~
-
-The top's grid has rails on M1 and M2, straps on M5 and M6 in its own
-areas, M7 stubs over the partitions that join their M6 supply pins to the
-mesh, and a mesh on M8 and M9 fed at the bumps. M7 also carries the top's
-signals over the partitions, so the stubs are kept narrow. M8 and M9 carry
-nothing else, and each has a VDD and a VSS strap every 10 um, centred
-2.5 um before and after every bump column and row, so that each bump's pad
-covers straps of its own net.
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - width of a strap (um)
-     - pitch of a VDD and VSS pair (um)
-   * - M7 stubs
-     - 0.544
-     - 10.8
-   * - M8
-     - 1.6 (the layer's maximum is 2.0)
-     - 10
-   * - M9
-     - 1.6, and 3.0 on the five pairs over the PLL keep-out
-     - 10
+Mesh by the PLL corner
+~~~~~~~~~~~~~~~~~~~~~~
 
 The M9 pairs over the PLL keep-out stop at its north edge, and no bump lies
 beneath them. The VSS current of the east end of ``u_antenna3`` must
@@ -1384,7 +1361,7 @@ therefore run about 70 um to the nearest VSS bumps, at (275, 125) north
 and (225, 75) west, and these pairs also serve the 34 um strip east of the
 last bump column. They are 3.0 um wide, with 2.0 um between the nets, and
 begin 1.7 um east of the keep-out's west edge. With them ``make func-ir``
-reads 11.23 mV on VDD and 11.75 mV on VSS on the routed top, within the
+reads 11.23 mV on VDD and 11.75 mV on VSS on a rebuild of M19 with this grid, within the
 top's share with 2.4 mV to spare. The worst VSS point is still the feed of
 ``u_antenna3`` next to the PLL corner, and the worst VDD point is now a
 clock buffer of the centre slab. ``make shift-ir`` reads 5.58 and 5.71 mV.
