@@ -506,3 +506,36 @@ standard-cell area plus SRAMs.
      - 0
      - 13,279.9 + 16 SRAMs
      - ``power_03_pll_corner_grid.rst``
+   * - 45
+     - rta_top
+     - da8d49d, partition clock branches aimed by the partition's register arrival, on M19's partition
+     - ECO, GDS
+     - +3.6
+     -
+     - +5.7
+     - 3
+     - 0
+     - 13,255.3 + 16 SRAMs
+     - ``top_08_partition_clock_aim.rst``
+   * - 46
+     - rta_antenna
+     - d75a277 with the resynchronization RTL of dbf12ac, pins four tracks apart, SLVT clock tree
+     - ECO, views
+     - +9.6
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 10,719.9 + 6 SRAMs
+     - ``function_02_resync.rst``
+   * - 47
+     - rta_top
+     - d75a277 with the resynchronization RTL of dbf12ac, on run 46's partition
+     - global route, stopped
+     - -45.9
+     - -122.1
+     - +0.5
+     - 204
+     -
+     - 13,765.7 + 16 SRAMs
+     - ``function_02_resync.rst``
