@@ -136,6 +136,17 @@ symbol at the word of the next beat. A burst without gaps in ``fft_valid``
 is accepted in 4,096 consecutive cycles while the previous read-out keeps
 ahead of it.
 
+The first beat of a symbol must move at least 11 cycles after the last
+beat of the previous symbol on the same antenna, counted between the
+``clk`` edges at which the two beats move. A symbol's profile closes up to
+11 cycles after its last beat (10 when its last tracking pilot is in bin
+4094, 11 in bin 4095), and the next first beat clears the correlators. The
+block does not hold that beat off. If it comes earlier on every antenna,
+the previous symbol's profile is never sent, that symbol is never read
+out, and ``fft_ready`` stays low on every antenna once the new burst has
+filled the few words that the buffer has read ahead. Only a core reset
+ends this.
+
 Window offset
 ~~~~~~~~~~~~~
 
