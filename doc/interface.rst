@@ -158,7 +158,47 @@ No new offset is issued while one is outstanding: an offset is outstanding
 from its pulse until the first symbol whose ``fft_window_count`` differs
 from the count of the symbol before it. The FFT must increment its count
 for each offset it applies, starting with the first symbol it cuts with the
-new window.
+new window. The partitions see the offset three cycles after
+``window_valid`` rises, so the first beat of that symbol must move at
+least three ``clk`` edges after the edge at which ``window_valid`` rises.
+``window_offset`` holds the last offset between pulses and is 0 after a
+core reset.
+
+Each partition compares the count of every symbol with that of its
+previous symbol. The outcomes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - the rule asks for a move while an offset is outstanding
+     - No pulse. The move is not kept for later, and the symbol still
+       updates ``spread``, the main paths and the loops.
+   * - the count differs while an offset is outstanding
+     - The symbol moves the window. Its bins use the centre less the
+       offset, every TRP's pilot store is marked empty at its first beat,
+       and the top subtracts the offset from every TRP's delay. The offset
+       stops being outstanding before the rule runs for this symbol, so
+       the symbol may issue the next offset.
+   * - the count differs with no offset outstanding
+     - The count is recorded and nothing else happens. The bins are not
+       shifted and the pilot stores are kept.
+   * - the count differs by two or three
+     - One move by the outstanding offset, as for a difference of one.
+   * - the count differs on a symbol whose first beat moves fewer than
+       three edges after ``window_valid`` rises
+     - Taken as a change with no offset outstanding. The offset then
+       stays outstanding until the count changes again.
+   * - antennas report different counts
+     - Each partition applies the rule to its own count. The top clears
+       the outstanding offset and adjusts the delays only when antenna 0
+       moved, and ``STATUS.misaligned`` is set.
+   * - an apply while an offset is outstanding
+     - The offset stays outstanding. Clearing ``window_enable`` or
+       ``track_enable`` stops only new offsets.
+   * - a core reset
+     - See Core reset.
 
 Aligned output
 ~~~~~~~~~~~~~~
