@@ -210,6 +210,55 @@ read-out pauses, which happens when any stream of any antenna has four or
 more beats waiting. While every ready is high, a symbol leaves in 4,096
 consecutive cycles.
 
+A stream's waiting beats are the one on ``aligned_data`` while
+``aligned_valid`` is high, the beats queued behind it, and the beat that
+its derotator completes in that cycle. While beats arrive every cycle and
+the stream is ready, two are waiting. Each cycle in which the stream shows
+``aligned_valid`` with ``aligned_ready`` low adds one, and the count falls
+only when beats stop arriving. In a read-out that has not paused yet, two
+such cycles on one stream therefore pause it, whether or not they are
+consecutive. ``aligned_valid`` never falls before its beat has moved, and
+``aligned_data`` stays stable while it waits, except in a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``aligned_ready`` low on one stream, high on the others
+     - That stream keeps its beat and queues the following ones. The other
+       streams run on.
+   * - a stream reaches four waiting beats in cycle n
+     - No subcarrier is read from cycle n + 4 on. The beats already read,
+       at most 12 after cycle n, still reach every stream, and each
+       stream's 16 entries hold them.
+   * - during the pause
+     - Streams that are ready pass what they hold and then keep
+       ``aligned_valid`` low.
+   * - every stream has three or fewer waiting beats from cycle m on
+     - The read-out resumes in cycle m + 4, and its next beat reaches
+       ``aligned_data`` of every empty stream in cycle m + 14, in the same
+       cycle on all of them.
+   * - a stream's ready stays low
+     - The read-out stays paused. The next burst is accepted only into
+       words already read, the window offset and the loop updates go on,
+       and the next ramp write waits for this read-out to end.
+
+Antennas out of step
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition opens its symbols on its own antenna's ``fft_first``, so an
+antenna that skips a symbol, repeats one or loses a symbol's first beat
+runs out of step with the others. The top combines the profiles as they
+arrive. ``STATUS.misaligned`` reports a combined symbol whose partitions
+gave different ``fft_symbol`` or ``fft_window_count`` values, and the
+window and loops then use the sum as it stands. The read-out pairs each
+partition's oldest unread symbol with the common ramp, so the streams of
+such an antenna carry another symbol than the others. Nothing in the
+block brings the antennas back into step. After a core reset every
+partition waits for its next ``fft_first``, so the antennas are in step
+again if the FFT sends them together.
+
 Core reset
 ~~~~~~~~~~
 
