@@ -262,27 +262,120 @@ again if the FFT sends them together.
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` passes a three-stage synchronizer and the top's channel
-registers, so it reaches every partition in the same cycle, at most eight
-cycles after it falls or rises. From then until the reset ends there,
-``fft_ready``, every ``aligned_valid`` and ``window_valid`` are low and any
-symbol in progress is lost; no port accepts a beat while the logic behind
-it is in reset. The register file and the AHB-Lite slave are not
-affected. The configuration in use by the core is unchanged. Every
-TRP's loop state (delay, phase, Doppler, integrators) is kept, but each
-pilot store is marked empty, so no Doppler estimate is made until one
-pilot symbol has been stored again. An outstanding window offset is
-dropped, and the next symbol's ``fft_window_count`` is recorded without a
-move.
+``rst_n`` passes a three-stage synchronizer, a register and the top's
+channel registers, so it reaches every partition and the top's own logic
+in the same cycle. Count the ``clk`` edges from the first one that samples
+the new level of ``rst_n`` as edge 1. Because of the synchronizer, that
+can be the second edge after the port changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - after ``rst_n`` falls
+     - after ``rst_n`` rises
+   * - partition ``rst_n`` ports, the top's logic
+     - low after edge 6
+     - high after edge 6
+   * - ``window_valid``
+     - low after edge 7
+     - pulses again only for a symbol accepted after the reset
+   * - ``fft_ready``
+     - low after edge 8
+     - high after edge 8
+   * - every ``aligned_valid`` and ``aligned_last``
+     - low after edge 8
+     - high again with the next read-out
+
+``fft_ready`` falls at the edge at which the partitions' registers take
+their reset, so no beat is taken by logic in reset. Every beat of the
+symbol in progress is lost, the one that moves at edge 8 included. After the
+reset the first beat can move at edge 9, and it must carry ``fft_first``,
+since beats without it are dropped until a symbol opens. Hold ``rst_n``
+low for at least eight ``clk`` cycles, so that the words in the channel
+registers between the top and the partitions drain while both are in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the core reset meets
+     - outcome
+   * - a burst
+     - The symbol is lost on every antenna. It gives no profile, no window
+       offset and no read-out, and ``SYMBOLS`` does not count it.
+   * - a read-out
+     - ``aligned_valid`` falls without its beat moving, and the rest of
+       the symbol is lost. The beats that moved before are complete and
+       correct.
+   * - an outstanding window offset
+     - Dropped, and the first symbol after the reset only records its
+       ``fft_window_count``. If the FFT applies an offset whose pulse came
+       before the reset, the loops see the move as a change of path delay.
+   * - AHB-Lite transfers
+     - Taken as usual, with the configuration and status registers
+       unchanged. ``STATUS.apply_pending`` and ``snapshot_pending`` stay
+       as they are.
+   * - an apply pending, or written during the reset
+     - The request stands until the core has left reset. Writes to a
+       configuration register or to ``APPLY`` wait with ``hreadyout`` low
+       until the core acknowledges, so a long core reset holds the bus.
+       The core loads the copy at edge 7 after the reset ends, and the
+       first symbol after the reset uses it throughout.
+   * - an apply acknowledged before the reset
+     - Not loaded again, so a preset is never applied twice.
+   * - a snapshot pending, or written during the reset
+     - Completes after the reset and reports the state after it.
+   * - the configuration in use and every TRP's loop state (delay, phase,
+       Doppler, integrators)
+     - Kept.
+   * - pilot stores and main paths
+     - Every pilot store is marked empty, so no Doppler estimate is made
+       until one pilot symbol has been stored again. Every main path is
+       invalid (``TRP_PATH`` bit 8), while the main bin and
+       ``STATUS.spread`` keep the results of the last window choice.
+   * - counters and records
+     - ``SYMBOLS`` counts from 0, and the misaligned record is cleared.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-``hresetn`` low returns every register to its default and the AHB-Lite
-slave to idle. It does not change the configuration in use by the core,
-which changes only on the next apply. The first transfer after ``hresetn``
-rises is taken normally. At power-up, with both resets low together, the
-core's copy of the configuration is loaded with the defaults.
+``hresetn`` resets the AHB-Lite slave and the register file directly. The
+core sees it only after an ``hclk`` register and a three-stage
+synchronizer, and uses it for nothing but power-up. Whenever the core sees
+both resets low at once, its copy of the configuration takes the defaults
+and every TRP's loop state returns to zero. That happens at power-up, and
+also when one reset is asserted while the other is low, so a reset of one
+domain alone must not overlap the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the fabric reset meets
+     - outcome
+   * - the core and its ports
+     - Unaffected. The core keeps the configuration in use until the next
+       apply.
+   * - the registers
+     - Every configuration register returns to its default. ``STATUS``,
+       ``SYMBOLS`` and the TRP status registers read 0 until the next
+       snapshot. ``hreadyout`` is high and no transfer is taken while
+       ``hresetn`` is low.
+   * - a transfer whose data phase ends while ``hresetn`` is low
+     - Lost. An ``APPLY`` lost this way sends nothing.
+   * - an apply whose request has been raised
+     - The core still loads the copy and acknowledges, and the slave
+       ignores the acknowledge. An ``APPLY`` written while that
+       acknowledge is still on its way waits with ``hreadyout`` low for at
+       most two ``hclk`` cycles, and the core then loads both copies in
+       order.
+   * - a snapshot pending
+     - Abandoned. A ``SNAPSHOT`` written afterwards waits inside the slave
+       until the core's earlier acknowledge has fallen, then completes as
+       usual.
+   * - the first transfer after ``hresetn`` rises
+     - Taken normally, with its address phase in the first cycle in which
+       ``hresetn`` is high. A read returns the default, and a write lands.
 
 AHB-Lite registers
 ------------------
