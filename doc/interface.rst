@@ -380,22 +380,24 @@ domain alone must not overlap the other.
 AHB-Lite registers
 ------------------
 
-The slave decodes ``haddr[11:2]``; every access is a 32-bit word, whatever
+The slave decodes ``haddr[11:2]``. Every access is a 32-bit word, whatever
 ``hsize`` says, and ``hresp`` is always OKAY. A read of an unmapped address
 returns 0 and a write to it is ignored. Writes to read-only registers are
 ignored. Transfers with ``htrans`` IDLE or BUSY, or with ``hsel`` low, are
 ignored. A write takes effect in the register at the end of its data
-phase; a read in the next transfer returns the new value.
+phase, and a read in the next transfer returns the new value.
 
 Configuration registers (marked C) form the shadow copy. Writing 1 to
-``APPLY`` sends the shadow copy to the core. From that write until the
-core acknowledges, and until the acknowledge of the previous apply has
-fallen again, ``STATUS.apply_pending`` reads 1, and a write to any
-configuration register or to ``APPLY`` is held with ``hreadyout`` low until
-the acknowledge arrives; reads and other writes are not held. The
-partitions take the applied configuration at each symbol's first beat and
-the top's units when the symbol's profiles are combined, so an apply made
-between symbols takes effect from the next symbol.
+``APPLY`` sends the shadow copy to the core. ``STATUS.apply_pending`` reads
+1 from that write until the core's acknowledge arrives. Meanwhile a write
+to any configuration register or to ``APPLY`` is held with ``hreadyout``
+low, and reads and other writes are taken without wait. A further write to
+``APPLY`` also waits until the acknowledge has fallen again, a few ``hclk``
+cycles after ``apply_pending`` reads 0. The partitions take the applied
+configuration at each symbol's first beat and the top's units when the
+symbol's profiles are combined. A symbol whose first beat moves after a
+read of ``STATUS`` has returned ``apply_pending`` 0 therefore uses the new
+configuration throughout.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +449,9 @@ between symbols takes effect from the next symbol.
    * - 0x020
      - ``SYMBOLS``
      - RO
-     - 15:0 symbols accepted, 31:16 window offsets issued (snapshot);
-       both counts are cleared by the core reset
+     - 15:0 symbols accepted on every antenna, 31:16 window offsets
+       issued (snapshot). Both count modulo 65,536 and are cleared by the
+       core reset.
    * - 0x100 + 0x20·t
      - ``TRP_CONTROL``
      - C
@@ -487,36 +490,109 @@ between symbols takes effect from the next symbol.
      - RO
      - 2:0 main bin of the last pilot symbol; 8 main path valid (snapshot)
 
-The TRP registers exist for ``t`` below ``NUM_TRP``; the others read 0.
+The TRP registers exist for ``t`` below ``NUM_TRP``. The others read 0, and
+writes to them are ignored without wait.
 
 Snapshot
 ~~~~~~~~
 
 Writing 1 to ``SNAPSHOT`` asks the core for a copy of its status.
 ``STATUS.snapshot_pending`` reads 1 until the copy arrives, a few
-``hclk`` cycles plus four ``clk`` cycles later; ``SYMBOLS`` and the TRP
-status registers then hold the copy until the next snapshot. A snapshot
-asked for during a core reset completes after the reset ends.
+``hclk`` cycles plus four ``clk`` cycles later. ``SYMBOLS``, the TRP
+status registers and ``STATUS`` bits 2 to 4 then hold the copy until the
+next snapshot. The core takes every field in one ``clk`` cycle, and the
+status registers and ``snapshot_pending`` change at one ``hclk`` edge, so a
+read never mixes two copies. The snapshot and the apply cross separately
+and can be pending together.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-- A configuration write during a pending apply waits, with ``hreadyout``
-  low, and lands in the shadow after the acknowledge, so it belongs to the
-  next apply.
-- An apply and a loop update can meet: a TRP's loop state changes from
-  the copy only where ``preset`` was written, and the preset load is taken
-  after the loop update of that cycle, so the preset value wins.
-- An apply that changes a TRP's ``comb``, pattern, band, ``nid`` or
-  ``enable``, or sets its ``preset``, also marks that TRP's pilot store
-  empty in every partition.
-- A core reset during a pending apply leaves the request standing; the core
-  loads the copy once it leaves reset. A core reset after the core has
-  acknowledged does not load the copy again, so a preset is never applied
-  twice. A fabric reset during a pending
-  apply clears the slave's side only; the core still loads the copy and
-  acknowledges, and the acknowledge is then ignored.
-- A ``SNAPSHOT`` write while a snapshot is pending is ignored.
+A read followed by a write of the same register in the next transfer
+returns the value before the write. A write followed by a read gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register written
+     - read of it in the next transfer
+   * - a configuration register
+     - The bits written, with undefined bits 0. During a pending apply the
+       write waits and the read waits behind it.
+   * - ``TRP_CONTROL`` with ``preset`` set
+     - ``preset`` reads 1 until the acknowledge of the apply that carries
+       it, and 0 after.
+   * - ``APPLY``
+     - 0. A read of ``STATUS`` in its place returns ``apply_pending`` 1.
+   * - ``SNAPSHOT``
+     - 0. A read of ``STATUS`` in its place returns ``snapshot_pending`` 1,
+       and the status registers still hold the previous copy.
+   * - ``ID``, ``STATUS``, ``SYMBOLS``, a TRP status register
+     - The value before the write, which is ignored.
+   * - an unmapped word, a TRP register with ``t`` not below ``NUM_TRP``
+     - 0.
+
+An apply passes through two states that the bus can see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - configuration write
+     - ``APPLY`` write
+     - other transfers
+   * - request raised, ``apply_pending`` reads 1
+     - waits with ``hreadyout`` low until the acknowledge arrives, then
+       lands in the shadow for the next apply
+     - waits until the acknowledge has arrived and fallen again
+     - taken without wait
+   * - acknowledge falling, ``apply_pending`` reads 0
+     - taken
+     - waits until the acknowledge has fallen
+     - taken without wait
+
+A write of 0 to ``APPLY`` waits the same way and then does nothing. While
+the core is in reset it does not acknowledge, so these waits last until the
+reset has ended (Core reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the apply meets
+     - outcome
+   * - a TRP's loop update
+     - A TRP's loop state changes from the copy only where ``preset`` was
+       written. A preset that lands while the update of a symbol runs
+       replaces the result of that update, so the preset value wins.
+   * - a change of a TRP's ``comb``, pattern, band, ``nid`` or
+       ``enable``, or a set ``preset``
+     - That TRP's pilot store is marked empty in every partition and its
+       main path becomes invalid.
+   * - a symbol between its first beat and its combining
+     - The top uses the new configuration for that symbol and the
+       partitions use it from the next. A pilot store emptied by the apply
+       is filled again at the end of that symbol with its pilots, which
+       were taken with the old settings, and the next symbol pairs with
+       them.
+   * - a pending snapshot
+     - Nothing. Each crossing completes on its own.
+   * - a core reset or a fabric reset
+     - See Core reset and Fabric reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the snapshot meets
+     - outcome
+   * - status that changes in the cycle of the copy
+     - The field gives its value from before the change. The misaligned
+       record includes that cycle and starts again after it.
+   * - a read of a status register while ``snapshot_pending`` reads 1
+     - The previous copy.
+   * - a ``SNAPSHOT`` write while ``snapshot_pending`` reads 1
+     - Ignored, also in the cycle in which the copy arrives.
+   * - a core reset or a fabric reset
+     - See Core reset and Fabric reset.
 
 Partition ports
 ---------------
