@@ -141,10 +141,10 @@ beat of the previous symbol on the same antenna, counted between the
 ``clk`` edges at which the two beats move. A symbol's profile closes up to
 11 cycles after its last beat (10 when its last tracking pilot is in bin
 4094, 11 in bin 4095), and the next first beat clears the correlators. The
-block does not hold that beat off. If it comes earlier on every antenna,
-the previous symbol's profile is never sent, that symbol is never read
-out, and ``fft_ready`` stays low on every antenna once the new burst has
-filled the few words that the buffer has read ahead. Only a core reset
+block does not hold that beat off. If it comes earlier, that antenna's
+profile of the previous symbol is never sent, so the symbol is never read
+out, and ``fft_ready`` stays low on every antenna once the new bursts have
+filled the few words that the buffers have read ahead. Only a core reset
 ends this.
 
 Window offset
@@ -320,8 +320,9 @@ reset.
      - The request stands until the core has left reset. Writes to a
        configuration register or to ``APPLY`` wait with ``hreadyout`` low
        until the core acknowledges, so a long core reset holds the bus.
-       The core loads the copy at edge 7 after the reset ends, and the
-       first symbol after the reset uses it throughout.
+       The core loads the copy at edge 7 of the release, before
+       ``fft_ready`` rises, and the first symbol after the reset uses it
+       throughout.
    * - an apply acknowledged before the reset
      - Not loaded again, so a preset is never applied twice.
    * - a snapshot pending, or written during the reset
@@ -523,14 +524,16 @@ returns the value before the write. A write followed by a read gives:
      - ``preset`` reads 1 until the acknowledge of the apply that carries
        it, and 0 after.
    * - ``APPLY``
-     - 0. A read of ``STATUS`` in its place returns ``apply_pending`` 1.
+     - It reads 0. A read of ``STATUS`` in its place returns
+       ``apply_pending`` 1.
    * - ``SNAPSHOT``
-     - 0. A read of ``STATUS`` in its place returns ``snapshot_pending`` 1,
-       and the status registers still hold the previous copy.
+     - It reads 0. A read of ``STATUS`` in its place returns
+       ``snapshot_pending`` 1, and the status registers still hold the
+       previous copy.
    * - ``ID``, ``STATUS``, ``SYMBOLS``, a TRP status register
      - The value before the write, which is ignored.
    * - an unmapped word, a TRP register with ``t`` not below ``NUM_TRP``
-     - 0.
+     - It reads 0.
 
 An apply passes through two states that the bus can see:
 
