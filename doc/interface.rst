@@ -215,8 +215,8 @@ A stream's waiting beats are the one on ``aligned_data`` while
 its derotator completes in that cycle. While beats arrive every cycle and
 the stream is ready, two are waiting. Each cycle in which the stream shows
 ``aligned_valid`` with ``aligned_ready`` low adds one, and the count falls
-only when beats stop arriving. In a read-out that has not paused yet, two
-such cycles on one stream therefore pause it, whether or not they are
+only when beats stop arriving. Once a stream has run empty, two such
+cycles on it therefore pause the read-out, whether or not they are
 consecutive. ``aligned_valid`` never falls before its beat has moved, and
 ``aligned_data`` stays stable while it waits, except in a core reset.
 
