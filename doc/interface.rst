@@ -136,6 +136,17 @@ symbol at the word of the next beat. A burst without gaps in ``fft_valid``
 is accepted in 4,096 consecutive cycles while the previous read-out keeps
 ahead of it.
 
+The first beat of a symbol must move at least 11 cycles after the last
+beat of the previous symbol on the same antenna, counted between the
+``clk`` edges at which the two beats move. A symbol's profile closes up to
+11 cycles after its last beat (10 when its last tracking pilot is in bin
+4094, 11 in bin 4095), and the next first beat clears the correlators. The
+block does not hold that beat off. If it comes earlier, that antenna's
+profile of the previous symbol is never sent, so the symbol is never read
+out, and ``fft_ready`` stays low on every antenna once the new bursts have
+filled the few words that the buffers have read ahead. Only a core reset
+ends this.
+
 Window offset
 ~~~~~~~~~~~~~
 
@@ -147,7 +158,47 @@ No new offset is issued while one is outstanding: an offset is outstanding
 from its pulse until the first symbol whose ``fft_window_count`` differs
 from the count of the symbol before it. The FFT must increment its count
 for each offset it applies, starting with the first symbol it cuts with the
-new window.
+new window. The partitions see the offset three cycles after
+``window_valid`` rises, so the first beat of that symbol must move at
+least three ``clk`` edges after the edge at which ``window_valid`` rises.
+``window_offset`` holds the last offset between pulses and is 0 after a
+core reset.
+
+Each partition compares the count of every symbol with that of its
+previous symbol. The outcomes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - the rule asks for a move while an offset is outstanding
+     - No pulse. The move is not kept for later, and the symbol still
+       updates ``spread``, the main paths and the loops.
+   * - the count differs while an offset is outstanding
+     - The symbol moves the window. Its bins use the centre less the
+       offset, every TRP's pilot store is marked empty at its first beat,
+       and the top subtracts the offset from every TRP's delay. The offset
+       stops being outstanding before the rule runs for this symbol, so
+       the symbol may issue the next offset.
+   * - the count differs with no offset outstanding
+     - The count is recorded and nothing else happens. The bins are not
+       shifted and the pilot stores are kept.
+   * - the count differs by two or three
+     - One move by the outstanding offset, as for a difference of one.
+   * - the count differs on a symbol whose first beat moves fewer than
+       three edges after ``window_valid`` rises
+     - Taken as a change with no offset outstanding. The offset then
+       stays outstanding until the count changes again.
+   * - antennas report different counts
+     - Each partition applies the rule to its own count. The top clears
+       the outstanding offset and adjusts the delays only when antenna 0
+       moved, and ``STATUS.misaligned`` is set.
+   * - an apply while an offset is outstanding
+     - The offset stays outstanding. Clearing ``window_enable`` or
+       ``track_enable`` stops only new offsets.
+   * - a core reset
+     - See Core reset.
 
 Aligned output
 ~~~~~~~~~~~~~~
@@ -159,50 +210,195 @@ read-out pauses, which happens when any stream of any antenna has four or
 more beats waiting. While every ready is high, a symbol leaves in 4,096
 consecutive cycles.
 
+A stream's waiting beats are the one on ``aligned_data`` while
+``aligned_valid`` is high, the beats queued behind it, and the beat that
+its derotator completes in that cycle. While beats arrive every cycle and
+the stream is ready, two are waiting. Each cycle in which the stream shows
+``aligned_valid`` with ``aligned_ready`` low adds one, and the count falls
+only when beats stop arriving. Once a stream has run empty, two such
+cycles on it therefore pause the read-out, whether or not they are
+consecutive. ``aligned_valid`` never falls before its beat has moved, and
+``aligned_data`` stays stable while it waits, except in a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``aligned_ready`` low on one stream, high on the others
+     - That stream keeps its beat and queues the following ones. The other
+       streams run on.
+   * - a stream reaches four waiting beats in cycle n
+     - No subcarrier is read from cycle n + 4 on. The beats already read,
+       at most 12 after cycle n, still reach every stream, and each
+       stream's 16 entries hold them.
+   * - during the pause
+     - Streams that are ready pass what they hold and then keep
+       ``aligned_valid`` low.
+   * - every stream has three or fewer waiting beats from cycle m on
+     - The read-out resumes in cycle m + 4, and its next beat reaches
+       ``aligned_data`` of every empty stream in cycle m + 14, in the same
+       cycle on all of them.
+   * - a stream's ready stays low
+     - The read-out stays paused. The next burst is accepted only into
+       words already read, the window offset and the loop updates go on,
+       and the next ramp write waits for this read-out to end.
+
+Antennas out of step
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition opens its symbols on its own antenna's ``fft_first``, so an
+antenna that skips a symbol, repeats one or loses a symbol's first beat
+runs out of step with the others. The top combines the profiles as they
+arrive. ``STATUS.misaligned`` reports a combined symbol whose partitions
+gave different ``fft_symbol`` or ``fft_window_count`` values, and the
+window and loops then use the sum as it stands. The read-out pairs each
+partition's oldest unread symbol with the common ramp, so the streams of
+such an antenna carry another symbol than the others. Nothing in the
+block brings the antennas back into step. After a core reset every
+partition waits for its next ``fft_first``, so the antennas are in step
+again if the FFT sends them together.
+
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` passes a three-stage synchronizer and the top's channel
-registers, so it reaches every partition in the same cycle, at most eight
-cycles after it falls or rises. From then until the reset ends there,
-``fft_ready``, every ``aligned_valid`` and ``window_valid`` are low and any
-symbol in progress is lost; no port accepts a beat while the logic behind
-it is in reset. The register file and the AHB-Lite slave are not
-affected. The configuration in use by the core is unchanged. Every
-TRP's loop state (delay, phase, Doppler, integrators) is kept, but each
-pilot store is marked empty, so no Doppler estimate is made until one
-pilot symbol has been stored again. An outstanding window offset is
-dropped, and the next symbol's ``fft_window_count`` is recorded without a
-move.
+``rst_n`` passes a three-stage synchronizer, a register and the top's
+channel registers, so it reaches every partition and the top's own logic
+in the same cycle. Count the ``clk`` edges from the first one that samples
+the new level of ``rst_n`` as edge 1. Because of the synchronizer, that
+can be the second edge after the port changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - after ``rst_n`` falls
+     - after ``rst_n`` rises
+   * - partition ``rst_n`` ports, the top's logic
+     - low after edge 6
+     - high after edge 6
+   * - ``window_valid``
+     - low after edge 7
+     - pulses again only for a symbol accepted after the reset
+   * - ``fft_ready``
+     - low after edge 8
+     - high after edge 8
+   * - every ``aligned_valid`` and ``aligned_last``
+     - low after edge 8
+     - high again with the next read-out
+
+``fft_ready`` falls at the edge at which the partitions' registers take
+their reset, so no beat is taken by logic in reset. Every beat of the
+symbol in progress is lost, the one that moves at edge 8 included. After the
+reset the first beat can move at edge 9, and it must carry ``fft_first``,
+since beats without it are dropped until a symbol opens. Hold ``rst_n``
+low for at least eight ``clk`` cycles, so that the words in the channel
+registers between the top and the partitions drain while both are in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the core reset meets
+     - outcome
+   * - a burst
+     - The symbol is lost on every antenna. It gives no profile, no window
+       offset and no read-out, and ``SYMBOLS`` does not count it.
+   * - a read-out
+     - ``aligned_valid`` falls without its beat moving, and the rest of
+       the symbol is lost. The beats that moved before are complete and
+       correct.
+   * - an outstanding window offset
+     - Dropped, and the first symbol after the reset only records its
+       ``fft_window_count``. If the FFT applies an offset whose pulse came
+       before the reset, the loops see the move as a change of path delay.
+   * - AHB-Lite transfers
+     - Taken as usual, with the configuration and status registers
+       unchanged. ``STATUS.apply_pending`` and ``snapshot_pending`` stay
+       as they are.
+   * - an apply pending, or written during the reset
+     - The request stands until the core has left reset. Writes to a
+       configuration register or to ``APPLY`` wait with ``hreadyout`` low
+       until the core acknowledges, so a long core reset holds the bus.
+       The core loads the copy at edge 7 of the release, before
+       ``fft_ready`` rises, and the first symbol after the reset uses it
+       throughout.
+   * - an apply acknowledged before the reset
+     - Not loaded again, so a preset is never applied twice.
+   * - a snapshot pending, or written during the reset
+     - Completes after the reset and reports the state after it.
+   * - the configuration in use and every TRP's loop state (delay, phase,
+       Doppler, integrators)
+     - Kept.
+   * - pilot stores and main paths
+     - Every pilot store is marked empty, so no Doppler estimate is made
+       until one pilot symbol has been stored again. Every main path is
+       invalid (``TRP_PATH`` bit 8), while the main bin and
+       ``STATUS.spread`` keep the results of the last window choice.
+   * - counters and records
+     - ``SYMBOLS`` counts from 0, and the misaligned record is cleared.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-``hresetn`` low returns every register to its default and the AHB-Lite
-slave to idle. It does not change the configuration in use by the core,
-which changes only on the next apply. The first transfer after ``hresetn``
-rises is taken normally. At power-up, with both resets low together, the
-core's copy of the configuration is loaded with the defaults.
+``hresetn`` resets the AHB-Lite slave and the register file directly. The
+core sees it only after an ``hclk`` register and a three-stage
+synchronizer, and uses it for nothing but power-up. Whenever the core sees
+both resets low at once, its copy of the configuration takes the defaults
+and every TRP's loop state returns to zero. That happens at power-up, and
+also when one reset is asserted while the other is low, so a reset of one
+domain alone must not overlap the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the fabric reset meets
+     - outcome
+   * - the core and its ports
+     - Unaffected. The core keeps the configuration in use until the next
+       apply.
+   * - the registers
+     - Every configuration register returns to its default. ``STATUS``,
+       ``SYMBOLS`` and the TRP status registers read 0 until the next
+       snapshot. ``hreadyout`` is high and no transfer is taken while
+       ``hresetn`` is low.
+   * - a transfer whose data phase ends while ``hresetn`` is low
+     - Lost. An ``APPLY`` lost this way sends nothing.
+   * - an apply whose request has been raised
+     - The core still loads the copy and acknowledges, and the slave
+       ignores the acknowledge. An ``APPLY`` written while that
+       acknowledge is still on its way waits with ``hreadyout`` low for at
+       most two ``hclk`` cycles, and the core then loads both copies in
+       order.
+   * - a snapshot pending
+     - Abandoned. A ``SNAPSHOT`` written afterwards waits inside the slave
+       until the core's earlier acknowledge has fallen, then completes as
+       usual.
+   * - the first transfer after ``hresetn`` rises
+     - Taken normally, with its address phase in the first cycle in which
+       ``hresetn`` is high. A read returns the default, and a write lands.
 
 AHB-Lite registers
 ------------------
 
-The slave decodes ``haddr[11:2]``; every access is a 32-bit word, whatever
+The slave decodes ``haddr[11:2]``. Every access is a 32-bit word, whatever
 ``hsize`` says, and ``hresp`` is always OKAY. A read of an unmapped address
 returns 0 and a write to it is ignored. Writes to read-only registers are
 ignored. Transfers with ``htrans`` IDLE or BUSY, or with ``hsel`` low, are
 ignored. A write takes effect in the register at the end of its data
-phase; a read in the next transfer returns the new value.
+phase, and a read in the next transfer returns the new value.
 
 Configuration registers (marked C) form the shadow copy. Writing 1 to
-``APPLY`` sends the shadow copy to the core. From that write until the
-core acknowledges, and until the acknowledge of the previous apply has
-fallen again, ``STATUS.apply_pending`` reads 1, and a write to any
-configuration register or to ``APPLY`` is held with ``hreadyout`` low until
-the acknowledge arrives; reads and other writes are not held. The
-partitions take the applied configuration at each symbol's first beat and
-the top's units when the symbol's profiles are combined, so an apply made
-between symbols takes effect from the next symbol.
+``APPLY`` sends the shadow copy to the core. ``STATUS.apply_pending`` reads
+1 from that write until the core's acknowledge arrives. Meanwhile a write
+to any configuration register or to ``APPLY`` is held with ``hreadyout``
+low, and reads and other writes are taken without wait. A further write to
+``APPLY`` also waits until the acknowledge has fallen again, a few ``hclk``
+cycles after ``apply_pending`` reads 0. The partitions take the applied
+configuration at each symbol's first beat and the top's units when the
+symbol's profiles are combined. A symbol whose first beat moves after a
+read of ``STATUS`` has returned ``apply_pending`` 0 therefore uses the new
+configuration throughout.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +450,9 @@ between symbols takes effect from the next symbol.
    * - 0x020
      - ``SYMBOLS``
      - RO
-     - 15:0 symbols accepted, 31:16 window offsets issued (snapshot);
-       both counts are cleared by the core reset
+     - 15:0 symbols accepted on every antenna, 31:16 window offsets
+       issued (snapshot). Both count modulo 65,536 and are cleared by the
+       core reset.
    * - 0x100 + 0x20·t
      - ``TRP_CONTROL``
      - C
@@ -294,36 +491,111 @@ between symbols takes effect from the next symbol.
      - RO
      - 2:0 main bin of the last pilot symbol; 8 main path valid (snapshot)
 
-The TRP registers exist for ``t`` below ``NUM_TRP``; the others read 0.
+The TRP registers exist for ``t`` below ``NUM_TRP``. The others read 0, and
+writes to them are ignored without wait.
 
 Snapshot
 ~~~~~~~~
 
 Writing 1 to ``SNAPSHOT`` asks the core for a copy of its status.
 ``STATUS.snapshot_pending`` reads 1 until the copy arrives, a few
-``hclk`` cycles plus four ``clk`` cycles later; ``SYMBOLS`` and the TRP
-status registers then hold the copy until the next snapshot. A snapshot
-asked for during a core reset completes after the reset ends.
+``hclk`` cycles plus four ``clk`` cycles later. ``SYMBOLS``, the TRP
+status registers and ``STATUS`` bits 2 to 4 then hold the copy until the
+next snapshot. The core takes every field in one ``clk`` cycle, and the
+status registers and ``snapshot_pending`` change at one ``hclk`` edge, so a
+read never mixes two copies. The snapshot and the apply cross separately
+and can be pending together.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-- A configuration write during a pending apply waits, with ``hreadyout``
-  low, and lands in the shadow after the acknowledge, so it belongs to the
-  next apply.
-- An apply and a loop update can meet: a TRP's loop state changes from
-  the copy only where ``preset`` was written, and the preset load is taken
-  after the loop update of that cycle, so the preset value wins.
-- An apply that changes a TRP's ``comb``, pattern, band, ``nid`` or
-  ``enable``, or sets its ``preset``, also marks that TRP's pilot store
-  empty in every partition.
-- A core reset during a pending apply leaves the request standing; the core
-  loads the copy once it leaves reset. A core reset after the core has
-  acknowledged does not load the copy again, so a preset is never applied
-  twice. A fabric reset during a pending
-  apply clears the slave's side only; the core still loads the copy and
-  acknowledges, and the acknowledge is then ignored.
-- A ``SNAPSHOT`` write while a snapshot is pending is ignored.
+A read followed by a write of the same register in the next transfer
+returns the value before the write. A write followed by a read gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register written
+     - read of it in the next transfer
+   * - a configuration register
+     - The bits written, with undefined bits 0. During a pending apply the
+       write waits and the read waits behind it.
+   * - ``TRP_CONTROL`` with ``preset`` set
+     - ``preset`` reads 1 until the acknowledge of the apply that carries
+       it, and 0 after.
+   * - ``APPLY``
+     - It reads 0. A read of ``STATUS`` in its place returns
+       ``apply_pending`` 1.
+   * - ``SNAPSHOT``
+     - It reads 0. A read of ``STATUS`` in its place returns
+       ``snapshot_pending`` 1, and the status registers still hold the
+       previous copy.
+   * - ``ID``, ``STATUS``, ``SYMBOLS``, a TRP status register
+     - The value before the write, which is ignored.
+   * - an unmapped word, a TRP register with ``t`` not below ``NUM_TRP``
+     - It reads 0.
+
+An apply passes through two states that the bus can see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - configuration write
+     - ``APPLY`` write
+     - other transfers
+   * - request raised, ``apply_pending`` reads 1
+     - waits with ``hreadyout`` low until the acknowledge arrives, then
+       lands in the shadow for the next apply
+     - waits until the acknowledge has arrived and fallen again
+     - taken without wait
+   * - acknowledge falling, ``apply_pending`` reads 0
+     - taken
+     - waits until the acknowledge has fallen
+     - taken without wait
+
+A write of 0 to ``APPLY`` waits the same way and then does nothing. While
+the core is in reset it does not acknowledge, so these waits last until the
+reset has ended (Core reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the apply meets
+     - outcome
+   * - a TRP's loop update
+     - A TRP's loop state changes from the copy only where ``preset`` was
+       written. A preset that lands while the update of a symbol runs
+       replaces the result of that update, so the preset value wins.
+   * - a change of a TRP's ``comb``, pattern, band, ``nid`` or
+       ``enable``, or a set ``preset``
+     - That TRP's pilot store is marked empty in every partition and its
+       main path becomes invalid.
+   * - a symbol between its first beat and its combining
+     - The top uses the new configuration for that symbol and the
+       partitions use it from the next. A pilot store emptied by the apply
+       is filled again at the end of that symbol with its pilots, which
+       were taken with the old settings, and the next symbol pairs with
+       them.
+   * - a pending snapshot
+     - Nothing. Each crossing completes on its own.
+   * - a core reset or a fabric reset
+     - See Core reset and Fabric reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the snapshot meets
+     - outcome
+   * - status that changes in the cycle of the copy
+     - The field gives its value from before the change. The misaligned
+       record includes that cycle and starts again after it.
+   * - a read of a status register while ``snapshot_pending`` reads 1
+     - The previous copy.
+   * - a ``SNAPSHOT`` write while ``snapshot_pending`` reads 1
+     - Ignored, also in the cycle in which the copy arrives.
+   * - a core reset or a fabric reset
+     - See Core reset and Fabric reset.
 
 Partition ports
 ---------------
