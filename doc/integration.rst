@@ -220,8 +220,8 @@ you need no constraint between them. In functional operation hold
      - asynchronous, active low, assert and release at any time
      - a three-stage synchronizer on ``clk`` in the top, a register, and
        the same two channel registers to every partition, so every
-       partition sees it in the same cycle, at most eight cycles after the
-       port.
+       partition sees it in the same cycle, eight edges after the first
+       edge that samples the port (Chaconne-RTA interface, Core reset).
      - ``fft_ready``, every ``aligned_valid`` and ``window_valid`` fall,
        the symbol in progress is lost, the registers and the configuration
        in use are kept
@@ -250,7 +250,9 @@ clock runs. Bring the macro up in this order:
    defaults only while both resets are low at once.
 4. Release ``hresetn`` on a rising ``hclk`` edge. You can start an
    AHB-Lite transfer in the next cycle.
-5. Release ``rst_n``. ``fft_ready`` rises within eight ``clk`` cycles.
+5. Release ``rst_n``, after holding it low for at least eight ``clk``
+   cycles. ``fft_ready`` rises after the eighth edge that samples the
+   release, which can be the ninth after the port changes.
 6. Write the configuration and write 1 to ``APPLY``. Once
    ``STATUS.apply_pending`` reads 0, every symbol that you send uses the
    new configuration.
