@@ -404,11 +404,20 @@ module rta_antenna
 
   // The Doppler sums carry between their halves for a cycle after each add,
   // and the top samples them with profile_valid. The split accumulator's
-  // proof assumes that no carry is pending then.
+  // proof assumes that no carry is pending then. Check only once a reset
+  // has acted, since the registers start at any value.
 `ifndef SYNTHESIS
+  bit sum_check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sum_check_armed <= 1'b1;
+    end
+  end
+
   for (genvar t = 0; t < NUM_TRP; t++) begin : g_sum_check
     always_ff @(posedge clk) begin
-      if (profile_valid) begin
+      if (sum_check_armed && profile_valid) begin
         assert (!g_trp[t].u_doppler.u_total_real.carry && !g_trp[t].u_doppler.u_total_imag.carry)
           else $error("Doppler sum of TRP %0d read with a carry pending", t);
       end
