@@ -51,11 +51,15 @@ puts "abstract: wrote $views/${level}_$corner.lib"
 # port, which the level above aims the port's branch by. The view's clock
 # tree paths run from the SRAMs' early taps to the latest register, so
 # their middle lies well ahead of the registers' mean.
-set insertion [mean_clock_arrival clk]
-set channel [open $views/${level}_${corner}_clock.txt w]
-puts $channel [format %.1f $insertion]
-close $channel
-puts [format "abstract: mean register clock arrival %.1f ps at %s" $insertion $corner]
+# The hand-off's standalone constraints carry no helper, and its views need
+# no such file.
+if {[llength [info commands mean_clock_arrival]]} {
+    set insertion [mean_clock_arrival clk]
+    set channel [open $views/${level}_${corner}_clock.txt w]
+    puts $channel [format %.1f $insertion]
+    close $channel
+    puts [format "abstract: mean register clock arrival %.1f ps at %s" $insertion $corner]
+}
 
 # Move each obstruction that overlaps a signal pin on its layer into that
 # pin's port: it is the pin's own wire, and as an obstruction it shorts every
