@@ -539,3 +539,25 @@ standard-cell area plus SRAMs.
      -
      - 13,765.7 + 16 SRAMs
      - ``function_02_resync.rst``
+   * - 48
+     - rta_antenna
+     - 6bc2bf2 (M20), clean-clone make signoff
+     - whole sign-off, SIGNOFF PASS
+     - +3.0 (sign-off)
+     -
+     - +8.6 (sign-off)
+     - 0
+     - 0 judged
+     - 10,632.8 + 6 SRAMs
+     - ``top_09_clean_signoff.rst``
+   * - 48
+     - rta_top
+     - 6bc2bf2 (M20), clean-clone make signoff
+     - whole sign-off, SIGNOFF FAIL (gatesim, slack), IR open (tool row)
+     - -30.2 (sign-off, one endpoint)
+     - -30.2
+     - +6.9 (sign-off)
+     - 4
+     - 0 judged in 403 windows
+     - 13,491.5 + 16 SRAMs
+     - ``top_09_clean_signoff.rst``

@@ -90,3 +90,6 @@ Figures
    * - M19, d21c216
      - -19.6 (-50.7 in all) / +2.7 / +11.0
      - +7.1 / +6.5 / +41.5
+   * - M20, 6bc2bf2 (run 48)
+     - +5.5 / -16.2 (``fft_first[0]`` to ``u_sequencer.first``) / +40.3
+     - +6.9 / +10.8 / +55.5

@@ -6,87 +6,75 @@ It serves four receive antennas on one 100 MHz carrier (30 kHz spacing,
 Doppler from that symbol's own tracking pilots, returns a window offset to
 the FFT, and sends one derotated copy of the symbol per TRP to channel
 estimation. It is implemented in ASAP7 at 1474.56 MHz as four identical
-antenna partitions (`rta_antenna`) and a top (`rta_top`). It is built for
-two TRPs (`NUM_TRP = 2` in `rta_pkg`, which accepts 2 to 4), the value that
-the first synthesis count pointed to, and at that size it holds 40 SRAM
-macros: six in each partition and sixteen in the top.
+antenna partitions (`rta_antenna`) and a top (`rta_top`), handed to chip
+integration as one hard macro. It is built for two TRPs (`NUM_TRP = 2` in
+`rta_pkg`, which accepts 2 to 4), the value that the first synthesis count
+pointed to, and at that size it holds 40 SRAM macros: six in each partition
+and sixteen in the top.
 
-![routed partition](runs/images/rta_antenna_route.png)
+![routed top, M20](runs/images/rta_top_route_m20.png)
 
-The design is **not signed off**. The partition signs off: its whole runs
-S7 (`runs/antenna_05_signoff.rst`), S8 (run 37) and S9 (run 39, on this
-commit's RTL and layout) ended in SIGNOFF PASS. The top is routed from
-committed files (M19, run 41) with no router violation, and meets setup and
-hold in every mode in sign-off. Its whole sign-off (run 43,
-`runs/top_06_slvt_hold.rst`) ended in SIGNOFF OPEN, with every check passed
-but one. The static IR check of the top fails in sign-off because it hangs
-each partition's current on one node; that is a tool row in
-`signoff/pending`, and the project's own functional IR check, which spreads
-that current over the partition's straps, stands in and passes. The table
+The design is **not signed off**. Run 48, one `make signoff` from a clean
+clone at commit 6bc2bf2 (layout M20), gave SIGNOFF PASS at `rta_antenna`
+and SIGNOFF FAIL at `rta_top` (`runs/top_09_clean_signoff.rst`). At the
+top one endpoint misses setup, a port path into the sequencer, and the
+static IR check stays open as a fault of the sign-off command. The table
 gives what was reached and which run made each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| window offset after the last tracking pilot | 24 cycles | 22 cycles | top bench `workload`, run 42 |
-| burst accepted per symbol | 4,096 cycles | 4,096 cycles | same run |
-| read-out per symbol | 4,096 cycles | 4,096 cycles | same run |
-| mutants caught, top / partition | 26 of 30, 14 of 20 in control | 28/30 (93.3%) and 19/20 (95.0%) by the design's own bench / 27/30 (90.0%) and 20/20 | run 42 at d21c216; S9 (run 39) |
-| coverage of lines / branches, partition and top | 90% | 99.8 / 99.8%, 97.3 / 95.0% | the partition at c7fdb81; run 42 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +10.7 ps, hold +7.2 ps, 73.1 mW | S7 at 66cdae6, S8 (run 37) at e9e45c3 and S9 (run 39) at c5adeb5, on the same layout |
-| partition setup / hold, func, shift, capture | clean at SS / FF | flow: +11.3 / +7.3 ps (func), +249.8 / +7.3 ps (test modes) | 9_eco at f859d5c, again at c5adeb5 and d21c216 |
-| router violations, partition | 0 | 0 | 9_eco at f859d5c |
-| partition static IR, func | 0.6% of the supply | 0.58% VDD, 0.53% VSS, with every SRAM at 4.1 mW | S6, S7 |
-| top static IR, func, in sign-off | 1.8% | 4.96% VDD (34.7 mV), 4.02% VSS (28.1 mV), with each partition's 73.1 mW on one node (tool row); run 36's 1.49% had left the partitions' current out | run 42 |
-| top functional IR, own check with each partition's current spread over its straps | 14.175 mV | 12.21 mV VDD, 13.30 mV VSS (at `u_antenna3`) | `make func-ir` on M19 |
-| shift IR at 1.25 times the shift peak, both levels added | 3% per rail | 0.99% VDD, 1.00% VSS | `make shift-ir LEVEL=rta_top` on M19 |
-| SLVT share | 28% | partition 8.68%, top 23.43% | `make check-cells` on the partition at d21c216 and on M19 |
-| hold buffers | under 7% of cell area | partition 1.29%, top 2.97% | same runs |
-| skew within each shift phase | 120 ps | partition 18.6 ps; top 77.1 ps in phase 0, 18.6 ps in phases 1 to 3 | `make check-skew` on the partition at d21c216 and on M19 |
-| partition utilization | 62% | 61.5% | `make check-floorplan` at 3112bda |
-| top setup / hold after the tree | clean | -9.4 / +2.5 ps, then +16.7 / +5.7 ps after the test-mode hold repair | M19 |
-| top global route | no overflow | 1 gcell edge, setup +2.1 ps, hold +3.9 ps | M19 |
-| router violations, top | 0 | 0 after routing and after the ECO | M19 |
-| top func setup / hold after the ECO | clean | +1.3 / +5.2 ps (+12.6 / -3.4 ps after routing) | M19 |
-| top shift and capture after the ECO | clean | setup +54.1 ps, hold +7.1 ps at FF | M19 |
-| flat timing across the levels | clean | func setup -19.6 ps inside `u_antenna3` (the partition alone +22.8 ps on the same path), hold +7.1 ps at FF; shift and capture clean | `make flat-timing` on M19 |
-| scan shift simulation | every chain | 16 chains, 59,915 flops, 8 patterns, no unknown or wrong bit | `make scan-sim LEVEL=rta_top` on M19 |
-| top sign-off on a routed layout | SIGNOFF PASS | SIGNOFF OPEN on M19: every check passes but the static IR, a tool row; setup +0.7 ps at SS, hold +4.0 ps at FF; DRC clean in the 403 windows that the deck ran; LVS, equiv, rtl, netlist simulation, power (392.38 mW), clocks, electrical, corners, crossings, sdc, levels, bench and coverage pass | run 43 (commit b9379f3); run 42 before the pending list was brought up to date |
-| equivalence with the RTL | proved | partition's and top's 9_eco netlists; sign-off's equiv and rtl checks at both levels | `make equivalence` in CI; S9 and run 43 |
+| window offset after the last tracking pilot | 24 cycles | 22 cycles | run 48, both levels' benches |
+| burst accepted per symbol | 4,096 cycles | 4,096 cycles | run 48 |
+| read-out per symbol | 4,096 cycles | 4,096 cycles | run 48 |
+| mutants caught, partition / top | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 / 29 of 30 and 19 of 20 | run 48 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +3.0 ps at SS, hold +8.6 ps at FF, 72.7 mW, IR 0.55% | run 48 |
+| partition setup / hold in the flow, func | clean at SS / FF | +9.2 / +8.6 ps after the ECO, no router violation | run 48 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, DRC and LVS among them; netlist simulation failed on a simulation assertion, mended at 17b7333 (24 of 24 on a rerun on run 48's build); setup misses on one endpoint; static IR open (tool row) | run 48 |
+| top setup at SS, sign-off | clean | -30.2 ps in func and -8.0 ps in shift and capture, on the one endpoint `fft_first[0]` to `u_sequencer.first` | run 48 |
+| top hold at FF, sign-off | clean | +6.9 ps in every mode | run 48 |
+| top setup / hold in the flow, func | clean | -22.1 / +6.9 ps after the ECO, no router violation | run 48 |
+| top static IR in sign-off | 1.8% | 4.93% VDD (34.5 mV at `u_antenna0`), 3.99% VSS (27.9 mV at `u_antenna3`), with each partition's current on one node (tool row) | run 48 |
+| top functional IR, own check | 14.175 mV | 11.88 mV VDD, 11.78 mV VSS, with sign-off's M8 and M9 resistance | `make func-ir` in run 48 |
+| shift IR at 1.25 times the shift peak, both levels added | 3% per rail, 18.9 mV | 4.95 mV VDD (0.79%), 5.34 mV VSS (0.85%) | `make shift-ir LEVEL=rta_top` in run 48 |
+| SLVT share | 28% | partition 8.52%, top 25.35% | `make check-cells` in run 48 |
+| hold buffers | under 7% of cell area | partition 1.01%, top 2.46% | same |
+| skew within each shift phase | 120 ps | partition 24.5 ps; top 66.8 ps in phase 0 and 24.5 ps in phases 1 to 3 | `make check-skew` in run 48 |
+| flat timing across the levels | clean | between registers setup +5.5 ps at SS and hold +6.9 ps at FF; the input path `fft_first[0]` to `u_sequencer.first` fails by 16.2 ps (func) and 3.8 and 4.2 ps (shift, capture) | `make flat-timing` in run 48 |
+| scan shift simulation | every chain | 16 chains, 59,931 flops at the top and 11,139 in the partition, 8 patterns, no unknown or wrong bit | `make scan-sim` in run 48 |
+| equivalence with the RTL | proved | both levels' last netlists proved equal; sign-off's equiv and rtl pass at both levels | `make equivalence` in run 48, sign-off's equiv and rtl checks |
 
 ## Using the repository
 
 You need the installed tools that `tools/README.rst` lists, the ASAP7 kit
 under `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`,
-which is the project's sign-off. Make `build/` a link to a folder outside
-the checkout (for example under `/var/cache`) before a long run.
+which is the project's sign-off: only its SIGNOFF PASS signs a level off.
+Make `build/` a link to a folder outside the checkout (for example under
+`/var/cache`) before a long run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: sign-off's lock, design, bench, coverage and mutant checks at both levels, both levels through detailed routing, their ECO and mode timing, the stage limits of both, equivalence of each level's last netlist, sign-off's early check on each placed design, the floorplan check and the four-state reset simulation |
+| `make ci` | the landing checks, in two lanes side by side: sign-off's lock, design, bench, coverage and mutant checks at both levels, the four-state reset simulation and the accumulator proof; and both levels through detailed routing, their ECO and mode timing, the stage limits, equivalence of each level's last netlist, sign-off's early check and the floorplan check on each placed and stitched design |
 | `make signoff` | both levels to GDS from the checkout, the whole sign-off at each level, then the project's own checks |
+| `make handoff` | one folder a level under `build/handoff` with the database, DEF, GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, a standalone SDC per mode, the pin order and the shift-phase plan, each read back (Integration notes, Hand-off views) |
 | `make final LEVEL=rta_antenna` | the partition through stitching, clock tree, routing, ECO, GDS, routed views and mode timing |
-| `make eco LEVEL=rta_top` | the top on the partition's routed views, through its detailed route and ECO; its first pass routes however the global route stands and stops the router after 10 passes |
-| `make check-floorplan LEVEL=...` | holds a placed level to the floorplan and scan targets |
-| `make check-cells`, `check-skew`, `flat-timing`, `shift-ir`, `scan-sim`, `equivalence` | the project's own checks of a routed level |
+| `make eco LEVEL=rta_top` | the top on the partition's routed views, through its detailed route and ECO |
+| `make check-floorplan LEVEL=...` | holds a placed and stitched level to the floorplan and scan targets |
+| `make check-cells`, `check-skew`, `flat-timing`, `shift-ir`, `func-ir`, `check-bumps`, `scan-sim`, `equivalence` | the project's own checks of a routed level |
 | `make fourstate` | every reset alone in the four-state simulator |
-| `make handoff` | both levels to GDS and their checks, then one folder a level under `build/handoff` with the database, DEF, GDS, netlist, LEF, Liberty, SPEF, a standalone SDC per mode, the pin order and the shift-phase plan, each read back (Integration notes, Hand-off views) |
+| `make accumulator-proof` | the split Doppler accumulator against a plain one, and three broken copies that must fail |
 
-The test command is `make ci`. The last landing's CI run took 8,183 s,
-with the top's stages of the flow before this one. At commit 41eeb6b,
-`make ci THREADS=6` in a fresh clone with an empty HOME and an empty build
-folder passed all 15 steps in 2,043 s, beside a whole sign-off run of the
-top, and its top DEF was the same, byte for byte, as M19's (`.ci/run`'s
-package step was not part of that run). On the machine of runs 38 to 43, from empty build folders, `make
-final` took the partition to its views in about 5 minutes and the top in
-about 20, with 8 threads; a whole sign-off took about 25 minutes at the
-partition (run 39) and about 67 at the top (run 42), with 8 jobs. No
-clean-clone run of `make signoff` was made.
+The test command is `make ci`. The last landing's CI run took 1,705 s,
+before the two lanes. Run 48 took about 2 hours 20 minutes (partition flow 195 s, top flow 936 s beside the partition's sign-off of 2,060 s, top sign-off 5,724 s, then the own checks) for `make signoff` from an
+empty build folder with 8 threads.
 
 ## Documents
 
-- `doc/spec.rst`: the specification and plan, with the floorplan, clocking
-  and budgets.
-- `doc/interface.rst`: ports and registers.
+- `doc/spec.rst`: the specification and plan as built, with the floorplan,
+  clocking, power grid, shift-phase plan and budgets.
+- `doc/interface.rst`: ports and registers, and the outcome wherever
+  requests can meet.
+- `doc/integration.rst`: the hand-off set, pin order, clocks, resets,
+  power-up order, power and the test protocol.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided
   something.
@@ -94,56 +82,55 @@ clean-clone run of `make signoff` was made.
 
 ## Status
 
-The RTL is frozen at commit 698abbb. Later RTL changes need a reason from a
-report, a review or a failing test, written in the commit. The outline at
-RTL freeze, from the measured cell area:
+The RTL is frozen at commit 698abbb; later RTL changes give their reason
+from a report, a review or a failing test. The outline at RTL freeze is a
+goal of the locked limits at both levels.
 
-| level | die (um) | area (um2) | utilization |
-|---|---|---|---|
-| `rta_antenna` | 302.4 x 90.18 | 27,270 | 61.5% of the rows beside the SRAMs (`make check-floorplan`) |
-| `rta_top` | 309.312 x 640.17 | 198,012 | set by the four partitions, their channels and a 199.8 um centre slab for the sixteen ramp SRAMs |
+| level | die (um) | area (um2) |
+|---|---|---|
+| `rta_antenna` | 302.4 x 90.18 | 27,270 |
+| `rta_top` | 309.312 x 640.17 | 198,012 |
 
-Closed:
-- the specification, the reference model and the testbench, with coverage
-  above the bars at both levels;
-- the RTL of every unit at full size, and RTL freeze;
-- the partition routed and signed off (SIGNOFF PASS on its whole runs S6
-  to S9);
-- the top placed, clocked, routed with no router violation and taken
-  through its ECO from committed files, with its GDS, clean in LVS and in
-  the DRC windows that sign-off ran;
-- the top's setup and hold in every mode in sign-off (func +0.7 ps at SS
-  and +4.0 ps at FF on run 42), with hold padding of SLVT cells, which lose
-  less of their delay from SS to FF than RVT ones
-  (`runs/top_06_slvt_hold.rst`);
-- the V4 spacing fault at a partition pin, with the partition's cut shapes
-  near its edge in its abstract;
-- the equivalence of the top with its RTL in sign-off, with u_antenna0's
-  scan_in pins held at 0 as inserted scan;
-- the netlist simulation of the top's final netlist;
-- the top's hold buffers (2.97% of cell area), SLVT share (23.43%) and the
-  shift-phase skew (77.1 ps in phase 0);
-- the project's own checks on the routed top: cell shares, shift-phase
-  skew, the scan shift simulation, shift and functional IR, and flat
-  timing in shift and capture;
-- equivalence of each level's last netlist with the RTL, in CI.
+Closed in this state:
+- the partition, signed off from a clean clone (run 48);
+- the top routed with no router violation, clean in LVS and DRC as sign-off
+  ran them, with every other endpoint meeting setup and hold in every mode
+  (run 48);
+- the split Doppler accumulator, which takes the ripple of about 30 full
+  adders out of one cycle, with its proof;
+- the flat check, which now judges the port paths from the same mean clock
+  arrival as sign-off;
+- the project's IR checks, which now take sign-off's M8 and M9 resistance,
+  with wider M9 straps by the PLL corner (`runs/power_03_pll_corner_grid.rst`);
+- the partition clock branches, aimed by the mean arrival at the
+  partition's registers (`runs/top_08_partition_clock_aim.rst`);
+- the partition's early check on its stitched placement.
 
-Open:
-- the top's static IR in sign-off, a tool row: the solver hangs each
-  partition's whole current on one node at the middle of its supply straps
-  and reads 4.96% VDD and 4.02% VSS against 1.8%; the project's own check
-  `make func-ir`, with that current spread over the straps, stands in and
-  reads 12.21 mV VDD and 13.30 mV VSS against 14.175 mV; run 36's pass at
-  1.49% had left the partitions' current out, and its figures are
-  withdrawn;
-- flat timing of the top, which fails func setup by 19.6 ps inside
-  `u_antenna3` from a term for inputs that switch together that the timer
-  adds only in the flat reading;
-- the top's hold margin on the stream and FFT ports into the partitions,
-  4.0 ps at FF in sign-off, which rests on the SLVT padding: the
-  partition's registers still lag the top's by about 48 ps at FF;
-- SLVT hold padding inside the partition was tried and dropped: on its
-  views the top's tree stage found 1,079 hold misses and fell to -253 ps
-  of setup, for a cause that was not looked into;
-- the CI run time, 34 minutes in the clean-clone run at six threads,
-  over the 30 minutes aimed at; no clean-clone run of `make signoff`.
+Open, each row of `signoff/pending` with its reason:
+
+- `antenna_resync`: antennas whose first beats carry different symbols are only reported (`STATUS.misaligned`); the resynchronization was built and taken out again (`runs/function_02_resync.rst`);
+- `flat_timing_top`: flat timing of M20 fails only on the input path `fft_first[0]` to `u_sequencer.first`: -16.2 ps func setup at SS, -3.8 and -4.2 ps in shift and capture; paths between registers meet (run 48);
+- `rta_top:ir`: tool: sign-off's IR solver hangs each partition's whole current on one node at the middle of its supply straps and reads 4.93% VDD and 3.99% VSS on M20 against 1.8%; the project's `make func-ir`, with that current spread over the straps and sign-off's own M8 and M9 resistance, stands in and reads 11.88 mV VDD and 11.78 mV VSS against 14.175 mV (run 48, `runs/power_02_top_ir.rst`);
+- `burst_spacing`: a first beat 10 cycles or fewer after the previous bin 4095 loses a profile, and in simulation the block then stopped; the interface asks for 11 cycles (design review A1);
+- `apply_across_reset`: an apply pending across a core reset reaches the partitions 3 cycles after the core loads it, so a first beat at edge 9 or 10 takes the old pilot settings in the partitions;
+- `spread_reset`: a core reset clears `STATUS.spread` and `TRP_PATH` bits 2:0, which the specification keeps;
+- `rta_top:slack`: one endpoint misses setup in sign-off on M20: `fft_first[0]` to `u_sequencer.first`, -30.2 ps in func and -8.0 ps in shift and capture at SS; the register stands on an early leaf, 66 ps ahead of the port budget's reference (run 48, `runs/top_09_clean_signoff.rst`);
+- `route_limits_top`: the top's flow ECO stage reads -22.1 ps func setup on that endpoint.
+
+Tried and dropped: the resynchronization of the antennas was specified,
+reviewed (findings F1 to F8), modelled, built and passed every bench run,
+coverage and mutant check, and closed in the partition, but the top did not
+close with it (global route overflowing in 204 gcells, setup -45.9 ps), so
+it was taken out of this state (`runs/function_02_resync.rst`).
+
+## Release 1.0
+
+Release 1.0 is not made. It needs a commit whose clean-clone `make
+signoff` gives SIGNOFF PASS at `rta_antenna` and, at `rta_top`, SIGNOFF
+PASS or SIGNOFF OPEN with only true tool rows, with its `make handoff`
+recorded. Run 48 gave SIGNOFF FAIL at the top, so `signoff run --release`
+was not run at either level. The top could not pass `--release` in any
+case while the row `rta_top:ir` stands, since the release bars allow
+nothing open. The hand-off views of M20 were built by `make handoff` from
+run 48's build, with the script fix of commit 20c232f
+(`runs/top_09_clean_signoff.rst`).
