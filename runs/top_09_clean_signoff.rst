@@ -14,10 +14,15 @@ partition's register arrival, the SLVT clock trees, sign-off's M8 and M9
 resistance in the top's IR checks and the wider M9 straps by the PLL
 corner.
 
-The own checks below were run by hand in the same clone on the same build,
-target by target, while the top's sign-off was still running, so that they
-could be read before the landing. They are the targets that ``make
-signoff`` runs after the sign-off command.
+The run took 139.5 minutes and ended with::
+
+    signoff: 2 steps failed: signoff_top flat_timing
+
+Every other step passed: both flows, the partition's sign-off, and the
+floorplan, cell share, skew, scan shift, equivalence, shift IR, functional
+IR, bump, four-state and accumulator proof checks. The figures of the own
+checks below come from runs of the same targets by hand on the same build
+while the top's sign-off was still running, which passed and failed alike.
 
 Verdicts
 --------

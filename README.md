@@ -64,7 +64,7 @@ Make `build/` a link to a folder outside the checkout (for example under
 | `make accumulator-proof` | the split Doppler accumulator against a plain one, and three broken copies that must fail |
 
 The test command is `make ci`. The last landing's CI run took 1,705 s,
-before the two lanes. Run 48 took about 2 hours 20 minutes (partition flow 195 s, top flow 936 s beside the partition's sign-off of 2,060 s, top sign-off 5,724 s, then the own checks) for `make signoff` from an
+before the two lanes. Run 48 took 139.5 minutes (partition flow 195 s, top flow 936 s beside the partition's sign-off of 2,060 s, top sign-off 5,724 s, then the own checks), and failed two steps, the top's sign-off and flat timing for `make signoff` from an
 empty build folder with 8 threads.
 
 ## Documents
