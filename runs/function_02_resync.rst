@@ -25,9 +25,20 @@ partitions with the older ones discard them: the buffer is freed unread,
 the pilot stores are emptied, the recorded window count returns, the
 profile is dropped, every phase steps once, and ``DISCARDS`` (0x024)
 counts the discard. The rule was reviewed before its RTL was written. The
-review found eight faults, F1 to F8, which the design review table lists
-with their fixes. F7 (an apply during a discard) is stated as a limitation
-of the interface rather than built.
+review found eight faults, each mended in the rule before the RTL:
+
+- F1 (high): a discard left the discarded partitions' ``burst_done``
+  counted, so the next symbol was released while they still received it.
+- F2: partition reports from before a short core reset reached the top
+  after its reset ended; the core reset now lasts at least four cycles.
+- F3: a reset during a discard does not end it when the FFT ports stand at
+  different symbols; the rule brings the antennas into step after it.
+- F4: a discarded symbol did not advance the phase; a discard now steps it.
+- F5: a loop update could overtake the previous symbol's ramp write.
+- F6: symbols exactly 2,048 apart were each older than the other.
+- F7: an apply during a discard splits a symbol's configuration; stated as
+  a limitation of the interface rather than built.
+- F8: two sentences of the interface contradicted the rule.
 
 Runs
 ----
