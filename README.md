@@ -115,7 +115,8 @@ Open, each row of `signoff/pending` with its reason:
 - `apply_across_reset`: an apply pending across a core reset reaches the partitions 3 cycles after the core loads it, so a first beat at edge 9 or 10 takes the old pilot settings in the partitions;
 - `spread_reset`: a core reset clears `STATUS.spread` and `TRP_PATH` bits 2:0, which the specification keeps;
 - `rta_top:slack`: one endpoint misses setup in sign-off on M20: `fft_first[0]` to `u_sequencer.first`, -30.2 ps in func and -8.0 ps in shift and capture at SS; the register stands on an early leaf, 66 ps ahead of the port budget's reference (run 48, `runs/top_09_clean_signoff.rst`);
-- `route_limits_top`: the top's flow ECO stage reads -22.1 ps func setup on that endpoint.
+- `route_limits_top`: the top's flow ECO stage reads -22.1 ps func setup on that endpoint;
+- `early/rta_top:constrained:crossings/func`: on the placed top the first stitching hops from a clk register into an hclk register's scan input, which no bound covers; the clock tree stage stitches again, and the routed top bounds every crossing (run 48).
 
 Tried and dropped: the resynchronization of the antennas was specified,
 reviewed (findings F1 to F8), modelled, built and passed every bench run,
