@@ -490,31 +490,29 @@ The tester keeps these rules:
   which opens the last latch of every chain, so each bit stands for a
   whole tester cycle.
 
-On build M19 (commit d21c216) the top's segments hold 526 to 1,015 flops,
-since each lies within one slab, and the partitions' 695 or 696.
+On build M20 (run 48, commit 6bc2bf2) the top's segments differ by up to
+522 flops, since each lies within one slab, and each partition's by one.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure on M19
+   * - figure on M20
      - measured
      - limit
    * - skew within phase 0 (the top and ``u_antenna0``), SS
-     - 77.1 ps
+     - 66.8 ps
      - 120 ps
    * - skew within phases 1 to 3, SS
-     - 18.6 ps
+     - 24.5 ps
      - 120 ps
-   * - hold at FF on the clocks alone, phase 0 to 1, 1 to 2, 2 to 3
-     - 1,199.7 ps, 1,248.9 ps, 1,202.4 ps
-     -
-   * - static IR drop in shift at 1.25 times the shift peak (157.4 mW for
+   * - static IR drop in shift at 1.25 times the shift peak (156.2 mW for
        the block), the top's and the partition's drops added
-     - 6.228 mV VDD (0.99%), 6.298 mV VSS (1.00%)
+     - 4.947 mV VDD (0.79%), 5.344 mV VSS (0.85%)
      - 18.9 mV
 
-The hold figures leave out the lockup latch's own delay. The IR figures
-are from ``make shift-ir LEVEL=rta_top`` on M19.
+The hold margin on the clocks at each phase change is in the generated
+table below, before the lockup latch's own delay. The IR figures are from
+``make shift-ir LEVEL=rta_top`` in run 48.
 
 The tables below are generated from that build by
 ``scripts/shift_plan.py``. ``make handoff`` writes them again as

@@ -126,3 +126,31 @@ Times
 The partition's flow took 195 s, the top's 936 s beside the partition's
 sign-off of 2,060 s, and the top's sign-off 5,724 s, all with 8 threads or
 jobs.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_FROM=...`` then built the hand-off set from run 48's
+build, with the scripts of commit 20c232f: the views stage of 6bc2bf2
+stopped on the standalone constraints, which carry no helper for the
+register arrival that the flow's views now write, and 20c232f writes that
+file only where the helper exists. Each read-back passed where it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - setup at SS, project / hand-off SDC (ps)
+     - hold at FF, project / hand-off SDC (ps)
+   * - ``rta_antenna`` func
+     - 8.882 / 8.882
+     - 8.612 / 8.612
+   * - ``rta_antenna`` shift and capture
+     - 136.210 / 136.210
+     - 8.612 / 8.612
+   * - ``rta_top`` func
+     - -23.664 / -23.664
+     - 6.903 / 6.903
+
+The top's LEF and its three Liberty views linked beside a parent netlist
+and timed at SS, TT and FF, with 621 pins and 1,208 arcs each.
