@@ -89,11 +89,179 @@ for the long-prefix symbol). Each antenna's symbol arrives as one burst of
        its derotated streams
 
 About 12,400 of the 52,608 cycles are used. The ramp write of a symbol
-starts only when its loop update is done, every partition has reported
-``burst_done`` for it, and the last ramp word of the previous symbol has
-been broadcast. The read-out starts after the ramp write. The next burst
-may arrive while a read-out is in progress; a partition then accepts a beat
-only once the word of its buffer that it overwrites has been read.
+starts only when the symbol has been released (below) and the last ramp
+word of the previous symbol has been broadcast. The read-out starts after
+the ramp write. The next burst may arrive while a read-out is in progress,
+and a partition then accepts a beat only once the word of its buffer that it
+overwrites has been read.
+
+A symbol's loop update starts only once the ramp write of the previous
+symbol has started, because the ramp writer takes every TRP's centre and
+phase when it starts. When channel estimation stalls the read-out for long,
+the previous ramp write waits for it, and so do this symbol's loop update
+and release.
+
+A partition holds each symbol that it has received until the top settles
+it, by a release or a discard, and accepts no beat of the next symbol
+meanwhile. The top keeps a ``burst_done`` flag for each partition, set by
+the partition's ``burst_done`` and cleared by every release and by every
+discard that covers the partition, so a flag stands only for the burst of
+the symbol that the partition holds now. In normal traffic the top releases
+the symbol in the cycle after the last of three events: the combining of
+four profiles of that symbol (Combining), the end of its loop update, and
+the setting of every partition's flag. The release clears every flag. It
+passes the top's two channel registers and the partition's input register,
+so every partition raises ``fft_ready`` in the fourth cycle after it. The
+next symbol's bins therefore always use the loop state that this symbol's
+update left. Every ``fft_ready`` is high again from 9 to 75 cycles after the
+last antenna's bin 4095 was accepted, unless a long stall holds back the
+loop update as above, so the FFT meets the hold only when it starts a burst
+within that time.
+
+Because ``fft_ready`` is a register, a partition cannot tell in time
+whether bin 4095 moves in the current cycle. It therefore keeps
+``fft_ready`` low in the cycle after every cycle in which bin 4095 could
+have moved (bins 0 to 4094 accepted and ``fft_ready`` high), and from the
+cycle after bin 4095 has moved until the symbol is settled. A burst without
+gaps is still accepted in 4,096 consecutive cycles, and while bin 4095 is
+late ``fft_ready`` is high in every other cycle.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+In normal traffic every antenna receives every symbol, so the four profiles
+that meet at the combiner always belong to one symbol and nothing is ever
+discarded, however long channel estimation stalls the read-out. A stall
+only delays when a held symbol is read out, not which symbols the
+partitions hold.
+
+The antennas fall out of step when one of them loses the first beat of a
+symbol. Its partition then never opens that symbol, drops the rest of its
+beats (Chaconne-RTA interface, FFT input) and opens the next one, while the
+other partitions hold a symbol that this antenna will never send. A gap in
+``fft_valid`` that loses bin 0 does this, and so would a core reset that
+began a cycle later in some partitions than in others (see below). The top
+finds the fault when four profiles are pending at the combiner and they
+carry different symbols, and it then discards the older ones.
+
+The order of symbols is taken from ``profile_symbol`` read as a 12-bit
+number s = 512·f + n. With d = (s_y - s_x) mod 4,096, symbol x is older
+than symbol y when d lies in 1 to 2,047, or when d is 2,048 and s_x is
+2,048 or more. For symbols fewer than 1,120 apart this is their order in
+time by the index 280·f + n, across the wrap of the frame bits from 7 to 0.
+Of two different values exactly one is older than the other, so every
+discard removes something. The rule is:
+
+1. When every partition has a profile pending and two of them differ in
+   ``profile_symbol``, every partition whose symbol is older than another
+   partition's is to be discarded. The others keep their symbol, their
+   pending profile and their ``burst_done`` flag.
+2. The top issues the discard in the first cycle in which, in addition,
+   every partition to be discarded has its ``burst_done`` flag set and no
+   ramp write or read-out is in progress or waiting to start. In that cycle
+   the top clears those partitions' pending profiles and ``burst_done``
+   flags, advances every TRP's phase by its step (Loop filters), and adds
+   one to the discard count, however many partitions the discard covers.
+3. The discard passes the same registers as the release. In the cycle
+   after it reaches a partition's input register, the partition frees its
+   symbol buffer without reading it out, marks every TRP's pilot store
+   empty, and returns its recorded ``fft_window_count``, and whether it had
+   recorded one, to the values that it held before the discarded symbol.
+   It raises ``fft_ready`` in the next cycle, the fourth after the issue.
+4. The rule then applies again to the next four pending profiles, so when
+   several symbols were lost each discard removes every symbol older than
+   the newest one pending, until the four agree.
+
+Because the discard clears the flags, the next release waits for a
+``burst_done`` of the next symbol from every partition that discarded, and
+never reads out a symbol whose burst is still arriving.
+
+A discarded symbol produces no stream output, no window offset, no Doppler
+pair and no loop update other than the phase step, and ``SYMBOLS`` does not
+count it. Should it have moved the window in some partitions, nothing of the
+move is kept: the offset stays outstanding, the recorded counts return, and
+the next symbol moves the window in all four partitions alike. The
+discarding partitions pair the next symbol with an empty store, so that
+symbol's combined Doppler is not valid, and the pilot symbol after it pairs
+as usual.
+
+The table gives the course of one lost first beat: antenna L loses bin 0
+of symbol n, and the other three receive n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what happens
+     - when
+   * - 1
+     - the other partitions accept n, report its profile and
+       ``burst_done``, and hold it with ``fft_ready`` low
+     - as in normal traffic
+   * - 2
+     - partition L drops the beats of n and opens n+1 at its first beat
+     - at the FFT's pace
+   * - 3
+     - L's profile of n+1 arrives, so four profiles of two symbols are
+       pending, and the top discards n in the other three
+     - within 24 cycles of the cycle in which n+1's last tracking pilot
+       enters L's input register (bin 4095 if n+1 has none), measured to
+       the rise of their ``fft_ready``, or, when a read-out is still in
+       progress, within 8 cycles after its last ramp word leaves the ramp
+       store
+   * - 4
+     - the other three accept n+1, and their profiles complete the four
+       pending profiles of n+1 with L's
+     - at the FFT's pace
+   * - 5
+     - n+1 is combined, its window offset goes out, and n+1 is released
+       and read out on all four antennas
+     - as in normal traffic
+
+While this goes on, the ports show the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - behaviour
+   * - ``fft_ready``
+     - low in the holding partitions from bin 4095 of n until the discard
+       reaches them, and in L as usual
+   * - ``window_offset``, ``window_valid``
+     - no pulse for n, and the pulse for n+1 within 24 cycles of its last
+       tracking pilot on the last antenna to accept it
+   * - ``aligned_*``
+     - the read-out of earlier symbols goes on, and no word of n is sent
+   * - partition ``profile_*``, ``doppler_*``
+     - every partition reports each symbol that it opened once, and the
+       combiner drops the reports of n, and ``doppler_valid`` of n+1 is
+       low in the discarding partitions
+
+The discard count saturates at 65,535. The core reset clears it, and a
+snapshot reads it (``DISCARDS`` in the Chaconne-RTA interface).
+
+A partition takes its configuration at a symbol's first beat, so after a
+discard partition L has taken its configuration for n+1 before the others.
+An apply that lands between these first beats therefore gives n+1 two
+configurations. The block does not guard against this, so software must not
+apply while the antennas may be out of step (Chaconne-RTA interface,
+Antennas out of step).
+
+The channel registers deliver the core reset to every partition in the same
+cycle. If a fault let it reach some partitions a cycle later, two things
+could happen. A reset that ends a cycle later only delays their first beat,
+because ``fft_ready`` is low during the reset and the FFT holds the beat.
+A reset that begins a cycle later lets them accept one more beat, which the
+reset then loses. If that was the first beat of a symbol, the other
+partitions hold that symbol after the reset and discard it as above.
+
+A core reset clears only the block's own state: afterwards no partition
+holds a symbol, every symbol buffer and pilot store is empty, and the
+discard count is zero. It does not change the symbol that waits at each FFT
+port. If those differ when the reset comes, as they can during a discard,
+the partitions open different symbols after the reset, and the rule above
+brings them back into step and counts the discard.
 
 Pilot extraction
 ----------------
@@ -172,8 +340,8 @@ lane m mod 4. The stored value is
 
 16 bits each. The store also keeps that symbol's absolute index
 a = 280·f + n (0 to 2,239) and a valid flag. The flag is cleared by the core
-reset and by ``config_restart``; it is set once a pilot symbol has been
-stored.
+reset, by ``config_restart`` and by a discard (Resynchronization); it is
+set once a pilot symbol has been stored.
 
 In a symbol with the TRP's pilots, each used pilot's new value d meets the
 stored value e of the same m, and the estimator accumulates
@@ -222,13 +390,17 @@ when full.
 Combining
 ---------
 
-When all four partitions have sent ``profile_valid`` for a symbol, the top
+When all four partitions have sent ``profile_valid`` for one symbol, the top
 adds their powers per TRP and bin into 34-bit sums Pc_d, and their Doppler
 sums per TRP into 34-bit parts Dc. The combined Doppler is valid when
 ``doppler_valid`` was set by all four partitions; its spacing is partition
-0's. If the partitions report different ``profile_symbol`` or
-``profile_count`` values, ``STATUS.misaligned`` is set and partition 0's
-values are used.
+0's. Only four profiles with one ``profile_symbol`` are combined. Profiles
+of different symbols are not combined, and the older ones are discarded
+(Resynchronization). The compare of the four symbols is registered, so four
+pending profiles are combined, or found to differ, in the cycle after the
+last of them arrives. If the four combined profiles report different
+``profile_count`` values, ``STATUS.misaligned`` is set, and partition 0's
+``profile_moved`` decides whether the symbol moved the window.
 
 Window arbitration
 ------------------
@@ -258,9 +430,9 @@ of the last symbol for which the rule ran.
 Window offset
 -------------
 
-Each partition keeps the ``fft_window_count`` of its previous symbol. A
-symbol whose count differs from it moves the window when an offset is
-outstanding: its bins use center - 16·delta, its Doppler pairs are not
+Each partition keeps the ``fft_window_count`` of its previous symbol,
+leaving out a discarded one. A symbol whose count differs from it moves the
+window when an offset is outstanding: its bins use center - 16·delta, its Doppler pairs are not
 used, and ``profile_moved`` is set. The top then subtracts 256·delta from
 every TRP's delay before the loop update and clears the outstanding
 offset. A count that changes with no offset outstanding is only recorded.
@@ -295,6 +467,9 @@ zero. After every symbol, in this order:
 tau256 and Itau keep their low 24 bits. In the window rule and the delay
 error, center and half_spacing are used at full width, without wrapping.
 
+A discard (Resynchronization) runs step 2 alone, once, so phi advances by
+nu in every symbol period whether its symbol was combined or discarded.
+
 The CORDIC takes x = Dcr and y = Dci in 36-bit registers. If x < 0 it
 starts with x = -x, y = -y, z = 32768, else z = 0. Then for i = 0 to 15: if
 y >= 0, x += y >>> i, y -= x_old >>> i, z += A_i; otherwise x -= y >>> i,
@@ -325,9 +500,20 @@ The core reset is asynchronous at the port and synchronized in
 ``rta_clock_reset`` by three stages; the synchronized reset is registered
 and sent through the same channel registers to every partition, whose
 ``rst_n`` is synchronous. A core reset clears every pilot store's valid
-flag, every main path's valid flag, the outstanding offset, every queue and
-the symbol buffer's pointers, and leaves the loop state and the applied
-configuration alone. The fabric reset ``hresetn`` resets the AHB-Lite slave
+flag, every main path's valid flag, the outstanding offset, every queue,
+the symbol buffer's pointers, every held symbol, every pending profile and
+``burst_done`` flag and the discard count, and leaves the loop state and the
+applied configuration alone.
+
+The synchronized core reset is held low for at least four cycles in
+``rta_clock_reset``, however short the pulse at ``rst_n``. The top leaves
+reset in the same cycle as the partitions' ``rst_n`` pins, but a report
+that a partition had in its output register or in the two channel
+registers when the reset began reaches the top's logic up to the fourth
+cycle of the top's reset. A shorter reset would let the top count the
+profile or ``burst_done`` of a symbol that the reset cleared.
+
+The fabric reset ``hresetn`` resets the AHB-Lite slave
 and register file directly, with no synchronizer, so that the first
 transfer after it is taken. The core sees the fabric reset through a register on
 ``hclk`` and a three-stage synchronizer, so one ``hclk`` cycle and two or
@@ -1166,6 +1352,8 @@ the offset must be registered at ``window_offset`` by cycle 24.
      - 1
    * - top channel registers
      - 2
+   * - symbol compare
+     - 1
    * - antenna combining, an adder tree over four partitions
      - 2
    * - main-path search over eight bins
@@ -1175,13 +1363,13 @@ the offset must be registered at ``window_offset`` by cycle 24.
    * - output register on the west edge
      - 1
    * - total
-     - 21, 3 cycles inside the 24
+     - 22, 2 cycles inside the 24
 
 The testbench prints the largest latency that it sees as ``FIGURE
-window_latency_cycles``. It read 22 cycles in the top's workload on M19's
-RTL (run 42) and in both levels' sign-off records, 2 cycles inside the
-limit. The bench counts one cycle more than the table, and that cycle has
-not been traced to a step.
+window_latency_cycles``. It reads 23 cycles in the top's bench runs since
+the symbol compare was registered, one cycle inside the limit. The bench
+counts one cycle more than the table, and that cycle has not been traced
+to a step.
 
 Read-out hold budget
 --------------------

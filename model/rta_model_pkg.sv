@@ -17,6 +17,7 @@ package rta_model_pkg;
   localparam int ADDRESS_GAINS = 'h018;
   localparam int ADDRESS_SNAPSHOT = 'h01C;
   localparam int ADDRESS_SYMBOLS = 'h020;
+  localparam int ADDRESS_DISCARDS = 'h024;
   localparam int ADDRESS_TRP = 'h100;
   localparam int TRP_STRIDE = 'h020;
   localparam int TRP_CONTROL = 'h000;
@@ -29,6 +30,10 @@ package rta_model_pkg;
   localparam int TRP_PATH = 'h01C;
 
   localparam bit [31:0] ID_VALUE = 32'h5254_4101;
+  localparam int DISCARD_LIMIT = 65535;
+
+  // symbols that one antenna may have waiting behind a held one
+  localparam int BACKLOG = 4;
 
   typedef bit [31:0] register_image_t [1024];
 
@@ -155,6 +160,17 @@ package rta_model_pkg;
     return b < NUM_BINS_FFT / 2 ? b : b - NUM_BINS_FFT;
   endfunction
 
+  // Order two fft_symbol values, read as 12-bit numbers, across the frame wrap.
+  // At a distance of exactly 2,048 the upper value counts as the older one.
+  function automatic bit symbol_older(bit [11:0] symbol, bit [11:0] other);
+    bit [11:0] distance;
+    distance = other - symbol;
+    if (distance == 12'd2048) begin
+      return symbol[11];
+    end
+    return distance != 0 && distance < 12'd2048;
+  endfunction
+
   class rta_model;
 
     // phasor table
@@ -190,11 +206,27 @@ package rta_model_pkg;
     // counters
     int symbols;
     int offsets;
+    int discards;
 
-    // symbol input
+    // symbol input, and the antennas that lost its first beat
     bit [31:0] beats [NUM_ANT][NUM_BINS_FFT];
     bit [11:0] symbol_id [NUM_ANT];
     bit [1:0] window_count [NUM_ANT];
+    bit lost [NUM_ANT];
+
+    // symbols waiting at each antenna's FFT port
+    bit [31:0] backlog_beats [NUM_ANT][BACKLOG][NUM_BINS_FFT];
+    bit [11:0] backlog_symbol [NUM_ANT][BACKLOG];
+    bit [1:0] backlog_count [NUM_ANT][BACKLOG];
+    int backlog_size [NUM_ANT];
+
+    // symbol that each partition holds until it is released or discarded
+    bit held [NUM_ANT];
+    bit [31:0] held_beats [NUM_ANT][NUM_BINS_FFT];
+    bit [11:0] held_symbol [NUM_ANT];
+    bit [1:0] held_count [NUM_ANT];
+    bit saved_count_known [NUM_ANT];
+    int saved_previous_count [NUM_ANT];
 
     // partition results
     bit moved [NUM_ANT];
@@ -205,7 +237,8 @@ package rta_model_pkg;
     longint doppler_im [NUM_ANT][NUM_TRP];
     int doppler_spacing [NUM_ANT][NUM_TRP];
 
-    // symbol results
+    // symbol results, valid when produced is set
+    bit produced;
     bit [31:0] expected [NUM_STREAM][NUM_BINS_FFT];
     bit offset_issued;
     int offset_value;
@@ -280,10 +313,14 @@ package rta_model_pkg;
         path[t] = 0;
       end
       spread = 0;
+      for (int a = 0; a < NUM_ANT; a++) begin
+        backlog_size[a] = 0;
+      end
       core_reset();
     endfunction
 
-    // Apply a core reset: loops and configuration are kept.
+    // Apply a core reset: loops and configuration are kept, and so are the
+    // symbols waiting at the FFT ports, which belong to the FFT.
     function void core_reset();
       for (int t = 0; t < NUM_TRP; t++) begin
         path_valid[t] = 0;
@@ -294,12 +331,20 @@ package rta_model_pkg;
       for (int a = 0; a < NUM_ANT; a++) begin
         count_known[a] = 0;
         previous_count[a] = 0;
+        lost[a] = 0;
+        held[a] = 0;
       end
       outstanding = 0;
       shift = 0;
       misaligned = 0;
       symbols = 0;
       offsets = 0;
+      discards = 0;
+    endfunction
+
+    // Note that an antenna did not accept the first beat of the next symbol.
+    function void lose_first(int a);
+      lost[a] = 1;
     endfunction
 
     // Start a new misalignment record once a snapshot has taken it.
@@ -369,16 +414,16 @@ package rta_model_pkg;
       int tau16 [NUM_BIN];
       bit gold [2*PILOTS];
 
-      frame = symbol_id[a][11:9];
-      symbol = symbol_id[a][8:0];
+      frame = held_symbol[a][11:9];
+      symbol = held_symbol[a][8:0];
       absolute = SYMBOLS_PER_FRAME * frame + symbol;
 
       // apply the window count rule
       moved[a] = 0;
-      if (count_known[a] && window_count[a] != previous_count[a] && outstanding) begin
+      if (count_known[a] && held_count[a] != previous_count[a] && outstanding) begin
         moved[a] = 1;
       end
-      previous_count[a] = window_count[a];
+      previous_count[a] = held_count[a];
       count_known[a] = 1;
 
       // empty every pilot store of a moved symbol
@@ -424,8 +469,8 @@ package rta_model_pkg;
         for (int m = first; m <= last && m < PILOTS; m++) begin
           k = pilot_subcarrier(comb, m);
           b = subcarrier_bin(k);
-          pilot_re = int'($signed(beats[a][b][15:0]));
-          pilot_im = int'($signed(beats[a][b][31:16]));
+          pilot_re = int'($signed(held_beats[a][b][15:0]));
+          pilot_im = int'($signed(held_beats[a][b][31:16]));
           sa = gold[2 * m] ? -1 : 1;
           sb = gold[2 * m + 1] ? -1 : 1;
           for (int d = 0; d < NUM_BIN; d++) begin
@@ -488,8 +533,118 @@ package rta_model_pkg;
       return int'(wrap_signed(z, 16));
     endfunction
 
-    // Combine, choose the window, update the loops and derotate one symbol.
+    // Take one symbol from the FFT on every antenna that opened it, and
+    // settle the partitions as far as they can go.
     function void process_symbol();
+      produced = 0;
+      offset_issued = 0;
+      offset_value = 0;
+      symbol_moved = 0;
+
+      // queue the symbol on every antenna that opened it
+      for (int a = 0; a < NUM_ANT; a++) begin
+        if (lost[a]) begin
+          lost[a] = 0;
+          continue;
+        end
+        if (backlog_size[a] == BACKLOG) begin
+          $fatal(1, "rta_model: antenna %0d already has %0d symbols waiting", a, BACKLOG);
+        end
+        backlog_beats[a][backlog_size[a]] = beats[a];
+        backlog_symbol[a][backlog_size[a]] = symbol_id[a];
+        backlog_count[a][backlog_size[a]] = window_count[a];
+        backlog_size[a]++;
+      end
+      settle();
+    endfunction
+
+    // Open the next waiting symbol on a partition that holds none.
+    function void open_symbol(int a);
+      held_beats[a] = backlog_beats[a][0];
+      held_symbol[a] = backlog_symbol[a][0];
+      held_count[a] = backlog_count[a][0];
+      for (int i = 1; i < backlog_size[a]; i++) begin
+        backlog_beats[a][i - 1] = backlog_beats[a][i];
+        backlog_symbol[a][i - 1] = backlog_symbol[a][i];
+        backlog_count[a][i - 1] = backlog_count[a][i];
+      end
+      backlog_size[a]--;
+      saved_count_known[a] = count_known[a];
+      saved_previous_count[a] = previous_count[a];
+      held[a] = 1;
+      partition(a);
+    endfunction
+
+    // Drop the held symbol of every partition whose symbol is older than
+    // another's, and step every phase once for the discarded symbol.
+    function void discard_older();
+      bit older [NUM_ANT];
+      for (int a = 0; a < NUM_ANT; a++) begin
+        older[a] = 0;
+        for (int b = 0; b < NUM_ANT; b++) begin
+          if (b != a && symbol_older(held_symbol[a], held_symbol[b])) begin
+            older[a] = 1;
+          end
+        end
+      end
+      for (int a = 0; a < NUM_ANT; a++) begin
+        if (!older[a]) begin
+          continue;
+        end
+        held[a] = 0;
+        count_known[a] = saved_count_known[a];
+        previous_count[a] = saved_previous_count[a];
+        for (int t = 0; t < NUM_TRP; t++) begin
+          store_valid[a][t] = 0;
+        end
+      end
+      for (int t = 0; t < NUM_TRP; t++) begin
+        phi[t] = wrap_unsigned(phi[t] + nu[t], 32);
+      end
+      if (discards < DISCARD_LIMIT) begin
+        discards++;
+      end
+    endfunction
+
+    // Combine or discard until some partition waits for a symbol.
+    function void settle();
+      bit all_held;
+      bit all_same;
+      forever begin
+
+        // open waiting symbols
+        for (int a = 0; a < NUM_ANT; a++) begin
+          if (!held[a] && backlog_size[a] > 0) begin
+            open_symbol(a);
+          end
+        end
+
+        // wait for four held symbols
+        all_held = 1;
+        all_same = 1;
+        for (int a = 0; a < NUM_ANT; a++) begin
+          all_held &= held[a];
+          if (held_symbol[a] != held_symbol[0]) begin
+            all_same = 0;
+          end
+        end
+        if (!all_held) begin
+          return;
+        end
+
+        if (!all_same) begin
+          discard_older();
+        end else if (produced) begin
+          $fatal(1, "rta_model: a second symbol settled in one call");
+        end else begin
+          combine_symbol();
+          produced = 1;
+        end
+      end
+    endfunction
+
+    // Combine, choose the window, update the loops and derotate one symbol.
+    function void combine_symbol();
       longint combined [NUM_TRP][NUM_BIN];
       longint combined_re [NUM_TRP];
       longint combined_im [NUM_TRP];
@@ -518,14 +673,14 @@ package rta_model_pkg;
       int last;
       int b;
 
-      // run the partitions
+      // release the partitions
       for (int a = 0; a < NUM_ANT; a++) begin
-        partition(a);
+        held[a] = 0;
       end
 
-      // note antennas that started another symbol or window count
+      // note antennas that reported another window count
       for (int a = 1; a < NUM_ANT; a++) begin
-        if (symbol_id[a] != symbol_id[0] || window_count[a] != window_count[0]) begin
+        if (held_count[a] != held_count[0]) begin
           misaligned = 1;
         end
       end
@@ -702,8 +857,8 @@ package rta_model_pkg;
       // derotate every stream
       for (int a = 0; a < NUM_ANT; a++) begin
         for (int bin = 0; bin < NUM_BINS_FFT; bin++) begin
-          xi = int'($signed(beats[a][bin][15:0]));
-          xq = int'($signed(beats[a][bin][31:16]));
+          xi = int'($signed(held_beats[a][bin][15:0]));
+          xq = int'($signed(held_beats[a][bin][31:16]));
           for (int t = 0; t < NUM_TRP; t++) begin
             out_re = saturate16((longint'(xi) * ramp_c[t][bin] - longint'(xq) * ramp_s[t][bin] + 16384) >>> 15);
             out_im = saturate16((longint'(xi) * ramp_s[t][bin] + longint'(xq) * ramp_c[t][bin] + 16384) >>> 15);
@@ -719,6 +874,9 @@ package rta_model_pkg;
       int offset;
       if (address == ADDRESS_SYMBOLS) begin
         return {offsets[15:0], symbols[15:0]};
+      end
+      if (address == ADDRESS_DISCARDS) begin
+        return {16'd0, discards[15:0]};
       end
       if (address == ADDRESS_STATUS) begin
         return {27'd0, outstanding, misaligned, spread, 2'b00};

@@ -49,6 +49,7 @@ module rta_ahb_regs
   // core status
   input  logic [15:0]           symbols_accepted,
   input  logic [15:0]           offsets_issued,
+  input  logic [15:0]           discards,
   input  logic                  spread,
   input  logic                  misaligned,
   input  logic                  window_pending,
@@ -92,6 +93,7 @@ module rta_ahb_regs
   typedef struct packed {
     logic [15:0] symbols;
     logic [15:0] offsets;
+    logic [15:0] discards;
     logic        spread;
     logic        misaligned;
     logic        window_outstanding;
@@ -143,6 +145,7 @@ module rta_ahb_regs
   localparam logic [5:0] REG_GAINS    = 6'h06;
   localparam logic [5:0] REG_SNAPSHOT = 6'h07;
   localparam logic [5:0] REG_SYMBOLS  = 6'h08;
+  localparam logic [5:0] REG_DISCARDS = 6'h09;
 
   localparam logic [2:0] TRP_CONTROL = 3'd0;
   localparam logic [2:0] TRP_PATTERN = 3'd1;
@@ -422,6 +425,9 @@ module rta_ahb_regs
           hrdata[15:0]  = status_global.symbols;
           hrdata[31:16] = status_global.offsets;
         end
+        REG_DISCARDS: begin
+          hrdata[15:0] = status_global.discards;
+        end
         default: begin
         end
       endcase
@@ -581,6 +587,7 @@ module rta_ahb_regs
     if (snapshot_capture) begin
       hold_global.symbols            <= symbols_accepted;
       hold_global.offsets            <= offsets_issued;
+      hold_global.discards           <= discards;
       hold_global.spread             <= spread;
       hold_global.misaligned         <= misaligned_seen || misaligned;
       hold_global.window_outstanding <= window_pending;

@@ -31,6 +31,8 @@ module rta_antenna
 
   // symbol results to the top
   output logic                         burst_done,
+  input  logic                         symbol_release,
+  input  logic                         symbol_discard,
   output logic                         profile_valid,
   output logic [NUM_TRP-1:0]           profile_pilots,
   output logic [NUM_TRP*NUM_BIN*32-1:0] profile_power,
@@ -79,6 +81,8 @@ module rta_antenna
   logic [NUM_TRP*16-1:0]  center_in;
   logic [7:0]             half_spacing_in;
   logic [NUM_TRP-1:0]     restart_in;
+  logic                   release_in;
+  logic                   discard_in;
   logic                   window_pending_in;
   logic [15:0]            window_shift_in;
 
@@ -121,6 +125,9 @@ module rta_antenna
   logic                   moved;
   logic [1:0]             previous_count;
   logic                   counted;
+  logic [1:0]             saved_count;
+  logic                   saved_counted;
+  logic [NUM_TRP-1:0]     store_restart;
   logic                   symbol_live;
   logic                   decided;
   logic                   burst_over;
@@ -168,8 +175,12 @@ module rta_antenna
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       restart_in <= '0;
+      release_in <= 1'b0;
+      discard_in <= 1'b0;
     end else begin
       restart_in <= config_restart;
+      release_in <= symbol_release;
+      discard_in <= symbol_discard;
     end
   end
 
@@ -185,6 +196,8 @@ module rta_antenna
     .beat_symbol_first (beat_symbol_first),
     .beat_symbol_last  (beat_symbol_last),
     .burst_done        (burst_done_flop),
+    .symbol_release    (release_in),
+    .symbol_discard    (discard_in),
     .write_bin         (write_bin),
     .write_guard       (write_guard),
     .read_available    (read_available),
@@ -205,6 +218,7 @@ module rta_antenna
     .clk            (clk),
     .rst_n          (reset_n),
     .test_mode      (test_mode),
+    .discard        (discard_in),
     .write_valid    (beat_write),
     .write_data     (beat_data),
     .write_bin      (write_bin),
@@ -240,12 +254,24 @@ module rta_antenna
       counted <= 1'b0;
     end else if (beat_symbol_first) begin
       counted <= 1'b1;
+    end else if (discard_in) begin
+      counted <= saved_counted;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_symbol_first) begin
       previous_count <= beat_count;
+    end else if (discard_in) begin
+      previous_count <= saved_count;
+    end
+  end
+
+  // keep the count before each symbol, for a discard to return to
+  always_ff @(posedge clk) begin
+    if (beat_symbol_first) begin
+      saved_count   <= previous_count;
+      saved_counted <= counted;
     end
   end
 
@@ -296,6 +322,9 @@ module rta_antenna
 
   assign profile_pilots = active;
 
+  // a discard empties every pilot store as a restart does
+  assign store_restart = restart_in | {NUM_TRP{discard_in}};
+
   // per-TRP sequence, correlator and Doppler estimator
   for (genvar t = 0; t < NUM_TRP; t++) begin : g_trp
     rta_gold_sequence u_sequence (
@@ -341,7 +370,7 @@ module rta_antenna
       .start           (beat_symbol_first),
       .moved           (moved),
       .symbol          (beat_symbol),
-      .restart         (restart_in[t]),
+      .restart         (store_restart[t]),
       .active          (active[t]),
       .burst_end       (burst_end),
       .carrier         (carrier[t]),

@@ -17,6 +17,10 @@ module rta_antenna_control
   output logic               beat_symbol_last,
   output logic               burst_done,
 
+  // settling of the held symbol by the top
+  input  logic               symbol_release,
+  input  logic               symbol_discard,
+
   // symbol buffer
   input  logic [11:0]        write_bin,
   input  logic               write_guard,
@@ -35,6 +39,9 @@ module rta_antenna_control
 );
 
   logic symbol_open;
+  logic held;
+  logic last_possible;
+  logic holding;
 
   // open on fft_first, close after bin 4095
   assign beat_symbol_first = beat_valid && !symbol_open && beat_first;
@@ -51,6 +58,25 @@ module rta_antenna_control
     end
   end
 
+  // hold a complete symbol until the top releases or discards it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else if (beat_symbol_last) begin
+      held <= 1'b1;
+    end else if (symbol_release || symbol_discard) begin
+      held <= 1'b0;
+    end
+  end
+
+  // Bin 4095 may be moving at the port whenever bins 0 to 4094 are in and
+  // fft_ready is high, and the hold can only start a cycle later, so
+  // fft_ready drops for the next cycle in any case.
+  assign last_possible = fft_ready
+                      && &write_bin[11:1]
+                      && ((beat_write && !write_bin[0]) || (!beat_valid && symbol_open && write_bin[0]));
+  assign holding = (held && !symbol_release && !symbol_discard) || beat_symbol_last || last_possible;
+
   // port flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,7 +84,7 @@ module rta_antenna_control
       burst_done   <= 1'b0;
       readout_hold <= 1'b0;
     end else begin
-      fft_ready    <= !write_guard;
+      fft_ready    <= !write_guard && !holding;
       burst_done   <= beat_symbol_last;
       readout_hold <= |queue_low;
     end

@@ -21,6 +21,7 @@ module rta_clock_reset
 
   logic [3:0] scan_clock;
   logic       core_reset_sync_n;
+  logic [2:0] core_reset_history;
   logic       fabric_reset_bus_n;
 
   assign scan_clock = {scan_clk_3, scan_clk_2, scan_clk_1, scan_clk_0};
@@ -62,9 +63,15 @@ module rta_clock_reset
     .data_out (core_reset_sync_n)
   );
 
-  // register before the channel fan-out
+  // Hold the reset low for at least four cycles before the channel fan-out.
+  // A partition's reports take that long to reach the top's logic, which
+  // must still be in reset when those sent before the reset arrive.
   always_ff @(posedge core_clock) begin
-    core_reset_n <= core_reset_sync_n;
+    core_reset_history <= {core_reset_history[1:0], core_reset_n};
+  end
+
+  always_ff @(posedge core_clock) begin
+    core_reset_n <= core_reset_sync_n && (core_reset_n || !(|core_reset_history));
   end
 
   // Register the fabric reset on hclk before it crosses. The port's bus

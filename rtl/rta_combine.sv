@@ -17,6 +17,11 @@ module rta_combine
   input  logic [NUM_ANT*NUM_TRP*64-1:0]         doppler_sum,
   input  logic [NUM_ANT*NUM_TRP*12-1:0]         doppler_spacing,
 
+  // partitions out of step, and the profiles that the sequencer discards
+  output logic                                  mismatch,
+  output logic [NUM_ANT-1:0]                    older,
+  input  logic [NUM_ANT-1:0]                    drop,
+
   // combined symbol
   output logic                                  combined_valid,
   output logic [NUM_TRP-1:0]                    combined_pilots,
@@ -32,7 +37,9 @@ module rta_combine
   localparam int PARTS = NUM_TRP * 2;
   localparam int WORDS = POWERS + PARTS;
 
-  logic [NUM_ANT-1:0]  arrived;
+  logic [NUM_ANT-1:0]  pending;
+  logic                same;
+  logic [11:0]         distance [NUM_ANT][NUM_ANT];
   logic                complete;
   logic                differ;
   logic [NUM_TRP-1:0]  doppler_all;
@@ -54,24 +61,62 @@ module rta_combine
   logic                stage1_clock;
   logic                stage2_clock;
 
-  // wait for all four partitions
-  assign complete = |profile_valid && &(arrived | profile_valid);
-
+  // keep each partition's profile pending until it is combined or dropped
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrived <= '0;
-    end else if (complete) begin
-      arrived <= '0;
+      pending <= '0;
     end else begin
-      arrived <= arrived | profile_valid;
+      pending <= (pending & ~drop & ~{NUM_ANT{complete}}) | profile_valid;
     end
   end
 
-  // compare symbol and count with partition 0
+  // Register the symbol compare, which keeps the 12-bit subtracts off the
+  // combining gate's enable. The channel registers hold each partition's
+  // fields until its next profile, so the compare is current one cycle
+  // after the last profile arrives, with its pending flag.
+  always_comb begin
+    for (int a = 0; a < NUM_ANT; a++) begin
+      for (int b = 0; b < NUM_ANT; b++) begin
+        distance[a][b] = profile_symbol[12*b +: 12] - profile_symbol[12*a +: 12];
+      end
+    end
+  end
+
+  // compare every symbol with partition 0's
+  always_ff @(posedge clk) begin
+    same <= 1'b1;
+    for (int a = 1; a < NUM_ANT; a++) begin
+      if (profile_symbol[12*a +: 12] != profile_symbol[11:0]) begin
+        same <= 1'b0;
+      end
+    end
+  end
+
+  // A symbol is older than another at a distance of 1 to 2,047, and at
+  // exactly 2,048 when it is the upper one.
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < NUM_ANT; a++) begin
+      older[a] <= 1'b0;
+      for (int b = 0; b < NUM_ANT; b++) begin
+        if (b != a && distance[a][b] != 12'd0 && !distance[a][b][11]) begin
+          older[a] <= 1'b1;
+        end
+        if (b != a && distance[a][b] == 12'd2048 && profile_symbol[12*a+11]) begin
+          older[a] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // combine four equal symbols, report four that differ
+  assign complete = &pending && same;
+  assign mismatch = &pending && !same;
+
+  // compare the window counts with partition 0
   always_comb begin
     differ = 1'b0;
     for (int a = 1; a < NUM_ANT; a++) begin
-      if (profile_symbol[12*a +: 12] != profile_symbol[11:0] || profile_count[2*a +: 2] != profile_count[1:0]) begin
+      if (profile_count[2*a +: 2] != profile_count[1:0]) begin
         differ = 1'b1;
       end
     end
@@ -114,7 +159,7 @@ module rta_combine
     end
   end
 
-  // Take the sums only in the cycle the last partition arrives. The channel
+  // Take the sums only in the cycle the four are combined. The channel
   // registers hold every antenna's fields until its next profile_valid, so
   // all four are in place then and nothing here latches them.
   rta_clock_gate u_stage1_gate (

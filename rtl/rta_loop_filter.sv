@@ -17,6 +17,9 @@ module rta_loop_filter
   input  logic [67:0]           doppler_sum,
   input  logic [11:0]           doppler_spacing,
 
+  // symbol discarded instead
+  input  logic                  advance,
+
   // applied configuration
   input  logic                  track_enable,
   input  logic                  enable,
@@ -441,7 +444,8 @@ module rta_loop_filter
     end
   end
 
-  // load the loop state at power-up, on a preset or at the commit
+  // load the loop state at power-up, on a preset or at the commit, and step
+  // the phase alone for a discarded symbol
   always_ff @(posedge clk) begin
     if (state_reset) begin
       delay_state <= '0;
@@ -467,6 +471,8 @@ module rta_loop_filter
         step_state <= step_next;
         step_integral <= step_integral_next;
       end
+    end else if (advance) begin
+      phase_state <= phase_state + step_state;
     end
   end
 

@@ -16,7 +16,18 @@ module rta_sequencer
   input  logic [NUM_ANT-1:0]    burst_done,
   input  logic [NUM_ANT-1:0]    readout_hold,
 
-  // loop update of a symbol finished
+  // pending profiles that carry different symbols
+  input  logic                  mismatch,
+  input  logic [NUM_ANT-1:0]    older,
+
+  // settle the held symbols
+  output logic                  symbol_release,
+  output logic [NUM_ANT-1:0]    symbol_discard,
+  output logic                  discard_issue,
+
+  // loop update of a symbol
+  input  logic                  loop_request,
+  output logic                  loop_start,
   input  logic                  loop_done,
 
   // ramp writer
@@ -30,7 +41,8 @@ module rta_sequencer
   // snapshot counters
   input  logic                  window_valid,
   output logic [15:0]           symbols_accepted,
-  output logic [15:0]           offsets_issued
+  output logic [15:0]           offsets_issued,
+  output logic [15:0]           discards
 );
 
   typedef enum logic [1:0] {
@@ -47,10 +59,14 @@ module rta_sequencer
   logic                  symbol_open;
   logic                  symbol_begin;
   logic [11:0]           beat_count;
-  logic [1:0]            burst_count [NUM_ANT];
+  logic [NUM_ANT-1:0]    burst_seen;
+  logic [NUM_ANT-1:0]    burst_now;
+  logic                  loop_finished;
+  logic                  loop_waiting;
   logic [1:0]            symbols_waiting;
-  logic [1:0]            loops_waiting;
-  logic                  symbol_complete;
+  logic                  release_now;
+  logic                  quiet;
+  logic                  discard_now;
   logic                  start_write;
   logic                  hold_seen;
   logic [11:0]           read_count;
@@ -96,32 +112,58 @@ module rta_sequencer
     end
   end
 
-  // detect a complete symbol
-  always_comb begin
-    symbol_complete = 1'b1;
-    for (int a = 0; a < NUM_ANT; a++) begin
-      if (burst_count[a] <= symbols_waiting) begin
-        symbol_complete = 1'b0;
-      end
+  // Release the held symbols once they are combined, their loop update is
+  // done and every partition has sent burst_done since it last settled.
+  assign burst_now   = burst_seen | burst_done;
+  assign release_now = (loop_finished || loop_done) && &burst_now;
+
+  // A discard waits for the bursts it covers and for the ramp store to go
+  // quiet, because the partitions drop their read-ahead with the symbol.
+  assign quiet       = state == STATE_IDLE && symbols_waiting == '0;
+  assign discard_now = mismatch && quiet && !discard_issue && &(burst_seen | ~older);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_seen    <= '0;
+      loop_finished <= 1'b0;
+    end else begin
+      burst_seen    <= burst_now & ~{NUM_ANT{release_now}} & ~symbol_discard;
+      loop_finished <= (loop_finished || loop_done) && !release_now;
     end
   end
 
-  assign start_write = state == STATE_IDLE && symbols_waiting != '0 && loops_waiting != '0;
-
-  // queue symbol events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int a = 0; a < NUM_ANT; a++) begin
-        burst_count[a] <= '0;
-      end
-      symbols_waiting <= '0;
-      loops_waiting   <= '0;
+      symbol_release <= 1'b0;
+      symbol_discard <= '0;
+      discard_issue  <= 1'b0;
     end else begin
-      for (int a = 0; a < NUM_ANT; a++) begin
-        burst_count[a] <= burst_count[a] + 2'(burst_done[a]) - 2'(start_write);
-      end
-      symbols_waiting <= symbols_waiting + 2'(symbol_complete) - 2'(start_write);
-      loops_waiting   <= loops_waiting + 2'(loop_done) - 2'(start_write);
+      symbol_release <= release_now;
+      symbol_discard <= {NUM_ANT{discard_now}} & older;
+      discard_issue  <= discard_now;
+    end
+  end
+
+  // Start a loop update only once the ramp write of every released symbol
+  // has started, since the ramp writer takes the centres and phases then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_waiting <= 1'b0;
+      loop_start   <= 1'b0;
+    end else begin
+      loop_waiting <= (loop_waiting || loop_request) && symbols_waiting != '0;
+      loop_start   <= (loop_waiting || loop_request) && symbols_waiting == '0;
+    end
+  end
+
+  // queue released symbols for the ramp writer
+  assign start_write = state == STATE_IDLE && symbols_waiting != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbols_waiting <= '0;
+    end else begin
+      symbols_waiting <= symbols_waiting + 2'(symbol_release) - 2'(start_write);
     end
   end
 
@@ -172,14 +214,18 @@ module rta_sequencer
     end
   end
 
-  // count symbols and offsets
+  // count released symbols, offsets and discards
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       symbols_accepted <= '0;
       offsets_issued   <= '0;
+      discards         <= '0;
     end else begin
-      symbols_accepted <= symbols_accepted + 16'(symbol_complete);
+      symbols_accepted <= symbols_accepted + 16'(symbol_release);
       offsets_issued   <= offsets_issued + 16'(window_valid);
+      if (discard_issue && discards != 16'hFFFF) begin
+        discards <= discards + 16'd1;
+      end
     end
   end
 

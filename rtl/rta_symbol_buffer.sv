@@ -4,6 +4,9 @@ module rta_symbol_buffer (
   input  logic        rst_n,
   input  logic        test_mode,
 
+  // free the held symbol unread
+  input  logic        discard,
+
   // burst write, one bin per beat in bin order
   input  logic        write_valid,
   input  logic [31:0] write_data,
@@ -98,9 +101,13 @@ module rta_symbol_buffer (
     );
   end
 
+  // A discard comes only with no read-out in progress, so the read-ahead
+  // holds nothing but the discarded symbol's first words, and goes with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
+    end else if (discard) begin
+      read_pointer <= write_pointer[12:2];
     end else if (read_issue) begin
       read_pointer <= read_pointer + 11'd1;
     end
@@ -108,7 +115,7 @@ module rta_symbol_buffer (
 
   // track reads in the SRAM and wrapper register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || discard) begin
       flight_valid <= '0;
     end else begin
       flight_valid <= {flight_valid[0], read_issue};
@@ -155,7 +162,7 @@ module rta_symbol_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || discard) begin
       ahead_count    <= '0;
       ahead_reserved <= '0;
       lane           <= '0;

@@ -49,7 +49,7 @@ module rta_top
   input  logic                              scan_clk_3
 );
 
-  localparam int CONTROL_W = 1 + NUM_TRP + NUM_TRP*16 + 1 + 16;
+  localparam int CONTROL_W = 1 + 1 + NUM_ANT + NUM_TRP + NUM_TRP*16 + 1 + 16;
   localparam int CONFIG_W  = NUM_TRP*(1 + 2 + 2 + 8 + 14 + 10 + 10 + 10) + 8;
   localparam int RAMP_W    = 1 + 128;
   localparam int PROFILE_W = NUM_TRP + NUM_TRP*NUM_BIN*32 + 12 + 2 + 1
@@ -57,6 +57,8 @@ module rta_top
 
   typedef struct packed {
     logic                  reset_n;
+    logic                  symbol_release;
+    logic [NUM_ANT-1:0]    symbol_discard;
     logic [NUM_TRP-1:0]    restart;
     logic [NUM_TRP*16-1:0] center;
     logic                  window_pending;
@@ -139,12 +141,18 @@ module rta_top
   logic [NUM_TRP*68-1:0]         combined_doppler;
   logic [NUM_TRP*12-1:0]         combined_spacing;
   logic                          misaligned;
+  logic                          mismatch;
+  logic [NUM_ANT-1:0]            older;
+  logic                          symbol_release;
+  logic [NUM_ANT-1:0]            symbol_discard;
+  logic                          discard_issue;
   logic [NUM_TRP*16-1:0]         symbol_center;
   logic                          window_pending;
   logic [15:0]                   window_shift;
   logic                          spread;
   logic [NUM_TRP*3-1:0]          main_bin;
   logic [NUM_TRP-1:0]            main_valid;
+  logic                          loop_request;
   logic                          loop_start;
   logic                          loop_moved;
   logic [15:0]                   loop_delta;
@@ -165,6 +173,7 @@ module rta_top
   logic [127:0]                  ramp_data;
   logic [15:0]                   symbols_accepted;
   logic [15:0]                   offsets_issued;
+  logic [15:0]                   discards;
 
   // broadcast channel
   control_t                      source_control;
@@ -222,6 +231,8 @@ module rta_top
 
   // gather the broadcast signals
   assign source_control.reset_n        = core_reset_n;
+  assign source_control.symbol_release = symbol_release;
+  assign source_control.symbol_discard = symbol_discard;
   assign source_control.restart        = trp_restart;
   assign source_control.center         = loop_center;
   assign source_control.window_pending = window_pending;
@@ -377,6 +388,8 @@ module rta_top
     .ramp_last             (part_ramp[0].last),
     .readout_hold          (part_flow[0].readout_hold),
     .burst_done            (part_flow[0].burst_done),
+    .symbol_release        (part_control[0].symbol_release),
+    .symbol_discard        (part_control[0].symbol_discard[0]),
     .profile_valid         (part_profile_valid[0]),
     .profile_pilots        (part_profile[0].pilots),
     .profile_power         (part_profile[0].power),
@@ -423,6 +436,8 @@ module rta_top
     .ramp_last             (part_ramp[1].last),
     .readout_hold          (part_flow[1].readout_hold),
     .burst_done            (part_flow[1].burst_done),
+    .symbol_release        (part_control[1].symbol_release),
+    .symbol_discard        (part_control[1].symbol_discard[1]),
     .profile_valid         (part_profile_valid[1]),
     .profile_pilots        (part_profile[1].pilots),
     .profile_power         (part_profile[1].power),
@@ -469,6 +484,8 @@ module rta_top
     .ramp_last             (part_ramp[2].last),
     .readout_hold          (part_flow[2].readout_hold),
     .burst_done            (part_flow[2].burst_done),
+    .symbol_release        (part_control[2].symbol_release),
+    .symbol_discard        (part_control[2].symbol_discard[2]),
     .profile_valid         (part_profile_valid[2]),
     .profile_pilots        (part_profile[2].pilots),
     .profile_power         (part_profile[2].power),
@@ -515,6 +532,8 @@ module rta_top
     .ramp_last             (part_ramp[3].last),
     .readout_hold          (part_flow[3].readout_hold),
     .burst_done            (part_flow[3].burst_done),
+    .symbol_release        (part_control[3].symbol_release),
+    .symbol_discard        (part_control[3].symbol_discard[3]),
     .profile_valid         (part_profile_valid[3]),
     .profile_pilots        (part_profile[3].pilots),
     .profile_power         (part_profile[3].power),
@@ -584,6 +603,7 @@ module rta_top
     .trp_restart      (trp_restart),
     .symbols_accepted (symbols_accepted),
     .offsets_issued   (offsets_issued),
+    .discards         (discards),
     .spread           (spread),
     .misaligned       (misaligned),
     .window_pending   (window_pending),
@@ -605,6 +625,13 @@ module rta_top
     .symbol_center    (symbol_center),
     .burst_done       (channel_burst_done),
     .readout_hold     (channel_readout_hold),
+    .mismatch         (mismatch),
+    .older            (older),
+    .symbol_release   (symbol_release),
+    .symbol_discard   (symbol_discard),
+    .discard_issue    (discard_issue),
+    .loop_request     (loop_request),
+    .loop_start       (loop_start),
     .loop_done        (loop_done[0]),
     .ramp_start       (ramp_start),
     .ramp_written     (ramp_written),
@@ -612,7 +639,8 @@ module rta_top
     .readout_done     (readout_done),
     .window_valid     (window_valid),
     .symbols_accepted (symbols_accepted),
-    .offsets_issued   (offsets_issued)
+    .offsets_issued   (offsets_issued),
+    .discards         (discards)
   );
 
   // combine the antennas
@@ -629,6 +657,9 @@ module rta_top
     .doppler_valid          (combine_doppler_valid),
     .doppler_sum            (combine_doppler_sum),
     .doppler_spacing        (combine_doppler_spacing),
+    .mismatch               (mismatch),
+    .older                  (older),
+    .drop                   (symbol_discard),
     .combined_valid         (combined_valid),
     .combined_pilots        (combined_pilots),
     .combined_power         (combined_power),
@@ -663,7 +694,7 @@ module rta_top
     .spread          (spread),
     .main_bin        (main_bin),
     .main_valid      (main_valid),
-    .loop_start      (loop_start),
+    .loop_start      (loop_request),
     .loop_moved      (loop_moved),
     .loop_delta      (loop_delta),
     .loop_pilots     (loop_pilots)
@@ -684,6 +715,7 @@ module rta_top
       .doppler_valid   (combined_doppler_valid[t]),
       .doppler_sum     (combined_doppler[68*t +: 68]),
       .doppler_spacing (combined_spacing[12*t +: 12]),
+      .advance         (discard_issue),
       .track_enable    (track_enable),
       .enable          (trp_enable[t]),
       .half_spacing    (half_spacing),

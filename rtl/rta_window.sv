@@ -271,17 +271,16 @@ module rta_window
     end
   end
 
+  // The loop update may start late, after this symbol has issued the next
+  // offset, so the offset that moved it is kept here.
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
       stage3_any <= stage1_any;
       loop_moved <= stage1_moved;
       loop_pilots <= stage1_pilots;
+      loop_delta <= window_shift;
     end
   end
-
-  // The shift register changes only when an offset is issued, three cycles
-  // after the loop filters have taken it.
-  assign loop_delta = window_shift;
 
   // find the earliest and latest main path in samples
   always_comb begin

@@ -87,6 +87,20 @@ to_ns = "first_burst_end_ns"
 # phase.
 macro_mw.fakeram_256x128 = 0.001
 
+# The reset skew run forces two partitions' reset pins, which the design's own
+# bench may not do, so the resynchronization runs go in a bench of their own
+# that adds rta_reset_skew. lost_first and reset_burst need no force.
+[[extra_bench]]
+top = "rta_tb"
+files = [
+    "rtl/rta_ahb_regs.sv", "rtl/rta_channel.sv", "rtl/rta_channel_held.sv", "rtl/rta_clock_gate.sv",
+    "rtl/rta_clock_mux.sv", "rtl/rta_clock_reset.sv", "rtl/rta_combine.sv", "rtl/rta_loop_filter.sv",
+    "rtl/rta_ramp_store.sv", "rtl/rta_ramp_writer.sv", "rtl/rta_sequencer.sv", "rtl/rta_sync.sv",
+    "rtl/rta_top.sv", "rtl/rta_window.sv",
+    "tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv", "tb/rta_reset_skew.sv",
+]
+plusargs = ["+test=reset_skew +seed=13", "+test=lost_first +seed=14", "+test=reset_burst +seed=15"]
+
 # code that no input reaches
 [[coverage.exclude]]
 module = "rta_sine_rom"

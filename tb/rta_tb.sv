@@ -15,6 +15,11 @@ module rta_tb;
   localparam int HOLD_CYCLES = 40;
   localparam int STALLED_STREAM = NUM_TRP + 1;
   localparam int PRESET_DELAY = 24;
+  localparam int HISTORY = 4;
+  localparam int MATCH_PERCENT = 95;
+  localparam int DRAIN_LIMIT = 20000;
+  localparam int DISCARD_CYCLES = 24;
+  localparam int SKEW_LIMIT = 100;
 
   // clocks and resets
   real period_ns = 0.678168;
@@ -126,6 +131,12 @@ module rta_tb;
     end
   endfunction
 
+  // Report a verdict on a whole symbol or run, which the flood of word errors must not hide.
+  function void fail_always(string message);
+    errors++;
+    $display("ERROR [%0d] %s", cycle, message);
+  endfunction
+
   function void note(string message);
     $display("[%0d] %s: %s", cycle, test_name, message);
   endfunction
@@ -135,6 +146,7 @@ module rta_tb;
   bit [31:0] burst [NUM_ANT][NUM_BINS_FFT];
   bit burst_open = 0;
   int beat [NUM_ANT];
+  longint refused_cycle [NUM_ANT] = '{default: 0};
   longint accept_cycle [NUM_ANT][NUM_BINS_FFT];
   bit [11:0] burst_symbol;
   bit [1:0] fft_count = 0;
@@ -171,6 +183,23 @@ module rta_tb;
   int negative_offsets = 0;
   int moved_offsets = 0;
 
+  // input symbols by send number, and the one each stream carried
+  bit [31:0] sent_beats [HISTORY][NUM_ANT][NUM_BINS_FFT];
+  bit [11:0] sent_id [HISTORY];
+  int burst_sent = -1;
+  int ring_sent [RING];
+  int ring_errors [RING];
+  int carried [RING][NUM_STREAM];
+  bit check_identity = 0;
+
+  // fault and recovery
+  int lost_antenna = -1;
+  bit first_lost [NUM_ANT] = '{default: 1'b0};
+  bit lagging [NUM_ANT] = '{default: 1'b0};
+  int fault_sent = -1;
+  int realigned_sent = -1;
+  int aligned_after_fault = 0;
+
   // reset windows
   bit core_in_reset = 0;
   longint core_reset_cycle = 0;
@@ -183,12 +212,38 @@ module rta_tb;
     longint first;
     longint last;
     longint pilot_cycle;
+    int discards_before;
+
     for (int a = 0; a < NUM_ANT; a++) begin
       model.beats[a] = burst[a];
       model.symbol_id[a] = burst_symbol;
       model.window_count[a] = fft_count + count_skew[a];
+      if (first_lost[a]) begin
+        model.lose_first(a);
+      end
     end
+    discards_before = model.discards;
     model.process_symbol();
+
+    // The other antennas hold a symbol that one antenna never opened, until its next symbol
+    // settles them.
+    if (!model.produced) begin
+      note($sformatf("frame %0d, symbol %0d held back, since an antenna lost its first beat",
+                     burst_symbol[11:9], burst_symbol[8:0]));
+      for (int a = 0; a < NUM_ANT; a++) begin
+        lagging[a] = first_lost[a];
+        first_lost[a] = 0;
+      end
+      burst_open = 0;
+      burst_done_cycle = cycle;
+      return;
+    end
+    for (int a = 0; a < NUM_ANT; a++) begin
+      first_lost[a] = 0;
+    end
+    if (model.discards != discards_before) begin
+      check_discard_time();
+    end
 
     // keep the expected words
     if (processed - aligned_oldest() >= RING) begin
@@ -199,6 +254,11 @@ module rta_tb;
     readout_first[slot] = -1;
     readout_last[slot] = -1;
     readout_streams[slot] = 0;
+    ring_sent[slot] = burst_sent;
+    ring_errors[slot] = 0;
+    for (int s = 0; s < NUM_STREAM; s++) begin
+      carried[slot][s] = -1;
+    end
     processed++;
 
     // measure the burst
@@ -241,6 +301,42 @@ module rta_tb;
     burst_done_cycle = cycle;
   endfunction
 
+  // When no read-out is in progress, the holding antennas must take every beat of the next symbol
+  // from the 24th cycle after the lagging antenna's last tracking pilot of that symbol.
+  function void check_discard_time();
+    int pilot_bin;
+    longint pilot_cycle;
+    longint delay;
+    pilot_bin = model.last_pilot_bin < 0 ? NUM_BINS_FFT - 1 : model.last_pilot_bin;
+    pilot_cycle = 0;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      if (lagging[a] && accept_cycle[a][pilot_bin] > pilot_cycle) begin
+        pilot_cycle = accept_cycle[a][pilot_bin];
+      end
+    end
+    if (!aligned_drained() || (processed > 0 && readout_last[(processed - 1) % RING] >= pilot_cycle)) begin
+      note("a read-out ran at the lagging antenna's last tracking pilot, so the discard time is not checked");
+      for (int a = 0; a < NUM_ANT; a++) begin
+        lagging[a] = 0;
+      end
+      return;
+    end
+    for (int a = 0; a < NUM_ANT; a++) begin
+      if (lagging[a]) begin
+        continue;
+      end
+      delay = refused_cycle[a] - pilot_cycle;
+      if (delay > DISCARD_CYCLES) begin
+        fail_always($sformatf("antenna %0d refused a beat %0d cycles after the lagging antenna's last tracking pilot", a, delay));
+      end else begin
+        note($sformatf("antenna %0d refused its last beat %0d cycles after the lagging antenna's last tracking pilot", a, delay));
+      end
+    end
+    for (int a = 0; a < NUM_ANT; a++) begin
+      lagging[a] = 0;
+    end
+  endfunction
+
   // Hold back one antenna's beat at the pause bin until the pause has run out.
   function bit fft_paused(int a);
     if (a != pause_antenna || beat[a] != pause_bin || pause_cycles == 0) begin
@@ -265,6 +361,8 @@ module rta_tb;
       if (moved[a]) begin
         accept_cycle[a][beat[a]] = cycle;
         beat[a]++;
+      end else if (fft_valid[a]) begin
+        refused_cycle[a] = cycle;
       end
     end
     if (burst_open) begin
@@ -305,6 +403,7 @@ module rta_tb;
   int readout_begun = 0;
   longint readout_cycles_max = 0;
   bit [31:0] last_words [NUM_STREAM][NUM_BINS_FFT];
+  int stray_bin [NUM_STREAM];
 
   // ready policies
   int ready_percent [NUM_STREAM];
@@ -329,18 +428,140 @@ module rta_tb;
     return aligned_oldest() == processed;
   endfunction
 
+  function real magnitude(bit [31:0] word);
+    real re;
+    real im;
+    re = real'($signed(word[15:0]));
+    im = real'($signed(word[31:16]));
+    return $sqrt(re * re + im * im);
+  endfunction
+
+  // Derotation keeps each subcarrier's magnitude to within rounding, so the input symbol that a
+  // stream carried is the sent one whose beats on that antenna match its words in magnitude.
+  function int carried_symbol(int s, output int bins_matched);
+    int a;
+    int best;
+    int count;
+    real word_size;
+    real beat_size;
+    a = s / NUM_TRP;
+    best = -1;
+    bins_matched = 0;
+    for (int sent = symbols_started - 1; sent >= 0 && sent >= symbols_started - HISTORY; sent--) begin
+      count = 0;
+      for (int b = 0; b < NUM_BINS_FFT; b++) begin
+        word_size = magnitude(last_words[s][b]);
+        beat_size = magnitude(sent_beats[sent % HISTORY][a][b]);
+        if (word_size - beat_size <= 1.0 + beat_size / 8192.0 && beat_size - word_size <= 1.0 + beat_size / 8192.0) begin
+          count++;
+        end
+      end
+      if (count > bins_matched) begin
+        bins_matched = count;
+        best = sent;
+      end
+    end
+    if (bins_matched * 100 < MATCH_PERCENT * NUM_BINS_FFT) begin
+      return -1;
+    end
+    return best;
+  endfunction
+
+  function string sent_name(int sent);
+    if (sent < 0 || sent < symbols_started - HISTORY) begin
+      return "none";
+    end
+    return $sformatf("%0d.%0d", sent_id[sent % HISTORY][11:9], sent_id[sent % HISTORY][8:0]);
+  endfunction
+
+  // Check that one read-out carried the same input symbol on every stream, the one that the model
+  // derotated, and follow the recovery after a fault.
+  function void judge_readout(int index);
+    int slot;
+    int want;
+    bit same;
+    bit aligned;
+    string found;
+    slot = index % RING;
+    want = ring_sent[slot];
+    same = 1;
+    found = "";
+    for (int s = 0; s < NUM_STREAM; s++) begin
+      same &= carried[slot][s] == want;
+      found = {found, " ", sent_name(carried[slot][s])};
+    end
+    if (same) begin
+      note($sformatf("read-out %0d carries frame.symbol %s on every stream", index, sent_name(want)));
+    end else begin
+      fail_always($sformatf("read-out %0d should carry frame.symbol %s on every stream, streams 0 to %0d carry%s",
+                     index, sent_name(want), NUM_STREAM - 1, found));
+    end
+
+    // follow the recovery
+    if (fault_sent < 0 || want <= fault_sent) begin
+      return;
+    end
+    aligned = same && ring_errors[slot] == 0;
+    if (aligned && realigned_sent < 0) begin
+      realigned_sent = want;
+      note($sformatf("aligned again from frame.symbol %s, %0d after the fault", sent_name(want), want - fault_sent));
+    end
+    if (!aligned) begin
+      realigned_sent = -1;
+    end
+    if (want >= fault_sent + 2) begin
+      if (aligned) begin
+        aligned_after_fault++;
+      end else begin
+        fail_always($sformatf("read-out %0d of frame.symbol %s is not aligned, %0d symbols after the fault", index, sent_name(want), want - fault_sent));
+      end
+    end
+  endfunction
+
+  // Check that the block was aligned again within two symbols of the fault.
+  function void check_realigned();
+    if (fault_sent < 0) begin
+      return;
+    end
+    if (aligned_after_fault == 0) begin
+      fail_always($sformatf("no aligned read-out two or more symbols after the fault at frame.symbol %s", sent_name(fault_sent)));
+    end else begin
+      note($sformatf("%0d aligned read-outs two or more symbols after the fault", aligned_after_fault));
+    end
+  endfunction
+
+  // Collect the words of a read-out that began with no symbol outstanding, to its last word even
+  // if a symbol completes meanwhile, and name the input symbol that they carry.
+  function void stray_take(int s, bit [31:0] word, bit last);
+    int sent;
+    int bins_matched;
+    last_words[s][stray_bin[s]] = word;
+    if (!last && stray_bin[s] < NUM_BINS_FFT - 1) begin
+      stray_bin[s]++;
+      return;
+    end
+    stray_bin[s] = 0;
+    if (check_identity) begin
+      sent = carried_symbol(s, bins_matched);
+      note($sformatf("stream %0d sent a symbol with none outstanding, carrying frame.symbol %s", s, sent_name(sent)));
+    end
+  endfunction
+
   // Compare one accepted word with the model.
   function void aligned_take(int s, bit [31:0] word, bit last);
     int slot;
+    int bins_matched;
     bit [31:0] want;
-    if (read_symbol[s] >= processed) begin
+    if (read_symbol[s] >= processed || stray_bin[s] > 0) begin
       fail($sformatf("stream %0d: word %08h with no symbol outstanding", s, word));
+      stray_take(s, word, last);
       return;
     end
     slot = read_symbol[s] % RING;
     want = ring[slot][s][read_bin[s]];
     if (word !== want) begin
       fail($sformatf("stream %0d symbol %0d bin %0d: expected %08h, got %08h", s, read_symbol[s], read_bin[s], want, word));
+      ring_errors[slot]++;
     end
     if (last !== (read_bin[s] == NUM_BINS_FFT - 1)) begin
       fail($sformatf("stream %0d symbol %0d bin %0d: aligned_last is %b", s, read_symbol[s], read_bin[s], last));
@@ -360,11 +581,20 @@ module rta_tb;
       if (cycle > readout_last[slot]) begin
         readout_last[slot] = cycle;
       end
+      if (check_identity) begin
+        carried[slot][s] = carried_symbol(s, bins_matched);
+        if (carried[slot][s] < 0) begin
+          note($sformatf("stream %0d of read-out %0d matches no sent symbol, at best %0d of %0d bins", s, read_symbol[s], bins_matched, NUM_BINS_FFT));
+        end
+      end
       read_bin[s] = 0;
       read_symbol[s]++;
       readout_streams[slot]++;
       if (readout_streams[slot] == NUM_STREAM && readout_last[slot] - readout_first[slot] + 1 > readout_cycles_max) begin
         readout_cycles_max = readout_last[slot] - readout_first[slot] + 1;
+      end
+      if (readout_streams[slot] == NUM_STREAM && check_identity) begin
+        judge_readout(read_symbol[s] - 1);
       end
     end else begin
       read_bin[s]++;
@@ -501,6 +731,10 @@ module rta_tb;
       fail("unknown window_offset");
     end
   endfunction
+
+  // partition reset skew
+  logic skew_request = 1'b0;
+  wire skew_done;
 
   // Drive and sample on the falling edge, so the bench never races the clock muxes in the design.
   always @(negedge clk) begin
@@ -652,6 +886,7 @@ module rta_tb;
     ahb_write(ADDRESS_SNAPSHOT, 32'h1);
     wait_status_clear(1);
     check_register(ADDRESS_SYMBOLS, model.status_value(ADDRESS_SYMBOLS), label);
+    check_register(ADDRESS_DISCARDS, model.status_value(ADDRESS_DISCARDS), label);
     ahb_read(ADDRESS_STATUS, data);
     if ((data & 32'h1C) != model.status_value(ADDRESS_STATUS)) begin
       fail($sformatf("%s: STATUS reads %08h, model has %08h", label, data, model.status_value(ADDRESS_STATUS)));
@@ -663,8 +898,8 @@ module rta_tb;
       end
     end
     model.snapshot_taken();
-    note($sformatf("snapshot %s: symbols %0d, offsets %0d, TRP 0 delay %0d/16, step %0d, bin %0d",
-                   label, model.symbols, model.offsets, model.center_of(0),
+    note($sformatf("snapshot %s: symbols %0d, offsets %0d, discards %0d, TRP 0 delay %0d/16, step %0d, bin %0d",
+                   label, model.symbols, model.offsets, model.discards, model.center_of(0),
                    16'(model.nu[0] >>> 16), model.main_bin[0]));
   endtask
 
@@ -752,8 +987,24 @@ module rta_tb;
     channel.make_symbol(frame, symbol, random);
     burst = channel.beats;
     burst_symbol = {3'(frame), 9'(symbol)};
+    sent_beats[symbols_started % HISTORY] = channel.beats;
+    sent_id[symbols_started % HISTORY] = burst_symbol;
+    burst_sent = symbols_started;
     for (int a = 0; a < NUM_ANT; a++) begin
       beat[a] = 0;
+    end
+
+    // Leave one antenna's first beat out of fft_valid for a cycle, then go on with bin 1, which
+    // carries no fft_first. The burst is then measured from the other antennas' first beats.
+    if (lost_antenna >= 0) begin
+      beat[lost_antenna] = 1;
+      accept_cycle[lost_antenna][0] = 64'h7FFF_FFFF_FFFF_FFFF;
+      pause_antenna = lost_antenna;
+      pause_bin = 1;
+      pause_cycles = 1;
+      first_lost[lost_antenna] = 1;
+      note($sformatf("antenna %0d loses the first beat of frame %0d, symbol %0d", lost_antenna, frame, symbol));
+      lost_antenna = -1;
     end
     burst_open = 1;
     symbols_started++;
@@ -784,6 +1035,23 @@ module rta_tb;
     windows_settled();
   endtask
 
+  // Wait for every read-out, up to a limit, since a misaligned block can hold back a symbol for good.
+  task automatic drain_within(int limit);
+    longint start;
+    start = cycle;
+    while ((burst_open || !aligned_drained()) && cycle < start + limit) begin
+      @(negedge clk);
+    end
+    if (burst_open) begin
+      fail_always($sformatf("burst of frame %0d, symbol %0d not accepted after %0d cycles", burst_symbol[11:9], burst_symbol[8:0], limit));
+    end else if (!aligned_drained()) begin
+      fail_always($sformatf("read-out %0d of frame.symbol %s did not come within %0d cycles", aligned_oldest(),
+                     sent_name(ring_sent[aligned_oldest() % RING]), limit));
+    end
+    wait_cycles(100);
+    windows_settled();
+  endtask
+
   task automatic power_up();
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -800,9 +1068,8 @@ module rta_tb;
     note("out of reset");
   endtask
 
-  // Hold the core reset in mid-traffic, then send the next symbol and read a register at once.
-  task automatic core_reset(int length, int frame, int symbol, int address);
-    bit [31:0] data;
+  // Hold the core reset and drop whatever is in flight.
+  task automatic hold_core_reset(int length);
     rst_n = 1'b0;
     core_in_reset = 1;
     core_reset_cycle = cycle;
@@ -819,9 +1086,19 @@ module rta_tb;
       read_bin[s] = 0;
     end
     readout_begun = processed;
+    for (int a = 0; a < NUM_ANT; a++) begin
+      first_lost[a] = 0;
+      lagging[a] = 0;
+    end
     model.core_reset();
     rst_n = 1'b1;
     core_in_reset = 0;
+  endtask
+
+  // Hold the core reset in mid-traffic, then send the next symbol and read a register at once.
+  task automatic core_reset(int length, int frame, int symbol, int address);
+    bit [31:0] data;
+    hold_core_reset(length);
     fork
       send_symbol(frame, symbol, 1);
       begin
@@ -832,6 +1109,60 @@ module rta_tb;
       end
     join
   endtask
+
+  // Let the end of the core reset reach u_antenna0 and u_antenna3 one cycle after u_antenna1 and
+  // u_antenna2. The skew is applied inside the design by rta_reset_skew, which only the reset
+  // skew bench compiles, so a bench built without it fails here rather than run unskewed.
+  task automatic skew_partition_reset();
+    int count;
+    skew_request = 1'b1;
+    count = 0;
+    while (skew_done !== 1'b1 && count < SKEW_LIMIT) begin
+      @(negedge clk);
+      count++;
+    end
+    if (skew_done !== 1'b1) begin
+      fail_always($sformatf("no partition reset skew within %0d cycles, so this bench lacks rta_reset_skew", SKEW_LIMIT));
+    end
+    skew_request = 1'b0;
+  endtask
+
+  // Reset the core in mid-traffic. In the first cycle after the reset, present the next symbol's
+  // first beat and write and read back a register.
+  task automatic core_reset_resume(int length, int frame, int symbol, bit skew);
+    bit [31:0] data;
+    bit [31:0] value;
+    int address;
+    address = register_address(NUM_TRP - 1, TRP_PRESET);
+    value = 32'(16'h5A00 + 16'(symbol));
+    hold_core_reset(length);
+    fault_sent = symbols_started;
+    fork
+      send_symbol(frame, symbol, 1);
+      begin
+        @(negedge hclk);
+        ahb_write_read(address, value, data);
+        if (data !== value) begin
+          fail($sformatf("register %03h reads %08h after the core reset, written %08h", address, data, value));
+        end
+      end
+      begin
+        if (skew) begin
+          skew_partition_reset();
+        end
+      end
+    join
+  endtask
+
+  // Report the cycle in which each antenna took the first beat of the burst just accepted.
+  function void report_first_beats();
+    string cycles;
+    cycles = "";
+    for (int a = 0; a < NUM_ANT; a++) begin
+      cycles = {cycles, $sformatf(" %0d", accept_cycle[a][0])};
+    end
+    note($sformatf("first beat taken on antennas 0 to %0d in cycles%s", NUM_ANT - 1, cycles));
+  endfunction
 
   // tests
 
@@ -1266,6 +1597,67 @@ module rta_tb;
     note($sformatf("%0d offsets earlier, %0d issued by moved symbols", negative_offsets, moved_offsets));
   endtask
 
+  // Every symbol of the slot carries both TRPs' pilots, and the paths sit near the early target,
+  // so no window offset is due.
+  task automatic configure_recovery();
+    configure_core(1, 1, 8, 2, 8, 1, 4, 3, 0);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 2000.0 - 100.0 * t, 9.3 + 1.1 * t, 0.15 + 0.2 * t, 80.0 - 50.0 * t);
+      configure_trp(t, 0, 0, 'h3FFC, 60 + 7 * t, 9.0 + 1.0 * t);
+    end
+    apply_configuration();
+    check_identity = 1;
+  endtask
+
+  // The core reset comes during symbol 3's read-out, and its end reaches the partitions a cycle
+  // apart at symbol 4's first beat.
+  task automatic test_reset_skew();
+    configure_recovery();
+    send_symbol(0, 2);
+    send_symbol(0, 3);
+    wait_readout_begun();
+    wait_cycles(1000);
+    core_reset_resume(24, 0, 4, 1);
+    wait_burst_accepted();
+    report_first_beats();
+    send_symbol(0, 5);
+    send_symbol(0, 6);
+    drain_within(DRAIN_LIMIT);
+    snapshot("end");
+    check_realigned();
+  endtask
+
+  // Antenna 2 loses the first beat of symbol 4 and sends the rest of it.
+  task automatic test_lost_first();
+    configure_recovery();
+    send_symbol(0, 2);
+    send_symbol(0, 3);
+    lost_antenna = 2;
+    fault_sent = symbols_started;
+    send_symbol(0, 4);
+    send_symbol(0, 5);
+    send_symbol(0, 6);
+    drain_within(DRAIN_LIMIT);
+    snapshot("end");
+    check_realigned();
+  endtask
+
+  // The core reset comes 1,500 cycles into symbol 3's burst, while symbol 2 is read out.
+  task automatic test_reset_burst();
+    configure_recovery();
+    send_symbol(0, 2);
+    send_symbol(0, 3);
+    wait_cycles(1500);
+    core_reset_resume(30, 0, 4, 0);
+    wait_burst_accepted();
+    report_first_beats();
+    send_symbol(0, 5);
+    send_symbol(0, 6);
+    drain_within(DRAIN_LIMIT);
+    snapshot("end");
+    check_realigned();
+  endtask
+
   // run
 
   initial begin
@@ -1283,6 +1675,7 @@ module rta_tb;
       ready_percent[s] = 100;
       ready_held_low[s] = 0;
       data_seen[s] = 0;
+      stray_bin[s] = 0;
     end
     for (int a = 0; a < NUM_ANT; a++) begin
       beat[a] = NUM_BINS_FFT;
@@ -1302,6 +1695,9 @@ module rta_tb;
       "hold": test_hold();
       "powerup": test_powerup();
       "narrow_band": test_narrow_band();
+      "reset_skew": test_reset_skew();
+      "lost_first": test_lost_first();
+      "reset_burst": test_reset_burst();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin

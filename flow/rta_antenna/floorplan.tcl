@@ -108,8 +108,9 @@ foreach inst [concat {*}$groups] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins by interface. The south edge faces the die centre and holds most
-# ports: configuration sits under pilot extraction, results between the two
-# SRAM groups, and the ramp under the symbol buffer toward the derotators.
+# ports: configuration sits under pilot extraction, results and the symbol
+# release and discard between the two SRAM groups, and the ramp under the
+# symbol buffer toward the derotators.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -131,14 +132,14 @@ set buffer_first_east [expr {$buffer_west + [lindex $unit_widths $first_buffer]}
 set west [port_names [dict keys [dict filter $pin_sides value west]]]
 set east [port_names [dict keys [dict filter $pin_sides value east]]]
 set configuration [port_names {config_*}]
-set results_out [port_names {profile_* doppler_* burst_done}]
+set result_pins [port_names {profile_* doppler_* burst_done symbol_release symbol_discard}]
 set ramp [port_names {ramp_* readout_hold}]
-set placed [concat $west $east $configuration $results_out $ramp]
+set placed [concat $west $east $configuration $result_pins $ramp]
 set south [lmap name [port_names *] { if {$name in $placed} continue; set name }]
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $configuration -region [span 0 $doppler_east]
-set_io_pin_constraint -pin_names $results_out -region [span $doppler_west $buffer_first_east]
+set_io_pin_constraint -pin_names $result_pins -region [span $doppler_west $buffer_first_east]
 set_io_pin_constraint -pin_names $ramp -region [span $buffer_west $die_width]
 set_io_pin_constraint -pin_names $south -region bottom:*
 # Keep the pins apart by more than the placer's two tracks. Packed at two

@@ -77,7 +77,7 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # gcell of the south pin row over its tracks, where 0.20 fits.
 set route_adjustment 0.20
 set route_wns_limit -30
-# The router mends a few gcells over their full capacity: on one netlist two
-# gcells at the south edge stood three tracks over, and detailed routing
-# still ended with no violation.
+# The router mends a few gcells over their full capacity: with the release
+# and discard logic two gcells at the south edge stood three tracks over, and
+# detailed routing still ended with no violation.
 set route_overflow_limit 4
