@@ -20,6 +20,38 @@ foreach region [$block getRegions] {
 }
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
+# Move each of the top's registers that takes an FFT input straight from its port to the west end of the top's row
+# nearest that port. The FFT budget leaves the top about 400 ps from the port at SS, and the sequencer's copy of
+# antenna 0's fft_first, pulled east by its loads, stood 150 um into the centre slab, 350 ps of wire from the port.
+set port_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [ord::microns_to_dbu $side_margin] && [$box xMax] <= [[$block getDieArea] xMax] - [ord::microns_to_dbu $side_margin]} {
+        lappend port_rows $row
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {![string match fft_* [$bterm getName]]} continue
+    set port_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} continue
+        set best ""
+        foreach row $port_rows {
+            set box [$row getBBox]
+            set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $row
+                set best_distance $distance
+            }
+        }
+        set box [$best getBBox]
+        $inst setLocation [expr {[$box xMin] + [[$inst getMaster] getWidth]}] [$box yMin]
+        $inst setOrient [$best getOrient]
+        puts "place: [$inst getName] of [$bterm getName] to the west end of row [$best getName]"
+    }
+}
+
 # stitch the top's segments in placement order
 stitch_scan_segments $lockup_latch $scan_band
 
