@@ -130,22 +130,24 @@ closes after its 4,096th beat; ``fft_first`` is looked at only while no
 symbol is open. Beats that arrive while no symbol is open with
 ``fft_first`` low (after a reset, say) are accepted and dropped.
 
-``fft_ready`` is low while the core reset is active in the partition, and
+``fft_ready`` is low while the core reset is active in the partition,
 while the symbol buffer still holds an unread subcarrier of the previous
-symbol at the word of the next beat. A burst without gaps in ``fft_valid``
-is accepted in 4,096 consecutive cycles while the previous read-out keeps
-ahead of it.
+symbol at the word of the next beat, and while the partition holds a
+complete symbol that the top has not yet released or discarded. That hold
+starts in the cycle after bin 4095 moves. It also covers the cycle after
+every cycle in which bin 4095 could have moved (bins 0 to 4094 accepted and
+``fft_ready`` high), so while bin 4095 is late ``fft_ready`` is high in
+every other cycle. A burst without gaps in ``fft_valid`` is accepted in
+4,096 consecutive cycles while the previous read-out keeps ahead of it.
 
-The first beat of a symbol must move at least 11 cycles after the last
-beat of the previous symbol on the same antenna, counted between the
-``clk`` edges at which the two beats move. A symbol's profile closes up to
-11 cycles after its last beat (10 when its last tracking pilot is in bin
-4094, 11 in bin 4095), and the next first beat clears the correlators. The
-block does not hold that beat off. If it comes earlier, that antenna's
-profile of the previous symbol is never sent, so the symbol is never read
-out, and ``fft_ready`` stays low on every antenna once the new bursts have
-filled the few words that the buffers have read ahead. Only a core reset
-ends this.
+The top releases a symbol once its four profiles have been combined, its
+loop update has ended and every antenna's bin 4095 has moved. Every
+``fft_ready`` is then high again from 9 to 75 cycles after the last
+antenna's bin 4095 moved, later only when a long stall of the read-out
+holds back the loop update (Chaconne-RTA specification, Symbol timeline).
+The FFT may offer the next symbol's first beat at any time, because no
+beat of it moves before every profile of the previous symbol has been
+sent.
 
 Window offset
 ~~~~~~~~~~~~~
@@ -156,16 +158,17 @@ arbitration) asks for a move. It pulses within 24 cycles of the cycle in
 which the symbol's last tracking pilot was accepted on the last antenna.
 No new offset is issued while one is outstanding: an offset is outstanding
 from its pulse until the first symbol whose ``fft_window_count`` differs
-from the count of the symbol before it. The FFT must increment its count
-for each offset it applies, starting with the first symbol it cuts with the
-new window. The partitions see the offset three cycles after
-``window_valid`` rises, so the first beat of that symbol must move at
-least three ``clk`` edges after the edge at which ``window_valid`` rises.
-``window_offset`` holds the last offset between pulses and is 0 after a
-core reset.
+from the count of the last symbol before it that was not discarded. The FFT
+must increment its count for each offset it applies, starting with the
+first symbol it cuts with the new window. The partitions see the offset
+three cycles after ``window_valid`` rises. The pulse comes before the loop
+update of its symbol ends, and no partition accepts the next first beat
+before that symbol is released, so every symbol after the pulse finds the
+offset in place. ``window_offset`` holds the last offset between pulses and
+is 0 after a core reset.
 
 Each partition compares the count of every symbol with that of its
-previous symbol. The outcomes are:
+previous symbol, leaving out a discarded one. The outcomes are:
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +189,12 @@ previous symbol. The outcomes are:
        shifted and the pilot stores are kept.
    * - the count differs by two or three
      - One move by the outstanding offset, as for a difference of one.
-   * - the count differs on a symbol whose first beat moves fewer than
-       three edges after ``window_valid`` rises
-     - Taken as a change with no offset outstanding. The offset then
-       stays outstanding until the count changes again.
-   * - antennas report different counts
+   * - the count differs on a symbol that is then discarded
+     - Nothing of the move is kept. The offset stays outstanding, the
+       discarding partitions return to the count that they held before
+       the symbol, and the next symbol moves the window in all four
+       partitions alike.
+   * - the four antennas of a combined symbol report different counts
      - Each partition applies the rule to its own count. The top clears
        the outstanding offset and adjusts the delays only when antenna 0
        moved, and ``STATUS.misaligned`` is set.
@@ -203,12 +207,12 @@ previous symbol. The outcomes are:
 Aligned output
 ~~~~~~~~~~~~~~
 
-For each accepted symbol, every stream sends 4,096 beats in bin order with
-``aligned_last`` on bin 4095. Streams are independent at the handshake: a
-stream whose ready is low does not stop the others until the block's
-read-out pauses, which happens when any stream of any antenna has four or
-more beats waiting. While every ready is high, a symbol leaves in 4,096
-consecutive cycles.
+For each symbol that is released, every stream sends 4,096 beats in bin
+order with ``aligned_last`` on bin 4095. A discarded symbol sends nothing.
+Streams are independent at the handshake: a stream whose ready is low does
+not stop the others until the block's read-out pauses, which happens when
+any stream of any antenna has four or more beats waiting. While every ready
+is high, a symbol leaves in 4,096 consecutive cycles.
 
 A stream's waiting beats are the one on ``aligned_data`` while
 ``aligned_valid`` is high, the beats queued behind it, and the beat that
@@ -247,17 +251,63 @@ consecutive. ``aligned_valid`` never falls before its beat has moved, and
 Antennas out of step
 ~~~~~~~~~~~~~~~~~~~~
 
-Each partition opens its symbols on its own antenna's ``fft_first``, so an
-antenna that skips a symbol, repeats one or loses a symbol's first beat
-runs out of step with the others. The top combines the profiles as they
-arrive. ``STATUS.misaligned`` reports a combined symbol whose partitions
-gave different ``fft_symbol`` or ``fft_window_count`` values, and the
-window and loops then use the sum as it stands. The read-out pairs each
-partition's oldest unread symbol with the common ramp, so the streams of
-such an antenna carry another symbol than the others. Nothing in the
-block brings the antennas back into step. After a core reset every
-partition waits for its next ``fft_first``, so the antennas are in step
-again if the FFT sends them together.
+Each partition opens its symbols on its own antenna's ``fft_first``. An
+antenna that loses the first beat of a symbol (bin 0 never moves, or a
+reset clears it) or skips a symbol opens a later symbol than the others,
+while their partitions hold the one that it lost. An antenna that repeats a
+symbol holds an older one than the others. The top finds this when four
+profiles are pending and carry different ``fft_symbol`` values. It never
+combines them, but discards the older symbols in their partitions, as the
+Chaconne-RTA specification states (Resynchronization), and the antennas
+continue in step from the newest symbol. Of two symbols fewer than 1,120
+apart, the older is the one that comes first by 280·f + n, across the wrap
+of the frame bits. When several symbols were lost, one discard follows
+another until the four agree. Different symbols are never combined, so
+``STATUS.misaligned`` reports only different window counts (Window
+offset). The ports show a discard as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - during a discard
+   * - ``fft_ready``
+     - Low on every holding antenna from the cycle after its bin 4095
+       moved until the discard reaches it. With no read-out in progress it
+       rises within 24 cycles of the cycle in which the lagging antenna's
+       last tracking pilot of its newer symbol was accepted (its bin 4095
+       if that symbol has none). A read-out in progress delays the
+       discard, and ``fft_ready`` then rises within 8 cycles after the top
+       broadcasts the read-out's last ramp word. On the lagging antenna
+       ``fft_ready`` behaves as usual.
+   * - ``aligned_*``
+     - Nothing of the discarded symbol on any stream. The read-out of
+       earlier symbols goes on with its usual handshake.
+   * - ``window_offset``, ``window_valid``
+     - No pulse for the discarded symbol. The next symbol's pulse follows
+       the usual rule, and an offset outstanding before stays outstanding.
+   * - ``DISCARDS``
+     - One more after the next snapshot, for each discard.
+   * - ``SYMBOLS``
+     - The discarded symbol is not counted.
+   * - ``TRP_PHASE``
+     - Advanced by the phase step once for each discard, as for a symbol
+       without pilots.
+
+The next symbol gives no combined Doppler estimate, because the discarding
+partitions have emptied their pilot stores, and the pilot symbol after it
+pairs as usual. A core reset during a discard clears the block's state as
+any core reset does, but not the symbols that wait at the FFT ports. If the
+antennas' ports stand at different symbols when the reset ends, the
+partitions open different symbols, and the block discards the older ones
+again and counts them in the cleared ``DISCARDS``.
+
+A partition takes its configuration at a symbol's first beat, and after a
+lost first beat the lagging antenna opens the next symbol before the others
+do. An apply that lands between those first beats gives that symbol two
+configurations. The block does not prevent this, so you must not apply
+while ``DISCARDS`` may change, that is, while an antenna may be losing
+first beats or a discard may still be settling.
 
 Core reset
 ~~~~~~~~~~
@@ -289,12 +339,16 @@ can be the second edge after the port changes.
 
 ``fft_ready`` falls at the edge at which the partitions' registers take
 their reset, so no beat is taken by logic in reset. Every beat of the
-symbol in progress is lost, the one that moves at edge 8 included. After the
-reset the first beat can move at edge 9, and it must carry ``fft_first``,
-since beats without it are dropped until a symbol opens. Hold ``rst_n``
-low for at least eight ``clk`` cycles, so that the words in the channel
-registers between the top and the partitions drain while both are in
-reset.
+symbol in progress is lost, the one that moves at edge 8 included, and so
+is every held symbol. No symbol is held after the reset, so the first beat
+can move at edge 9. It must carry ``fft_first``, since beats without it are
+dropped until a symbol opens.
+
+The block keeps its own reset low for at least four cycles, so that the
+words in the channel registers between the top and the partitions drain
+while both are in reset. If fewer than four edges sample ``rst_n`` low, the
+rise column is counted as though edge 5 of the fall had been the first to
+sample ``rst_n`` high.
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +362,10 @@ reset.
      - ``aligned_valid`` falls without its beat moving, and the rest of
        the symbol is lost. The beats that moved before are complete and
        correct.
+   * - a held symbol or a discard
+     - Lost. No partition holds a symbol after the reset, and the top
+       keeps no pending profile. The symbols that wait at the FFT ports
+       are not changed (Antennas out of step).
    * - an outstanding window offset
      - Dropped, and the first symbol after the reset only records its
        ``fft_window_count``. If the FFT applies an offset whose pulse came
@@ -336,7 +394,8 @@ reset.
        invalid (``TRP_PATH`` bit 8), while the main bin and
        ``STATUS.spread`` keep the results of the last window choice.
    * - counters and records
-     - ``SYMBOLS`` counts from 0, and the misaligned record is cleared.
+     - ``SYMBOLS`` and ``DISCARDS`` count from 0, and the misaligned
+       record is cleared.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -359,9 +418,9 @@ domain alone must not overlap the other.
        apply.
    * - the registers
      - Every configuration register returns to its default. ``STATUS``,
-       ``SYMBOLS`` and the TRP status registers read 0 until the next
-       snapshot. ``hreadyout`` is high and no transfer is taken while
-       ``hresetn`` is low.
+       ``SYMBOLS``, ``DISCARDS`` and the TRP status registers read 0 until
+       the next snapshot. ``hreadyout`` is high and no transfer is taken
+       while ``hresetn`` is low.
    * - a transfer whose data phase ends while ``hresetn`` is low
      - Lost. An ``APPLY`` lost this way sends nothing.
    * - an apply whose request has been raised
@@ -425,7 +484,7 @@ configuration throughout.
      - RO
      - 0 ``apply_pending``; 1 ``snapshot_pending``; 2 ``spread`` (the last
        window choice could not keep every main path inside the cyclic
-       prefix); 3 ``misaligned`` (antennas started different symbols or
+       prefix); 3 ``misaligned`` (the four antennas of a combined symbol
        reported different window counts since the last snapshot); 4
        ``window_outstanding``. Bits 2 to 4 are taken with the snapshot.
    * - 0x010
@@ -450,9 +509,16 @@ configuration throughout.
    * - 0x020
      - ``SYMBOLS``
      - RO
-     - 15:0 symbols accepted on every antenna, 31:16 window offsets
-       issued (snapshot). Both count modulo 65,536 and are cleared by the
-       core reset.
+     - 15:0 symbols released for read-out, 31:16 window offsets issued
+       (snapshot). Both count modulo 65,536 and are cleared by the core
+       reset.
+   * - 0x024
+     - ``DISCARDS``
+     - RO
+     - 15:0 discards issued (snapshot). A discard counts once however
+       many partitions it covers, and a fault that cost several symbols
+       counts once for each discard that it needed. Saturates at 65,535,
+       and is cleared by the core reset.
    * - 0x100 + 0x20·t
      - ``TRP_CONTROL``
      - C
@@ -499,12 +565,12 @@ Snapshot
 
 Writing 1 to ``SNAPSHOT`` asks the core for a copy of its status.
 ``STATUS.snapshot_pending`` reads 1 until the copy arrives, a few
-``hclk`` cycles plus four ``clk`` cycles later. ``SYMBOLS``, the TRP
-status registers and ``STATUS`` bits 2 to 4 then hold the copy until the
-next snapshot. The core takes every field in one ``clk`` cycle, and the
-status registers and ``snapshot_pending`` change at one ``hclk`` edge, so a
-read never mixes two copies. The snapshot and the apply cross separately
-and can be pending together.
+``hclk`` cycles plus four ``clk`` cycles later. ``SYMBOLS``, ``DISCARDS``,
+the TRP status registers and ``STATUS`` bits 2 to 4 then hold the copy
+until the next snapshot. The core takes every field in one ``clk`` cycle,
+and the status registers and ``snapshot_pending`` change at one ``hclk``
+edge, so a read never mixes two copies. The snapshot and the apply cross
+separately and can be pending together.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -530,7 +596,8 @@ returns the value before the write. A write followed by a read gives:
      - It reads 0. A read of ``STATUS`` in its place returns
        ``snapshot_pending`` 1, and the status registers still hold the
        previous copy.
-   * - ``ID``, ``STATUS``, ``SYMBOLS``, a TRP status register
+   * - ``ID``, ``STATUS``, ``SYMBOLS``, ``DISCARDS``, a TRP status
+       register
      - The value before the write, which is ignored.
    * - an unmapped word, a TRP register with ``t`` not below ``NUM_TRP``
      - It reads 0.
@@ -579,6 +646,9 @@ reset has ended (Core reset).
        them.
    * - a pending snapshot
      - Nothing. Each crossing completes on its own.
+   * - a discard
+     - The next symbol can be taken with two configurations (Antennas out
+       of step).
    * - a core reset or a fabric reset
      - See Core reset and Fabric reset.
 
@@ -588,8 +658,9 @@ reset has ended (Core reset).
    * - what the snapshot meets
      - outcome
    * - status that changes in the cycle of the copy
-     - The field gives its value from before the change. The misaligned
-       record includes that cycle and starts again after it.
+     - The field gives its value from before the change, so a discard
+       issued in that cycle is counted by the next snapshot. The
+       misaligned record includes that cycle and starts again after it.
    * - a read of a status register while ``snapshot_pending`` reads 1
      - The previous copy.
    * - a ``SNAPSHOT`` write while ``snapshot_pending`` reads 1
@@ -657,7 +728,19 @@ cycle.
    * - ``burst_done``
      - out
      - 1
-     - pulse: the last beat of a symbol was accepted
+     - pulse: the last beat of a symbol was accepted, and the symbol is
+       held
+   * - ``symbol_release``
+     - in
+     - 1
+     - pulse: the held symbol is released, and the next symbol's first
+       beat may be accepted
+   * - ``symbol_discard``
+     - in
+     - 1
+     - pulse: the held symbol is discarded. Free the symbol buffer without
+       read-out, mark every pilot store empty, return the recorded window
+       count to its value before the symbol, and accept the next symbol.
    * - ``profile_valid``
      - out
      - 1
