@@ -6,7 +6,10 @@ it, each working concrete cases through it. Every fault that they could show
 is listed below with its fix and the test or run that covers it. A finding
 stays open until that test or run exists and passes. The last column gives
 its state at the commit that last changed this table, and bench results are
-from ``signoff run signoff/rta_top.toml --only bench`` on that commit.
+from ``signoff run signoff/rta_top.toml --only bench`` on that commit. That
+command leaves out the second bench, which holds ``reset_skew``,
+``lost_first`` and ``reset_burst``, so those three runs were made on their
+own, in both simulators.
 
 First review
 ------------
@@ -135,11 +138,15 @@ Second review
      - a core reset that reaches two partitions a cycle later leaves the
        antennas one symbol apart
      - Every top-to-partition signal, the reset included, passes the same
-       two channel registers. Differing symbols or counts set
-       ``STATUS.misaligned``.
-     - Equal depth by construction. No resynchronization is built, so an
-       FFT that sends different symbols on different antennas is only
-       reported. This stays listed as pending.
+       two channel registers. A partition holds each symbol until the top
+       releases it, and when four pending profiles carry different
+       symbols, the partitions with the older ones discard them. The
+       buffer is freed unread, the pilot stores are emptied, the recorded
+       window count returns, the profile is dropped and ``DISCARDS``
+       counts it (Chaconne-RTA specification, Resynchronization).
+     - Equal depth by construction. Bench runs ``reset_skew``,
+       ``lost_first`` and ``reset_burst`` pass in both simulators with the
+       rule built (F1 to F8 below).
    * - S3
      - medium
      - after a long stall a window offset is applied to a symbol that the
@@ -169,6 +176,85 @@ Second review
      - the core copy is reset only while the core reset and the
        synchronized fabric reset are both low
      - bench run ``powerup`` passes
+
+Review of the resynchronization rule
+------------------------------------
+
+The rule that holds each symbol in its partition until the top releases or
+discards it (Chaconne-RTA specification, Resynchronization) was reviewed
+in the same way before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - F1
+     - high
+     - antenna L loses symbol n and the other three discard it, but their
+       ``burst_done`` of n still counts, so n+1 is released while they are
+       still receiving it
+     - a discard clears the discarded partitions' ``burst_done`` flags with
+       their profiles, and a release counts only flags set since each
+       partition last settled
+     - bench run ``lost_first`` passes in both simulators
+   * - F2
+     - medium
+     - after a core reset of a few cycles, profiles and ``burst_done`` in
+       the partitions' output registers and the channel registers reach
+       the top after its own reset has ended
+     - the synchronized core reset lasts at least four cycles
+     - By construction, with the count in the specification (Resets). No
+       bench run resets for fewer than four cycles.
+   * - F3
+     - medium
+     - a core reset during a discard does not end it when the antennas'
+       FFT ports stand at different symbols
+     - the core reset clears only the block's state, and the rule brings
+       the antennas back into step after it. The model keeps the FFT
+       ports' backlog across a core reset.
+     - Bench run ``reset_burst`` passes in both simulators. No bench run
+       resets during a discard.
+   * - F4
+     - medium
+     - a discarded symbol does not advance the phase, so every later
+       symbol carries a phase step
+     - a discard steps every TRP's phase once, as for a symbol without
+       pilots
+     - Bench run ``lost_first`` passes, and fails with 25,015 word errors
+       on a copy of the RTL that leaves the phase step out.
+   * - F5
+     - medium
+     - in a long read-out stall the loop update of n+1 can come before
+       the ramp write of n, which takes the centres and phases at its start
+     - a loop update starts only once the previous symbol's ramp write
+       has started
+     - By construction. No bench run reaches the case, because n+1 can
+       only be written as n is read, so it needs a profile from the first
+       few bins of n+1. Bench runs ``long_stall`` and ``hold`` pass.
+   * - F6
+     - low
+     - at a distance of exactly 2,048 each symbol counts as older than the
+       other
+     - at that distance only the upper value is older
+     - Model and RTL alike. No bench run sends symbols 2,048 apart.
+   * - F7
+     - low
+     - an apply during a discard gives the next symbol two configurations
+     - not built, and stated as a limitation in the interface (Antennas
+       out of step), where software is told not to apply while
+       ``DISCARDS`` may change
+     - Open as a limitation.
+   * - F8
+     - low
+     - the interface's text on outstanding offsets and on ``DISCARDS``
+       disagrees with the specification
+     - both corrected
+     - document only
 
 Review of the split Doppler accumulator
 ---------------------------------------
@@ -203,8 +289,9 @@ simulation of the partition beside a plain accumulator.
        bin 4095 until the top releases the symbol, does that. A
        simulation assertion in the partition fails on any read of a
        Doppler sum with a carry pending.
-     - Open. No bench run sends a burst that close, and the rule is not
-       in this design yet (pending row ``antenna_resync``).
+     - The rule is built. No bench run offers a first beat sooner than 200
+       cycles after the previous bin 4095, so the case itself is not run.
+       Open until one does.
 
 Checked and found sound: the timing of the last add against
 ``profile_valid`` in every lane and store phase (smallest margin 2 cycles
