@@ -20,9 +20,9 @@ foreach region [$block getRegions] {
 }
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow 0
 
-# Move each of the top's registers that takes an FFT input straight from its port to the west end of the top's row
-# nearest that port. The FFT budget leaves the top about 400 ps from the port at SS, and the sequencer's copy of
-# antenna 0's fft_first, pulled east by its loads, stood 150 um into the centre slab, 350 ps of wire from the port.
+# Move the top's registers that an FFT input reaches within a few gates, and those gates, to the west end of the
+# top's row nearest the port. The FFT budget leaves the top about 400 ps from the port at SS, and the sequencer's copy
+# of antenna 0's fft_first, pulled east by its loads, stood 150 um into the centre slab, 350 ps of wire from the port.
 set port_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -30,22 +30,52 @@ foreach row [$block getRows] {
         lappend port_rows $row
     }
 }
+set port_gate_depth 4
 foreach bterm [$block getBTerms] {
     if {![string match fft_* [$bterm getName]]} continue
-    set port_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
-    foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} continue
-        set best ""
-        foreach row $port_rows {
-            set box [$row getBBox]
-            set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $row
-                set best_distance $distance
+
+    # registers and the gates ahead of them
+    set moved {}
+    set frontier [list [list [$bterm getNet] {}]]
+    for {set depth 0} {$depth <= $port_gate_depth && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach item $frontier {
+            lassign $item net path
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[$master isSequential]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} {
+                        lappend moved {*}$path $inst
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [list [$output getNet] [concat $path [list $inst]]]
+                    }
+                }
             }
         }
-        set box [$best getBBox]
+        set frontier $next
+    }
+    if {![llength $moved]} continue
+
+    # nearest row of the top's own
+    set port_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    set best ""
+    foreach row $port_rows {
+        set box [$row getBBox]
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    set box [$best getBBox]
+    foreach inst [lsort -unique $moved] {
         $inst setLocation [expr {[$box xMin] + [[$inst getMaster] getWidth]}] [$box yMin]
         $inst setOrient [$best getOrient]
         puts "place: [$inst getName] of [$bterm getName] to the west end of row [$best getName]"
