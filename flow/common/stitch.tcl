@@ -4,7 +4,7 @@
 # latch clocked like its last flop, or by the clock port when one is named. What a scan_in port drove before is
 # moved behind the latch; where it drove nothing, the latch drives the scan_out port of the same index. Returns the
 # latches, by chain.
-proc stitch_scan_segments {latch_master band {clock_port ""}} {
+proc stitch_scan_segments {latch_master band {clock_port ""} {head_clock ""}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -48,6 +48,9 @@ proc stitch_scan_segments {latch_master band {clock_port ""}} {
         set segment [lrange $ordered $first $last]
         if {[string match {*sync.stage\[0\]*} [[lindex $segment end] getName]]} {
             set segment [concat [lrange $segment 0 end-2] [list [lindex $segment end] [lindex $segment end-1]]]
+        }
+        if {$head_clock ne ""} {
+            set segment [lead_with_clock $segment $head_clock]
         }
 
         # move the loads of the scan input behind the segment
@@ -106,6 +109,23 @@ proc stitch_scan_segments {latch_master band {clock_port ""}} {
     }
     puts "stitch: segments of [expr {$flops / $chains}] to [expr {($flops + $chains - 1) / $chains}] flops, each with a lockup latch"
     return $latches
+}
+
+# Start a segment on a flop of the named clock, by swapping the first such flop to the head. The scan inputs are
+# timed against that clock in functional mode, and a head flop on another clock makes a crossing that no bound covers.
+proc lead_with_clock {segment clock} {
+    for {set index 0} {$index < [llength $segment]} {incr index} {
+        set pin [get_pins -quiet "[[lindex $segment $index] getName]/CLK"]
+        if {$pin ne "" && $clock in [get_full_name [get_property $pin clocks]]} {
+            if {$index > 0} {
+                set head [lindex $segment 0]
+                lset segment 0 [lindex $segment $index]
+                lset segment $index $head
+            }
+            return $segment
+        }
+    }
+    error "stitch: no flop of clock $clock in a segment of [llength $segment] flops"
 }
 
 # Move a port onto a net, and drop the tie cell that held it.

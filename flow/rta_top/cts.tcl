@@ -3,6 +3,7 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
 source flow/common/clock.tcl
+source flow/common/stitch.tcl
 load_stage_corners 4_place
 set_level_routing_layers
 set block [ord::get_db_block]
@@ -190,6 +191,7 @@ proc restitch_by_clock_leaf {band region_gap} {
         if {[string match {*sync.stage\[0\]*} [[lindex $segment end] getName]]} {
             set segment [concat [lrange $segment 0 end-2] [list [lindex $segment end] [lindex $segment end-1]]]
         }
+        set segment [lead_with_clock $segment clk]
         set previous [dict get $heads $chain]
         foreach inst $segment {
             [$inst findITerm SI] connect $previous

@@ -82,8 +82,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# stitch the top's segments in placement order
-stitch_scan_segments $lockup_latch $scan_band
+# stitch the top's segments in placement order, each from a core clock flop
+stitch_scan_segments $lockup_latch $scan_band "" clk
 
 # The chains leave through the last partition, whose scan_out pins drive nothing yet: move the scan_out ports onto them.
 foreach inst [$block getInsts] {
