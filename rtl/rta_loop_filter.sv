@@ -99,6 +99,7 @@ module rta_loop_filter
   logic [33:0]        numerator;
   logic               numerator_negative;
   logic [46:0]        divisor;
+  logic               flat_top;
   logic signed [11:0] bin_offset;
   logic [12:0]        multiplier;
   logic [46:0]        remainder;
@@ -297,6 +298,15 @@ module rta_loop_filter
     end
   end
 
+  // The divide steps shift the curvature down to bit 0 and never out, so the
+  // divisor is zero at the error step exactly when it is zero at the first
+  // divide step. Register that there, ahead of the fraction's negation.
+  always_ff @(posedge clk) begin
+    if (step == 6'(STEP_DIVIDE)) begin
+      flat_top <= divisor == 47'd0;
+    end
+  end
+
   // multiply |num| by 32 * half_spacing, then divide by restoring
   assign trial = {1'b0, remainder} - {1'b0, divisor};
 
@@ -317,7 +327,7 @@ module rta_loop_filter
 
   // zero the fraction at the edge bins or on a flat top
   always_comb begin
-    if (edge_bin || divisor == 47'd0) begin
+    if (edge_bin || flat_top) begin
       fraction = '0;
     end else if (numerator_negative) begin
       fraction = -$signed({1'b0, quotient});
