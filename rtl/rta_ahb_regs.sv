@@ -18,6 +18,7 @@ module rta_ahb_regs
   // core clock and resets
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  early_rst_n,
   input  logic                  fabric_rst_n,
   output logic                  power_up,
 
@@ -489,12 +490,15 @@ module rta_ahb_regs
     .data_out (apply_request_core)
   );
 
-  assign apply_load = apply_request_core && !apply_ack && rst_n;
+  // Load an apply held over a core reset two cycles before the top and the
+  // partitions leave reset, so that the copy and a preset's bin centre reach
+  // the partitions' input registers by the edge that takes the first beat.
+  assign apply_load = apply_request_core && !apply_ack && early_rst_n;
 
   // The acknowledge falls with the request even in reset but rises only out
   // of reset, so a core reset never repeats a load that was acknowledged.
   always_ff @(posedge clk) begin
-    apply_ack <= apply_request_core && (apply_ack || rst_n);
+    apply_ack <= apply_request_core && (apply_ack || early_rst_n);
   end
 
   // load the core copy
@@ -515,7 +519,7 @@ module rta_ahb_regs
 
   // pulse restart and preset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!early_rst_n) begin
       trp_restart <= '0;
       trp_preset  <= '0;
     end else begin

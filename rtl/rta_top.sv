@@ -576,6 +576,7 @@ module rta_top
     .hresp            (hresp),
     .clk              (core_clock),
     .rst_n            (top_rst_n),
+    .early_rst_n      (core_reset_n),
     .fabric_rst_n     (fabric_reset_n),
     .power_up         (power_up),
     .config_update    (config_update),
