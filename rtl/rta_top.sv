@@ -675,6 +675,7 @@ module rta_top
   rta_window u_window (
     .clk             (core_clock),
     .rst_n           (top_rst_n),
+    .state_reset     (power_up),
     .combined_valid  (combined_valid),
     .combined_pilots (combined_pilots),
     .combined_power  (combined_power),

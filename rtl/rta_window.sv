@@ -4,6 +4,7 @@ module rta_window
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          state_reset,
 
   // combined symbol
   input  logic                          combined_valid,
@@ -225,11 +226,10 @@ module rta_window
     end
   end
 
-  // keep the main bin and path of each TRP with pilots
+  // mark the main path of each TRP with pilots valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= '0;
-      main_bin <= '0;
     end else begin
       for (int t = 0; t < NUM_TRP; t++) begin
         if (restart[t]) begin
@@ -237,7 +237,18 @@ module rta_window
         end else if (stage2_valid && stage1_update[t]) begin
           main_valid[t] <= 1'b1;
         end
-        if (stage2_valid && stage1_update[t]) begin
+      end
+    end
+  end
+
+  // A core reset keeps the main bin and the spread below, which the status
+  // reports as the last window choice, and only power-up clears them.
+  always_ff @(posedge clk) begin
+    if (state_reset) begin
+      main_bin <= '0;
+    end else begin
+      for (int t = 0; t < NUM_TRP; t++) begin
+        if (rst_n && stage2_valid && stage1_update[t]) begin
           if (stage2_power[t][1] > stage2_power[t][0]) begin
             main_bin[3*t +: 3] <= stage2_bin[t][1];
           end else begin
@@ -357,12 +368,17 @@ module rta_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
-      spread <= 1'b0;
     end else begin
       window_valid <= stage5_issue;
-      if (stage5_valid) begin
-        spread <= stage5_spread;
-      end
+    end
+  end
+
+  // keep the spread of the last window choice
+  always_ff @(posedge clk) begin
+    if (state_reset) begin
+      spread <= 1'b0;
+    end else if (rst_n && stage5_valid) begin
+      spread <= stage5_spread;
     end
   end
 
