@@ -502,8 +502,11 @@ and sent through the same channel registers to every partition, whose
 ``rst_n`` is synchronous. A core reset clears every pilot store's valid
 flag, every main path's valid flag, the outstanding offset, every queue,
 the symbol buffer's pointers, every held symbol, every pending profile and
-``burst_done`` flag and the discard count, and leaves the loop state and the
-applied configuration alone.
+``burst_done`` flag and the discard count. It leaves the loop state, the
+applied configuration, each TRP's main bin and ``spread`` alone, so a
+snapshot after the reset reports the main bins and ``spread`` of the last
+window choice that finished before it. Power-up, with both resets low,
+clears the main bins and ``spread``.
 
 The synchronized core reset is held low for at least four cycles in
 ``rta_clock_reset``, however short the pulse at ``rst_n``. The top leaves
@@ -536,6 +539,44 @@ from the next. A reset
 of either side returns only its own half to idle and never raises a
 request, so neither reset alone changes the configuration in use. The
 snapshot crossing works the same way in the other direction.
+
+An apply pending across a core reset, or written during it, waits for the
+end of the reset, because the core neither loads nor acknowledges while its
+half of the crossing is in reset. That half takes its reset from the
+register in ``rta_clock_reset``, two cycles ahead of the top's logic and the
+partitions' ``rst_n`` pins. It therefore loads the copy while the
+partitions are still in reset, and the configuration and a preset's bin
+centre reach every partition before the first beat after the reset can
+move. Edges are counted as in the Chaconne-RTA interface (Core reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what happens
+   * - 4
+     - the core reset register in ``rta_clock_reset`` rises
+   * - 5
+     - the core loads its copy, raises its acknowledge, and registers the
+       ``config_restart`` and preset pulses
+   * - 6
+     - the top's logic and the partitions' ``rst_n`` pins leave reset, and
+       a preset TRP's loop state, and with it its bin centre, is loaded
+   * - 7
+     - the pilot settings, ``half_spacing`` and ``config_restart`` are at
+       the partitions' pins
+   * - 8
+     - these are in the partitions' input registers, the bin centres are
+       at their pins, and ``fft_ready`` rises
+   * - 9
+     - the bin centres are in the partitions' input registers and in
+       ``rta_sequencer``, and the first beat after the reset can move
+
+The first symbol after the reset therefore uses the new configuration in
+every partition and in the top, whichever edge its first beat moves at.
+Without a reset in the way, the copy loaded at edge L is at the
+``config_*`` pins after edge L+2, and a preset's bin centre after edge
+L+3.
 
 Scan and test
 -------------
