@@ -576,6 +576,7 @@ module rta_top
     .hresp            (hresp),
     .clk              (core_clock),
     .rst_n            (top_rst_n),
+    .early_rst_n      (core_reset_n),
     .fabric_rst_n     (fabric_reset_n),
     .power_up         (power_up),
     .config_update    (config_update),
@@ -674,6 +675,7 @@ module rta_top
   rta_window u_window (
     .clk             (core_clock),
     .rst_n           (top_rst_n),
+    .state_reset     (power_up),
     .combined_valid  (combined_valid),
     .combined_pilots (combined_pilots),
     .combined_power  (combined_power),
