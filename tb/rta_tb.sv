@@ -166,6 +166,12 @@ module rta_tb;
   int pending_offset [$];
   int pending_due [$];
 
+  // first-beat timing
+  bit first_after_ready = 0;
+  int first_delay = 0;
+  int first_ready_count = 0;
+  longint ready_cycle = -1;
+
   // symbol expectations, by processing order
   bit [31:0] ring [RING][NUM_STREAM][NUM_BINS_FFT];
   longint readout_first [RING];
@@ -203,6 +209,7 @@ module rta_tb;
   // reset windows
   bit core_in_reset = 0;
   longint core_reset_cycle = 0;
+  longint release_cycle = 0;
   bit clk_outputs_judged = 0;
   bit hclk_outputs_judged = 0;
 
@@ -349,10 +356,27 @@ module rta_tb;
     return 1;
   endfunction
 
+  // With first_after_ready, hold a burst's first beat until first_delay cycles after fft_ready is
+  // high on every antenna.
+  function bit first_beat_held();
+    bit held;
+    held = 0;
+    if (first_after_ready) begin
+      if (first_ready_count > 0 || fft_ready === '1) begin
+        first_ready_count++;
+      end
+      if (first_ready_count <= first_delay) begin
+        held = 1;
+      end
+    end
+    return held;
+  endfunction
+
   // Take the beats moved at the last rising edge and present the next ones.
   function void fft_step();
     bit moved [NUM_ANT];
     bit done;
+    bit first_held;
     for (int a = 0; a < NUM_ANT; a++) begin
       moved[a] = fft_valid[a] && ready_seen[a];
       if (ready_seen[a] && core_in_reset && cycle > core_reset_cycle + RESET_SETTLE) begin
@@ -374,9 +398,16 @@ module rta_tb;
         complete_symbol();
       end
     end
+
+    // note when every antenna is ready again after a core reset
+    if (!core_in_reset && ready_cycle < 0 && fft_ready === '1) begin
+      ready_cycle = cycle;
+    end
+    first_held = first_beat_held();
     for (int a = 0; a < NUM_ANT; a++) begin
       if (!fft_valid[a] || moved[a]) begin
-        if (burst_open && beat[a] < NUM_BINS_FFT && !fft_paused(a) && !(beat[a] > 0 && ready_random.percent(fft_gap_percent))) begin
+        if (burst_open && beat[a] < NUM_BINS_FFT && !(beat[a] == 0 && first_held) && !fft_paused(a) &&
+            !(beat[a] > 0 && ready_random.percent(fft_gap_percent))) begin
           fft_valid[a] = 1'b1;
           fft_data[32*a +: 32] = burst[a][beat[a]];
           fft_first[a] = beat[a] == 0;
@@ -1068,8 +1099,8 @@ module rta_tb;
     note("out of reset");
   endtask
 
-  // Hold the core reset and drop whatever is in flight.
-  task automatic hold_core_reset(int length);
+  // Assert the core reset and drop whatever is in flight.
+  function void enter_core_reset();
     rst_n = 1'b0;
     core_in_reset = 1;
     core_reset_cycle = cycle;
@@ -1079,8 +1110,10 @@ module rta_tb;
     for (int a = 0; a < NUM_ANT; a++) begin
       beat[a] = NUM_BINS_FFT;
     end
-    note($sformatf("core reset for %0d cycles", length));
-    wait_cycles(length);
+  endfunction
+
+  // Release the core reset, with the symbols in flight given up.
+  function void leave_core_reset();
     for (int s = 0; s < NUM_STREAM; s++) begin
       read_symbol[s] = processed;
       read_bin[s] = 0;
@@ -1093,6 +1126,16 @@ module rta_tb;
     model.core_reset();
     rst_n = 1'b1;
     core_in_reset = 0;
+    release_cycle = cycle;
+    ready_cycle = -1;
+    first_ready_count = 0;
+  endfunction
+
+  task automatic hold_core_reset(int length);
+    enter_core_reset();
+    note($sformatf("core reset for %0d cycles", length));
+    wait_cycles(length);
+    leave_core_reset();
   endtask
 
   // Hold the core reset in mid-traffic, then send the next symbol and read a register at once.
@@ -1658,6 +1701,142 @@ module rta_tb;
     check_realigned();
   endtask
 
+  // Swap between two pilot configurations, each with its own comb, band, nid and bin centre preset.
+  task automatic configure_version(int version);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      if (version == 0) begin
+        configure_pilots(t, t, 0, 0, 'h3FFC, 0, PILOTS - 1, 40 + 9 * t, 9.0 + 1.0 * t);
+      end else begin
+        configure_pilots(t, (t + 2) % 4, 0, 0, 'h3FFC, 100 + 20 * t, 700 - 30 * t, 300 + 311 * t, 11.5 + 1.0 * t);
+      end
+    end
+  endtask
+
+  // Wait for the open burst, and report a deadlock rather than wait for the watchdog.
+  task automatic wait_burst_within(int limit);
+    longint start;
+    string beats;
+    start = cycle;
+    while (burst_open && cycle < start + limit) begin
+      @(negedge clk);
+    end
+    if (burst_open) begin
+      beats = "";
+      for (int a = 0; a < NUM_ANT; a++) begin
+        beats = {beats, $sformatf(" %0d", beat[a])};
+      end
+      fail_always($sformatf("burst of frame %0d, symbol %0d not accepted after %0d cycles: fft_ready %b, beats taken on antennas 0 to %0d:%s",
+                            burst_symbol[11:9], burst_symbol[8:0], limit, fft_ready, NUM_ANT - 1, beats));
+    end
+  endtask
+
+  // Check the words of the last read-out against the model, as one verdict.
+  function void judge_words(string what);
+    int slot;
+    slot = (processed - 1) % RING;
+    if (ring_errors[slot] != 0) begin
+      fail_always($sformatf("%s: %0d of %0d words differ from the model", what, ring_errors[slot], NUM_STREAM * NUM_BINS_FFT));
+    end else begin
+      note($sformatf("%s: every word matches the model", what));
+    end
+  endfunction
+
+  // One apply pending across a core reset. Round 0 writes APPLY just before the reset, so the core
+  // may take it before the reset acts; later rounds write it during the reset. Rounds 0 and 1
+  // hold the first beat valid from the first cycle after the reset, round 2 presents it in the
+  // first cycle with fft_ready high on every antenna, and round 3 one cycle later.
+  task automatic apply_reset_round(int round);
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [31:0] value;
+    int address;
+    int edge_number;
+    int ready_edge;
+    string label;
+    address = register_address(NUM_TRP - 1, TRP_PRESET);
+    value = 32'(16'h3A00 + 16'(round));
+    label = $sformatf("round %0d", round);
+
+    // lose a burst to the reset
+    send_symbol(0, 4 + 2 * round);
+    wait_cycles(1500);
+    configure_version((round + 1) % 2);
+    note($sformatf("%s: configuration %0d written", label, (round + 1) % 2));
+    if (round == 0) begin
+      send_apply();
+      @(negedge clk);
+      enter_core_reset();
+      note($sformatf("%s: core reset right behind the apply", label));
+    end else begin
+      @(negedge clk);
+      enter_core_reset();
+      note($sformatf("%s: core reset, then the apply", label));
+      wait_cycles(RESET_SETTLE + 4);
+      send_apply();
+      ahb_read(ADDRESS_STATUS, status);
+      if (!status[0]) begin
+        fail_always($sformatf("%s: STATUS.apply_pending reads 0 during the core reset", label));
+      end
+    end
+    wait_cycles(RESET_SETTLE + 4);
+    leave_core_reset();
+    note($sformatf("%s: core reset ends after %0d cycles", label, release_cycle - core_reset_cycle));
+
+    // present the first beat and access a register at once
+    first_after_ready = round >= 2;
+    first_delay = round - 2;
+    fork
+      send_symbol(0, 5 + 2 * round, 1);
+      begin
+        @(negedge hclk);
+        ahb_write_read(address, value, data);
+        if (data !== value) begin
+          fail_always($sformatf("%s: register %03h reads %08h after the core reset, written %08h", label, address, data, value));
+        end
+      end
+    join
+    wait_burst_within(DRAIN_LIMIT);
+    first_after_ready = 0;
+
+    // check the first beat's edge
+    ready_edge = int'(ready_cycle - release_cycle);
+    for (int a = 0; a < NUM_ANT; a++) begin
+      edge_number = int'(accept_cycle[a][0] - release_cycle);
+      if (edge_number != ready_edge + 1 + (round >= 2 ? round - 2 : 0)) begin
+        fail_always($sformatf("%s: antenna %0d took its first beat at edge %0d, with fft_ready high from edge %0d", label, a, edge_number, ready_edge));
+      end
+    end
+    note($sformatf("%s: fft_ready high on every antenna from edge %0d, first beat taken at edge %0d", label, ready_edge,
+                   accept_cycle[0][0] - release_cycle));
+    if (ready_edge != RESET_SETTLE) begin
+      fail_always($sformatf("%s: fft_ready high on every antenna from edge %0d after the core reset, not edge %0d", label, ready_edge, RESET_SETTLE));
+    end
+    wait_status_clear(0);
+    drain_within(DRAIN_LIMIT);
+    judge_words($sformatf("%s: read-out of frame 0, symbol %0d", label, 5 + 2 * round));
+    snapshot(label);
+  endtask
+
+  // A new pilot configuration and preset, applied while a core reset holds the core, must be used
+  // by every partition and the top alike from the first symbol after the reset.
+  task automatic test_apply_reset();
+    configure_core(1, 0, 8, 2, 8, 1, 4, 3, 0);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 1900.0, 9.3 + 1.1 * t, 0.15 + 0.2 * t, 60.0 - 40.0 * t);
+    end
+    configure_version(0);
+    apply_configuration();
+    send_symbol(0, 2);
+    drain();
+    snapshot("configuration 0");
+    for (int round = 0; round < 4; round++) begin
+      apply_reset_round(round);
+    end
+    if (windows_seen != 0) begin
+      fail("a window offset was issued with window_enable clear");
+    end
+  endtask
+
   // run
 
   initial begin
@@ -1698,6 +1877,7 @@ module rta_tb;
       "reset_skew": test_reset_skew();
       "lost_first": test_lost_first();
       "reset_burst": test_reset_burst();
+      "apply_reset": test_apply_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
