@@ -1837,6 +1837,82 @@ module rta_tb;
     end
   endtask
 
+  // Read the window status fields, which the core reset must leave alone.
+  task automatic read_kept_status(output bit [31:0] status, output bit [31:0] path [NUM_TRP]);
+    ahb_read(ADDRESS_STATUS, status);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      ahb_read(register_address(t, TRP_PATH), path[t]);
+    end
+  endtask
+
+  // The cyclic prefix of 5 samples is shorter than the spread of the paths, so every window
+  // choice sets STATUS.spread, and each path sits above the centre of its bins.
+  task automatic test_status_reset();
+    bit [31:0] status_before;
+    bit [31:0] path_before [NUM_TRP];
+    bit [31:0] status;
+    bit [31:0] path [NUM_TRP];
+    configure_core(1, 1, 8, 2, 8, 0, 4, 3, 0);
+    ahb_write(ADDRESS_WINDOW, (32'd5 << 16) | (32'd2 << 8) | 32'd8);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 1900.0, 9.3 + 4.0 * t, 0.2 * t, 40.0 * t);
+      configure_trp(t, 0, 0, 'h3FFC, 29 + 50 * t, 9.0 + 4.0 * t);
+    end
+    apply_configuration();
+    send_symbol(0, 2);
+    send_symbol(0, 3);
+    wait_readout_begun();
+    snapshot("before the reset");
+
+    // make sure the fields hold something to lose
+    read_kept_status(status_before, path_before);
+    if (!status_before[2]) begin
+      fail_always("STATUS.spread is 0 before the core reset, so the run checks nothing");
+    end
+    for (int t = 0; t < NUM_TRP; t++) begin
+      if (path_before[t][2:0] == 3'd0 || !path_before[t][8]) begin
+        fail_always($sformatf("TRP %0d: TRP_PATH reads %08h before the core reset, so the run checks nothing", t, path_before[t]));
+      end
+    end
+    note($sformatf("before the reset: STATUS %08h, TRP_PATH of TRP 0 %08h", status_before, path_before[0]));
+
+    // reset the core alone in the next burst, then read in the first cycle after it
+    send_symbol(0, 4);
+    wait_cycles(1500);
+    hold_core_reset(30);
+    read_kept_status(status, path);
+    if ((status & 32'h1C) !== (status_before & 32'h1C)) begin
+      fail_always($sformatf("STATUS reads %08h after the core reset, %08h before it, with no snapshot between", status, status_before));
+    end
+    for (int t = 0; t < NUM_TRP; t++) begin
+      if (path[t] !== path_before[t]) begin
+        fail_always($sformatf("TRP %0d: TRP_PATH reads %08h after the core reset, %08h before it, with no snapshot between", t, path[t], path_before[t]));
+      end
+    end
+
+    // snapshot the core after the reset
+    snapshot("after the reset");
+    read_kept_status(status, path);
+    if (status[2] !== status_before[2]) begin
+      fail_always($sformatf("STATUS.spread is %b after the core reset, %b before it", status[2], status_before[2]));
+    end
+    for (int t = 0; t < NUM_TRP; t++) begin
+      if (path[t][2:0] !== path_before[t][2:0]) begin
+        fail_always($sformatf("TRP %0d: main bin %0d after the core reset, %0d before it", t, path[t][2:0], path_before[t][2:0]));
+      end
+      if (path[t][8] !== 1'b0) begin
+        fail_always($sformatf("TRP %0d: main path still valid after the core reset", t));
+      end
+    end
+    note($sformatf("after the reset: STATUS %08h, TRP_PATH of TRP 0 %08h", status, path[0]));
+
+    // carry on
+    send_symbol(0, 5);
+    send_symbol(0, 6);
+    drain();
+    snapshot("end");
+  endtask
+
   // run
 
   initial begin
@@ -1878,6 +1954,7 @@ module rta_tb;
       "lost_first": test_lost_first();
       "reset_burst": test_reset_burst();
       "apply_reset": test_apply_reset();
+      "status_reset": test_status_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
