@@ -167,10 +167,12 @@ module rta_tb;
   int pending_due [$];
 
   // first-beat timing
+  int first_gap = 0;
   bit first_after_ready = 0;
   int first_delay = 0;
   int first_ready_count = 0;
   longint ready_cycle = -1;
+  longint offer_cycle [NUM_ANT] = '{default: 0};
 
   // symbol expectations, by processing order
   bit [31:0] ring [RING][NUM_STREAM][NUM_BINS_FFT];
@@ -356,11 +358,14 @@ module rta_tb;
     return 1;
   endfunction
 
-  // With first_after_ready, hold a burst's first beat until first_delay cycles after fft_ready is
-  // high on every antenna.
+  // Hold a burst's first beat until first_gap cycles after the previous burst's last beat and,
+  // with first_after_ready, until first_delay cycles after fft_ready is high on every antenna.
   function bit first_beat_held();
     bit held;
     held = 0;
+    if (first_gap > 0 && cycle < burst_done_cycle + first_gap - 1) begin
+      held = 1;
+    end
     if (first_after_ready) begin
       if (first_ready_count > 0 || fft_ready === '1) begin
         first_ready_count++;
@@ -411,6 +416,9 @@ module rta_tb;
           fft_valid[a] = 1'b1;
           fft_data[32*a +: 32] = burst[a][beat[a]];
           fft_first[a] = beat[a] == 0;
+          if (beat[a] == 0) begin
+            offer_cycle[a] = cycle;
+          end
         end else begin
           fft_valid[a] = 1'b0;
           fft_data[32*a +: 32] = 32'h0;
@@ -1913,6 +1921,67 @@ module rta_tb;
     snapshot("end");
   endtask
 
+  // Offer the next symbol's first beat a given number of cycles after the last beat of the
+  // previous one, and report how soon each antenna took it.
+  task automatic close_burst(int frame, int symbol, int gap);
+    longint last_beat [NUM_ANT];
+    longint offered;
+    longint taken_after;
+    string cycles;
+    wait_burst_accepted();
+    for (int a = 0; a < NUM_ANT; a++) begin
+      last_beat[a] = accept_cycle[a][NUM_BINS_FFT-1];
+    end
+    first_gap = gap;
+    send_symbol(frame, symbol, 1);
+    wait_burst_within(DRAIN_LIMIT);
+    first_gap = 0;
+    cycles = "";
+    for (int a = 0; a < NUM_ANT; a++) begin
+      offered = offer_cycle[a] + 1 - last_beat[a];
+      taken_after = accept_cycle[a][0] - last_beat[a];
+      if (offered > gap) begin
+        fail_always($sformatf("antenna %0d: first beat of frame %0d, symbol %0d offered %0d cycles after the last beat, not %0d",
+                              a, frame, symbol, offered, gap));
+      end
+      cycles = {cycles, $sformatf(" %0d/%0d", offered, taken_after)};
+    end
+    note($sformatf("frame %0d, symbol %0d: first beat offered/taken after the last beat, antennas 0 to %0d:%s",
+                   frame, symbol, NUM_ANT - 1, cycles));
+  endtask
+
+  // Bursts follow one another at once. TRP 0 alone has pilots in symbol 13, on comb 0, so its
+  // last pilot is in bin 4094, and the next burst is offered 9 cycles after it.
+  task automatic test_burst_close();
+    int frames [5] = '{0, 0, 0, 0, 1};
+    int symbols [5] = '{3, 4, 5, 13, 2};
+    int gaps [5] = '{3, 6, 10, 10, 9};
+    configure_core(1, 0, 8, 2, 8, 1, 4, 3, 0);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 2000.0 - 100.0 * t, 9.3 + 1.1 * t, 0.15 + 0.2 * t, 80.0 - 50.0 * t);
+      configure_trp(t, 0, 0, t == 0 ? 'h3FFC : 'h1FFC, 60 + 7 * t, 9.0 + 1.0 * t);
+    end
+    apply_configuration();
+    check_identity = 1;
+    send_symbol(0, 2);
+
+    // stop at the first burst that is not accepted
+    for (int i = 0; i < 5; i++) begin
+      close_burst(frames[i], symbols[i], gaps[i]);
+      if (burst_open) begin
+        break;
+      end
+      if (symbols[i] == 13 && model.last_pilot_bin != NUM_BINS_FFT - 2) begin
+        fail_always($sformatf("symbol 13's last tracking pilot is in bin %0d, not %0d", model.last_pilot_bin, NUM_BINS_FFT - 2));
+      end
+    end
+    drain_within(DRAIN_LIMIT);
+    snapshot("end");
+    if (model.symbols != 6 || aligned_oldest() != 6) begin
+      fail_always($sformatf("%0d of 6 symbols combined and %0d read out", model.symbols, aligned_oldest()));
+    end
+  endtask
+
   // run
 
   initial begin
@@ -1955,6 +2024,7 @@ module rta_tb;
       "reset_burst": test_reset_burst();
       "apply_reset": test_apply_reset();
       "status_reset": test_status_reset();
+      "burst_close": test_burst_close();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
