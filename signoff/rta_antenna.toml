@@ -89,7 +89,9 @@ macro_mw.fakeram_256x128 = 0.001
 
 # The reset skew run forces two partitions' reset pins, which the design's own
 # bench may not do, so the resynchronization runs go in a bench of their own
-# that adds rta_reset_skew. lost_first and reset_burst need no force.
+# that adds rta_reset_skew. lost_first and reset_burst need no force, and
+# neither do apply_reset and burst_close, which time the partitions' first
+# beat after a core reset and after the previous burst.
 [[extra_bench]]
 top = "rta_tb"
 files = [
@@ -99,7 +101,10 @@ files = [
     "rtl/rta_top.sv", "rtl/rta_window.sv",
     "tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv", "tb/rta_reset_skew.sv",
 ]
-plusargs = ["+test=reset_skew +seed=13", "+test=lost_first +seed=14", "+test=reset_burst +seed=15"]
+plusargs = [
+    "+test=reset_skew +seed=13", "+test=lost_first +seed=14", "+test=reset_burst +seed=15",
+    "+test=apply_reset +seed=16", "+test=burst_close +seed=18",
+]
 
 # code that no input reaches
 [[coverage.exclude]]

@@ -116,11 +116,16 @@ top = "rta_tb"
 files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_clock_gate_check.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv"]
 plusargs = ["+test=powerup +seed=11"]
 
-# The resynchronization runs go in a bench of their own, since the design's
-# bench holds twelve runs. The reset skew run forces two partitions' reset
-# pins, which the mutant check's flattened top no longer has, so it runs in
-# the partition's configuration only, on the same RTL.
+# The resynchronization runs, and the directed runs of an apply across a core
+# reset, the status that a core reset keeps and bursts that follow at once, go
+# in a bench of their own, since the design's bench holds twelve runs. The
+# reset skew run forces two partitions' reset pins, which the mutant check's
+# flattened top no longer has, so it runs in the partition's configuration
+# only, on the same RTL.
 [[extra_bench]]
 top = "rta_tb"
 files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv"]
-plusargs = ["+test=lost_first +seed=14", "+test=reset_burst +seed=15"]
+plusargs = [
+    "+test=lost_first +seed=14", "+test=reset_burst +seed=15",
+    "+test=apply_reset +seed=16", "+test=status_reset +seed=17", "+test=burst_close +seed=18",
+]
