@@ -289,9 +289,9 @@ simulation of the partition beside a plain accumulator.
        bin 4095 until the top releases the symbol, does that. A
        simulation assertion in the partition fails on any read of a
        Doppler sum with a carry pending.
-     - The rule is built. No bench run offers a first beat sooner than 200
-       cycles after the previous bin 4095, so the case itself is not run.
-       Open until one does.
+     - The rule is built. Bench run ``burst_close`` (seed 18) offers first
+       beats 3, 6, 10, 10 and 9 cycles after the previous bin 4095 on all
+       four antennas, and every output word matches the model. Closed.
 
 Checked and found sound: the timing of the last add against
 ``profile_valid`` in every lane and store phase (smallest margin 2 cycles

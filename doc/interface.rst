@@ -378,9 +378,11 @@ sample ``rst_n`` high.
      - The request stands until the core has left reset. Writes to a
        configuration register or to ``APPLY`` wait with ``hreadyout`` low
        until the core acknowledges, so a long core reset holds the bus.
-       The core loads the copy at edge 7 of the release, before
-       ``fft_ready`` rises, and the first symbol after the reset uses it
-       throughout.
+       The core loads the copy at edge 5 of the release. The pilot
+       settings reach the partitions' input registers at edge 8 and a
+       preset's bin centre at edge 9, in time for a first beat at edge 9,
+       so the first symbol after the reset uses the copy throughout, in
+       the top and in every partition.
    * - an apply acknowledged before the reset
      - Not loaded again, so a preset is never applied twice.
    * - a snapshot pending, or written during the reset
