@@ -588,8 +588,10 @@ then through one segment of each partition in the order 0 to 3, to
 The partition's segments are stitched after placement and balanced within
 ten flops.
 
-The top's segments are stitched in placement order, then again once the
-clock tree stands, one leaf of the tree after another in a serpentine over
+The top's segments are stitched in placement order, each starting on a
+``clk`` register because the scan inputs are timed against ``clk`` in
+functional mode, then again once the clock tree stands, with the same
+start, one leaf of the tree after another in a serpentine over
 the leaves' places. A hop between two flops therefore seldom joins two
 leaves, whose unshared clock paths would ask for hold buffers at FF. Each
 of the top's segments lies within one slab (the north channel, the centre
@@ -931,6 +933,13 @@ the scan clocks and ``hclk`` from the north.
 The top's cells are fenced into the centre slab for the first global
 placement. The channel registers of ``u_antenna0`` and ``u_antenna3``, and
 the logic that feeds only them, may also stand in the two channels.
+Once the fences are lifted and the top is placed again, every register
+of the top that an FFT input reaches through at most four gates moves,
+with those gates, to the west end of the top's row nearest the port. These
+are the sequencer's copies of antenna 0's ``fft_first`` and of its
+handshake, which stand at the west end of the north channel. The FFT
+budget leaves the top about 400 ps from the port at SS, and left in the
+centre slab near their loads they took 350 ps of wire from it.
 
 The ``fft_*`` and ``aligned_*`` pins are placed on M4, level with the
 partition pin on the same net. The ``window_*`` pins are on the west edge
