@@ -561,3 +561,91 @@ standard-cell area plus SRAMs.
      - 0 judged in 403 windows
      - 13,491.5 + 16 SRAMs
      - ``top_09_clean_signoff.rst``
+   * - 49
+     - rta_top
+     - run 48's build, sign-off's IR check again
+     - IR only, open (tool row)
+     -
+     -
+     -
+     -
+     -
+     - 13,491.5 + 16 SRAMs
+     - ``top_10_resync_closure.rst``
+   * - 50
+     - rta_top
+     - 8ef0f67 (M20 RTL) with the port register move of f2d20b4
+     - ECO
+     - +20.8
+     - 0.0
+     - +7.2
+     - 4
+     - 0
+     - 13,073.3 + 16 SRAMs
+     - ``top_10_resync_closure.rst``
+   * - 51
+     - rta_antenna
+     - f2d20b4 (resynchronization RTL)
+     - ECO
+     - +9.6
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - not kept
+     - ``top_10_resync_closure.rst``
+   * - 52
+     - rta_top
+     - f2d20b4, on run 51's partition
+     - ECO
+     - +4.8
+     -
+     - +5.0
+     - 100
+     - 0
+     - not kept
+     - ``top_10_resync_closure.rst``
+   * - 53
+     - rta_top
+     - 2b116db (port gates moved, scan heads on clk)
+     - global route, stopped
+     - -88.1
+     -
+     - -0.9
+     - 230
+     -
+     - not kept
+     - ``top_10_resync_closure.rst``
+   * - 54
+     - rta_top
+     - 6349258 (loop filter flat-top register)
+     - clock tree, stopped
+     - -185.3
+     -
+     - +3.9
+     -
+     -
+     - 13,158.2 + 16 SRAMs
+     - ``top_10_resync_closure.rst``
+   * - 55
+     - rta_top
+     - 8ef0f67 (M20 RTL) with the changes up to 6349258 and both faults mended, not kept as a commit
+     - clock tree, stopped
+     - -75.0
+     -
+     - +7.4
+     -
+     -
+     - 13,160.4 + 16 SRAMs
+     - ``top_10_resync_closure.rst``
+   * - 56
+     - rta_top
+     - 3f53956 (resynchronization, both faults mended)
+     - ECO; sign-off slack +6.8 / +3.3
+     - +7.3
+     - 0.0
+     - +5.3
+     - 23
+     - 0
+     - 13,741.2 + 16 SRAMs
+     - ``top_10_resync_closure.rst``

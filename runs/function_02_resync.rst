@@ -3,7 +3,9 @@ Resynchronization of the antennas
 
 This work was built and checked on its own line of work (merged at
 dbf12ac) and taken out of the landing again at 6bc2bf2, because the top did
-not close with it (below). The pending row ``antenna_resync`` stands.
+not close with it (below). It came back at 26d4186, and the top closed with
+it in run 56, once its FFT port registers stood beside the port
+(``top_10_resync_closure.rst``). The row ``antenna_resync`` is gone.
 
 Fault
 -----
