@@ -168,6 +168,10 @@ set route_end_iteration 10
 set eco_slew_margin 0
 set eco_cap_margin 0
 set eco_repair_misses_only 1
+# The scan-enable root at the die's centre takes the scan_en port's own net,
+# 294 um from the north edge, and sign-off read 337 ps of slew at its input
+# against 320, so the ECO stands a buffer at the pin.
+set eco_port_buffers {scan_en BUFx16f_ASAP7_75t_R}
 # Cells that keep their place and master stay put through the ECO's
 # legalisation, so that only the nets of new and resized cells are routed again.
 set eco_lock_unchanged 1

@@ -29,6 +29,22 @@ foreach inst [$block getInsts] {
 # 30 ps over the limit.
 remove_fillers
 global_route -start_incremental
+
+# Buffer the input ports that a level names at their pins. The placement's
+# port buffering skips inputs under case analysis, so such a port can drive
+# a far cell over its own wire alone.
+if {[info exists eco_port_buffers]} {
+    foreach {port cell} $eco_port_buffers {
+        set bterm [$block findBTerm $port]
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -buffer_name ${port}_pin_buffer \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts "eco: $port buffered at its pin by $cell"
+    }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 if {![info exists eco_slew_margin]} {
     set eco_slew_margin 20
