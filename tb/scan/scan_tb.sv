@@ -85,6 +85,8 @@ module scan_tb;
     .ramp_valid            (1'b0),
     .ramp_last             (1'b0),
     .readout_hold          (),
+    .symbol_release        (1'b0),
+    .symbol_discard        (1'b0),
     .burst_done            (),
     .profile_valid         (),
     .profile_pilots        (),
