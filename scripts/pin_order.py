@@ -166,6 +166,7 @@ def partition_interface(name, width):
         if base.startswith(prefix):
             return interface
     named = {"burst_done": "burst and read-out control", "readout_hold": "burst and read-out control",
+             "symbol_release": "symbol release and discard", "symbol_discard": "symbol release and discard",
              "test_mode": "scan and test", "clk": "clk and rst_n", "rst_n": "clk and rst_n"}
     return named.get(base)
 
