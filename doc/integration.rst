@@ -276,7 +276,7 @@ the count change.
 ``window_valid`` is a one-cycle pulse with no ready, so the sample buffer
 must take every offset in the cycle of its pulse. The offset comes at most
 24 cycles after the symbol's last tracking pilot. The testbench measures
-at most 22 cycles (run 42).
+at most 23 cycles (run 58).
 
 Test
 ----
@@ -457,9 +457,11 @@ order and shift-phase plan into these documents.
   timing groups, the same at every corner, and the parent must link and
   time at every corner without a warning or error.
 
-The table gives the read-back of ``make handoff -j 2 THREADS=2`` with both
-levels' layouts taken from the routed build M19 (commit d21c216). From an
-empty hand-off folder it took 735 s, on a machine busy with other runs.
+The table gives the read-back of ``make handoff THREADS=4`` with both
+levels' layouts taken from run 58's build of M21 (commit e546a02, with the
+pin order script of commit 77ce0ab, which knows the partition's symbol
+release and discard pins). From an empty hand-off folder it took 1,206 s,
+beside the top's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -470,34 +472,34 @@ empty hand-off folder it took 735 s, on a machine busy with other runs.
      - worst hold at FF, project's SDC and written SDC (ps)
    * - ``rta_antenna``
      - func
-     - 9.785 and 9.785
-     - 7.304 and 7.304
+     - 14.090 and 14.090
+     - 7.064 and 7.064
    * - ``rta_antenna``
      - shift
-     - 271.855 and 271.855
-     - 7.304 and 7.304
+     - 147.292 and 147.292
+     - 7.064 and 7.064
    * - ``rta_antenna``
      - capture
-     - 271.855 and 271.855
-     - 7.304 and 7.304
+     - 147.292 and 147.292
+     - 7.064 and 7.064
    * - ``rta_top``
      - func
-     - 0.272 and 0.272
-     - 4.829 and 4.829
+     - 6.457 and 6.457
+     - 4.841 and 4.841
    * - ``rta_top``
      - shift
-     - 44.690 and 44.690
-     - 7.086 and 7.086
+     - 51.354 and 51.354
+     - 6.634 and 6.634
    * - ``rta_top``
      - capture
-     - 52.886 and 52.886
-     - 7.086 and 7.086
+     - 55.962 and 55.962
+     - 6.634 and 6.634
 
 Both levels' abstracts and Liberty read back, ``rta_top`` with 621 pins
-and 1,208 arcs at each corner and ``rta_antenna`` with 1,144 pins and
-2,154 arcs. These are the flow's own figures in the OpenROAD timer, not
-sign-off's. Sign-off read the same layout of the top at +0.7 ps of setup at
-SS and +4.0 ps of hold at FF (run 43).
+and 1,208 arcs at each corner and ``rta_antenna`` with 1,146 pins and
+2,158 arcs. These are the flow's own figures in the OpenROAD timer, not
+sign-off's. Sign-off read the same layout of the top at +7.3 ps of setup
+at SS and +3.3 ps of hold at FF (run 58).
 
 The SRAM is a placeholder from the kit (``fakeram_256x128``). It has a
 typical-only timing view, which the constraints derate by 10%, and no
@@ -539,8 +541,8 @@ output folder then lists what no run reached.
 
 The figures are from ``signoff run CONFIG --only
 design,bench,coverage,mutants`` at c7fdb81, and the earlier ones from
-``--only coverage`` at 3e2161a. The whole sign-off of M19 read 97.3% and
-95.0% at the top (run 42). In the runs at c7fdb81 the mutant check caught
+``--only coverage`` at 3e2161a. The whole sign-off of M21 read 97.5% and
+95.2% at the top and 99.8% and 99.8% at the partition (run 58). In the runs at c7fdb81 the mutant check caught
 27 of 30 mutants and 20 of 20 in control logic at the partition, and 28 of
 30 and 19 of 20 at the top. The extended runs reach a Doppler pair that
 spans the wrap from frame 7 to frame 0, pilot pairs 6, 7, 10, 11 and 12
@@ -580,10 +582,9 @@ Inputs exist that would reach the rest, but no run applies them:
 Open items
 ----------
 
-The macro is not signed off. The top's whole sign-off of M19 (run 43)
-ended in SIGNOFF OPEN with every check passed but the static IR, and the
-partition's own runs S7 to S9 ended in SIGNOFF PASS. These items stand open
-at this commit:
+The macro is not signed off. The clean-clone sign-off of M21 (run 58)
+ended at the partition in SIGNOFF PASS and at the top in
+SIGNOFF OPEN with only the static IR tool row open. These items stand open at this commit:
 
 .. list-table::
    :header-rows: 1
@@ -592,27 +593,19 @@ at this commit:
      - figure
      - what it means for you
    * - static IR of the top in sign-off
-     - 4.96% VDD, 4.02% VSS against 1.8% (run 43)
+     - 5.02% VDD (35.1 mV at `u_antenna0`) and 4.06% VSS (28.4 mV at `u_antenna3`) against 1.8% (run 58)
      - The solver hangs each partition's whole current on one node.
        ``make func-ir``, which spreads that current over the partition's
-       straps, stands in and passes (Power).
-   * - flat timing across the levels
-     - func setup -19.6 ps inside ``u_antenna3`` on M19
-     - A Doppler accumulator path fails only when the levels are read
-       flat. Read alone, the partition passed the same path at +22.8 ps
-       on M17.
+       straps, stands in (Power).
+   * - functional IR of the top, own check
+     - 14.781 mV VSS against 14.175 mV (runs 57 and 58)
+     - The drop peaks in one short row between ramp SRAMs 6 and 7, where
+       two SRAM clock taps and a clock leaf buffer stand together. The
+       rest of the die stays under 12 mV.
    * - hold on the partitions' port nets
-     - +4.0 ps at FF in sign-off (run 43)
-     - The margin rests on SLVT padding at the top.
-   * - PLL keep-out in the abstract
-     - blocked on M1 to M9 (M19)
-     - The views do not yet leave the corner open for the PLL.
-   * - RTL and flow after M19
-     - not routed
-     - The partition's Doppler sums are now added in two halves with a
-       registered carry (commits 9c4b635 and 9d1fba1), and the top's clock
-       tree aims each partition branch by the partition's register arrival
-       (commit da8d49d). The hand-off views of M19 hold neither change.
+     - +3.3 ps at FF in sign-off (run 58)
+     - The worst hold path is a held FFT port net straight into
+       ``u_antenna0``, which takes no buffer.
    * - DRC of the top
-     - clean in the 403 windows of 2,015 that sign-off ran (run 43)
+     - clean in the windows that sign-off ran (run 58)
      - The rest of the die was not judged.

@@ -649,3 +649,47 @@ standard-cell area plus SRAMs.
      - 0
      - 13,741.2 + 16 SRAMs
      - ``top_10_resync_closure.rst``
+   * - 57
+     - rta_antenna
+     - 6382417 (M21), clean-clone make signoff
+     - whole sign-off, SIGNOFF PASS
+     - +7.0 (sign-off)
+     -
+     - +7.0 (sign-off)
+     - 0
+     - 0 judged
+     - 10,719.9 + 6 SRAMs
+     - ``top_11_clean_signoff.rst``
+   * - 57
+     - rta_top
+     - 6382417 (M21), clean-clone make signoff
+     - whole sign-off, SIGNOFF FAIL (electrical), IR open (tool row)
+     - +6.8 (sign-off)
+     -
+     - +3.3 (sign-off)
+     - 23
+     - 0 judged
+     - 13,741.2 + 16 SRAMs
+     - ``top_11_clean_signoff.rst``
+   * - 58
+     - rta_antenna
+     - e546a02 (M21), clean-clone make signoff
+     - whole sign-off, SIGNOFF PASS
+     - +7.0 (sign-off)
+     -
+     - +7.0 (sign-off)
+     - 0
+     - 0 judged
+     - 10,719.9 + 6 SRAMs
+     - ``top_11_clean_signoff.rst``
+   * - 58
+     - rta_top
+     - e546a02 (M21), clean-clone make signoff
+     - whole sign-off, SIGNOFF OPEN (IR tool row only)
+     - +7.3 ps (sign-off)
+     -
+     - +3.3 ps (sign-off)
+     - 23
+     - 0 judged
+     - 13,741.5 + 16 SRAMs
+     - ``top_11_clean_signoff.rst``
