@@ -411,7 +411,10 @@ of the largest Pc_d (the lowest index on a tie), and its main path delay is
     path_t = 16 · (center_t + (2m - 7) · half_spacing)   in 1/256 sample,
 
 where center_t is the bin centre used for this symbol. The TRP's main path
-is then valid until a core reset or a ``config_restart`` of the TRP. Over
+is then valid until a core reset or a ``config_restart`` of the TRP. A moved
+symbol also subtracts 256·delta from the main path kept for every TRP
+without pilots in it, so that the rule measures that TRP against the moved
+window. Over
 all enabled TRPs with a valid main path, lo = min(path_t) >>> 8 and hi =
 max(path_t) >>> 8, in samples. The offset is
 

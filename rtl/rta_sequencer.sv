@@ -39,7 +39,7 @@ module rta_sequencer
   input  logic                  readout_done,
 
   // snapshot counters
-  input  logic                  window_valid,
+  input  logic                  offset_issue,
   output logic [15:0]           symbols_accepted,
   output logic [15:0]           offsets_issued,
   output logic [15:0]           discards
@@ -222,7 +222,7 @@ module rta_sequencer
       discards         <= '0;
     end else begin
       symbols_accepted <= symbols_accepted + 16'(symbol_release);
-      offsets_issued   <= offsets_issued + 16'(window_valid);
+      offsets_issued   <= offsets_issued + 16'(offset_issue);
       if (discard_issue && discards != 16'hFFFF) begin
         discards <= discards + 16'd1;
       end

@@ -149,6 +149,7 @@ module rta_top
   logic [NUM_TRP*16-1:0]         symbol_center;
   logic                          window_pending;
   logic [15:0]                   window_shift;
+  logic                          window_issue;
   logic                          spread;
   logic [NUM_TRP*3-1:0]          main_bin;
   logic [NUM_TRP-1:0]            main_valid;
@@ -638,7 +639,7 @@ module rta_top
     .ramp_written     (ramp_written),
     .read_advance     (read_advance),
     .readout_done     (readout_done),
-    .window_valid     (window_valid),
+    .offset_issue     (window_issue),
     .symbols_accepted (symbols_accepted),
     .offsets_issued   (offsets_issued),
     .discards         (discards)
@@ -693,6 +694,7 @@ module rta_top
     .window_valid    (window_valid),
     .window_pending  (window_pending),
     .window_shift    (window_shift),
+    .window_issue    (window_issue),
     .spread          (spread),
     .main_bin        (main_bin),
     .main_valid      (main_valid),

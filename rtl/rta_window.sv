@@ -32,6 +32,7 @@ module rta_window
   // outstanding offset
   output logic                          window_pending,
   output logic [15:0]                   window_shift,
+  output logic                          window_issue,
 
   // status
   output logic                          spread,
@@ -259,6 +260,8 @@ module rta_window
     end
   end
 
+  // A moved symbol moves the kept main path of a TRP without pilots by the
+  // offset too, so that the choice below measures it against the new window.
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_TRP; t++) begin
       if (stage2_valid && stage1_update[t]) begin
@@ -267,6 +270,8 @@ module rta_window
         end else begin
           main_path[t] <= stage2_path[t][0];
         end
+      end else if (stage2_valid && stage1_moved) begin
+        main_path[t] <= main_path[t] - PATH_W'({window_shift, 4'd0});
       end
     end
   end
@@ -363,6 +368,9 @@ module rta_window
       stage5_move <= 16'(move);
     end
   end
+
+  // The count of issued offsets steps at the edge that sets window_pending.
+  assign window_issue = stage5_issue;
 
   // register the port on the west edge
   always_ff @(posedge clk) begin
