@@ -55,8 +55,10 @@ proc corner_slack {corner delay} {
             set total [expr {$total + $slack}]
         }
     }
+    # A report without a timed endpoint means that the constraints timed
+    # nothing, which must fail the stage rather than read as met.
     if {$worst eq ""} {
-        set worst 0.0
+        error "corner_slack: no timed endpoint for [expr {$delay eq {max} ? {setup} : {hold}}] at $corner"
     }
     return [list $worst $total]
 }
