@@ -340,8 +340,9 @@ lane m mod 4. The stored value is
 
 16 bits each. The store also keeps that symbol's absolute index
 a = 280·f + n (0 to 2,239) and a valid flag. The flag is cleared by the core
-reset, by ``config_restart`` and by a discard (Resynchronization); it is
-set once a pilot symbol has been stored.
+reset, by ``config_restart`` and by a discard (Resynchronization). It is set
+at the bin 4095 of a symbol with the TRP's pilots, at the second edge after
+that bin enters the input register, and a clear at the same edge wins.
 
 In a symbol with the TRP's pilots, each used pilot's new value d meets the
 stored value e of the same m, and the estimator accumulates
@@ -355,7 +356,7 @@ it, so a pair that spans a move is never used; the moved symbol's own
 pilots are stored and pair with later ones. ``doppler_valid`` is set for the
 TRP when the store was valid at the start of the symbol, after that rule;
 ``doppler_spacing`` is (a_now - a_stored) mod 2,240. After the
-symbol the store holds this symbol's pilots and index, and is valid.
+symbol the store holds this symbol's pilots and index.
 
 Each 32-bit part of D is kept as two 16-bit halves. The carry out of the
 low half is registered and joins the high half in the next cycle, so
