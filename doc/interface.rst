@@ -132,7 +132,8 @@ symbol is open. Beats that arrive while no symbol is open with
 
 ``fft_ready`` is low while the core reset is active in the partition,
 while the symbol buffer still holds an unread subcarrier of the previous
-symbol at the word of the next beat, and while the partition holds a
+symbol at the word that the next beat would take, whether that beat opens
+a symbol, belongs to one or is dropped, and while the partition holds a
 complete symbol that the top has not yet released or discarded. That hold
 starts in the cycle after bin 4095 moves. It also covers the cycle after
 every cycle in which bin 4095 could have moved (bins 0 to 4094 accepted and
@@ -145,6 +146,10 @@ loop update has ended and every antenna's bin 4095 has moved. Every
 ``fft_ready`` is then high again from 9 to 75 cycles after the last
 antenna's bin 4095 moved, later only when a long stall of the read-out
 holds back the loop update (Chaconne-RTA specification, Symbol timeline).
+A burst that starts before the previous symbol's read-out takes up to 16
+beats, into the words that the buffer has read ahead, and then waits until
+the read-out frees each word. At the symbol rate every burst starts after
+the previous read-out and is accepted in 4,096 consecutive cycles.
 The FFT may offer the next symbol's first beat at any time, because no
 beat of it moves before every profile of the previous symbol has been
 sent.
