@@ -20,6 +20,11 @@ beat moves in a cycle where both are high at the rising edge of ``clk``. A
 source must hold its data stable while valid is high and ready is low, and
 must not drop valid before the beat moves.
 
+A latency of n cycles after a beat ends at the nth edge after the edge at
+which the beat moved, which is the first edge at which the result can be
+taken. A latency after any other event counts in the same way from the edge
+that registers the event.
+
 Top-level ports
 ---------------
 
@@ -159,8 +164,8 @@ Window offset
 
 ``window_valid`` pulses once after a symbol in which at least one enabled
 TRP had tracking pilots, when the rule of the specification (Window
-arbitration) asks for a move. It pulses within 24 cycles of the cycle in
-which the symbol's last tracking pilot was accepted on the last antenna.
+arbitration) asks for a move. It pulses at most 24 cycles after the
+symbol's last tracking pilot moved on the last antenna.
 No new offset is issued while one is outstanding: an offset is outstanding
 from its pulse until the first symbol whose ``fft_window_count`` differs
 from the count of the last symbol before it that was not discarded. The FFT
@@ -279,12 +284,12 @@ offset). The ports show a discard as follows.
    * - ``fft_ready``
      - Low on every holding antenna from the cycle after its bin 4095
        moved until the discard reaches it. With no read-out in progress it
-       rises within 24 cycles of the cycle in which the lagging antenna's
-       last tracking pilot of its newer symbol was accepted (its bin 4095
-       if that symbol has none). A read-out in progress delays the
-       discard, and ``fft_ready`` then rises within 8 cycles after the top
-       broadcasts the read-out's last ramp word. On the lagging antenna
-       ``fft_ready`` behaves as usual.
+       rises at most 24 cycles after the lagging antenna's last tracking
+       pilot of its newer symbol moved (its bin 4095 if that symbol has
+       none). A read-out in progress delays the discard, and ``fft_ready``
+       then rises at most 8 cycles after the top broadcasts the read-out's
+       last ramp word. On the lagging antenna ``fft_ready`` behaves as
+       usual.
    * - ``aligned_*``
      - Nothing of the discarded symbol on any stream. The read-out of
        earlier symbols goes on with its usual handshake.

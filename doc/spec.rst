@@ -21,7 +21,8 @@ clamps to -32768..32767. ``mod`` gives a result in 0..m-1. Phases are
 fractions of a turn: a 16-bit phase ``p`` is ``p/65536`` of a turn, a
 32-bit phase ``p/2^32``. Delays are in samples of 122.88 MHz: ``tau16`` is
 in 1/16 sample (16 bits, signed) and ``tau256`` in 1/256 sample (24 bits,
-signed).
+signed). Latencies in cycles are counted as in the Chaconne-RTA interface
+(Conventions).
 
 The sizing parameter is ``NUM_TRP`` in ``rta_pkg``. It accepts 2 to 4 and
 is set to 2 (Size).
@@ -110,13 +111,14 @@ the symbol that the partition holds now. In normal traffic the top releases
 the symbol in the cycle after the last of three events: the combining of
 four profiles of that symbol (Combining), the end of its loop update, and
 the setting of every partition's flag. The release clears every flag. It
-passes the top's two channel registers and the partition's input register,
-so every partition raises ``fft_ready`` in the fourth cycle after it. The
-next symbol's bins therefore always use the loop state that this symbol's
-update left. Every ``fft_ready`` is high again from 9 to 75 cycles after the
-last antenna's bin 4095 was accepted, unless a long stall holds back the
-loop update as above, so the FFT meets the hold only when it starts a burst
-within that time.
+passes the top's two channel registers and the partition's input register
+to the register of ``fft_ready``, so every partition can take the next
+first beat five cycles after the release. The next symbol's bins therefore
+always use the loop state that this symbol's update left. Every
+``fft_ready`` is high again from 9 to 75 cycles after the last antenna's
+bin 4095 was accepted, unless a long stall holds back the loop update as
+above, so the FFT meets the hold only when it starts a burst within that
+time.
 
 Because ``fft_ready`` is a register, a partition cannot tell in time
 whether bin 4095 moves in the current cycle. It therefore keeps
@@ -167,7 +169,8 @@ discard removes something. The rule is:
    symbol buffer without reading it out, marks every TRP's pilot store
    empty, and returns its recorded ``fft_window_count``, and whether it had
    recorded one, to the values that it held before the discarded symbol.
-   It raises ``fft_ready`` in the next cycle, the fourth after the issue.
+   It raises ``fft_ready`` at the same edge, so it can take the next beat
+   five cycles after the issue.
 4. The rule then applies again to the next four pending profiles, so when
    several symbols were lost each discard removes every symbol older than
    the newest one pending, until the four agree.
@@ -204,11 +207,10 @@ of symbol n, and the other three receive n.
    * - 3
      - L's profile of n+1 arrives, so four profiles of two symbols are
        pending, and the top discards n in the other three
-     - within 24 cycles of the cycle in which n+1's last tracking pilot
-       enters L's input register (bin 4095 if n+1 has none), measured to
-       the rise of their ``fft_ready``, or, when a read-out is still in
-       progress, within 8 cycles after its last ramp word leaves the ramp
-       store
+     - at most 24 cycles after n+1's last tracking pilot enters L's
+       input register (bin 4095 if n+1 has none), measured to the rise of
+       their ``fft_ready``, or, when a read-out is still in progress, at
+       most 8 cycles after its last ramp word leaves the ramp store
    * - 4
      - the other three accept n+1, and their profiles complete the four
        pending profiles of n+1 with L's
@@ -229,8 +231,8 @@ While this goes on, the ports show the following.
      - low in the holding partitions from bin 4095 of n until the discard
        reaches them, and in L as usual
    * - ``window_offset``, ``window_valid``
-     - no pulse for n, and the pulse for n+1 within 24 cycles of its last
-       tracking pilot on the last antenna to accept it
+     - no pulse for n, and the pulse for n+1 at most 24 cycles after its
+       last tracking pilot on the last antenna to accept it
    * - ``aligned_*``
      - the read-out of earlier symbols goes on, and no word of n is sent
    * - partition ``profile_*``, ``doppler_*``
@@ -1387,7 +1389,8 @@ Window loop budget
 
 The window loop sets the architecture. Cycle 0 is the edge at which the
 symbol's last tracking pilot enters the partition's input register, and
-the offset must be registered at ``window_offset`` by cycle 24.
+the sample buffer must be able to take the offset from ``window_offset`` by
+cycle 24.
 
 .. list-table::
    :header-rows: 1
@@ -1416,14 +1419,14 @@ the offset must be registered at ``window_offset`` by cycle 24.
      - 2
    * - output register on the west edge
      - 1
+   * - the sample buffer takes the offset at the next edge
+     - 1
    * - total
-     - 22, 2 cycles inside the 24
+     - 23, 1 cycle inside the 24
 
 The testbench prints the largest latency that it sees as ``FIGURE
-window_latency_cycles``. It reads 23 cycles in the top's bench runs since
-the symbol compare was registered, one cycle inside the limit. The bench
-counts one cycle more than the table, and that cycle has not been traced
-to a step.
+window_latency_cycles``, counted in the same way. It reads 23 cycles in
+the top's bench runs.
 
 Read-out hold budget
 --------------------
