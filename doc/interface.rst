@@ -555,22 +555,26 @@ configuration throughout.
    * - 0x110 + 0x20·t
      - ``TRP_DELAY``
      - RO
-     - 15:0 delay in 1/16 sample (snapshot)
+     - 15:0 ``center_t``, the low 16 bits of ``tau256 >>> 4``, in 1/16
+       sample (snapshot)
    * - 0x114 + 0x20·t
      - ``TRP_DOPPLER``
      - RO
-     - 15:0 phase step per symbol in 1/65536 turn (snapshot)
+     - 15:0 ``nu >> 16``, the phase step per symbol in 1/65536 turn
+       (snapshot)
    * - 0x118 + 0x20·t
      - ``TRP_PHASE``
      - RO
-     - 15:0 common phase in 1/65536 turn (snapshot)
+     - 15:0 ``phi >> 16``, the common phase in 1/65536 turn (snapshot)
    * - 0x11C + 0x20·t
      - ``TRP_PATH``
      - RO
      - 2:0 main bin of the last pilot symbol; 8 main path valid (snapshot)
 
 The TRP registers exist for ``t`` below ``NUM_TRP``. The others read 0, and
-writes to them are ignored without wait.
+writes to them are ignored without wait. ``tau256``, ``nu`` and ``phi`` are
+the TRP's loop state at the snapshot (Chaconne-RTA specification, Loop
+filters).
 
 Snapshot
 ~~~~~~~~
