@@ -397,13 +397,16 @@ When all four partitions have sent ``profile_valid`` for one symbol, the top
 adds their powers per TRP and bin into 34-bit sums Pc_d, and their Doppler
 sums per TRP into 34-bit parts Dc. The combined Doppler is valid when
 ``doppler_valid`` was set by all four partitions; its spacing is partition
-0's. Only four profiles with one ``profile_symbol`` are combined. Profiles
-of different symbols are not combined, and the older ones are discarded
-(Resynchronization). The compare of the four symbols is registered, so four
-pending profiles are combined, or found to differ, in the cycle after the
-last of them arrives. If the four combined profiles report different
-``profile_count`` values, ``STATUS.misaligned`` is set, and partition 0's
-``profile_moved`` decides whether the symbol moved the window.
+0's. A TRP has pilots in the symbol when partition 0 reports them, and
+window arbitration takes it as enabled when the top's configuration
+enables it at the combining. Only four profiles with one
+``profile_symbol`` are combined. Profiles of different symbols are not
+combined, and the older ones are discarded (Resynchronization). The compare
+of the four symbols is registered, so four pending profiles are combined,
+or found to differ, in the cycle after the last of them arrives. If the
+four combined profiles report different ``profile_count`` values,
+``STATUS.misaligned`` is set, and partition 0's ``profile_moved`` decides
+whether the symbol moved the window.
 
 Window arbitration
 ------------------
@@ -430,8 +433,10 @@ The block issues delta on ``window_offset`` when ``window_enable`` and
 had pilots in the symbol, and ``|delta| >= max(threshold, 1)``. The offset
 is then outstanding (``config_window_pending``, ``config_window_shift``).
 A moved symbol clears the outstanding offset before the rule runs for it,
-so the same symbol may issue the next offset. ``spread`` keeps the result
-of the last symbol for which the rule ran.
+so the same symbol may issue the next offset. The rule runs, and sets
+``spread`` and the main paths, for every combined symbol in which an
+enabled TRP had pilots, whatever ``window_enable`` and ``track_enable``
+say. ``spread`` keeps the result of the last symbol for which the rule ran.
 
 Window offset
 -------------
