@@ -547,7 +547,7 @@ configuration throughout.
      - ``TRP_BAND``
      - C
      - 9:0 ``band_first`` (0); 19:10 ``band_last`` (818); 29:20 ``nid``
-       (0)
+       (0). ``band_first`` must not be above ``band_last`` or above 818.
    * - 0x10C + 0x20·t
      - ``TRP_PRESET``
      - C
