@@ -136,5 +136,9 @@ reason = "at NUM_TRP = 2 the ramp word carries its two TRPs in bits 0 to 63, the
 
 # carry-save registers that synthesis restructured
 [[retimed]]
-registers = ["g_stream*.u_derotator.*"]
+registers = [
+    "g_stream*.u_derotator.product_sum*", "g_stream*.u_derotator.product_carry*",
+    "g_stream*.u_derotator.real_sum*", "g_stream*.u_derotator.real_carry*",
+    "g_stream*.u_derotator.imag_sum*", "g_stream*.u_derotator.imag_carry*",
+]
 reason = "synthesis re-forms the derotator's carry-save sum and carry registers, which the register-by-register check cannot pair; the equivalence check of the routed netlist against the RTL (make equivalence) proves them"
