@@ -730,6 +730,14 @@ package rta_model_pkg;
         outstanding = 0;
       end
 
+      // Move every kept main path with the window. The block keeps a path in
+      // 1/16 sample as a 17-bit signed value, so the moved path wraps there.
+      if (symbol_moved) begin
+        for (int t = 0; t < NUM_TRP; t++) begin
+          path[t] = 16 * wrap_signed(path[t] / 16 - 16 * longint'(used_shift), 17);
+        end
+      end
+
       // find each main path and choose the window
       hs = half_spacing();
       any_pilots = 0;
