@@ -190,6 +190,7 @@ module rta_tb;
   int windows_seen = 0;
   int negative_offsets = 0;
   int moved_offsets = 0;
+  bit check_paths = 0;
 
   // input symbols by send number, and the one each stream carried
   bit [31:0] sent_beats [HISTORY][NUM_ANT][NUM_BINS_FFT];
@@ -732,8 +733,43 @@ module rta_tb;
       pending_offset.push_back(int'($signed(window_offset)));
       pending_due.push_back(symbols_started + fft_lateness);
       windows_seen++;
+      if (check_paths) begin
+        check_paths_in_window($sformatf("window offset %0d", int'($signed(window_offset))));
+      end
     end
     match_windows();
+  endfunction
+
+  // Check that every enabled TRP's path lies within the cyclic prefix of the window that the FFT
+  // cuts once it has applied every offset issued so far, in the channel and in the model.
+  function void check_paths_in_window(string when);
+    int window;
+    int cp_length;
+    real position;
+    longint kept;
+    window = channel.window_position;
+    for (int i = 0; i < pending_offset.size(); i++) begin
+      window += pending_offset[i];
+    end
+    cp_length = model.field(ADDRESS_WINDOW, 16, 10);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      if (!model.trp_enable(t)) begin
+        continue;
+      end
+      position = channel.delay[t] - real'(window);
+      if (position < 0.0 || position > real'(cp_length)) begin
+        fail_always($sformatf("%s: TRP %0d's path lies %0.2f samples from the window start, outside 0 to %0d",
+                              when, t, position, cp_length));
+      end
+      if (model.path_valid[t]) begin
+        kept = (model.path[t] >>> 8) - (model.outstanding ? model.shift : 0);
+        if (kept < 0 || kept > cp_length) begin
+          fail_always($sformatf("%s: TRP %0d's main path in the model lies %0d samples from the window start, outside 0 to %0d",
+                                when, t, kept, cp_length));
+        end
+      end
+    end
+    note($sformatf("%s: window at %0d samples, paths checked", when, window));
   endfunction
 
   // Check that every window pulse so far was expected and came.
@@ -1982,6 +2018,63 @@ module rta_tb;
     end
   endtask
 
+  // Check every enabled TRP's main path as the status registers give it, the bin centre plus the
+  // main bin's offset, against the window that the FFT cuts after the offsets still pending.
+  task automatic check_path_registers();
+    bit [31:0] delay;
+    bit [31:0] path;
+    int pending;
+    int cp_length;
+    int main_path;
+    pending = 0;
+    for (int i = 0; i < pending_offset.size(); i++) begin
+      pending += pending_offset[i];
+    end
+    cp_length = model.field(ADDRESS_WINDOW, 16, 10);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      if (!model.trp_enable(t)) begin
+        continue;
+      end
+      ahb_read(register_address(t, TRP_DELAY), delay);
+      ahb_read(register_address(t, TRP_PATH), path);
+      if (!path[8]) begin
+        fail_always($sformatf("TRP %0d: TRP_PATH reads %08h, with no main path", t, path));
+        continue;
+      end
+      main_path = int'($signed(delay[15:0])) + (2 * int'(path[2:0]) - 7) * model.half_spacing() - 16 * pending;
+      if (main_path < 0 || main_path > 16 * cp_length) begin
+        fail_always($sformatf("TRP %0d: main path %0d/16 samples from the window start by TRP_DELAY and TRP_PATH, outside 0 to %0d",
+                              t, main_path, cp_length));
+      end else begin
+        note($sformatf("TRP %0d: main path %0d/16 samples from the window start by TRP_DELAY and TRP_PATH", t, main_path));
+      end
+    end
+  endtask
+
+  // TRP 0 has pilots in every symbol of slot 0 and TRP 1 in symbol 0 alone, so symbol 1 moves the
+  // window while TRP 1's main path is kept from symbol 0. The kept path must move with the window,
+  // or the rule asks for the same offset again and leaves TRP 1 before the window start.
+  task automatic test_kept_path();
+    configure_core(1, 1, 8, 1, 8, 2, 6, 2, 6);
+    set_path(0, 2000.0, 40.0, 0.2, 0.0);
+    configure_trp(0, 0, 0, 'h3FFF, 123, 40.0);
+    set_path(1, 1800.0, 24.0, 0.6, 0.0);
+    configure_trp(1, 0, 0, 'h0001, 456, 24.0);
+    apply_configuration();
+    check_paths = 1;
+    for (int n = 0; n < 4; n++) begin
+      send_symbol(0, n);
+    end
+    drain();
+    snapshot("end");
+    check_paths_in_window("end");
+    check_path_registers();
+    if (windows_seen == 0) begin
+      fail_always("no window offset was issued, so the run checks nothing");
+    end
+    note($sformatf("%0d window offsets, FFT window at %0d samples", windows_seen, channel.window_position));
+  endtask
+
   // run
 
   initial begin
@@ -2025,6 +2118,7 @@ module rta_tb;
       "apply_reset": test_apply_reset();
       "status_reset": test_status_reset();
       "burst_close": test_burst_close();
+      "kept_path": test_kept_path();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
