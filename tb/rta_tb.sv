@@ -20,6 +20,10 @@ module rta_tb;
   localparam int DRAIN_LIMIT = 20000;
   localparam int DISCARD_CYCLES = 24;
   localparam int SKEW_LIMIT = 100;
+  localparam real HCLK_PERIOD = 2.5;
+  localparam int SNAPSHOT_PHASES = 8;
+  localparam int SNAPSHOT_ROUNDS = 3 * SNAPSHOT_PHASES;
+  localparam int SNAPSHOT_DELAY = 9;
 
   // clocks and resets
   real period_ns = 0.678168;
@@ -38,7 +42,7 @@ module rta_tb;
 
   initial begin
     forever begin
-      #1.25;
+      #(HCLK_PERIOD / 2.0);
       hclk = ~hclk;
     end
   end
@@ -829,7 +833,15 @@ module rta_tb;
     end
   end
 
+  // time of the last falling hclk edge
+  real hclk_fall = 0.0;
+
+  function real hclk_phase();
+    return $realtime - hclk_fall;
+  endfunction
+
   always @(negedge hclk) begin
+    hclk_fall = $realtime;
     if (hclk_outputs_judged && ($isunknown(hreadyout) || $isunknown(hresp))) begin
       fail($sformatf("unknown AHB output: hreadyout %b hresp %b", hreadyout, hresp));
     end
@@ -2075,6 +2087,96 @@ module rta_tb;
     note($sformatf("%0d window offsets, FFT window at %0d samples", windows_seen, channel.window_position));
   endtask
 
+  // Start a symbol after a core reset at one of SNAPSHOT_PHASES phases of hclk, write SNAPSHOT a
+  // set number of cycles after antenna 0 takes bin 4094, and check that the copy shows the offset
+  // of the symbol outstanding only together with its count.
+  task automatic snapshot_offset_round(int round, int delay, int phase, output bit copy_old, output bit copy_new);
+    bit [31:0] symbols;
+    bit [31:0] status;
+    real phase_start;
+    bit outstanding_before;
+    int offsets_before;
+    longint bin_cycle;
+
+    // drop the offset of the previous round, which the FFT never applies
+    hold_core_reset(30);
+    pending_offset.delete();
+    pending_due.delete();
+    wait_cycles(2 * RESET_SETTLE);
+    outstanding_before = model.outstanding;
+    offsets_before = model.offsets;
+
+    // start the burst at the chosen hclk phase
+    phase_start = HCLK_PERIOD * phase / SNAPSHOT_PHASES;
+    @(negedge clk);
+    while (hclk_phase() < phase_start || hclk_phase() >= phase_start + HCLK_PERIOD / SNAPSHOT_PHASES) begin
+      @(negedge clk);
+    end
+    send_symbol(0, round % 14, 1);
+
+    // write SNAPSHOT after bin 4094
+    while (burst_open && beat[0] < NUM_BINS_FFT - 1) begin
+      @(negedge clk);
+    end
+    bin_cycle = accept_cycle[0][NUM_BINS_FFT - 2];
+    while (cycle < bin_cycle + delay) begin
+      @(negedge clk);
+    end
+    ahb_write(ADDRESS_SNAPSHOT, 32'h1);
+    wait_status_clear(1);
+    ahb_read(ADDRESS_SYMBOLS, symbols);
+    ahb_read(ADDRESS_STATUS, status);
+
+    // compare with the model before and after the symbol
+    if (!model.offset_issued) begin
+      fail_always($sformatf("round %0d: the symbol issued no offset, so the round checks nothing", round));
+    end
+    copy_old = status[4] == outstanding_before && symbols[31:16] == 16'(offsets_before);
+    copy_new = status[4] == model.outstanding && symbols[31:16] == 16'(model.offsets);
+    if (!copy_old && !copy_new) begin
+      fail_always($sformatf("round %0d: the snapshot shows window_outstanding %b with %0d offsets issued, the model goes from %b with %0d to %b with %0d",
+                            round, status[4], symbols[31:16], outstanding_before, offsets_before, model.outstanding, model.offsets));
+    end
+    note($sformatf("round %0d: SNAPSHOT written %0d cycles after bin 4094 from hclk phase %0d/%0d, window_outstanding %b, %0d offsets issued",
+                   round, delay, phase, SNAPSHOT_PHASES, status[4], symbols[31:16]));
+
+    // let the pulse come before the next reset
+    wait_cycles(100);
+  endtask
+
+  // Every TRP has pilots in every symbol of slot 0 and its path 8 samples after the early target,
+  // so each symbol asks for an offset. The copy is taken about 13 cycles after the write starts and
+  // window_valid rises about 23 cycles after bin 4094, so writes 9 to 11 cycles after that bin, at
+  // eight hclk phases each, take copies on every clk edge around the one that makes the offset
+  // outstanding.
+  task automatic test_snapshot_offset();
+    bit copy_old;
+    bit copy_new;
+    int old_copies;
+    int new_copies;
+    watchdog_cycles = 200000;
+    configure_core(1, 1, 2, 1, 8, 2, 6, 2, 6);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 2000.0 - 100.0 * t, 10.0, 0.3 * t, 0.0);
+      configure_trp(t, 0, 0, 'h3FFF, 500 + 11 * t, 10.0);
+    end
+    apply_configuration();
+    old_copies = 0;
+    new_copies = 0;
+    for (int round = 0; round < SNAPSHOT_ROUNDS; round++) begin
+      snapshot_offset_round(round, SNAPSHOT_DELAY + round / SNAPSHOT_PHASES, round % SNAPSHOT_PHASES, copy_old, copy_new);
+      old_copies += int'(copy_old);
+      new_copies += int'(copy_new);
+    end
+    if (old_copies == 0 || new_copies == 0) begin
+      fail_always($sformatf("%0d copies from before the offset and %0d after it, so the rounds missed its edge", old_copies, new_copies));
+    end
+    note($sformatf("%0d copies from before the offset, %0d after it and %0d that mix the two", old_copies, new_copies,
+                   SNAPSHOT_ROUNDS - old_copies - new_copies));
+    drain();
+    snapshot("end");
+  endtask
+
   // run
 
   initial begin
@@ -2119,6 +2221,7 @@ module rta_tb;
       "status_reset": test_status_reset();
       "burst_close": test_burst_close();
       "kept_path": test_kept_path();
+      "snapshot_offset": test_snapshot_offset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
