@@ -91,7 +91,9 @@ macro_mw.fakeram_256x128 = 0.001
 # bench may not do, so the resynchronization runs go in a bench of their own
 # that adds rta_reset_skew. lost_first and reset_burst need no force, and
 # neither do apply_reset and burst_close, which time the partitions' first
-# beat after a core reset and after the previous burst.
+# beat after a core reset and after the previous burst, nor kept_path and
+# snapshot_offset, which move the partitions' bins with the window and reset
+# the core between symbols.
 [[extra_bench]]
 top = "rta_tb"
 files = [
@@ -104,6 +106,7 @@ files = [
 plusargs = [
     "+test=reset_skew +seed=13", "+test=lost_first +seed=14", "+test=reset_burst +seed=15",
     "+test=apply_reset +seed=16", "+test=burst_close +seed=18",
+    "+test=kept_path +seed=19", "+test=snapshot_offset +seed=20",
 ]
 
 # code that no input reaches

@@ -117,7 +117,8 @@ files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_clock_gate_c
 plusargs = ["+test=powerup +seed=11"]
 
 # The resynchronization runs, and the directed runs of an apply across a core
-# reset, the status that a core reset keeps and bursts that follow at once, go
+# reset, the status that a core reset keeps, bursts that follow at once, a
+# main path kept across a window move and a snapshot at a window pulse, go
 # in a bench of their own, since the design's bench holds twelve runs. The
 # reset skew run forces two partitions' reset pins, which the mutant check's
 # flattened top no longer has, so it runs in the partition's configuration
@@ -128,4 +129,5 @@ files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_stimulus_pkg
 plusargs = [
     "+test=lost_first +seed=14", "+test=reset_burst +seed=15",
     "+test=apply_reset +seed=16", "+test=status_reset +seed=17", "+test=burst_close +seed=18",
+    "+test=kept_path +seed=19", "+test=snapshot_offset +seed=20",
 ]
