@@ -299,3 +299,54 @@ in 206 reads), a last pilot at bin 4095, an empty store, a window move, a
 TRP without pilots, a core reset during the accumulation, a clear with a
 carry pending, the proof's start state and read condition, and the prefix
 adder's width and sign handling.
+
+Faults found in the built design
+--------------------------------
+
+These were found by reading the specification and the RTL after layout,
+each with a failing input, and are mended or listed here in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - W1
+     - high
+     - A moved symbol subtracts the offset from every delay but keeps the
+       main path of a TRP without pilots in it, so window arbitration
+       measures that TRP against the old window. TRP 0 with pilots in
+       every symbol at 40 samples and TRP 1 with pilots in symbol 0 only
+       at 24 samples give two offsets of +15, and TRP 1's path ends 7
+       samples before the window start until its next pilot slot.
+     - a moved symbol also moves the main path kept for every TRP without
+       pilots in it (Chaconne-RTA specification, Window arbitration), in
+       the RTL and the model
+     - Bench run ``kept_path`` (seed 19) passes, and fails with 65,145
+       errors on the RTL before the fix. Closed.
+   * - W2
+     - medium
+     - A snapshot taken at the edge after an offset's pulse shows
+       ``window_outstanding`` set while ``SYMBOLS[31:16]`` does not yet
+       count the offset, because the count stepped one edge later.
+     - the count steps at the edge that makes the offset outstanding. The
+       discard count and the phase step of a discard already change at
+       one edge, and no other snapshot field changes with a release.
+     - Bench run ``snapshot_offset`` (seed 20) takes 24 copies around the
+       pulse and passes, and fails with 6 mixed copies on the RTL before
+       the fix. Closed.
+   * - W3
+     - low
+     - An apply that changes a TRP's comb, band or ``nid`` before the
+       symbol's bin 4095 empties its pilot store, which that bin then
+       fills with pilots taken with the old settings. The next symbol,
+       taken with the new settings, pairs with them, so after a change of
+       comb one Doppler estimate pairs pilots of different subcarriers.
+     - not mended. The interface states the behaviour (Requests that
+       meet).
+     - No bench run applies a change of pilot settings within a symbol.
+       Open.
