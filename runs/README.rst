@@ -693,3 +693,80 @@ standard-cell area plus SRAMs.
      - 0 judged
      - 13,741.5 + 16 SRAMs
      - ``top_11_clean_signoff.rst``
+   * - 59
+     - rta_antenna
+     - 21dc605 (M21 layout, narrowed retimed list)
+     - whole sign-off, SIGNOFF PASS
+     - +7.0 (sign-off)
+     -
+     - +7.0 (sign-off)
+     - 0
+     - 0 judged
+     - 10,719.9 + 6 SRAMs
+     - ``top_12_window_fixes.rst``
+   * - 60
+     - rta_top
+     - 5d9e5f4 (M22, window fixes)
+     - ECO, 42 router violations
+     - +6.4
+     - 0.0
+     - +6.6
+     - 308
+     - 42
+     - 13,720.0 + 16 SRAMs
+     - ``top_12_window_fixes.rst``
+   * - 61
+     - rta_top
+     - SRAM wrappers fenced into their pin channels (not committed)
+     - clock tree, stopped
+     - -199.7
+     - -34,337
+     -
+     -
+     -
+     -
+     - ``top_12_window_fixes.rst``
+   * - 62
+     - rta_top
+     - half density in the gap between the SRAM rows (not committed)
+     - placement, stopped
+     - -103.3
+     - -9,166
+     -
+     -
+     -
+     -
+     - ``top_12_window_fixes.rst``
+   * - 63
+     - rta_top
+     - half density in the box of the overflow (not committed)
+     - global route, refused by the route stage
+     - -29.5
+     - -176.5
+     - -10.0
+     - 491
+     -
+     -
+     - ``top_12_window_fixes.rst``
+   * - 64
+     - rta_antenna
+     - 3dbf768 (M21 layout)
+     - whole sign-off, SIGNOFF PASS
+     - +7.0 (sign-off)
+     -
+     - +7.0 (sign-off)
+     - 0
+     - 0 judged
+     - 10,719.9 + 6 SRAMs
+     - ``top_12_window_fixes.rst``
+   * - 64
+     - rta_top
+     - 3dbf768 (M22, nets at the violations routed again)
+     - whole sign-off, no verdict yet: ir open (listed), drc running
+     - +10.7 (sign-off)
+     -
+     - +2.3 (sign-off)
+     - 308
+     - 0 (router); sign-off DRC not ended
+     - 13,720.0 + 16 SRAMs
+     - ``top_12_window_fixes.rst``
