@@ -12,37 +12,37 @@ integration as one hard macro. It is built for two TRPs (`NUM_TRP = 2` in
 pointed to, and at that size it holds 40 SRAM macros: six in each partition
 and sixteen in the top.
 
-![routed top, M21](runs/images/rta_top_route_m21.png)
+![routed top, M22](runs/images/rta_top_route_m22.png)
 
-The design is **not signed off**. Run 58, one `make signoff` from a clean
-clone at commit e546a02 (layout M21), gave SIGNOFF PASS at `rta_antenna` and SIGNOFF OPEN at `rta_top`, with only the static IR tool row open, and one own check failed, `func_ir`
-(`runs/top_11_clean_signoff.rst`). The top's static IR check stays open as
-a fault of the sign-off command, which puts each partition's whole current
-on one node, and the project's functional IR check misses by 0.6 mV on VSS
-at one short row between two ramp SRAMs. The table gives what was reached
-and which run made each figure.
+The design is **not signed off**. Run 64, at commit 3dbf768 (layout M22),
+gave SIGNOFF PASS at `rta_antenna`. At `rta_top` the whole sign-off run had
+passed 24 checks, LVS among them, and found its static IR check open, 0.07
+points over on VSS in one short row between two ramp SRAMs, when this state
+was committed; its DRC check was still running then and has no verdict
+here (`runs/top_12_window_fixes.rst`). Every project check passed. The
+table gives what was reached and which run made each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| window offset after the last tracking pilot | 24 cycles | 23 cycles | run 58, both levels' benches |
-| burst accepted per symbol | 4,096 cycles | 4,096 cycles | run 58 |
-| read-out per symbol | 4,096 cycles | 4,096 cycles | run 58 |
-| mutants caught, partition / top | 85% of all and 70% of control | 86.7% and 95% / 96.7% and 90% | run 58 |
-| coverage, partition / top | 90% of lines and branches | 99.8% and 99.8% / 97.5% and 95.2% | run 58 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.0 ps at SS, hold +7.0 ps at FF, 74.0 mW, IR 0.51% | run 58 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, DRC and LVS among them; only the static IR tool row is open; 396.4 mW | run 58 |
-| top setup at SS, sign-off | clean | +7.3 ps in func, +51.3 ps in shift and capture | run 58 |
-| top hold at FF, sign-off | clean | +3.3 ps, on a held FFT port net into `u_antenna0` | run 58 |
-| top setup / hold in the flow, func | clean | +7.3 / +5.3 ps after the ECO, no router violation | run 58 |
-| top static IR in sign-off | 1.8% | 5.02% VDD (35.1 mV at `u_antenna0`) and 4.06% VSS (28.4 mV at `u_antenna3`), with each partition's current on one node (tool row) | run 58 |
-| top functional IR, own check | 14.175 mV | 11.357 mV VDD; 14.781 mV VSS at one short row between ramp SRAMs 6 and 7 (listed miss `func_ir`) | `make func-ir` in run 58 |
-| shift IR at 1.25 times the shift peak, both levels added | 3% per rail, 18.9 mV | 5.109 mV VDD (0.81%), 5.553 mV VSS (0.88%) | `make shift-ir LEVEL=rta_top` in run 58 |
-| SLVT share | 28% | partition 11.12%, top 26.49% | `make check-cells` in run 58 |
-| hold buffers | under 7% of cell area | partition 1.09%, top 2.52% | same |
-| skew within each shift phase | 120 ps | partition 24.4 ps; top 74.6 ps in phase 0 and 24.4 ps in phases 1 to 3 | `make check-skew` in run 58 |
-| flat timing across the levels | clean | passes in every mode and corner; func setup at SS +9.0 ps between registers, +10.4 ps from the inputs; hold at FF +6.6 ps | `make flat-timing` in run 58 |
-| scan shift simulation | every chain | 16 chains, 60,041 flops at the top and 11,145 in the partition, 8 patterns, no unknown or wrong bit | `make scan-sim` in run 58 |
-| equivalence with the RTL | proved | both levels' last netlists proved equal; sign-off's equiv and rtl pass at both levels | `make equivalence` in run 58, sign-off's equiv and rtl checks |
+| window offset after the last tracking pilot | 24 cycles | 23 cycles | run 64, both levels' benches |
+| burst accepted per symbol | 4,096 cycles | 4,096 cycles | run 64 |
+| read-out per symbol | 4,096 cycles | 4,096 cycles | run 64 |
+| mutants caught, partition / top | 85% of all and 70% of control | 86.7% and 95% / 96.7% and 90% | runs 59 and 64 |
+| coverage, partition / top | 90% of lines and branches | 99.8% and 99.8% / at least 96.8% and 94.5%, the design's own bench alone | runs 59 and 64 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.0 ps at SS, hold +7.0 ps at FF, 74.0 mW, IR 0.51% | run 64 |
+| top sign-off | SIGNOFF PASS | no verdict at this commit: 24 checks pass, LVS and slack among them; IR open (listed); DRC still running | run 64 |
+| top setup at SS, sign-off | clean | +10.7 ps in func, +64.8 ps in shift and capture | run 64 |
+| top hold at FF, sign-off | clean | +2.3 ps, on the FFT port paths into `u_antenna0` | run 64 |
+| top setup / hold in the flow, func | clean | +6.5 / +6.5 ps after the ECO, no router violation | run 64 |
+| top static IR in sign-off | 1.8% | 1.75% VDD; 1.872% VSS, 13.1 mV at an SRAM clock tap between ramp SRAMs 6 and 7 (listed miss) | run 64 |
+| top functional IR, own check | 14.175 mV | 11.923 mV VDD, 11.751 mV VSS | `make func-ir` in run 64 |
+| shift IR at 1.25 times the shift peak, both levels added | 3% per rail, 18.9 mV | 5.104 mV VDD (0.81%), 5.552 mV VSS (0.88%) | `make shift-ir LEVEL=rta_top` in run 64 |
+| SLVT share | 28% | partition 11.12%, top 25.05% | `make check-cells` in run 64 |
+| hold buffers | under 7% of cell area | partition 1.09%, top 2.65% | same |
+| skew within each shift phase | 120 ps | partition 24.4 ps; top 80.5 ps in phase 0 and 24.4 ps in phases 1 to 3 | `make check-skew` in run 64 |
+| flat timing across the levels | clean | passes in every mode and corner; func setup at SS +9.6 ps between registers, +1.9 ps from the inputs; hold at FF +5.3 ps | `make flat-timing` in run 64 |
+| scan shift simulation | every chain | 16 chains, 60,041 flops at the top and 11,145 in the partition, 8 patterns, no unknown or wrong bit | `make scan-sim` in run 64 |
+| equivalence with the RTL | proved | both levels' last netlists proved equal by `make equivalence`; sign-off's equiv and rtl pass at both levels, the partition's rtl check with 649 points on random runs (Status) | run 64 |
 
 ## Using the repository
 
@@ -64,9 +64,13 @@ Make `build/` a link to a folder outside the checkout (for example under
 | `make fourstate` | every reset alone in the four-state simulator |
 | `make accumulator-proof` | the split Doppler accumulator against a plain one, and three broken copies that must fail |
 
-The test command is `make ci`. The last landing's CI run took 1,244 s.
-Run 58 took 113 minutes for `make signoff` from an empty build
-folder with 8 threads (partition flow 196 s, top flow 1,460 s beside the partition's sign-off of 1,949 s, top sign-off 4,389 s, then the own checks, of which `func_ir` failed).
+The test command is `make ci`. The last landing's CI run took 1,471 s, before
+the top's global route stage grew to about 45 minutes on M22 (run 60).
+Runs 59 to 64 were made in one build folder from committed files, with
+8 threads, not from a clean clone: the partition's flow repeated run 58's
+layout, the top's flow took about 75 minutes to its ECO (the global route
+stage about 45 of them, in the setup repair), and the whole sign-off took
+more than 110 minutes at the top beside the partition's, whose own run took about 90 (`runs/top_12_window_fixes.rst`).
 
 ## Documents
 
@@ -93,38 +97,61 @@ goal of the locked limits at both levels.
 | `rta_top` | 309.312 x 640.17 | 198,012 |
 
 Closed in this state:
-- the partition, signed off from a clean clone (run 58);
-- the resynchronization of the antennas, with its rule, review, model,
-  RTL and bench runs, now in the top as well (`runs/function_02_resync.rst`,
-  `runs/top_10_resync_closure.rst`);
-- the two faults that the interface read-through found: an apply pending
-  across a core reset now reaches every partition before the first beat,
-  and a core reset keeps `STATUS.spread` and the main bins, each with a
-  bench run (`apply_reset`, `status_reset`); a first beat offered soon
-  after the previous bin 4095 waits for the release (`burst_close`);
-- the top's one setup miss of M20, an FFT port register far from its
-  port, now placed beside it, with setup and hold met in every mode
-  (run 58) and flat timing clean;
-- the placed top's scan segments, which now start on a `clk` register, so
-  its early check bounds every crossing;
-- the split Doppler accumulator with its proof, the flat check judging port
-  paths, the IR checks on sign-off's M8 and M9 resistance, and the
-  partition clock branches aimed by the partition's register arrival.
+- the partition, signed off again with the narrowed list of retimed
+  registers (run 64);
+- a moved symbol now also moves the main path kept for a TRP without
+  pilots, and the count of issued offsets steps at the edge that makes an
+  offset outstanding, each with a bench run that fails on the RTL before
+  the fix (`kept_path`, `snapshot_offset`; Design review, W1 and W2);
+- a stage report whose constraints time no endpoint now fails the stage;
+- the top's router violations at the mouth of the crowded SRAM pin
+  channel, now routed again by the ECO stage on the nets that meet them
+  (`runs/top_12_window_fixes.rst`);
+- the project's functional IR check of the top, which passes on M22
+  (11.923 mV VDD, 11.751 mV VSS against 14.175 mV);
+- the resynchronization of the antennas, the faults of the interface
+  read-through, the FFT port registers beside their ports, the scan
+  segments that start on a `clk` register, the split Doppler accumulator
+  with its proof, and the partition clock branches aimed by the partition's
+  register arrival (`runs/top_10_resync_closure.rst`,
+  `runs/top_11_clean_signoff.rst`).
 
-Open, each row of `signoff/pending` with its reason:
+Sign-off's rtl check of the partition proves all 755 outputs and 10,821 of
+11,470 register next states. The derotators' carry-save registers are
+listed as retimed, three of their rounding sign bits are unmatched, and
+646 points in the correlators' bin powers and the pilot sequence
+generators are left undecided by its solver, so those rest on its 64
+random runs of 20,000 cycles. `make equivalence` proves both levels'
+netlists in full.
 
-- `rta_top:ir`: tool: sign-off's IR solver hangs each partition's whole current on one node at the middle of its supply straps and reads 5.02% VDD (35.1 mV at `u_antenna0`) and 4.06% VSS (28.4 mV at `u_antenna3`) against 1.8%; run 49 ran it again on run 48's build with the same figures; the project's `make func-ir`, with that current spread over the straps and sign-off's own M8 and M9 resistance, stands in (`runs/power_02_top_ir.rst`);
-- `func_ir`: that stand-in reads 14.781 mV VSS against 14.175 mV at one short row in the pin channel between ramp SRAMs 6 and 7, where two SRAM clock taps and a clock leaf buffer stand together; VDD reads 11.357 mV (runs 57 and 58, `runs/top_11_clean_signoff.rst`).
+Open, the row of `signoff/pending` with its reason:
 
-The top's result swings by tens of picoseconds between netlists that
-differ by a few gates (runs 53 to 55), so a later change of the top's RTL
-can bring timing misses back (`runs/top_10_resync_closure.rst`).
+- `rta_top:ir`: sign-off's static IR check reads 1.872% on VSS (13.1 mV
+  at `sram_clock_tap_5_1`, 169.5 / 364.5 um) against 1.8%, and 1.75% on
+  VDD. The worst drop lies in the short row of the pin channel between ramp
+  SRAMs 6 and 7, where SRAM clock taps and clock leaf buffers stand
+  together. The earlier reading of 5.02% and 4.06%, with each partition's
+  whole current on one node, does not recur with sign-off 1.6d, so the row
+  is now a miss of the design. The grid in that channel has not been
+  strengthened yet.
+
+Three mutants of the top survive the benches (run 64): a stuck sine bit of
+one correlator's twiddle product, a loop filter's update start stuck at 1,
+and a stuck `test_mode` at one SRAM wrapper's enable. No new test was
+written for them in this state.
+
+The crowding at the mouth of the pin channel between ramp SRAMs 4 and 5,
+where the read data of the SRAMs and the combining adders meet, is not
+mended. The top's result swings by tens of picoseconds and by hundreds of
+overflowed gcells between netlists that differ by a few gates (runs 53 to
+55 and 60 to 63), so a later change of the top's RTL can bring timing or
+routing misses back. An apply that changes a TRP's pilot settings within a
+symbol can pair pilots of the old and new settings once (Design review,
+W3), which is stated in the interface and not mended.
 
 ## Release 1.0
 
-Release 1.0 is not made. Run 58 gave SIGNOFF PASS at `rta_antenna` and
-SIGNOFF OPEN at `rta_top` with only the tool row `rta_top:ir`, but the
-project's own functional IR check fails (`func_ir`), and no attempt to mend
-it has been made yet. `signoff run --release` was not run at either level.
-The hand-off set of M21 was built and read back by `make handoff` from run
-58's build (`runs/top_11_clean_signoff.rst`).
+Release 1.0 is not made, because the top is not signed off
+(`rta_top:ir`). `signoff run --release` was not run at either level. The
+hand-off set of M22 was built and read back by `make handoff` from run
+64's build when this state was committed was still running, so the M21 set stays the last one read back in full.
