@@ -154,4 +154,7 @@ W3), which is stated in the interface and not mended.
 Release 1.0 is not made, because the top is not signed off
 (`rta_top:ir`). `signoff run --release` was not run at either level. The
 hand-off set of M22 was built and read back by `make handoff` from run
-64's build when this state was committed was still running, so the M21 set stays the last one read back in full.
+64's build in 2,681 s, and every read-back passed (top func SDC 5.771 ps
+setup and 6.397 ps hold in both the project's and the hand-off's
+constraints). The pin order and shift-phase plan in the integration notes
+were generated from it.
