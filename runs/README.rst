@@ -762,11 +762,11 @@ standard-cell area plus SRAMs.
    * - 64
      - rta_top
      - 3dbf768 (M22, nets at the violations routed again)
-     - whole sign-off, no verdict yet: ir open (listed), drc running
+     - whole sign-off, SIGNOFF FAIL (levels, runs overlapped), IR open
      - +10.7 (sign-off)
      -
      - +2.3 (sign-off)
      - 308
-     - 0 (router); sign-off DRC not ended
+     - 0 judged
      - 13,720.0 + 16 SRAMs
      - ``top_12_window_fixes.rst``

@@ -26,17 +26,17 @@ rta_top,bench_last_readout_end_ns,26022.7
 rta_top,bench_last_readout_start_ns,23245.6
 rta_top,bench_readout_cycles,4096
 rta_top,bench_window_latency_cycles,23
-rta_top,cell_area_um2,13741.5
+rta_top,cell_area_um2,13720
 rta_top,core_area_um2,196988
 rta_top,die_area_um2,198012
-rta_top,excepted_endpoints,31880
+rta_top,excepted_endpoints,31864
 rta_top,exceptions,16
-rta_top,hold_slack_ns,0.003281
+rta_top,hold_slack_ns,0.002285
 rta_top,max_delays_ns,1.35
 rta_top,multicycles,3
 rta_top,period_ns,0.678168
-rta_top,power_mw,396.434
-rta_top,setup_slack_ns,0.007307
-rta_top,synth_cells,53535
+rta_top,power_mw,100.44
+rta_top,setup_slack_ns,0.010739
+rta_top,synth_cells,53640
 rta_top,timed_endpoints,114229
-rta_top,wire_length_um,1.42128e+06
+rta_top,wire_length_um,1.46649e+06

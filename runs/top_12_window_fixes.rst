@@ -133,11 +133,12 @@ Sign-off of run 64
 
 Both levels' whole sign-off ran on this build, the partition's with 4 jobs
 beside the top's with 8, with every project check beside them. The top's
-run had not ended when this record was written: its DRC check, on 403
-windows, was still running, so it has no verdict here::
+run was started before the partition's had ended, so its levels check
+found no finished partition run on that GDS and failed; ``make signoff``
+runs the two in order::
 
     SIGNOFF PASS rta_antenna: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    (rta_top) 24 checks passed, ir open, drc still running when this record was written
+    SIGNOFF FAIL rta_top (not signed off): 27 passed; failed: levels; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 The partition repeated run 58: setup +7.0 ps at SS, hold +7.0 ps at FF,
 74.0 mW, IR 0.51%, mutants 86.7% and 95%, lines 99.8% and branches 99.8%.

@@ -15,12 +15,13 @@ and sixteen in the top.
 ![routed top, M22](runs/images/rta_top_route_m22.png)
 
 The design is **not signed off**. Run 64, at commit 3dbf768 (layout M22),
-gave SIGNOFF PASS at `rta_antenna`. At `rta_top` the whole sign-off run had
-passed 24 checks, LVS among them, and found its static IR check open, 0.07
-points over on VSS in one short row between two ramp SRAMs, when this state
-was committed; its DRC check was still running then and has no verdict
-here (`runs/top_12_window_fixes.rst`). Every project check passed. The
-table gives what was reached and which run made each figure.
+gave SIGNOFF PASS at `rta_antenna` and SIGNOFF FAIL at `rta_top`: 27 checks
+passed, DRC, LVS and slack among them, the static IR check is open at 0.07
+points over on VSS in one short row between two ramp SRAMs, and the levels
+check failed because the top's run was started while the partition's own
+run was still going, so it found no finished partition run on that GDS
+(`runs/top_12_window_fixes.rst`). Every project check passed. The table
+gives what was reached and which run made each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,9 +29,9 @@ table gives what was reached and which run made each figure.
 | burst accepted per symbol | 4,096 cycles | 4,096 cycles | run 64 |
 | read-out per symbol | 4,096 cycles | 4,096 cycles | run 64 |
 | mutants caught, partition / top | 85% of all and 70% of control | 86.7% and 95% / 96.7% and 90% | runs 59 and 64 |
-| coverage, partition / top | 90% of lines and branches | 99.8% and 99.8% / at least 96.8% and 94.5%, the design's own bench alone | runs 59 and 64 |
+| coverage, partition / top | 90% of lines and branches | 99.8% and 99.8% / 97.5% and 95.2% | runs 59 and 64 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.0 ps at SS, hold +7.0 ps at FF, 74.0 mW, IR 0.51% | run 64 |
-| top sign-off | SIGNOFF PASS | no verdict at this commit: 24 checks pass, LVS and slack among them; IR open (listed); DRC still running | run 64 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, DRC and LVS among them; IR open (listed); levels failed, the partition's run not finished when the top's began; 100.4 mW | run 64 |
 | top setup at SS, sign-off | clean | +10.7 ps in func, +64.8 ps in shift and capture | run 64 |
 | top hold at FF, sign-off | clean | +2.3 ps, on the FFT port paths into `u_antenna0` | run 64 |
 | top setup / hold in the flow, func | clean | +6.5 / +6.5 ps after the ECO, no router violation | run 64 |
