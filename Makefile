@@ -121,7 +121,7 @@ $(eval $(call stage,6_cts.odb,cts,$(RESULTS)/$(CTS_INPUT),$(CLOCK_TCL)))
 $(eval $(call stage,6_test_hold.odb,test_hold,$(RESULTS)/6_cts.odb,constraints/$(LEVEL)/capture.sdc))
 $(eval $(call stage,7_global_route.odb,global_route,$(RESULTS)/6_test_hold.odb,$(GLOBAL_ROUTE_SHARED)))
 $(eval $(call stage,8_route.def,route,$(RESULTS)/7_global_route.odb))
-$(eval $(call stage,9_eco.def,eco,$(RESULTS)/8_route.def))
+$(eval $(call stage,9_eco.def,eco,$(RESULTS)/8_route.def,$(wildcard flow/$(LEVEL)/eco_placement.tcl)))
 
 # GDS of the routed design, merged with the cells' own
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -281,19 +281,72 @@ if {![info exists eco_clear_rounds]} {
 if {![info exists eco_clear_iterations]} {
     set eco_clear_iterations 30
 }
-set round 0
-while {$violations > 0 && $round < $eco_clear_rounds} {
-    incr round
-    set nets [violation_nets $reports/9_eco_drc.rpt]
-    puts "eco: clearing round $round, $violations violations on [llength $nets] nets"
+
+# count the violations in a report of the router
+proc count_violations {report} {
+    set channel [open $report]
+    set count [llength [regexp -all -inline {violation type} [read $channel]]]
+    close $channel
+    return $count
+}
+
+# route the nets at the violations again, round by round
+proc clear_violations {violations} {
+    global reports min_routing_layer max_routing_layer fill_cells eco_clear_rounds eco_clear_iterations antenna wiring
+    set block [ord::get_db_block]
+    set round 0
+    while {$violations > 0 && $round < $eco_clear_rounds} {
+        incr round
+        set nets [violation_nets $reports/9_eco_drc.rpt]
+        puts "eco: clearing round $round, $violations violations on [llength $nets] nets"
+        remove_fillers
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $reports/9_eco_drc.rpt \
+            -verbose 1 -droute_end_iter $eco_clear_iterations
+        set antenna [check_antennas -report_file $reports/9_eco_antenna.txt]
+        set wiring [count_wiring_faults]
+        filler_placement $fill_cells
+        global_connect
+        check_placement -verbose
+        check_routed_layout $reports/9_eco_drc.rpt
+        set violations [count_violations $reports/9_eco_drc.rpt]
+    }
+    return $violations
+}
+set violations [clear_violations $violations]
+
+# A level's own edits of the placement come once the routing has closed, so
+# that only the nets of the cells that they move are routed again and the
+# rest of the layout stays as the repairs left it. An edit lists the cells
+# that it moved in moved_cells.
+set level_placement flow/$level/eco_placement.tcl
+if {[file exists $level_placement]} {
     remove_fillers
     global_route -start_incremental
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    set moved_cells {}
+    source $level_placement
+    set edited {}
+    foreach inst $moved_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set edited [$net getName] $net
         }
     }
+    dict for {name net} $edited {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched $name $net
+    }
+    puts "eco: [dict size $edited] nets of the level's own edits to route again"
     global_route -end_incremental
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $reports/9_eco_drc.rpt \
         -verbose 1 -droute_end_iter $eco_clear_iterations
@@ -303,9 +356,7 @@ while {$violations > 0 && $round < $eco_clear_rounds} {
     global_connect
     check_placement -verbose
     check_routed_layout $reports/9_eco_drc.rpt
-    set channel [open $reports/9_eco_drc.rpt]
-    set violations [llength [regexp -all -inline {violation type} [read $channel]]]
-    close $channel
+    set violations [clear_violations [count_violations $reports/9_eco_drc.rpt]]
 }
 
 # Save the design before extraction, which drops the router's patches.
