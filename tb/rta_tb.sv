@@ -170,6 +170,10 @@ module rta_tb;
   int pending_offset [$];
   int pending_due [$];
 
+  // fft_ready judged at the end of a burst
+  int ready_end_checks = 0;
+  int ready_wait_checks = 0;
+
   // first-beat timing
   int first_gap = 0;
   bit first_after_ready = 0;
@@ -382,6 +386,28 @@ module rta_tb;
     return held;
   endfunction
 
+  // Judge fft_ready at the end of a burst, where it must be low in the cycle after bin 4095 moves
+  // and high while bin 4094 is awaited. The second rule holds only once every earlier symbol has
+  // been read out, since the buffer may still guard the next word before then, and neither holds
+  // for an antenna whose partition never opened the symbol.
+  function void check_ready_at_end(int a, bit moved);
+    if (!burst_open || core_in_reset || ready_cycle < 0 || first_lost[a]) begin
+      return;
+    end
+    if (moved && beat[a] == NUM_BINS_FFT) begin
+      ready_end_checks++;
+      if (fft_ready[a] !== 1'b0) begin
+        fail($sformatf("fft_ready[%0d] is %b in the cycle after bin 4095 moved", a, fft_ready[a]));
+      end
+    end
+    if (!moved && beat[a] == NUM_BINS_FFT - 2 && aligned_drained()) begin
+      ready_wait_checks++;
+      if (fft_ready[a] !== 1'b1) begin
+        fail($sformatf("fft_ready[%0d] is %b while bin 4094 is awaited", a, fft_ready[a]));
+      end
+    end
+  endfunction
+
   // Take the beats moved at the last rising edge and present the next ones.
   function void fft_step();
     bit moved [NUM_ANT];
@@ -398,6 +424,7 @@ module rta_tb;
       end else if (fft_valid[a]) begin
         refused_cycle[a] = cycle;
       end
+      check_ready_at_end(a, moved[a]);
     end
     if (burst_open) begin
       done = 1;
@@ -2177,6 +2204,33 @@ module rta_tb;
     snapshot("end");
   endtask
 
+  // Bins 4094 and 4095 come late, each on another antenna, so that fft_ready is judged while each
+  // is awaited and in the cycle after bin 4095 moves.
+  task automatic test_late_last();
+    int late_bin [4] = '{NUM_BINS_FFT - 2, NUM_BINS_FFT - 1, NUM_BINS_FFT - 2, NUM_BINS_FFT - 1};
+    int late_cycles [4] = '{3, 1, 6, 4};
+    configure_core(1, 0, 8, 2, 8, 1, 4, 3, 0);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 1900.0, 8.4 + 1.3 * t, 0.35 * t, 30.0 * t);
+      configure_trp(t, 0, 0, 'h3FFC, 140 + 13 * t, 8.0 + 1.3 * t);
+    end
+    apply_configuration();
+    for (int i = 0; i < 4; i++) begin
+      send_symbol(0, 2 + i);
+      pause_antenna = i % NUM_ANT;
+      pause_bin = late_bin[i];
+      pause_cycles = late_cycles[i];
+      note($sformatf("antenna %0d holds bin %0d for %0d cycles", pause_antenna, pause_bin, pause_cycles));
+    end
+    drain();
+    snapshot("end");
+    note($sformatf("fft_ready judged %0d times after bin 4095 and %0d times while bin 4094 was awaited",
+                   ready_end_checks, ready_wait_checks));
+    if (ready_wait_checks < 4) begin
+      fail_always("bin 4094 was awaited too seldom, so the run checks little");
+    end
+  endtask
+
   // run
 
   initial begin
@@ -2222,6 +2276,7 @@ module rta_tb;
       "burst_close": test_burst_close();
       "kept_path": test_kept_path();
       "snapshot_offset": test_snapshot_offset();
+      "late_last": test_late_last();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
