@@ -2231,6 +2231,35 @@ module rta_tb;
     end
   endtask
 
+  // Every TRP but TRP 0 is enabled without a path, and the channel adds no noise, so each of their
+  // pilots arrives as zero and their bins must close at zero power. The main bin is then bin 0,
+  // and any stray power moves it and the delay loop.
+  task automatic test_silent_pilots();
+    configure_core(1, 0, 8, 2, 8, 1, 4, 15, 15);
+    channel.noise = 0.0;
+    set_path(0, 2000.0, 9.3, 0.2, 40.0);
+    configure_trp(0, 0, 0, 'h3FFC, 61, 9.0);
+    for (int t = 1; t < NUM_TRP; t++) begin
+      set_path(t, 0.0, 12.0, 0.0, 0.0);
+      configure_trp(t, t, 0, 'h3FFC, 77 + t, 12.0);
+    end
+    apply_configuration();
+    for (int n = 2; n < 6; n++) begin
+      send_symbol(0, n);
+      if (n == 3) begin
+        wait_readout_begun();
+        snapshot("mid-run");
+      end
+    end
+    drain();
+    snapshot("end");
+    for (int t = 1; t < NUM_TRP; t++) begin
+      if (model.main_bin[t] != 0) begin
+        fail_always($sformatf("TRP %0d's main bin is %0d in the model, so its pilots were not all zero", t, model.main_bin[t]));
+      end
+    end
+  endtask
+
   // run
 
   initial begin
@@ -2277,6 +2306,7 @@ module rta_tb;
       "kept_path": test_kept_path();
       "snapshot_offset": test_snapshot_offset();
       "late_last": test_late_last();
+      "silent_pilots": test_silent_pilots();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
