@@ -2260,6 +2260,28 @@ module rta_tb;
     end
   endtask
 
+  // TRP 0 sends full-scale pilots at delay 0 on comb 3, where every pilot's k is 1 modulo 4, with
+  // no noise and a band of eight pilots. Its bin 4 lies 1,024 samples later, an alias of the path,
+  // so that bin's twiddle is a quarter turn on every pilot and each product sits within an LSB of a
+  // rounding step. The narrow band leaves the eight bins nearly level, so the main bin of the
+  // symbol turns on the last bit of bin 4's sine and products.
+  task automatic test_aliased_bin();
+    configure_core(1, 0, 8, 2, 8, 0, 4, 15, 15);
+    channel.noise = 0.0;
+    set_path(0, 28287.0 * $sqrt(2.0), 0.0, 0.0, 0.0);
+    for (int a = 0; a < NUM_ANT; a++) begin
+      channel.antenna_phase[a][0] = 0.0;
+    end
+    configure_pilots(0, 3, 0, 0, 'h0020, 21, 28, 123, 1023.5);
+    apply_configuration();
+    send_symbol(0, 5);
+    wait_readout_begun();
+    snapshot("after the pilot symbol");
+    send_symbol(0, 6);
+    drain();
+    snapshot("end");
+  endtask
+
   // run
 
   initial begin
@@ -2307,6 +2329,7 @@ module rta_tb;
       "snapshot_offset": test_snapshot_offset();
       "late_last": test_late_last();
       "silent_pilots": test_silent_pilots();
+      "aliased_bin": test_aliased_bin();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
