@@ -2282,6 +2282,25 @@ module rta_tb;
     snapshot("end");
   endtask
 
+  // TRP 1 is on comb 1, whose bins step their first phase a cycle late, over a band of 32 pilots
+  // with no noise. Its powers stay near level, so the main bin turns on small errors of any bin.
+  task automatic test_comb_one();
+    configure_core(1, 0, 8, 2, 32, 0, 4, 15, 15);
+    channel.noise = 0.0;
+    set_path(1, 2000.0, 6.0, 0.0, 0.0);
+    for (int a = 0; a < NUM_ANT; a++) begin
+      channel.antenna_phase[a][1] = 0.25 * a;
+    end
+    configure_pilots(1, 1, 0, 0, 'h0020, 723, 754, 456, 15.0);
+    apply_configuration();
+    send_symbol(0, 5);
+    wait_readout_begun();
+    snapshot("after the pilot symbol");
+    send_symbol(0, 6);
+    drain();
+    snapshot("end");
+  endtask
+
   // run
 
   initial begin
@@ -2330,6 +2349,7 @@ module rta_tb;
       "late_last": test_late_last();
       "silent_pilots": test_silent_pilots();
       "aliased_bin": test_aliased_bin();
+      "comb_one": test_comb_one();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
