@@ -93,7 +93,9 @@ macro_mw.fakeram_256x128 = 0.001
 # neither do apply_reset and burst_close, which time the partitions' first
 # beat after a core reset and after the previous burst, nor kept_path and
 # snapshot_offset, which move the partitions' bins with the window and reset
-# the core between symbols.
+# the core between symbols, nor late_last, silent_pilots, aliased_bin and
+# comb_one, which hold back the last bins of a burst and send pilots that
+# leave the correlators' bins at zero or near level.
 [[extra_bench]]
 top = "rta_tb"
 files = [
@@ -107,6 +109,8 @@ plusargs = [
     "+test=reset_skew +seed=13", "+test=lost_first +seed=14", "+test=reset_burst +seed=15",
     "+test=apply_reset +seed=16", "+test=burst_close +seed=18",
     "+test=kept_path +seed=19", "+test=snapshot_offset +seed=20",
+    "+test=late_last +seed=21", "+test=silent_pilots +seed=22", "+test=aliased_bin +seed=23",
+    "+test=comb_one +seed=24",
 ]
 
 # code that no input reaches
