@@ -136,10 +136,41 @@ Open, the row of `signoff/pending` with its reason:
   is now a miss of the design. The grid in that channel has not been
   strengthened yet.
 
-Three mutants of the top survive the benches (run 64): a stuck sine bit of
-one correlator's twiddle product, a loop filter's update start stuck at 1,
-and a stuck `test_mode` at one SRAM wrapper's enable. No new test was
-written for them in this state.
+Eight mutants survived every bench run in runs 59 and 64, five of the
+partition and three of the top. Six of them now fail a directed run that
+the second bench of both levels holds, as the table shows. Each was applied
+by hand to a copy of the RTL and run in the simulator, and each new run
+passes on the RTL in the simulator and in Verilator. Sign-off has not been
+run again, so the mutant scores above are still those of runs 59 and 64.
+The bench now also checks `fft_ready` at the end of every burst: it must be
+low in the cycle after bin 4095 moves, and high while bin 4094 is awaited
+once every earlier symbol has been read out.
+
+| mutant | run that fails on it |
+|---|---|
+| a late bin 4095 no longer keeps `fft_ready` low after it | `late_last` (seed 21) |
+| a late bin 4094 lowers `fft_ready` every other cycle | `late_last` |
+| a zero low Booth digit of TRP 1's pilot is taken as two | `silent_pilots` (seed 22) |
+| the last bit of TRP 0's lane 1 sine is inverted in quadrants 1 and 3 | `aliased_bin` (seed 23) |
+| bit 7 of that sine is dropped in the doubled Booth row 3 of one product in `u_antenna0` | `aliased_bin` |
+| bin 1 of TRP 1 takes bin 3's phase at the comb 1 load step | `comb_one` (seed 24) |
+
+The other two change nothing that a legal input can show at the ports,
+and stand as weaknesses of the benches:
+
+- The top's second loop filter loads its latched offset (`symbol_delta`)
+  in every cycle instead of at the start of an update. Its source, the
+  window's `loop_delta`, changes only when the next symbol is combined.
+  No partition takes that symbol's first beat before the release, and the
+  release waits for the end of this update, so every load between the
+  update's start and the gain step that reads it takes the same value.
+  Sign-off's proof cuts the partitions out and cannot see this hold.
+- The ramp store's bank 1 SRAM is enabled while `test_mode` is 1. In
+  `test_mode` the wrapper's read register takes the write data, so nothing
+  that the macro reads reaches a register, and in functional mode every
+  read-out reads only words that the ramp writer wrote for its symbol. The
+  extra accesses in capture and their power are seen by no port, and the
+  bench holds `test_mode` at 0.
 
 The crowding at the mouth of the pin channel between ramp SRAMs 4 and 5,
 where the read data of the SRAMs and the combining adders meet, is not
