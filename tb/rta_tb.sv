@@ -170,6 +170,10 @@ module rta_tb;
   int pending_offset [$];
   int pending_due [$];
 
+  // fft_ready judged at the end of a burst
+  int ready_end_checks = 0;
+  int ready_wait_checks = 0;
+
   // first-beat timing
   int first_gap = 0;
   bit first_after_ready = 0;
@@ -382,6 +386,28 @@ module rta_tb;
     return held;
   endfunction
 
+  // Judge fft_ready at the end of a burst, where it must be low in the cycle after bin 4095 moves
+  // and high while bin 4094 is awaited. The second rule holds only once every earlier symbol has
+  // been read out, since the buffer may still guard the next word before then, and neither holds
+  // for an antenna whose partition never opened the symbol.
+  function void check_ready_at_end(int a, bit moved);
+    if (!burst_open || core_in_reset || ready_cycle < 0 || first_lost[a]) begin
+      return;
+    end
+    if (moved && beat[a] == NUM_BINS_FFT) begin
+      ready_end_checks++;
+      if (fft_ready[a] !== 1'b0) begin
+        fail($sformatf("fft_ready[%0d] is %b in the cycle after bin 4095 moved", a, fft_ready[a]));
+      end
+    end
+    if (!moved && beat[a] == NUM_BINS_FFT - 2 && aligned_drained()) begin
+      ready_wait_checks++;
+      if (fft_ready[a] !== 1'b1) begin
+        fail($sformatf("fft_ready[%0d] is %b while bin 4094 is awaited", a, fft_ready[a]));
+      end
+    end
+  endfunction
+
   // Take the beats moved at the last rising edge and present the next ones.
   function void fft_step();
     bit moved [NUM_ANT];
@@ -398,6 +424,7 @@ module rta_tb;
       end else if (fft_valid[a]) begin
         refused_cycle[a] = cycle;
       end
+      check_ready_at_end(a, moved[a]);
     end
     if (burst_open) begin
       done = 1;
@@ -2177,6 +2204,103 @@ module rta_tb;
     snapshot("end");
   endtask
 
+  // Bins 4094 and 4095 come late, each on another antenna, so that fft_ready is judged while each
+  // is awaited and in the cycle after bin 4095 moves.
+  task automatic test_late_last();
+    int late_bin [4] = '{NUM_BINS_FFT - 2, NUM_BINS_FFT - 1, NUM_BINS_FFT - 2, NUM_BINS_FFT - 1};
+    int late_cycles [4] = '{3, 1, 6, 4};
+    configure_core(1, 0, 8, 2, 8, 1, 4, 3, 0);
+    for (int t = 0; t < NUM_TRP; t++) begin
+      set_path(t, 1900.0, 8.4 + 1.3 * t, 0.35 * t, 30.0 * t);
+      configure_trp(t, 0, 0, 'h3FFC, 140 + 13 * t, 8.0 + 1.3 * t);
+    end
+    apply_configuration();
+    for (int i = 0; i < 4; i++) begin
+      send_symbol(0, 2 + i);
+      pause_antenna = i % NUM_ANT;
+      pause_bin = late_bin[i];
+      pause_cycles = late_cycles[i];
+      note($sformatf("antenna %0d holds bin %0d for %0d cycles", pause_antenna, pause_bin, pause_cycles));
+    end
+    drain();
+    snapshot("end");
+    note($sformatf("fft_ready judged %0d times after bin 4095 and %0d times while bin 4094 was awaited",
+                   ready_end_checks, ready_wait_checks));
+    if (ready_wait_checks < 4) begin
+      fail_always("bin 4094 was awaited too seldom, so the run checks little");
+    end
+  endtask
+
+  // Every TRP but TRP 0 is enabled without a path, and the channel adds no noise, so each of their
+  // pilots arrives as zero and their bins must close at zero power. The main bin is then bin 0,
+  // and any stray power moves it and the delay loop.
+  task automatic test_silent_pilots();
+    configure_core(1, 0, 8, 2, 8, 1, 4, 15, 15);
+    channel.noise = 0.0;
+    set_path(0, 2000.0, 9.3, 0.2, 40.0);
+    configure_trp(0, 0, 0, 'h3FFC, 61, 9.0);
+    for (int t = 1; t < NUM_TRP; t++) begin
+      set_path(t, 0.0, 12.0, 0.0, 0.0);
+      configure_trp(t, t, 0, 'h3FFC, 77 + t, 12.0);
+    end
+    apply_configuration();
+    for (int n = 2; n < 6; n++) begin
+      send_symbol(0, n);
+      if (n == 3) begin
+        wait_readout_begun();
+        snapshot("mid-run");
+      end
+    end
+    drain();
+    snapshot("end");
+    for (int t = 1; t < NUM_TRP; t++) begin
+      if (model.main_bin[t] != 0) begin
+        fail_always($sformatf("TRP %0d's main bin is %0d in the model, so its pilots were not all zero", t, model.main_bin[t]));
+      end
+    end
+  endtask
+
+  // TRP 0 sends full-scale pilots at delay 0 on comb 3, where every pilot's k is 1 modulo 4, with
+  // no noise and a band of eight pilots. Its bin 4 lies 1,024 samples later, an alias of the path,
+  // so that bin's twiddle is a quarter turn on every pilot and each product sits within an LSB of a
+  // rounding step. The narrow band leaves the eight bins nearly level, so the main bin of the
+  // symbol turns on the last bit of bin 4's sine and products.
+  task automatic test_aliased_bin();
+    configure_core(1, 0, 8, 2, 8, 0, 4, 15, 15);
+    channel.noise = 0.0;
+    set_path(0, 28287.0 * $sqrt(2.0), 0.0, 0.0, 0.0);
+    for (int a = 0; a < NUM_ANT; a++) begin
+      channel.antenna_phase[a][0] = 0.0;
+    end
+    configure_pilots(0, 3, 0, 0, 'h0020, 21, 28, 123, 1023.5);
+    apply_configuration();
+    send_symbol(0, 5);
+    wait_readout_begun();
+    snapshot("after the pilot symbol");
+    send_symbol(0, 6);
+    drain();
+    snapshot("end");
+  endtask
+
+  // TRP 1 is on comb 1, whose bins step their first phase a cycle late, over a band of 32 pilots
+  // with no noise. Its powers stay near level, so the main bin turns on small errors of any bin.
+  task automatic test_comb_one();
+    configure_core(1, 0, 8, 2, 32, 0, 4, 15, 15);
+    channel.noise = 0.0;
+    set_path(1, 2000.0, 6.0, 0.0, 0.0);
+    for (int a = 0; a < NUM_ANT; a++) begin
+      channel.antenna_phase[a][1] = 0.25 * a;
+    end
+    configure_pilots(1, 1, 0, 0, 'h0020, 723, 754, 456, 15.0);
+    apply_configuration();
+    send_symbol(0, 5);
+    wait_readout_begun();
+    snapshot("after the pilot symbol");
+    send_symbol(0, 6);
+    drain();
+    snapshot("end");
+  endtask
+
   // run
 
   initial begin
@@ -2222,6 +2346,10 @@ module rta_tb;
       "burst_close": test_burst_close();
       "kept_path": test_kept_path();
       "snapshot_offset": test_snapshot_offset();
+      "late_last": test_late_last();
+      "silent_pilots": test_silent_pilots();
+      "aliased_bin": test_aliased_bin();
+      "comb_one": test_comb_one();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
