@@ -542,7 +542,10 @@ output folder then lists what no run reached.
 The figures are from ``signoff run CONFIG --only
 design,bench,coverage,mutants`` at c7fdb81, and the earlier ones from
 ``--only coverage`` at 3e2161a. The whole sign-off of M21 read 97.5% and
-95.2% at the top and 99.8% and 99.8% at the partition (run 58). In the runs at c7fdb81 the mutant check caught
+95.2% at the top and 99.8% and 99.8% at the partition (run 58). With four
+more directed runs, the sign-off of M23 caught 30 of 30 mutants and 18 of
+20 in control logic at the top, and the partition's mutant check on the
+same build 30 of 30 and 20 of 20 (run 66). In the runs at c7fdb81 the mutant check caught
 27 of 30 mutants and 20 of 20 in control logic at the partition, and 28 of
 30 and 19 of 20 at the top. The extended runs reach a Doppler pair that
 spans the wrap from frame 7 to frame 0, pilot pairs 6, 7, 10, 11 and 12
@@ -582,9 +585,10 @@ Inputs exist that would reach the rest, but no run applies them:
 Open items
 ----------
 
-The macro is not signed off. The clean-clone sign-off of M21 (run 58)
-ended at the partition in SIGNOFF PASS and at the top in
-SIGNOFF OPEN with only the static IR tool row open. These items stand open at this commit:
+The macro is not signed off. The sign-off of M23 (run 66) ended at the top
+in SIGNOFF OPEN with only the static IR tool row open, and the partition's
+layout is the one that signed off in run 64. These items stand open at
+this commit:
 
 .. list-table::
    :header-rows: 1
@@ -593,19 +597,17 @@ SIGNOFF OPEN with only the static IR tool row open. These items stand open at th
      - figure
      - what it means for you
    * - static IR of the top in sign-off
-     - 5.02% VDD (35.1 mV at `u_antenna0`) and 4.06% VSS (28.4 mV at `u_antenna3`) against 1.8% (run 58)
+     - 5.02% VDD (35.1 mV at `u_antenna0`) and 4.06% VSS (28.4 mV at `u_antenna3`) against 1.8% (run 66)
      - The solver hangs each partition's whole current on one node.
        ``make func-ir``, which spreads that current over the partition's
        straps, stands in (Power).
    * - functional IR of the top, own check
-     - 14.781 mV VSS against 14.175 mV (runs 57 and 58)
-     - The drop peaks in one short row between ramp SRAMs 6 and 7, where
-       two SRAM clock taps and a clock leaf buffer stand together. The
-       rest of the die stays under 12 mV.
+     - 11.922 mV VDD and 11.751 mV VSS against 14.175 mV (run 66)
+     - Met. The worst drop is at the partitions' supply pins.
    * - hold on the partitions' port nets
-     - +3.3 ps at FF in sign-off (run 58)
-     - The worst hold path is a held FFT port net straight into
+     - +2.6 ps at FF in sign-off (run 66)
+     - The worst hold path is an FFT port net straight into
        ``u_antenna0``, which takes no buffer.
    * - DRC of the top
-     - clean in the windows that sign-off ran (run 58)
+     - clean in the 403 of 2,015 windows that sign-off ran (run 66)
      - The rest of the die was not judged.

@@ -1105,6 +1105,14 @@ The partition's M5 straps stand 2.7 um apart because at 5.4 um the rows
 that start beside an SRAM's halo were fed from one side over 3.5 um of
 rail, and the partition dropped 0.87% against its 0.6% (S1, run 7).
 
+In the top's pin channels between two ramp SRAMs, one M5 pair crosses
+6.4 um of row and stands up to 4.4 um from an end of it. The ECO stage
+moves each SRAM clock tap that stands more than 3 um from that pair next to
+it, shifting the cells between by the tap's width
+(``flow/rta_top/eco_placement.tcl``), because a BUFx12f at the far end of
+its rails dropped 4.8 mV along them alone (run 64). The tap move leaves
+1.4 mV there (run 66).
+
 Clocks and modes
 ----------------
 
@@ -1504,32 +1512,34 @@ from M6 pins 5.4 um apart over its whole area.
    * - ``rta_top``, func
      - 1.8%
      - 2.25%, 14.175 mV
-     - 12.21 mV VDD (1.94%), 13.30 mV VSS (2.11%) at 1.25 times
-     - ``make func-ir`` on M19
+     - 11.922 mV VDD (1.89%), 11.751 mV VSS (1.87%) at 1.25 times
+     - ``make func-ir`` on M23, run 66
    * - both, func
      - 2.4%
      - 3%, 18.9 mV
-     - about 17.3 mV VDD (2.74%) and 17.9 mV VSS (2.85%) at 1.25 times,
+     - about 17.0 mV VDD (2.70%) and 16.4 mV VSS (2.60%) at 1.25 times,
        the top's drop added to 1.25 times the partition's
      - derived
    * - both, shift
      - 2.4%
      - 3%, 18.9 mV
-     - 6.228 mV VDD (0.99%), 6.298 mV VSS (1.00%)
-     - ``make shift-ir LEVEL=rta_top`` on M19
+     - 5.104 mV VDD (0.81%), 5.552 mV VSS (0.88%)
+     - ``make shift-ir LEVEL=rta_top`` on M23, run 66
 
 The functional sum adds the worst drops of the two levels, which need not
 stand at the same place, so it bounds the drop from above. Sign-off's
 percentages count from 0.7 V (S1 read 6.08 mV as 0.868%), so the
 partition's drops are 4.06 mV VDD and 3.71 mV VSS at the peak, and 5.08 mV
 and 4.64 mV at 1.25 times. The two levels' figures rest on different
-supplies, so the sum is an estimate. Sign-off's own
-static IR check of the top reads 4.96% VDD and 4.02% VSS against 1.8%
-(run 43), because its solver hangs each partition's whole current on one
-node at the middle of its supply straps. ``make func-ir`` spreads that
-current over the partition's straps at the pitch of its M5 straps and
-stands in, with each partition at 66.5 mW (its 73.1 mW in sign-off, with
-its six SRAMs at the specification's 3 mW in place of 4.10 mW).
+supplies, so the sum is an estimate. Sign-off's own static IR check of the
+top reads 5.02% VDD and 4.06% VSS against 1.8% (run 66), because, once it
+finds the partition's own run, its solver hangs each partition's whole
+current on one node at the middle of its supply straps. ``make func-ir``
+spreads that current over the partition's straps at the pitch of its M5
+straps and stands in, with each partition at 66.5 mW (its 73.1 mW in
+sign-off, with its six SRAMs at the specification's 3 mW in place of
+4.10 mW). On M23 it reads 11.922 mV VDD and 11.751 mV VSS against
+14.175 mV (run 66).
 
 The functional peak is the phase of highest power among burst, ramp write
 and read-out with two TRPs on the full band, each SRAM counted at 3 mW

@@ -770,3 +770,25 @@ standard-cell area plus SRAMs.
      - 0 judged
      - 13,720.0 + 16 SRAMs
      - ``top_12_window_fixes.rst``
+   * - 65
+     - rta_top
+     - SRAM clock taps moved before the ECO's routing (not committed)
+     - ECO, 25 router violations
+     - +6.3
+     - 0.0
+     - +6.7
+     - 308
+     - 25
+     - 13,720.0 + 16 SRAMs
+     - ``top_13_sram_taps.rst``
+   * - 66
+     - rta_top
+     - 7b51ace (M23, SRAM clock taps beside the channel straps)
+     - whole sign-off, SIGNOFF OPEN, IR tool row open
+     - +10.0 (sign-off)
+     -
+     - +2.6 (sign-off)
+     - 308
+     - 0 judged
+     - 13,720.0 + 16 SRAMs
+     - ``top_13_sram_taps.rst``

@@ -31,12 +31,12 @@ rta_top,core_area_um2,196988
 rta_top,die_area_um2,198012
 rta_top,excepted_endpoints,31864
 rta_top,exceptions,16
-rta_top,hold_slack_ns,0.002285
+rta_top,hold_slack_ns,0.002606
 rta_top,max_delays_ns,1.35
 rta_top,multicycles,3
 rta_top,period_ns,0.678168
-rta_top,power_mw,100.44
-rta_top,setup_slack_ns,0.010739
+rta_top,power_mw,396.346
+rta_top,setup_slack_ns,0.009978
 rta_top,synth_cells,53640
 rta_top,timed_endpoints,114229
-rta_top,wire_length_um,1.46649e+06
+rta_top,wire_length_um,1.46639e+06
