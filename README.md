@@ -12,38 +12,39 @@ integration as one hard macro. It is built for two TRPs (`NUM_TRP = 2` in
 pointed to, and at that size it holds 40 SRAM macros: six in each partition
 and sixteen in the top.
 
-![routed top, M22](runs/images/rta_top_route_m22.png)
+![routed top, M23](runs/images/rta_top_route_m23.png)
 
-The design is **not signed off**. Run 64, at commit 3dbf768 (layout M22),
-gave SIGNOFF PASS at `rta_antenna` and SIGNOFF FAIL at `rta_top`: 27 checks
-passed, DRC, LVS and slack among them, the static IR check is open at 0.07
-points over on VSS in one short row between two ramp SRAMs, and the levels
-check failed because the top's run was started while the partition's own
-run was still going, so it found no finished partition run on that GDS
-(`runs/top_12_window_fixes.rst`). Every project check passed. The table
-gives what was reached and which run made each figure.
+The design is **not signed off**. Run 66, at commit 7b51ace (layout M23),
+gave SIGNOFF OPEN at `rta_top`: 28 checks passed, levels, DRC, LVS and
+slack among them, and only the static IR check is open, because the
+sign-off command hangs each partition's whole current on one node (a
+'tool:' row of `signoff/pending`). The project's own functional IR check
+stands in for it and passes. The partition's layout is the one that gave
+SIGNOFF PASS in run 64 (`runs/top_13_sram_taps.rst`). Every project check
+that was run passed. The table gives what was reached and which run made
+each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| window offset after the last tracking pilot | 24 cycles | 23 cycles | run 64, both levels' benches |
-| burst accepted per symbol | 4,096 cycles | 4,096 cycles | run 64 |
-| read-out per symbol | 4,096 cycles | 4,096 cycles | run 64 |
-| mutants caught, partition / top | 85% of all and 70% of control | 86.7% and 95% / 96.7% and 90% | runs 59 and 64 |
-| coverage, partition / top | 90% of lines and branches | 99.8% and 99.8% / 97.5% and 95.2% | runs 59 and 64 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.0 ps at SS, hold +7.0 ps at FF, 74.0 mW, IR 0.51% | run 64 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, DRC and LVS among them; IR open (listed); levels failed, the partition's run not finished when the top's began; 100.4 mW | run 64 |
-| top setup at SS, sign-off | clean | +10.7 ps in func, +64.8 ps in shift and capture | run 64 |
-| top hold at FF, sign-off | clean | +2.3 ps, on the FFT port paths into `u_antenna0` | run 64 |
-| top setup / hold in the flow, func | clean | +6.5 / +6.5 ps after the ECO, no router violation | run 64 |
-| top static IR in sign-off | 1.8% | 1.75% VDD; 1.872% VSS, 13.1 mV at an SRAM clock tap between ramp SRAMs 6 and 7 (listed miss) | run 64 |
-| top functional IR, own check | 14.175 mV | 11.923 mV VDD, 11.751 mV VSS | `make func-ir` in run 64 |
-| shift IR at 1.25 times the shift peak, both levels added | 3% per rail, 18.9 mV | 5.104 mV VDD (0.81%), 5.552 mV VSS (0.88%) | `make shift-ir LEVEL=rta_top` in run 64 |
-| SLVT share | 28% | partition 11.12%, top 25.05% | `make check-cells` in run 64 |
+| window offset after the last tracking pilot | 24 cycles | 23 cycles | run 66, the top's bench |
+| burst accepted per symbol | 4,096 cycles | 4,096 cycles | run 66 |
+| read-out per symbol | 4,096 cycles | 4,096 cycles | run 66 |
+| mutants caught, partition / top | 85% of all and 70% of control | 100% and 100% / 100% and 90% | run 66 (the partition's bench, coverage and mutant checks alone) |
+| coverage, partition / top | 90% of lines and branches | 99.8% and 99.8% / 97.5% and 95.2% | runs 64 and 66 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.0 ps at SS, hold +7.0 ps at FF, 74.0 mW, IR 0.51% | run 64, on the layout that run 66 rebuilt byte for byte |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, levels, DRC and LVS among them; IR open (tool row); 396.3 mW with the partitions | run 66 |
+| top setup at SS, sign-off | clean | +10.0 ps in func, +65.0 ps in shift and capture | run 66 |
+| top hold at FF, sign-off | clean | +2.6 ps, on the FFT port paths into `u_antenna0` | run 66 |
+| top setup / hold in the flow, func | clean | +6.5 / +6.5 ps after the ECO, no router violation | run 66 |
+| top static IR in sign-off | 1.8% | 5.02% VDD, 4.06% VSS, each partition's current on one node (tool row) | run 66 |
+| top functional IR, own check | 14.175 mV | 11.922 mV VDD, 11.751 mV VSS | `make func-ir` in run 66 |
+| shift IR at 1.25 times the shift peak, both levels added | 3% per rail, 18.9 mV | 5.104 mV VDD (0.81%), 5.552 mV VSS (0.88%) | `make shift-ir LEVEL=rta_top` in run 66 |
+| SLVT share | 28% | partition 11.12%, top 25.05% | `make check-cells` in runs 64 and 66 |
 | hold buffers | under 7% of cell area | partition 1.09%, top 2.65% | same |
-| skew within each shift phase | 120 ps | partition 24.4 ps; top 80.5 ps in phase 0 and 24.4 ps in phases 1 to 3 | `make check-skew` in run 64 |
-| flat timing across the levels | clean | passes in every mode and corner; func setup at SS +9.6 ps between registers, +1.9 ps from the inputs; hold at FF +5.3 ps | `make flat-timing` in run 64 |
-| scan shift simulation | every chain | 16 chains, 60,041 flops at the top and 11,145 in the partition, 8 patterns, no unknown or wrong bit | `make scan-sim` in run 64 |
-| equivalence with the RTL | proved | both levels' last netlists proved equal by `make equivalence`; sign-off's equiv and rtl pass at both levels, the partition's rtl check with 649 points on random runs (Status) | run 64 |
+| skew within each shift phase | 120 ps | partition 24.4 ps; top 80.5 ps in phase 0 and 24.4 ps in phases 1 to 3 | `make check-skew` in runs 64 and 66 |
+| flat timing across the levels | clean | passes in every mode and corner | `make flat-timing` in run 66 |
+| scan shift simulation | every chain | 16 chains, 60,041 flops at the top and 11,145 in the partition, 8 patterns, no unknown or wrong bit | `make scan-sim` in runs 64 and 66 |
+| equivalence with the RTL | proved | both levels' last netlists proved equal by `make equivalence`; sign-off's equiv and rtl pass at both levels, the partition's rtl check with 649 points on random runs (Status) | runs 64 and 66 |
 
 ## Using the repository
 
@@ -65,13 +66,12 @@ Make `build/` a link to a folder outside the checkout (for example under
 | `make fourstate` | every reset alone in the four-state simulator |
 | `make accumulator-proof` | the split Doppler accumulator against a plain one, and three broken copies that must fail |
 
-The test command is `make ci`. The last landing's CI run took 1,471 s, before
-the top's global route stage grew to about 45 minutes on M22 (run 60).
-Runs 59 to 64 were made in one build folder from committed files, with
-8 threads, not from a clean clone: the partition's flow repeated run 58's
-layout, the top's flow took about 75 minutes to its ECO (the global route
-stage about 45 of them, in the setup repair), and the whole sign-off took
-more than 110 minutes at the top beside the partition's, whose own run took about 90 (`runs/top_12_window_fixes.rst`).
+The test command is `make ci`. The last landing's CI run took 6,995 s.
+Runs 59 to 66 were made in build folders from committed files, with
+8 threads, not from a clean clone. In run 66 the partition's flow repeated
+run 64's layout byte for byte, the top's ECO stage took about 35 minutes,
+and the top's whole sign-off took 125 minutes beside the project's checks
+(`runs/top_13_sram_taps.rst`).
 
 ## Documents
 
@@ -108,8 +108,15 @@ Closed in this state:
 - the top's router violations at the mouth of the crowded SRAM pin
   channel, now routed again by the ECO stage on the nets that meet them
   (`runs/top_12_window_fixes.rst`);
-- the project's functional IR check of the top, which passes on M22
-  (11.923 mV VDD, 11.751 mV VSS against 14.175 mV);
+- the SRAM clock tap at the far end of a channel row from its only M5
+  pair, now moved beside the pair by the ECO stage, which cut the drop
+  along that row from 4.8 to 1.4 mV (`runs/top_13_sram_taps.rst`);
+- the levels check of the top, which passes when the partition's run has
+  ended before the top's starts (run 66);
+- six of the eight mutants that had survived the benches, each now caught
+  by a directed run, with the other two listed below;
+- the project's functional IR check of the top, which passes on M23
+  (11.922 mV VDD, 11.751 mV VSS against 14.175 mV);
 - the resynchronization of the antennas, the faults of the interface
   read-through, the FFT port registers beside their ports, the scan
   segments that start on a `clk` register, the split Doppler accumulator
@@ -127,21 +134,21 @@ netlists in full.
 
 Open, the row of `signoff/pending` with its reason:
 
-- `rta_top:ir`: sign-off's static IR check reads 1.872% on VSS (13.1 mV
-  at `sram_clock_tap_5_1`, 169.5 / 364.5 um) against 1.8%, and 1.75% on
-  VDD. The worst drop lies in the short row of the pin channel between ramp
-  SRAMs 6 and 7, where SRAM clock taps and clock leaf buffers stand
-  together. The earlier reading of 5.02% and 4.06%, with each partition's
-  whole current on one node, does not recur with sign-off 1.6d, so the row
-  is now a miss of the design. The grid in that channel has not been
-  strengthened yet.
+- `rta_top:ir` (tool): once sign-off finds the partition's own run, its
+  solver hangs each partition's whole current on one node at the middle of
+  its supply straps, and reads 5.02% VDD and 4.06% VSS against 1.8%
+  (run 66, as in run 58). Run 64's reading of 1.872% at an SRAM clock tap
+  was made while no finished partition run was found. `make func-ir`,
+  which spreads each partition's current over its straps, stands in and
+  passes at 11.922 mV VDD and 11.751 mV VSS against 14.175 mV.
 
 Eight mutants survived every bench run in runs 59 and 64, five of the
 partition and three of the top. Six of them now fail a directed run that
 the second bench of both levels holds, as the table shows. Each was applied
 by hand to a copy of the RTL and run in the simulator, and each new run
-passes on the RTL in the simulator and in Verilator. Sign-off has not been
-run again, so the mutant scores above are still those of runs 59 and 64.
+passes on the RTL in the simulator and in Verilator. In run 66 sign-off's
+mutant checks caught every mutant of both levels' draws but these two of
+the top.
 The bench now also checks `fft_ready` at the end of every burst: it must be
 low in the cycle after bin 4095 moves, and high while bin 4094 is awaited
 once every earlier symbol has been read out.
@@ -189,4 +196,5 @@ hand-off set of M22 was built and read back by `make handoff` from run
 64's build in 2,681 s, and every read-back passed (top func SDC 5.771 ps
 setup and 6.397 ps hold in both the project's and the hand-off's
 constraints). The pin order and shift-phase plan in the integration notes
-were generated from it.
+were generated from it. The hand-off set of M23 was not built; M23 moves
+twelve cells inside the top and keeps its pins and chains.
