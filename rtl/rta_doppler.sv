@@ -35,6 +35,7 @@ module rta_doppler
   localparam logic [7:0] FIRST_WORD = 8'd102;
 
   logic                     store_valid;
+  logic                     emptied;
   logic [SYMBOL_W-1:0]      store_symbol;
   logic [SYMBOL_W-1:0]      symbol_now;
   logic signed [SYMBOL_W:0] symbol_gap;
@@ -99,8 +100,20 @@ module rta_doppler
       store_valid <= 1'b0;
     end else if (restart || (start && moved)) begin
       store_valid <= 1'b0;
-    end else if (burst_end && active) begin
+    end else if (burst_end && active && !emptied) begin
       store_valid <= 1'b1;
+    end
+  end
+
+  // A restart after the first beat leaves the store empty through this
+  // symbol's end, because its pilots were taken with the old settings.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emptied <= 1'b0;
+    end else if (start) begin
+      emptied <= 1'b0;
+    end else if (restart) begin
+      emptied <= 1'b1;
     end
   end
 
