@@ -203,6 +203,12 @@ package rta_model_pkg;
     bit count_known [NUM_ANT];
     int previous_count [NUM_ANT];
 
+    // settings of a symbol in flight, kept when an apply lands inside it
+    bit in_symbol [NUM_ANT];
+    bit kept [NUM_ANT];
+    register_image_t kept_settings [NUM_ANT];
+    bit emptied [NUM_ANT][NUM_TRP];
+
     // counters
     int symbols;
     int offsets;
@@ -280,6 +286,18 @@ package rta_model_pkg;
       return field(register_address(t, offset), low, width);
     endfunction
 
+    // Read a field as the partition of antenna a took it for its symbol.
+    function int setting(int a, int address, int low, int width);
+      if (kept[a]) begin
+        return int'((kept_settings[a][address >> 2] >> low) & ((longint'(1) << width) - 1));
+      end
+      return field(address, low, width);
+    endfunction
+
+    function int trp_setting(int a, int t, int offset, int low, int width);
+      return setting(a, register_address(t, offset), low, width);
+    endfunction
+
     function bit track_enable();
       return field(ADDRESS_CONTROL, 0, 1);
     endfunction
@@ -333,6 +351,11 @@ package rta_model_pkg;
         previous_count[a] = 0;
         lost[a] = 0;
         held[a] = 0;
+        in_symbol[a] = 0;
+        kept[a] = 0;
+        for (int t = 0; t < NUM_TRP; t++) begin
+          emptied[a][t] = 0;
+        end
       end
       outstanding = 0;
       shift = 0;
@@ -340,6 +363,11 @@ package rta_model_pkg;
       symbols = 0;
       offsets = 0;
       discards = 0;
+    endfunction
+
+    // Note that an antenna's partition took the first beat of a symbol.
+    function void first_beat(int a);
+      in_symbol[a] = 1;
     endfunction
 
     // Note that an antenna did not accept the first beat of the next symbol.
@@ -356,6 +384,18 @@ package rta_model_pkg;
     function void apply(register_image_t shadow);
       bit restart;
       int base;
+
+      // A partition with a symbol in flight keeps the settings that it took
+      // at that symbol's first beat. The model takes an apply as landing at
+      // once, so the bench must apply well inside a symbol, where the exact
+      // edges of the crossing do not matter.
+      for (int a = 0; a < NUM_ANT; a++) begin
+        if (in_symbol[a] && !kept[a]) begin
+          kept_settings[a] = applied;
+          kept[a] = 1;
+        end
+      end
+
       for (int t = 0; t < NUM_TRP; t++) begin
         base = register_address(t, 0) >> 2;
         restart = 0;
@@ -373,10 +413,16 @@ package rta_model_pkg;
           nu[t] = 0;
           inu[t] = 0;
         end
+        // A partition in flight has already taken its Doppler pairing, so
+        // its store is emptied when that symbol ends, and stays empty.
         if (restart) begin
           path_valid[t] = 0;
           for (int a = 0; a < NUM_ANT; a++) begin
-            store_valid[a][t] = 0;
+            if (in_symbol[a]) begin
+              emptied[a][t] = 1;
+            end else begin
+              store_valid[a][t] = 0;
+            end
           end
         end
       end
@@ -434,9 +480,9 @@ package rta_model_pkg;
       end
 
       for (int t = 0; t < NUM_TRP; t++) begin
-        has_pilots[a][t] = trp_enable(t) &&
-          pattern_match(trp_field(t, TRP_PATTERN, 0, 2), trp_field(t, TRP_PATTERN, 2, 8),
-                        trp_field(t, TRP_PATTERN, 10, 14), frame, symbol);
+        has_pilots[a][t] = trp_setting(a, t, TRP_CONTROL, 0, 1) &&
+          pattern_match(trp_setting(a, t, TRP_PATTERN, 0, 2), trp_setting(a, t, TRP_PATTERN, 2, 8),
+                        trp_setting(a, t, TRP_PATTERN, 10, 14), frame, symbol);
         doppler_valid[a][t] = 0;
         doppler_re[a][t] = 0;
         doppler_im[a][t] = 0;
@@ -454,16 +500,16 @@ package rta_model_pkg;
           center = int'(wrap_signed(center - 16 * shift, 16));
         end
         for (int d = 0; d < NUM_BIN; d++) begin
-          tau16[d] = center + (2 * d - 7) * half_spacing();
+          tau16[d] = center + (2 * d - 7) * setting(a, ADDRESS_BINS, 0, 8);
           accumulator_re[d] = 0;
           accumulator_im[d] = 0;
         end
 
         // correlate and compare every used pilot
-        comb = trp_field(t, TRP_CONTROL, 1, 2);
-        first = trp_field(t, TRP_BAND, 0, 10);
-        last = trp_field(t, TRP_BAND, 10, 10);
-        gold_sequence(symbol, trp_field(t, TRP_BAND, 20, 10), gold);
+        comb = trp_setting(a, t, TRP_CONTROL, 1, 2);
+        first = trp_setting(a, t, TRP_BAND, 0, 10);
+        last = trp_setting(a, t, TRP_BAND, 10, 10);
+        gold_sequence(symbol, trp_setting(a, t, TRP_BAND, 20, 10), gold);
         sum_re = 0;
         sum_im = 0;
         for (int m = first; m <= last && m < PILOTS; m++) begin
@@ -502,6 +548,16 @@ package rta_model_pkg;
         store_index[a][t] = absolute;
         store_valid[a][t] = 1;
       end
+
+      // end the symbol with the stores that an apply emptied
+      for (int t = 0; t < NUM_TRP; t++) begin
+        if (emptied[a][t]) begin
+          store_valid[a][t] = 0;
+          emptied[a][t] = 0;
+        end
+      end
+      in_symbol[a] = 0;
+      kept[a] = 0;
     endfunction
 
     // Find the angle of a vector as a signed 16-bit phase.

@@ -420,6 +420,9 @@ module rta_tb;
       end
       if (moved[a]) begin
         accept_cycle[a][beat[a]] = cycle;
+        if (beat[a] == 0) begin
+          model.first_beat(a);
+        end
         beat[a]++;
       end else if (fft_valid[a]) begin
         refused_cycle[a] = cycle;
