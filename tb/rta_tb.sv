@@ -2304,6 +2304,84 @@ module rta_tb;
     snapshot("end");
   endtask
 
+  // Check whether the model's loop took a Doppler estimate of a TRP from the last symbol.
+  function void expect_estimate(int t, int symbol, bit taken);
+    if (model.doppler_updated[t] != taken) begin
+      fail_always($sformatf("symbol %0d: the model %s a Doppler estimate of TRP %0d, so the run does not test what it should",
+                            symbol, model.doppler_updated[t] ? "took" : "took no", t));
+    end
+  endfunction
+
+  // TRP 1 moves from comb 1 to comb 3 between symbols 3 and 4, and back to comb 1 with an apply
+  // at bin 1000 of symbol 7, which the partitions still take on comb 3. The store that this apply
+  // empties must stay empty through symbol 7, so symbol 8 gives no Doppler estimate and symbol 9
+  // pairs with symbol 8. Paired with symbol 7, symbol 8 gives a large false step.
+  task automatic test_apply_in_symbol();
+    bit [31:0] doppler;
+    bit [31:0] doppler_before;
+    int control;
+    watchdog_cycles = 200000;
+    control = register_address(1, TRP_CONTROL);
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    set_path(0, 2000.0, 12.0, 0.2, 0.0);
+    configure_pilots(0, 0, 0, 0, 'h3FFF, 0, PILOTS - 1, 77, 12.0);
+    set_path(1, 1800.0, 200.0, 0.6, 0.0);
+    configure_pilots(1, 1, 0, 0, 'h3FFF, 0, PILOTS - 1, 205, 200.0);
+    apply_configuration();
+    doppler_before = 0;
+    for (int n = 0; n < 11; n++) begin
+
+      // change the comb between symbols 3 and 4
+      if (n == 4) begin
+        ahb_write(control, 32'h7);
+        channel.comb[1] = 3;
+        apply_configuration();
+        note("TRP 1 moved to comb 3 between symbols");
+      end
+
+      // change it back with an apply inside symbol 7
+      if (n == 7) begin
+        ahb_write(control, 32'h3);
+        send_symbol(0, n);
+        while (burst_open && beat[0] <= 1000) begin
+          @(negedge clk);
+        end
+        send_apply();
+        wait_status_clear(0);
+        if (!burst_open) begin
+          fail_always("symbol 7 ended before the apply was acknowledged, so the run checks nothing");
+        end else begin
+          note($sformatf("TRP 1 moved to comb 1, apply acknowledged by bin %0d of symbol 7 on antenna 0", beat[0]));
+        end
+        channel.comb[1] = 1;
+      end else begin
+        send_symbol(0, n);
+      end
+
+      // read the loop state after the symbol's update
+      wait_readout_begun();
+      snapshot($sformatf("after symbol %0d", n));
+      ahb_read(register_address(1, TRP_DOPPLER), doppler);
+      note($sformatf("symbol %0d: TRP 1 Doppler step %0d, the model takes %s", n, int'($signed(doppler[15:0])),
+                     model.doppler_updated[1] ? "an estimate" : "no estimate"));
+
+      // check where the pilot stores were empty
+      if (n == 4 || n == 8) begin
+        expect_estimate(1, n, 0);
+      end
+      if (n == 7 || n == 9) begin
+        expect_estimate(1, n, 1);
+      end
+      if (n == 8 && doppler !== doppler_before) begin
+        fail_always($sformatf("TRP_DOPPLER of TRP 1 reads %0d after symbol 8 and %0d after symbol 7, so symbol 8 gave an estimate",
+                              int'($signed(doppler[15:0])), int'($signed(doppler_before[15:0]))));
+      end
+      doppler_before = doppler;
+    end
+    drain();
+    snapshot("end");
+  endtask
+
   // run
 
   initial begin
@@ -2353,6 +2431,7 @@ module rta_tb;
       "silent_pilots": test_silent_pilots();
       "aliased_bin": test_aliased_bin();
       "comb_one": test_comb_one();
+      "apply_in_symbol": test_apply_in_symbol();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
