@@ -95,7 +95,8 @@ macro_mw.fakeram_256x128 = 0.001
 # snapshot_offset, which move the partitions' bins with the window and reset
 # the core between symbols, nor late_last, silent_pilots, aliased_bin and
 # comb_one, which hold back the last bins of a burst and send pilots that
-# leave the correlators' bins at zero or near level.
+# leave the correlators' bins at zero or near level, nor apply_in_symbol,
+# which changes a comb with an apply inside a symbol.
 [[extra_bench]]
 top = "rta_tb"
 files = [
@@ -110,7 +111,7 @@ plusargs = [
     "+test=apply_reset +seed=16", "+test=burst_close +seed=18",
     "+test=kept_path +seed=19", "+test=snapshot_offset +seed=20",
     "+test=late_last +seed=21", "+test=silent_pilots +seed=22", "+test=aliased_bin +seed=23",
-    "+test=comb_one +seed=24",
+    "+test=comb_one +seed=24", "+test=apply_in_symbol +seed=25",
 ]
 
 # code that no input reaches

@@ -119,11 +119,11 @@ plusargs = ["+test=powerup +seed=11"]
 # The resynchronization runs, and the directed runs of an apply across a core
 # reset, the status that a core reset keeps, bursts that follow at once, a
 # main path kept across a window move, a snapshot at a window pulse, late
-# last bins, pilots of zero, a path on an aliased bin and the bins of comb 1,
-# go in a bench of their own, since the design's bench holds twelve runs. The
-# reset skew run forces two partitions' reset pins, which the mutant check's
-# flattened top no longer has, so it runs in the partition's configuration
-# only, on the same RTL.
+# last bins, pilots of zero, a path on an aliased bin, the bins of comb 1 and
+# an apply inside a symbol, go in a bench of their own, since the design's
+# bench holds twelve runs. The reset skew run forces two partitions' reset
+# pins, which the mutant check's flattened top no longer has, so it runs in
+# the partition's configuration only, on the same RTL.
 [[extra_bench]]
 top = "rta_tb"
 files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv"]
@@ -132,5 +132,5 @@ plusargs = [
     "+test=apply_reset +seed=16", "+test=status_reset +seed=17", "+test=burst_close +seed=18",
     "+test=kept_path +seed=19", "+test=snapshot_offset +seed=20",
     "+test=late_last +seed=21", "+test=silent_pilots +seed=22", "+test=aliased_bin +seed=23",
-    "+test=comb_one +seed=24",
+    "+test=comb_one +seed=24", "+test=apply_in_symbol +seed=25",
 ]
