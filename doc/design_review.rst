@@ -340,13 +340,18 @@ each with a failing input, and are mended or listed here in the same way.
        pulse and passes, and fails with 6 mixed copies on the RTL before
        the fix. Closed.
    * - W3
-     - low
-     - An apply that changes a TRP's comb, band or ``nid`` before the
-       symbol's bin 4095 empties its pilot store, which that bin then
-       fills with pilots taken with the old settings. The next symbol,
-       taken with the new settings, pairs with them, so after a change of
-       comb one Doppler estimate pairs pilots of different subcarriers.
-     - not mended. The interface states the behaviour (Requests that
-       meet).
-     - No bench run applies a change of pilot settings within a symbol.
-       Open.
+     - high
+     - An apply that changes a TRP's comb, band or ``nid`` after a
+       symbol's first beat empties its pilot store, which that symbol's
+       bin 4095 then fills with pilots taken with the old settings. The
+       next symbol, taken with the new settings, pairs with them. With
+       TRP 1 at 200 samples moved from comb 3 to comb 1 at bin 1000 of
+       symbol 7, ``TRP_DOPPLER`` reads 1689 after symbol 8 in place of the
+       -55 that it read after symbol 7, and TRP 1's streams carry the
+       false step in their phase.
+     - a store emptied after the symbol's first beat stays empty through
+       that symbol's bin 4095, so the next symbol gives no Doppler
+       estimate (Chaconne-RTA specification, Doppler estimator), in the
+       RTL and the model
+     - Bench run ``apply_in_symbol`` (seed 25) passes, and fails with
+       32,104 errors on the RTL before the fix. Closed.

@@ -658,12 +658,9 @@ reset has ended (Core reset).
      - The top uses the new configuration for that symbol and the
        partitions use it from the next. When the core loads the copy at
        edge L, the partitions' input registers take it at edge L + 3 and
-       the apply empties the pilot stores at edge L + 4. Bin 4095 marks a
-       store valid at the second edge after it moves. A store emptied
-       before that edge is filled again with the symbol's pilots, if it
-       has any, taken with the old settings, and the next symbol pairs
-       with them. A store emptied at that edge or later stays empty, and
-       the next symbol gives no Doppler estimate.
+       the apply empties the pilot stores at edge L + 4. A pilot store
+       that the apply empties after the symbol's first beat stays empty
+       through its bin 4095, so the next symbol gives no Doppler estimate.
    * - a pending snapshot
      - Nothing. Each crossing completes on its own.
    * - a discard

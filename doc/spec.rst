@@ -344,7 +344,12 @@ lane m mod 4. The stored value is
 a = 280·f + n (0 to 2,239) and a valid flag. The flag is cleared by the core
 reset, by ``config_restart`` and by a discard (Resynchronization). It is set
 at the bin 4095 of a symbol with the TRP's pilots, at the second edge after
-that bin enters the input register, and a clear at the same edge wins.
+that bin enters the input register, and a clear at the same edge wins. A
+clear after the edge that takes the symbol's first beat keeps the flag
+clear through that symbol's bin 4095, because the symbol's pilots were
+taken with the settings in use at its first beat. The next symbol then
+gives no Doppler estimate and stores its own pilots. A clear at the edge of
+the first beat itself lets the symbol set the flag.
 
 In a symbol with the TRP's pilots, each used pilot's new value d meets the
 stored value e of the same m, and the estimator accumulates

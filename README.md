@@ -184,9 +184,7 @@ where the read data of the SRAMs and the combining adders meet, is not
 mended. The top's result swings by tens of picoseconds and by hundreds of
 overflowed gcells between netlists that differ by a few gates (runs 53 to
 55 and 60 to 63), so a later change of the top's RTL can bring timing or
-routing misses back. An apply that changes a TRP's pilot settings within a
-symbol can pair pilots of the old and new settings once (Design review,
-W3), which is stated in the interface and not mended.
+routing misses back.
 
 ## Release 1.0
 
