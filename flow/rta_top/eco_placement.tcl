@@ -108,3 +108,74 @@ foreach tap [$block getInsts] {
     incr moved_taps
 }
 puts "eco taps: $moved_taps SRAM clock taps moved beside their straps"
+
+# Hold cells off the port paths into the partitions
+
+# A partition's timing view folds its clock and data paths from an input pin
+# into one arc, so the 5% OCV derate reaches only that arc. On the ready
+# inputs of the output streams the flat timing of M24 read setup 16.5 ps
+# worse than the view (-8.6 ps against +7.9 ps on aligned_ready[1]), and
+# hold 3.7 ps better. Where a port path into a partition keeps less setup
+# than that gap with some margin, and more hold than a hold cell gives at
+# FF with the margin left, each HB1xp67 hold cell (12 ps at FF) between the
+# port and the pin is taken out, its input net joined to its load.
+set flat_setup_gap 20.0
+set hold_cell_delay 12.0
+set hold_cell_margin 8.0
+set removed_holds 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+
+    # follow the single loads of the port to a partition pin
+    set chain {}
+    set pin ""
+    while {[llength $chain] < 6} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} break
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set pin $load
+            break
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [$inst getITerms]] > 4} break
+        lappend chain $inst
+        set net [$output getNet]
+    }
+    if {$pin eq ""} continue
+    set holds [lmap inst $chain {expr {[string match HB1xp67_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    if {[llength $holds] == 0} continue
+
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set setup [pin_slack $name max SS]
+    set hold [pin_slack $name min FF]
+    if {$setup >= $flat_setup_gap} continue
+    foreach inst $holds {
+        if {$hold - $hold_cell_delay < $hold_cell_margin} break
+        set in_net [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+        set cell [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        set hold [expr {$hold - $hold_cell_delay}]
+        foreach iterm [$in_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend moved_cells [$iterm getInst]
+            }
+        }
+        incr removed_holds
+        puts [format "eco holds: %s taken off %s ahead of %s, setup %.1f ps and hold %.1f ps before" $cell [$bterm getName] \
+            $name $setup [expr {$hold + $hold_cell_delay}]]
+    }
+    puts [format "eco holds: %s now setup %.1f ps at SS and hold %.1f ps at FF on the estimated wires" $name \
+        [pin_slack $name max SS] [pin_slack $name min FF]]
+}
+puts "eco holds: $removed_holds hold cells taken off port paths into the partitions"
