@@ -11,10 +11,10 @@ set limit_mv [expr {0.03 * $supply * 1000.0}]
 # functional drop is measured by its sign-off against its 0.6% and no report of the flow carries it.
 set share_mv [expr {$limit_mv * 1.8 / 2.4}]
 
-# Functional power of one partition: its whole sign-off run S7 gave 73.1 mW over the first burst, with each of its
-# six SRAMs at the 4.10 mW that their Liberty charges at this clock. Counted at the specification's 3 mW for an SRAM
-# accessed every cycle instead, it is 73.1 - 6 x 4.10 + 6 x 3.0 = 66.5 mW.
-set partition_func_mw 66.5
+# Functional power of one partition: its whole sign-off of M24 (run 67) gave 73.35 mW over the first burst, with each
+# of its six SRAMs at the 4.10 mW that their Liberty charges at this clock. Counted at the specification's 3 mW for an
+# SRAM accessed every cycle instead, it is 73.35 - 6 x 4.10 + 6 x 3.0 = 66.75 mW.
+set partition_func_mw 66.75
 
 # The partition's current enters its M6 supply pins at the pitch of its M5 straps.
 set partition_feed_pitch 2.7
