@@ -1382,6 +1382,15 @@ because an SLVT cell loses less of its delay from SS to FF than an RVT one
 (in the kit's Liberty, HB2xp67 is 1.74 times slower at SS than at FF at
 SLVT and 1.98 at RVT), so the same hold at FF costs less setup at SS.
 
+A partition's timing view folds its clock and data paths from an input pin
+into one arc, so the 5% OCV derate reaches only that arc, and on M24 the
+view read the setup of the ``aligned_ready`` paths 16.5 ps better than flat
+timing of both netlists did. The ECO stage therefore takes each HB1xp67
+hold cell off a port path into a partition where the view keeps under
+20 ps of setup and the hold at FF keeps 8 ps without the cell
+(``flow/rta_top/eco_placement.tcl``), and ``make flat-timing`` judges the
+result.
+
 In shift and capture every port is a tester pin at 2 ns. Phase 0 clocks
 the top's registers and ``u_antenna0`` and is balanced over both, so the
 budgets of ``u_antenna0``'s ``fft_*`` and ``aligned_*`` ports count from
@@ -1512,39 +1521,39 @@ from M6 pins 5.4 um apart over its whole area.
    * - ``rta_antenna``, func
      - 0.6%
      - 0.75%, 4.725 mV
-     - 0.58% VDD, 0.53% VSS at the peak, every SRAM at 4.10 mW
-     - sign-off S6 to S9
+     - 0.49% VDD, 0.52% VSS at the peak, every SRAM at 4.10 mW
+     - sign-off of M24, run 67
    * - ``rta_top``, func
      - 1.8%
      - 2.25%, 14.175 mV
-     - 11.922 mV VDD (1.89%), 11.751 mV VSS (1.87%) at 1.25 times
-     - ``make func-ir`` on M23, run 66
+     - 11.785 mV VDD (1.87%), 12.351 mV VSS (1.96%) at 1.25 times
+     - ``make func-ir`` on M24, run 68
    * - both, func
      - 2.4%
      - 3%, 18.9 mV
-     - about 17.0 mV VDD (2.70%) and 16.4 mV VSS (2.60%) at 1.25 times,
+     - about 16.1 mV VDD (2.56%) and 16.9 mV VSS (2.68%) at 1.25 times,
        the top's drop added to 1.25 times the partition's
      - derived
    * - both, shift
      - 2.4%
      - 3%, 18.9 mV
-     - 5.104 mV VDD (0.81%), 5.552 mV VSS (0.88%)
-     - ``make shift-ir LEVEL=rta_top`` on M23, run 66
+     - 5.428 mV VDD (0.86%), 5.514 mV VSS (0.88%)
+     - ``make shift-ir LEVEL=rta_top`` on M24, run 68
 
 The functional sum adds the worst drops of the two levels, which need not
 stand at the same place, so it bounds the drop from above. Sign-off's
 percentages count from 0.7 V (S1 read 6.08 mV as 0.868%), so the
-partition's drops are 4.06 mV VDD and 3.71 mV VSS at the peak, and 5.08 mV
-and 4.64 mV at 1.25 times. The two levels' figures rest on different
+partition's drops are 3.45 mV VDD and 3.65 mV VSS at the peak, and 4.31 mV
+and 4.56 mV at 1.25 times. The two levels' figures rest on different
 supplies, so the sum is an estimate. Sign-off's own static IR check of the
 top reads 5.02% VDD and 4.06% VSS against 1.8% (run 66), because, once it
 finds the partition's own run, its solver hangs each partition's whole
 current on one node at the middle of its supply straps. ``make func-ir``
 spreads that current over the partition's straps at the pitch of its M5
-straps and stands in, with each partition at 66.5 mW (its 73.1 mW in
+straps and stands in, with each partition at 66.75 mW (its 73.35 mW in
 sign-off, with its six SRAMs at the specification's 3 mW in place of
-4.10 mW). On M23 it reads 11.922 mV VDD and 11.751 mV VSS against
-14.175 mV (run 66).
+4.10 mW). On M24 it reads 11.785 mV VDD and 12.351 mV VSS against
+14.175 mV (run 68).
 
 The functional peak is the phase of highest power among burst, ramp write
 and read-out with two TRPs on the full band, each SRAM counted at 3 mW
