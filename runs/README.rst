@@ -792,3 +792,36 @@ standard-cell area plus SRAMs.
      - 0 judged
      - 13,720.0 + 16 SRAMs
      - ``top_13_sram_taps.rst``
+   * - 67
+     - rta_antenna
+     - c8869d4 (M24, pilot store kept empty through a symbol in flight)
+     - whole sign-off, SIGNOFF PASS
+     - +6.3 (sign-off)
+     -
+     - +8.7 (sign-off)
+     - 0
+     - 0 judged
+     - 10,659.9 + 6 SRAMs
+     - ``function_03_apply_in_symbol.rst``
+   * - 67
+     - rta_top
+     - c8869d4 (on the M24 partition)
+     - ECO, flat setup -8.6 ps on the ready inputs
+     - +6.6
+     - 0.0
+     - +6.9
+     - 28
+     - 0
+     - 13,752.9 + 16 SRAMs
+     - ``function_03_apply_in_symbol.rst``
+   * - 68
+     - rta_top
+     - fef6aa3 (M24, hold cells off the ready input paths)
+     - whole sign-off, SIGNOFF OPEN, IR tool row open
+     - +11.7 (sign-off)
+     -
+     - +7.0 (sign-off)
+     - 28
+     - 0 judged
+     - 13,752.7 + 16 SRAMs
+     - ``function_03_apply_in_symbol.rst``
