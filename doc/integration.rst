@@ -46,15 +46,19 @@ level with its partition. The 17 window pins (``window_offset`` and
 centre slab. On the east edge the 35 pins of each stream
 (``aligned_data``, ``aligned_valid``, ``aligned_last`` and
 ``aligned_ready``) lie together, level with their antenna's partition.
-From south to north they are streams 7, 6, 5, 4, 2, 3, 0 and 1. Partitions
-2 and 3 are mirrored, so their TRP 1 stream lies south of their TRP 0
+From south to north they are streams 6, 7, 4, 5, 3, 2, 1 and 0. Partitions
+2 and 3 are mirrored, so their TRP 0 stream lies south of their TRP 1
 stream, and the other way round in partitions 0 and 1. On the north edge,
 from west to east, come the 87 AHB-Lite pins, ``hclk`` and the 38 scan and
 test pins. ``clk`` and ``rst_n`` are on the south edge at 239.4 um, about
 20 um west of the PLL keep-out.
 
-The table gives each interface's place as the routed DEF of build M19
-(commit d21c216) has it, with offsets from the macro's south-west corner.
+The table gives each interface's place as the routed DEF of build M24
+(run 68, commit fef6aa3) has it, with offsets from the macro's south-west
+corner. The partition's pin placement follows its own placement, so a
+rebuild of the partition can move these pins and reorder the streams:
+M24 moved the FFT pins of every antenna by up to 20 um and swapped the two
+streams of each antenna against M22.
 ``make handoff`` writes it again as ``rta_top_pins.rst``, and every pin's
 own row (edge, layer, offset and order on its edge) as
 ``rta_top_pins.csv``. Within an interface the bits are not in index order,
@@ -458,10 +462,9 @@ order and shift-phase plan into these documents.
   time at every corner without a warning or error.
 
 The table gives the read-back of ``make handoff THREADS=4`` with both
-levels' layouts taken from run 58's build of M21 (commit e546a02, with the
-pin order script of commit 77ce0ab, which knows the partition's symbol
-release and discard pins). From an empty hand-off folder it took 1,206 s,
-beside the top's sign-off run.
+levels' layouts taken from the build of M24 (runs 67 and 68, commit
+fef6aa3). From an empty hand-off folder it took 2,385 s, beside the
+partition's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -472,34 +475,34 @@ beside the top's sign-off run.
      - worst hold at FF, project's SDC and written SDC (ps)
    * - ``rta_antenna``
      - func
-     - 14.090 and 14.090
-     - 7.064 and 7.064
+     - 10.522 and 10.522
+     - 8.821 and 8.821
    * - ``rta_antenna``
      - shift
-     - 147.292 and 147.292
-     - 7.064 and 7.064
+     - 224.367 and 224.367
+     - 8.821 and 8.821
    * - ``rta_antenna``
      - capture
-     - 147.292 and 147.292
-     - 7.064 and 7.064
+     - 224.367 and 224.367
+     - 8.821 and 8.821
    * - ``rta_top``
      - func
-     - 6.457 and 6.457
-     - 4.841 and 4.841
+     - 7.406 and 7.406
+     - 6.880 and 6.880
    * - ``rta_top``
      - shift
-     - 51.354 and 51.354
-     - 6.634 and 6.634
+     - 60.270 and 60.270
+     - 6.880 and 6.880
    * - ``rta_top``
      - capture
-     - 55.962 and 55.962
-     - 6.634 and 6.634
+     - 62.006 and 62.006
+     - 6.880 and 6.880
 
 Both levels' abstracts and Liberty read back, ``rta_top`` with 621 pins
 and 1,208 arcs at each corner and ``rta_antenna`` with 1,146 pins and
 2,158 arcs. These are the flow's own figures in the OpenROAD timer, not
-sign-off's. Sign-off read the same layout of the top at +7.3 ps of setup
-at SS and +3.3 ps of hold at FF (run 58).
+sign-off's. Sign-off read the same layout of the top at +11.7 ps of setup
+at SS and +7.0 ps of hold at FF (run 68).
 
 The SRAM is a placeholder from the kit (``fakeram_256x128``). It has a
 typical-only timing view, which the constraints derate by 10%, and no
@@ -541,11 +544,11 @@ output folder then lists what no run reached.
 
 The figures are from ``signoff run CONFIG --only
 design,bench,coverage,mutants`` at c7fdb81, and the earlier ones from
-``--only coverage`` at 3e2161a. The whole sign-off of M21 read 97.5% and
-95.2% at the top and 99.8% and 99.8% at the partition (run 58). With four
-more directed runs, the sign-off of M23 caught 30 of 30 mutants and 18 of
-20 in control logic at the top, and the partition's mutant check on the
-same build 30 of 30 and 20 of 20 (run 66). In the runs at c7fdb81 the mutant check caught
+``--only coverage`` at 3e2161a. The whole sign-off of M24 read 97.5% and
+95.2% at the top and 99.8% and 99.8% at the partition (runs 67 and 68).
+With five more directed runs, the sign-off of M24 caught 30 of 30 mutants
+and 18 of 20 in control logic at the top, and 30 of 30 and 20 of 20 at the
+partition. In the runs at c7fdb81 the mutant check caught
 27 of 30 mutants and 20 of 20 in control logic at the partition, and 28 of
 30 and 19 of 20 at the top. The extended runs reach a Doppler pair that
 spans the wrap from frame 7 to frame 0, pilot pairs 6, 7, 10, 11 and 12
@@ -585,9 +588,9 @@ Inputs exist that would reach the rest, but no run applies them:
 Open items
 ----------
 
-The macro is not signed off. The sign-off of M23 (run 66) ended at the top
-in SIGNOFF OPEN with only the static IR tool row open, and the partition's
-layout is the one that signed off in run 64. These items stand open at
+The macro is not signed off. The sign-off of M24 ended at the top in
+SIGNOFF OPEN with only the static IR tool row open (run 68), and at the
+partition in SIGNOFF PASS (run 67). These items stand open at
 this commit:
 
 .. list-table::
@@ -597,17 +600,19 @@ this commit:
      - figure
      - what it means for you
    * - static IR of the top in sign-off
-     - 5.02% VDD (35.1 mV at `u_antenna0`) and 4.06% VSS (28.4 mV at `u_antenna3`) against 1.8% (run 66)
+     - 4.97% VDD (34.8 mV at `u_antenna0`) and 4.03% VSS (28.2 mV at `u_antenna3`) against 1.8% (run 68)
      - The solver hangs each partition's whole current on one node.
        ``make func-ir``, which spreads that current over the partition's
        straps, stands in (Power).
    * - functional IR of the top, own check
-     - 11.922 mV VDD and 11.751 mV VSS against 14.175 mV (run 66)
+     - 11.785 mV VDD and 12.351 mV VSS against 14.175 mV (run 68)
      - Met. The worst drop is at the partitions' supply pins.
-   * - hold on the partitions' port nets
-     - +2.6 ps at FF in sign-off (run 66)
-     - The worst hold path is an FFT port net straight into
-       ``u_antenna0``, which takes no buffer.
+   * - hold at FF
+     - +7.0 ps in sign-off (run 68)
+     - The worst hold path is a scan input between two channel registers.
+       The port paths into the partitions keep 12.3 ps or more in flat
+       timing, because the ECO takes hold cells off the ready inputs
+       where their setup needs it.
    * - DRC of the top
-     - clean in the 403 of 2,015 windows that sign-off ran (run 66)
+     - clean in the 403 of 2,015 windows that sign-off ran (run 68)
      - The rest of the die was not judged.

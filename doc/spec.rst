@@ -1546,7 +1546,7 @@ percentages count from 0.7 V (S1 read 6.08 mV as 0.868%), so the
 partition's drops are 3.45 mV VDD and 3.65 mV VSS at the peak, and 4.31 mV
 and 4.56 mV at 1.25 times. The two levels' figures rest on different
 supplies, so the sum is an estimate. Sign-off's own static IR check of the
-top reads 5.02% VDD and 4.06% VSS against 1.8% (run 66), because, once it
+top reads 4.97% VDD and 4.03% VSS against 1.8% (run 68), because, once it
 finds the partition's own run, its solver hangs each partition's whole
 current on one node at the middle of its supply straps. ``make func-ir``
 spreads that current over the partition's straps at the pitch of its M5

@@ -12,39 +12,39 @@ integration as one hard macro. It is built for two TRPs (`NUM_TRP = 2` in
 pointed to, and at that size it holds 40 SRAM macros: six in each partition
 and sixteen in the top.
 
-![routed top, M23](runs/images/rta_top_route_m23.png)
+![routed top, M24](runs/images/rta_top_route_m24.png)
 
-The design is **not signed off**. Run 66, at commit 7b51ace (layout M23),
+The design is **not signed off**. Run 68, at commit fef6aa3 (layout M24),
 gave SIGNOFF OPEN at `rta_top`: 28 checks passed, levels, DRC, LVS and
 slack among them, and only the static IR check is open, because the
 sign-off command hangs each partition's whole current on one node (a
 'tool:' row of `signoff/pending`). The project's own functional IR check
-stands in for it and passes. The partition's layout is the one that gave
-SIGNOFF PASS in run 64 (`runs/top_13_sram_taps.rst`). Every project check
-that was run passed. The table gives what was reached and which run made
-each figure.
+stands in for it and passes. The partition gave SIGNOFF PASS on the same
+layout in run 67 (`runs/function_03_apply_in_symbol.rst`). Every project
+check passed at both levels. The table gives what was reached and which
+run made each figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| window offset after the last tracking pilot | 24 cycles | 23 cycles | run 66, the top's bench |
-| burst accepted per symbol | 4,096 cycles | 4,096 cycles | run 66 |
-| read-out per symbol | 4,096 cycles | 4,096 cycles | run 66 |
-| mutants caught, partition / top | 85% of all and 70% of control | 100% and 100% / 100% and 90% | run 66 (the partition's bench, coverage and mutant checks alone) |
-| coverage, partition / top | 90% of lines and branches | 99.8% and 99.8% / 97.5% and 95.2% | runs 64 and 66 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.0 ps at SS, hold +7.0 ps at FF, 74.0 mW, IR 0.51% | run 64, on the layout that run 66 rebuilt byte for byte |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, levels, DRC and LVS among them; IR open (tool row); 396.3 mW with the partitions | run 66 |
-| top setup at SS, sign-off | clean | +10.0 ps in func, +65.0 ps in shift and capture | run 66 |
-| top hold at FF, sign-off | clean | +2.6 ps, on the FFT port paths into `u_antenna0` | run 66 |
-| top setup / hold in the flow, func | clean | +6.5 / +6.5 ps after the ECO, no router violation | run 66 |
-| top static IR in sign-off | 1.8% | 5.02% VDD, 4.06% VSS, each partition's current on one node (tool row) | run 66 |
-| top functional IR, own check | 14.175 mV | 11.922 mV VDD, 11.751 mV VSS | `make func-ir` in run 66 |
-| shift IR at 1.25 times the shift peak, both levels added | 3% per rail, 18.9 mV | 5.104 mV VDD (0.81%), 5.552 mV VSS (0.88%) | `make shift-ir LEVEL=rta_top` in run 66 |
-| SLVT share | 28% | partition 11.12%, top 25.05% | `make check-cells` in runs 64 and 66 |
-| hold buffers | under 7% of cell area | partition 1.09%, top 2.65% | same |
-| skew within each shift phase | 120 ps | partition 24.4 ps; top 80.5 ps in phase 0 and 24.4 ps in phases 1 to 3 | `make check-skew` in runs 64 and 66 |
-| flat timing across the levels | clean | passes in every mode and corner | `make flat-timing` in run 66 |
-| scan shift simulation | every chain | 16 chains, 60,041 flops at the top and 11,145 in the partition, 8 patterns, no unknown or wrong bit | `make scan-sim` in runs 64 and 66 |
-| equivalence with the RTL | proved | both levels' last netlists proved equal by `make equivalence`; sign-off's equiv and rtl pass at both levels, the partition's rtl check with 649 points on random runs (Status) | runs 64 and 66 |
+| window offset after the last tracking pilot | 24 cycles | 23 cycles | run 67, the partition's bench |
+| burst accepted per symbol | 4,096 cycles | 4,096 cycles | run 67 |
+| read-out per symbol | 4,096 cycles | 4,096 cycles | run 67 |
+| mutants caught, partition / top | 85% of all and 70% of control | 100% and 100% / 100% and 90% | runs 67 and 68 |
+| coverage, partition / top | 90% of lines and branches | 99.8% and 99.8% / 97.5% and 95.2% | runs 67 and 68 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +6.3 ps at SS, hold +8.7 ps at FF, 73.4 mW, IR 0.52% | run 67 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, levels, DRC and LVS among them; IR open (tool row); 394.5 mW with the partitions | run 68 |
+| top setup at SS, sign-off | clean | +11.7 ps in func, +65.6 ps in shift and capture | run 68 |
+| top hold at FF, sign-off | clean | +7.0 ps, on a scan input between two channel registers | run 68 |
+| top setup / hold in the flow, func | clean | +6.4 / +6.9 ps after the ECO, no router violation | run 68 |
+| top static IR in sign-off | 1.8% | 4.97% VDD, 4.03% VSS, each partition's current on one node (tool row) | run 68 |
+| top functional IR, own check | 14.175 mV | 11.785 mV VDD, 12.351 mV VSS | `make func-ir` in run 68 |
+| shift IR at 1.25 times the shift peak, both levels added | 3% per rail, 18.9 mV | 5.428 mV VDD (0.86%), 5.514 mV VSS (0.88%) | `make shift-ir LEVEL=rta_top` in run 68 |
+| SLVT share | 28% | partition 8.24%, top 23.84% | `make check-cells` in runs 67 and 68 |
+| hold buffers | under 7% of cell area | partition 1.07%, top 2.29% | same |
+| skew within each shift phase | 120 ps | partition 19.9 ps; top 56.2 ps in phase 0 and 19.9 ps in phases 1 to 3 | `make check-skew` in runs 67 and 68 |
+| flat timing across the levels | clean | passes in every mode and corner, +1.7 ps at SS on the paths from input ports | `make flat-timing` in run 68 |
+| scan shift simulation | every chain | 16 chains, 60,049 flops at the top and 11,147 in the partition, 8 patterns, no unknown or wrong bit | `make scan-sim` in runs 67 and 68 |
+| equivalence with the RTL | proved | both levels' last netlists proved equal by `make equivalence`; sign-off's equiv and rtl pass at both levels, the partition's rtl check with 630 points on random runs (Status) | runs 67 and 68 |
 
 ## Using the repository
 
@@ -66,12 +66,12 @@ Make `build/` a link to a folder outside the checkout (for example under
 | `make fourstate` | every reset alone in the four-state simulator |
 | `make accumulator-proof` | the split Doppler accumulator against a plain one, and three broken copies that must fail |
 
-The test command is `make ci`. The last landing's CI run took 6,995 s.
-Runs 59 to 66 were made in build folders from committed files, with
-8 threads, not from a clean clone. In run 66 the partition's flow repeated
-run 64's layout byte for byte, the top's ECO stage took about 35 minutes,
-and the top's whole sign-off took 125 minutes beside the project's checks
-(`runs/top_13_sram_taps.rst`).
+The test command is `make ci`. The last landing's CI run took 6,425 s.
+Runs 59 to 68 were made in build folders from committed files, with
+8 threads, not from a clean clone. In runs 67 and 68 the partition's flow
+took about 7 minutes, the top's 32, the partition's whole sign-off 62
+beside the top's flow, and the top's whole sign-off 147 minutes
+(`runs/function_03_apply_in_symbol.rst`).
 
 ## Documents
 
@@ -98,8 +98,17 @@ goal of the locked limits at both levels.
 | `rta_top` | 309.312 x 640.17 | 198,012 |
 
 Closed in this state:
-- the partition, signed off again with the narrowed list of retimed
-  registers (run 64);
+- an apply that empties a TRP's pilot store after a symbol's first beat
+  now leaves the store empty through that symbol's end, so the next symbol
+  gives no Doppler estimate instead of pairing pilots of two settings, with
+  bench run `apply_in_symbol` (seed 25) that fails on the RTL before the fix
+  (Design review, W3);
+- the partition, rebuilt from synthesis with that fix and signed off
+  (run 67);
+- the flat setup of the ready inputs of the output streams, which the
+  partition's timing view read 16.5 ps better than the flat netlists: the
+  top's ECO stage now takes hold cells off such port paths where hold
+  allows (`runs/function_03_apply_in_symbol.rst`);
 - a moved symbol now also moves the main path kept for a TRP without
   pilots, and the count of issued offsets steps at the edge that makes an
   offset outstanding, each with a bench run that fails on the RTL before
@@ -112,11 +121,11 @@ Closed in this state:
   pair, now moved beside the pair by the ECO stage, which cut the drop
   along that row from 4.8 to 1.4 mV (`runs/top_13_sram_taps.rst`);
 - the levels check of the top, which passes when the partition's run has
-  ended before the top's starts (run 66);
+  ended before the top's starts;
 - six of the eight mutants that had survived the benches, each now caught
   by a directed run, with the other two listed below;
-- the project's functional IR check of the top, which passes on M23
-  (11.922 mV VDD, 11.751 mV VSS against 14.175 mV);
+- the project's functional IR check of the top, which passes on M24
+  (11.785 mV VDD, 12.351 mV VSS against 14.175 mV);
 - the resynchronization of the antennas, the faults of the interface
   read-through, the FFT port registers beside their ports, the scan
   segments that start on a `clk` register, the split Doppler accumulator
@@ -124,31 +133,28 @@ Closed in this state:
   register arrival (`runs/top_10_resync_closure.rst`,
   `runs/top_11_clean_signoff.rst`).
 
-Sign-off's rtl check of the partition proves all 755 outputs and 10,821 of
-11,470 register next states. The derotators' carry-save registers are
-listed as retimed, three of their rounding sign bits are unmatched, and
-646 points in the correlators' bin powers and the pilot sequence
-generators are left undecided by its solver, so those rest on its 64
-random runs of 20,000 cycles. `make equivalence` proves both levels'
+Sign-off's rtl check of the partition proves all 755 outputs and 10,842 of
+11,472 register next states (run 67). The derotators' carry-save registers
+are listed as retimed, and their rounding sign bits and points in the
+correlators' bin powers and the pilot sequence generators, 630 compare
+points in all, are left to its 64 random runs of 20,000 cycles. `make equivalence` proves both levels'
 netlists in full.
 
 Open, the row of `signoff/pending` with its reason:
 
 - `rta_top:ir` (tool): once sign-off finds the partition's own run, its
   solver hangs each partition's whole current on one node at the middle of
-  its supply straps, and reads 5.02% VDD and 4.06% VSS against 1.8%
-  (run 66, as in run 58). Run 64's reading of 1.872% at an SRAM clock tap
-  was made while no finished partition run was found. `make func-ir`,
-  which spreads each partition's current over its straps, stands in and
-  passes at 11.922 mV VDD and 11.751 mV VSS against 14.175 mV.
+  its supply straps, and reads 4.97% VDD and 4.03% VSS against 1.8%
+  (run 68, as in runs 58 and 66). `make func-ir`, which spreads each
+  partition's current over its straps, stands in and passes at 11.785 mV
+  VDD and 12.351 mV VSS against 14.175 mV.
 
 Eight mutants survived every bench run in runs 59 and 64, five of the
 partition and three of the top. Six of them now fail a directed run that
 the second bench of both levels holds, as the table shows. Each was applied
 by hand to a copy of the RTL and run in the simulator, and each new run
-passes on the RTL in the simulator and in Verilator. In run 66 sign-off's
-mutant checks caught every mutant of both levels' draws but these two of
-the top.
+passes on the RTL in the simulator and in Verilator. In runs 67 and 68
+sign-off's mutant checks caught every mutant of both levels' draws but these two of the top.
 The bench now also checks `fft_ready` at the end of every burst: it must be
 low in the cycle after bin 4095 moves, and high while bin 4094 is awaited
 once every earlier symbol has been read out.
@@ -179,6 +185,22 @@ and stand as weaknesses of the benches:
   extra accesses in capture and their power are seen by no port, and the
   bench holds `test_mode` at 0.
 
+Further weaknesses of the bench and the model:
+
+- The model takes an apply as landing when the bench's write ends, so a
+  run must apply well inside a symbol. No run applies at the edge of a
+  first beat or of bin 4095, and none sets `preset` in an apply inside a
+  symbol, which the model would take at the symbol's end while the
+  correlators take their bin centres at its first beat. For a symbol that
+  an apply lands in, the model finds the last pilot for window arbitration
+  from the new comb, which matters only with `window_enable` set.
+- With no Doppler on the channel, `TRP_DOPPLER` settles near -50 (in
+  1/65536 turn a symbol) at pilot amplitudes of 2,000 in bench run
+  `apply_in_symbol`. The specified Doppler sum rounds each product down
+  by 16 bits, so its imaginary part leans by about half a unit a pilot,
+  which weighs more the smaller the pilots. The RTL and the model share
+  that arithmetic, so no bench run flags it.
+
 The crowding at the mouth of the pin channel between ramp SRAMs 4 and 5,
 where the read data of the SRAMs and the combining adders meet, is not
 mended. The top's result swings by tens of picoseconds and by hundreds of
@@ -190,9 +212,10 @@ routing misses back.
 
 Release 1.0 is not made, because the top is not signed off
 (`rta_top:ir`). `signoff run --release` was not run at either level. The
-hand-off set of M22 was built and read back by `make handoff` from run
-64's build in 2,681 s, and every read-back passed (top func SDC 5.771 ps
-setup and 6.397 ps hold in both the project's and the hand-off's
-constraints). The pin order and shift-phase plan in the integration notes
-were generated from it. The hand-off set of M23 was not built; M23 moves
-twelve cells inside the top and keeps its pins and chains.
+hand-off set of M24 was built and read back by `make handoff` from the
+build of runs 67 and 68 in 2,385 s, and every read-back passed (top func
+SDC 7.406 ps setup and 6.880 ps hold in both the project's and the
+hand-off's constraints). The pin order and shift-phase plan in the
+integration notes were generated from it. The partition's rebuild moved
+the FFT pins by up to 20 um and swapped the two streams of each antenna on
+the east edge against M22's hand-off (Integration notes, Pin order).
