@@ -2382,6 +2382,87 @@ module rta_tb;
     snapshot("end");
   endtask
 
+  // Preset TRP t so that its bin m falls on a path placed in 1/16 sample from the start of the
+  // window that cuts the next symbol. The preset counts from the window in use now, since the
+  // block takes any outstanding offset off the bin centre of a moved symbol.
+  task automatic place_main_path(int t, int m, int half_spacing, int path16);
+    int window;
+    int preset16;
+    window = channel.window_position;
+    for (int i = 0; i < pending_offset.size(); i++) begin
+      window += pending_offset[i];
+    end
+    preset16 = path16 + 16 * (window - channel.window_position) - (2 * m - 7) * half_spacing;
+    set_path(t, 2000.0, real'(window) + real'(path16) / 16.0, 0.3 + 0.4 * t, 0.0);
+    configure_trp(t, 0, 0, 'h3FFF, 310 + 57 * t, real'(preset16) / 16.0);
+  endtask
+
+  // TRPs 0 and 1 hold the earliest and latest main paths on bins 0 and 7, 1 and 6, 2 and 5, then
+  // 3 and 4, two symbols each, with a preset before every symbol. In the first symbol of a pair both
+  // paths lie one unit before a sample boundary, and the latest lies cp_length - target_early
+  // samples after the earliest, where the cp_length step just does not apply. In the second both lie
+  // on a boundary, and the latest lies cp_length samples after the earliest, where the cp_length
+  // step meets the earliest path. Every symbol asks for the same offset, so a main path one unit late
+  // in the first symbol or one unit early in the second changes it. A snapshot after each symbol
+  // checks spread and the main bins.
+  task automatic test_path_bins();
+    int half_spacing = 11;
+    int target_early = 8;
+    int cp_length = 32;
+    int offset = 2;
+    int early_bin;
+    int late_bin;
+    int early_trp;
+    int late_trp;
+    int early_path;
+    int late_path;
+    int n;
+    configure_core(1, 1, target_early, 1, half_spacing, 1, 4, 3, 0);
+    ahb_write(ADDRESS_WINDOW, (32'(cp_length) << 16) | (32'd1 << 8) | 32'(target_early));
+    n = 0;
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int boundary = 0; boundary < 2; boundary++) begin
+        early_bin = pair;
+        late_bin = 7 - pair;
+        early_trp = n % 2;
+        late_trp = 1 - early_trp;
+
+        // place both paths in the window after the offset still outstanding
+        if (boundary == 0) begin
+          early_path = 16 * (target_early + offset) + 15;
+          late_path = early_path + 16 * (cp_length - target_early);
+        end else begin
+          early_path = 16 * offset;
+          late_path = early_path + 16 * cp_length;
+        end
+        place_main_path(early_trp, early_bin, half_spacing, early_path);
+        place_main_path(late_trp, late_bin, half_spacing, late_path);
+        apply_configuration();
+        send_symbol(0, n);
+        wait_readout_begun();
+
+        // check that the model saw the placement
+        for (int t = 0; t < 2; t++) begin
+          if (model.main_bin[t] != (t == early_trp ? early_bin : late_bin) ||
+              model.path[t] != 16 * (t == early_trp ? early_path : late_path)) begin
+            fail_always($sformatf("symbol %0d: the model has TRP %0d's main path at %0d/16 samples in bin %0d, so the run does not test what it should",
+                                  n, t, model.path[t] / 16, model.main_bin[t]));
+          end
+        end
+        if (!model.offset_issued || model.offset_value != offset || model.spread != boundary) begin
+          fail_always($sformatf("symbol %0d: the model asks for %s offset of %0d with spread %b, so the run does not test what it should",
+                                n, model.offset_issued ? "an" : "no", model.offset_value, model.spread));
+        end
+        note($sformatf("symbol %0d: main paths at %0d/16 samples in bin %0d and %0d/16 in bin %0d, offset %0d due",
+                       n, early_path, early_bin, late_path, late_bin, model.offset_value));
+        snapshot($sformatf("after symbol %0d", n));
+        n++;
+      end
+    end
+    drain();
+    snapshot("end");
+  endtask
+
   // run
 
   initial begin
@@ -2432,6 +2513,7 @@ module rta_tb;
       "aliased_bin": test_aliased_bin();
       "comb_one": test_comb_one();
       "apply_in_symbol": test_apply_in_symbol();
+      "path_bins": test_path_bins();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (errors != 0) begin
