@@ -134,3 +134,10 @@ plusargs = [
     "+test=late_last +seed=21", "+test=silent_pilots +seed=22", "+test=aliased_bin +seed=23",
     "+test=comb_one +seed=24", "+test=apply_in_symbol +seed=25",
 ]
+
+# The second bench holds twelve runs, so the run that places the earliest and
+# latest main paths on sample boundaries in every bin goes in a third.
+[[extra_bench]]
+top = "rta_tb"
+files = ["tb/fakeram_256x128.sv", "model/rta_model_pkg.sv", "tb/rta_stimulus_pkg.sv", "tb/rta_tb.sv"]
+plusargs = ["+test=path_bins +seed=26"]
