@@ -155,6 +155,12 @@ the second bench of both levels holds, as the table shows. Each was applied
 by hand to a copy of the RTL and run in the simulator, and each new run
 passes on the RTL in the simulator and in Verilator. In runs 67 and 68
 sign-off's mutant checks caught every mutant of both levels' draws but these two of the top.
+The last row of the table is a fault outside the draws, in which a main
+path one unit off changes `window_offset` only where the path lies on a
+sample boundary. It passed all 25 earlier runs, and `path_bins`, which
+places the earliest and latest main paths on such boundaries in every bin,
+fails on it and on a one-unit error either way in every bin
+(`runs/function_04_path_bins.rst`).
 The bench now also checks `fft_ready` at the end of every burst: it must be
 low in the cycle after bin 4095 moves, and high while bin 4094 is awaited
 once every earlier symbol has been read out.
@@ -167,6 +173,7 @@ once every earlier symbol has been read out.
 | the last bit of TRP 0's lane 1 sine is inverted in quadrants 1 and 3 | `aliased_bin` (seed 23) |
 | bit 7 of that sine is dropped in the doubled Booth row 3 of one product in `u_antenna0` | `aliased_bin` |
 | bin 1 of TRP 1 takes bin 3's phase at the comb 1 load step | `comb_one` (seed 24) |
+| 3 · `half_spacing` one unit (1/16 sample) large in window arbitration, so bin 5's main path is late and bin 2's early | `path_bins` (seed 26) |
 
 The other two change nothing that a legal input can show at the ports,
 and stand as weaknesses of the benches:
@@ -200,6 +207,11 @@ Further weaknesses of the bench and the model:
   by 16 bits, so its imaginary part leans by about half a unit a pilot,
   which weighs more the smaller the pilots. The RTL and the model share
   that arithmetic, so no bench run flags it.
+- `path_bins` places only TRPs 0 and 1, with one `half_spacing` and small
+  positive paths, so no negative path or wrap of the 17-bit main path is
+  placed on a sample boundary. Like every directed run beyond the design's
+  twelve, it stands in an extra bench, which sign-off's mutant and coverage
+  checks count and a release does not.
 
 The crowding at the mouth of the pin channel between ramp SRAMs 4 and 5,
 where the read data of the SRAMs and the combining adders meet, is not
