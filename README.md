@@ -66,7 +66,7 @@ Make `build/` a link to a folder outside the checkout (for example under
 | `make fourstate` | every reset alone in the four-state simulator |
 | `make accumulator-proof` | the split Doppler accumulator against a plain one, and three broken copies that must fail |
 
-The test command is `make ci`. The last landing's CI run took 6,425 s.
+The test command is `make ci`. The last landing's CI run took 2,849 s.
 Runs 59 to 68 were made in build folders from committed files, with
 8 threads, not from a clean clone. In runs 67 and 68 the partition's flow
 took about 7 minutes, the top's 32, the partition's whole sign-off 62
